@@ -1,0 +1,22 @@
+# Tool commands
+
+THREADS ?= 4
+
+# Synthesis
+SYNTH_TOOL = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_EFFORT ?= medium
+SYNTH_LEAK_PRICE ?= 0.04
+run_synth = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	$(SYNTH_TOOL) $(SYNTH_SCRIPT) 2>&1 | tee $(1) | { grep --line-buffered -E '^(synth:|ERROR|Note: \[FLOW-040\])' || true; }
+
+# Place and route
+PNR_TOOL = laypnr
+run_pnr = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) $(1) 2>&1 | tee $(2) | { grep --line-buffered -E '^(flow:|\[ERROR|Error)' || true; }
+
+# Equivalence
+EQUIV_SCRIPT = tools/eqcheck_job.py
+run_equiv = THREADS=$(THREADS) python3 $(EQUIV_SCRIPT) $(1)
+
+# Versions, hashed with every stage's inputs
+TOOL_VERSIONS := $(shell { $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; eqcheck --version; } 2>&1 | grep -v generated-by | tr -d "'")
