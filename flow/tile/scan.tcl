@@ -1,0 +1,16 @@
+# Tile scan flops
+
+source flow/common/read_design.tcl
+source flow/common/scan_swap.tcl
+read_libraries
+read_db $::env(RESULTS)/2_2_pdn.odb
+
+# Swap the flops
+set swapped [swap_scan_flops]
+flow_note "$swapped flops swapped for scan flops"
+
+# Connect the new cells' supplies
+global_connect
+check_supplies
+
+save_stage 2_3_scan
