@@ -1,0 +1,135 @@
+# Top implementation flow
+
+TOP_BUILD ?= build/sca_top
+TOP_TOP = sca_top
+TOP_SDC = constraints/sca_top.sdc
+TOP_RTL = rtl/common/sca_pkg.sv $(filter-out rtl/common/sca_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+	$(sort $(wildcard rtl/top/*.sv))
+TOP_FILELIST ?= $(TOP_BUILD)/files.f
+
+# Tile views
+# The tile's abstract and slow view come from its own flow (tile-views). A
+# stand-in of the same ports can be named with TOP_TILE_VIEWS=DIR while the tile
+# is not placed yet.
+TOP_TILE_VIEWS ?= $(TILE_BUILD)/views
+export TOP_TILE_LEF = $(TOP_TILE_VIEWS)/sca_tile.lef
+export TOP_TILE_LIB = $(TOP_TILE_VIEWS)/sca_tile_SS.lib
+export TOP_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export TOP_SRAM_LIB = $(ASAP7_LIB)/fakeram_256x128.lib
+
+# Floorplan
+export TOP_SPINE_WIDTH = 50
+export TOP_SPINE_GAP = 5
+export TOP_LEVEL_CHANNEL = 5
+export TOP_CHANNEL_LIMIT = 10
+export TOP_SOUTH_BAND = 20
+export TOP_MACRO_HALO = 1.0
+export TOP_PIN_LAYER = M5
+export TOP_TAP_CELL = TAPCELL_ASAP7_75t_L
+export TOP_TAP_DISTANCE = 25
+
+# Power grid
+export TOP_BUMP_PITCH = 40
+export TOP_BUMP_OFFSET = 5
+
+# Scan
+export TOP_CORE_CHAINS = 14
+export TOP_FAB_CHAINS = 2
+export TOP_FIRST_CHAIN = 128
+export TOP_SCAN_MAX_LENGTH = 500
+export TOP_SYNC_PATTERN = *.meta*
+
+# Placement
+# Repair keeps off the weakest drives, as synthesis does.
+export TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7*
+export TOP_MIN_ROUTING_LAYER = M2
+export TOP_MAX_ROUTING_LAYER = M7
+export TOP_PLACE_DENSITY = 0.60
+export TOP_WNS_TARGET = -47
+
+TOP_FLOW_ENV = export RESULTS=$(TOP_BUILD) TOP=$(TOP_TOP) SDC=$(TOP_SDC) SCA_MODE=func;
+
+# Input signatures
+# As for the tile, a stage is remade when the hash of its inputs changes.
+TOP_SETTINGS_TEXT = $(TOOL_VERSIONS) $(TOP_SPINE_WIDTH) $(TOP_SPINE_GAP) $(TOP_LEVEL_CHANNEL) $(TOP_SOUTH_BAND) \
+	$(TOP_MACRO_HALO) $(TOP_PIN_LAYER) $(TOP_TAP_CELL) $(TOP_TAP_DISTANCE) $(TOP_BUMP_PITCH) $(TOP_BUMP_OFFSET) \
+	$(TOP_CORE_CHAINS) $(TOP_FAB_CHAINS) $(TOP_SCAN_MAX_LENGTH) $(TOP_SYNC_PATTERN) \
+	$(TOP_DONT_USE) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_PLACE_DENSITY)
+
+define top_signature
+$(TOP_BUILD)/sig/$(1): FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(strip $(3))'; for file in $(2); do echo "$$$$file"; cat "$$$$file"; done; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "top $(1): inputs changed"; fi
+endef
+
+TOP_VIEW_FILES = $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOP_TILE_LIB) tools/synth.tcl \
+	$(if $(filter $(TOP_BUILD)/files.f,$(TOP_FILELIST)),,$(TOP_FILELIST) $(shell cat $(TOP_FILELIST) 2>/dev/null))
+TOP_FLOORPLAN_INPUTS = $(TOP_SDC) $(TOP_VIEW_FILES) flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/scan.tcl \
+	flow/common/read_design.tcl flow/common/scan_swap.tcl
+TOP_PLACE_INPUTS = $(TOP_SDC) flow/top/place.tcl flow/top/report.tcl flow/common/read_design.tcl \
+	flow/common/scan_stitch.tcl
+$(eval $(call top_signature,synth,$(TOP_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
+$(eval $(call top_signature,floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_SETTINGS_TEXT)))
+$(eval $(call top_signature,place,$(TOP_PLACE_INPUTS),$(TOP_SETTINGS_TEXT)))
+
+$(TOP_BUILD)/sig/synth $(TOP_BUILD)/sig/floorplan: | $(TOP_TILE_LIB) $(TOP_TILE_LEF)
+
+.PHONY: top-synth top-floorplan top-place top-check top-clean
+
+# Synthesis
+# sca_tile is a black box taken from its Liberty view, and the SRAM's view comes last.
+top-synth: $(TOP_BUILD)/synth.v
+
+$(TOP_BUILD)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(TOP_RTL)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/sig/synth $(TOP_FILELIST) | $(TOP_TILE_LIB) $(TOP_TILE_LEF)
+	@echo "top: synthesis"
+	@mkdir -p $(TOP_BUILD)/synth
+	@export SYNTH_TOP=$(TOP_TOP) SYNTH_FILELIST=$(abspath $(TOP_FILELIST)) \
+		SYNTH_SDC=$(abspath $(TOP_SDC)) SYNTH_SDC_DIR=/opt/signoff SCA_MODE=func \
+		SYNTH_LIBS="$(LIB_SS) $(abspath $(TOP_TILE_LIB)) $(TOP_SRAM_LIB)" \
+		SYNTH_LEFS="$(TECH_LEF) $(SC_LEFS) $(abspath $(TOP_TILE_LEF)) $(TOP_SRAM_LEF)" \
+		SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+		SYNTH_OUT=$(abspath $@).tmp SYNTH_REPORTS=$(abspath $(TOP_BUILD))/synth; \
+		$(call run_synth,$(TOP_BUILD)/synth/synth.log)
+	@mv $@.tmp $@
+
+# Floorplan, power grid and scan swap
+top-floorplan: $(TOP_BUILD)/2_3_scan.odb
+
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_BUILD)/sig/floorplan
+	@echo "top: floorplan"
+	@$(TOP_FLOW_ENV) $(call run_pnr,flow/top/floorplan.tcl,$(TOP_BUILD)/2_1_floorplan.log)
+
+$(TOP_BUILD)/2_2_pdn.odb: $(TOP_BUILD)/2_1_floorplan.odb
+	@echo "top: power grid"
+	@$(TOP_FLOW_ENV) $(call run_pnr,flow/top/pdn.tcl,$(TOP_BUILD)/2_2_pdn.log)
+
+$(TOP_BUILD)/2_3_scan.odb: $(TOP_BUILD)/2_2_pdn.odb
+	@echo "top: scan flops"
+	@$(TOP_FLOW_ENV) $(call run_pnr,flow/top/scan.tcl,$(TOP_BUILD)/2_3_scan.log)
+
+# Placement with scan chains
+top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_report.txt
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_3_scan.odb $(TOP_BUILD)/sig/place
+	@echo "top: placement"
+	@$(TOP_FLOW_ENV) $(call run_pnr,flow/top/place.tcl,$(TOP_BUILD)/3_place.log)
+
+$(TOP_BUILD)/3_report.txt: $(TOP_BUILD)/3_place.odb
+	@echo "top: reports"
+	@$(TOP_FLOW_ENV) $(call run_pnr,flow/top/report.tcl,$(TOP_BUILD)/3_report.log)
+
+# Own target check
+top-check: $(TOP_BUILD)/3_report.txt
+	@echo "top: target check"
+	@python3 flow/check_top_targets.py --def $(TOP_BUILD)/3_place.def --chains $(TOP_BUILD)/scan_chains.txt \
+		--settings $(TOP_BUILD)/3_place.settings --lef $(TOP_TILE_LEF) --lef $(TOP_SRAM_LEF)
+
+top-clean:
+	rm -rf $(TOP_BUILD)

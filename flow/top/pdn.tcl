@@ -1,0 +1,106 @@
+# Top power grid
+
+source flow/common/read_design.tcl
+read_libraries [concat $::env(LIB_SS) $::env(TOP_TILE_LIB) $::env(TOP_SRAM_LIB)]
+read_lef $::env(TOP_TILE_LEF)
+read_lef $::env(TOP_SRAM_LEF)
+read_db $::env(RESULTS)/2_1_floorplan.odb
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+
+# Connect the supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Place the bump columns and rows
+# Each supply has a bump every 40 um in both directions, and VSS sits 20 um
+# across and up from VDD. The M9 straps run up the bump columns and the M8 straps
+# along the bump rows, centred on them, so that every bump lands on a strap of its
+# own net.
+set pitch $::env(TOP_BUMP_PITCH)
+set offset $::env(TOP_BUMP_OFFSET)
+set half [expr {$pitch / 2.0}]
+
+# Size the bump meshes
+# At an assumed 1.6 W/mm2 the 170 x 475 um die draws about 185 mA from some 60
+# bumps a rail, 3.1 mA each. A 1.6 um strap on M8 or M9 (0.25 ohm/um at 0.4 ohm a
+# square) spreads that over at most 20 um either way for about 2 mV, which leaves
+# most of the top's 1.5% (10.5 mV) to M7, the vias and the rails.
+set mesh_width 1.6
+set mesh_spacing [expr {$half - $mesh_width}]
+
+# Build the core grid
+# Rails on M1 and M2 follow the rows. M5 and M6 straps every 5.4 um, as in the
+# tile, serve the spine and the south band, where the tiles do not block them.
+# M7 straps every 10.8 um cross every tile's M6 supply pins and every M6 strap.
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $pitch -offset $offset \
+    -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $pitch -offset $offset \
+    -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# Space the upper vias
+# pdngen's default arrays between M6 and M7 and between M8 and M9 break the cut
+# spacing rules of the kit, so their cut pitch is set by hand.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join the tiles
+# A tile's supply pins are M6 straps across its width. The top's M7 straps pass
+# over it and drop onto each pin.
+define_pdn_grid -macro -name tiles -cells sca_tile -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# Join the SRAMs
+# fakeram's supply pins are M4 bars across its width. M5 straps over the macro
+# reach them and the top's M6 straps.
+define_pdn_grid -macro -name srams -cells fakeram_256x128 -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+pdngen
+
+# Check the grid
+check_supplies
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# List the bumps as supply sources
+# Each bump is given as five points along its M9 strap, 4 um apart, because one
+# point a bump overstates the drop of a pad that is about 16 um wide.
+set die [$block getDieArea]
+set width [expr {[$die dx] / $unit}]
+set height [expr {[$die dy] / $unit}]
+set sources [open $::env(RESULTS)/power_sources.toml w]
+puts $sources "\[power.sources\]"
+foreach net {VDD VSS} shift [list 0 $half] {
+    set points {}
+    for {set x [expr {$offset + $shift}]} {$x < $width - 1} {set x [expr {$x + $pitch}]} {
+        for {set y [expr {$offset + $shift}]} {$y < $height - 1} {set y [expr {$y + $pitch}]} {
+            foreach step {-8 -4 0 4 8} {
+                set point [expr {$y + $step}]
+                if {$point > 0 && $point < $height} {
+                    lappend points [format {["M9", %.3f, %.3f]} $x $point]
+                }
+            }
+        }
+    }
+    puts $sources "$net = \[\n    [join $points ",\n    "]\n\]"
+    flow_note "[llength $points] source points on $net"
+}
+close $sources
+
+save_stage 2_2_pdn
