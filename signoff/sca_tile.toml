@@ -1,0 +1,25 @@
+# Iguana-SCA tile sign-off configuration
+include = "signoff/sca_tile.limits.toml"
+design = "designs/sca_tile.json"
+
+[files]
+synth = "build/sca_tile/1_synth.v"
+def = "build/sca_tile/6_final.def"
+gds = "build/sca_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sca_tile.sdc"]
+vars = { SCA_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sca_tile.sdc"]
+vars = { SCA_MODE = "shift" }
+
+# Scan chains are swapped in after the floorplan and stitched after placement.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
