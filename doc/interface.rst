@@ -60,7 +60,7 @@ Top ports
    * - ``m_axis_tdata[63:0]``
      - out
      - core
-     - Eight FP8 results
+     - Eight FP8 results (positions 8i to 8i+7 of the layer's sequence)
    * - ``m_axis_tlast``
      - out
      - core
@@ -113,25 +113,25 @@ Top ports
      - in
      -
      - Scan shift enable, 0 in functional mode
-   * - ``scan_in[143:0]``
+   * - ``scan_in[153:0]``
      - in
      -
      - Scan chain inputs
-   * - ``scan_out[143:0]``
+   * - ``scan_out[153:0]``
      - out
      -
      - Scan chain outputs, tied low in the RTL
 
-The scan ports carry 144 chains. Chains 0 to 127 are the tiles' (tile t
-has chains 16t to 16t+15), chains 128 to 141 are the top's ``core_clk``
-flops and chains 142 and 143 its ``fab_clk`` flops. They are stitched
+The scan ports carry 154 chains. Chains 0 to 127 are the tiles' (tile t
+has chains 16t to 16t+15), chains 128 to 151 are the top's ``core_clk``
+flops and chains 152 and 153 its ``fab_clk`` flops. They are stitched
 after placement. In functional mode ``scan_en`` is 0 and ``scan_in`` is
 ignored.
 
 Tile ports
 ----------
 
-``P`` is ``PES_PER_TILE`` (8). All tile ports are on ``core_clk``. Every
+``P`` is ``PES_PER_TILE``, which is 6. All tile ports are on ``core_clk``. Every
 input is registered next to its pin and every output comes straight
 from a flop, so each direction adds one cycle at the tile boundary.
 
@@ -258,8 +258,8 @@ element is already in the PE's buffer when the PE needs it).
      - The product is in the accumulator after edge s+4 (4 cycles)
    * - Last accumulator update at edge L, all PEs finished by L
      - ``r_done`` high after edge L+1
-   * - ``r_done`` rises after edge D, layer without the accumulate bit
-     - ``r_valid`` high after edge D+12 for one cycle. The beat is 13 cycles after the last accumulator update
+   * - ``r_done`` rises after edge D, layer without the accumulate bit, P PEs
+     - ``r_valid`` high after edge D+P+4 for one cycle. With P = 6 the beat is 11 cycles after the last accumulator update, within the limit of 13
    * - ``cfg_start`` high on the pins in cycle n
      - The PEs are cleared for the layer at edge n+1 and ``r_done`` is low after edge n+2. Elements of the layer may be on the pins from cycle n+1
 
@@ -281,6 +281,8 @@ Tile behaviour
   when an accumulator addition overflows the 50-bit two's complement range.
 - After reset the sums are zero, no flag is set, ``r_done`` is low and no
   beat is pending. Elements may arrive only after a ``cfg_start``.
+- The tile takes ``cfg_start`` from the first cycle in which ``core_rst_n``
+  is high at its pins, together with ``cfg_accumulate``.
 
 Registers
 ---------
@@ -325,7 +327,7 @@ response takes the usual two cycles (``ahb_hreadyout`` low with
      - RO
      - Compare steps of all PEs in the last layer
    * - 0x040 + 4k
-     - WSTART[k], k = 0..7
+     - WSTART[k], k = 0..5
      - RW
      - [7:0] start word of weight stream k, in weight buffer k mod 4
    * - 0x060 + 4t
@@ -333,22 +335,27 @@ response takes the usual two cycles (``ahb_hreadyout`` low with
      - RW
      - [7:0] start word of activation stream t, in activation buffer t/2
    * - 0x080 + 4k
-     - SCALE[k], k = 0..7
+     - SCALE[k], k = 0..5
      - RW
      - FP32 scale of output channel k
 
-All registers are zero after ``fab_rst_n``.
+All registers are zero after ``fab_rst_n``. WSTART[6], WSTART[7],
+SCALE[6] and SCALE[7] are not implemented with six PEs per tile, so they
+read as zero and ignore writes.
 
 The layer settings are CTRL.ACCUMULATE, CTRL.RELU, TAPS, WSTART, ASTART
-and SCALE. While BUSY is 1, a write to any of them, or a write of START,
-is ignored and sets WRITE_IGNORED. CTRL.IRQ_EN can always be written,
-and a write to CTRL while busy changes IRQ_EN alone.
+and SCALE. While BUSY is 1, a write to TAPS, WSTART, ASTART or SCALE, or a
+write of CTRL that sets START or would change ACCUMULATE or RELU, is
+ignored and sets WRITE_IGNORED. CTRL.IRQ_EN can always be written, and a
+write to CTRL while busy changes IRQ_EN alone.
 
 A write of CTRL with START set first takes the written ACCUMULATE, RELU
 and IRQ_EN, then starts a layer with them:
 
 - If CORE_RESET is 1, the write gets an ERROR response, and nothing
-  changes.
+  changes. Because the write data comes in the data phase, every write of
+  CTRL while CORE_RESET is 1 takes one wait state, and then either the
+  ERROR response (START set) or OKAY.
 - Otherwise, if TAPS is 0, SETTINGS_ERROR is set and no layer starts.
 - Otherwise BUSY is set, and DONE, ABORTED, FORMAT_ERROR and OVERFLOW are
   cleared.
@@ -364,7 +371,7 @@ The STATUS bits:
    * - BUSY
      - A layer was started and has not ended. It falls when DONE or ABORTED is set.
    * - DONE
-     - The last layer ended: all its result beats were accepted on ``m_axis``, or, with ACCUMULATE, every tile finished. LAYER_CYCLES, MAC_COUNT and STEP_COUNT are then valid.
+     - The last layer ended: all its six result beats were accepted on ``m_axis``, or, with ACCUMULATE, every tile finished. LAYER_CYCLES, MAC_COUNT and STEP_COUNT are then valid.
    * - ABORTED
      - A core reset cut the last layer short. No DONE follows for it.
    * - FORMAT_ERROR
@@ -374,7 +381,7 @@ The STATUS bits:
    * - OVERFLOW
      - An accumulator overflowed in a PE whose sum the last layer drained.
    * - LOAD_ERROR
-     - A packet on ``s_axis`` was longer than 256 words since the last layer start or core reset. Read only, cleared by the next start.
+     - A packet on ``s_axis`` was longer than 256 words since the last layer start or core reset. Read only, cleared by the next start or a core reset, not by a fabric reset.
    * - WRITE_IGNORED
      - A write was ignored because a layer was running.
    * - CORE_RESET

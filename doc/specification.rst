@@ -3,8 +3,8 @@ Specification
 
 Iguana-SCA is a sparse convolution array for FP8 (E4M3) data. It is
 output-stationary: each of its eight tiles computes one output position
-for eight output channels, one channel in each of its processing elements
-(PEs), and keeps the sums in place until the layer ends. It runs at
+for six output channels, one channel in each of its six processing
+elements (PEs), and keeps the sums in place until the layer ends. It runs at
 1,066.67 MHz on ASAP7 and is built from two levels, the tile ``sca_tile``
 (hardened once, placed eight times) and the top ``sca_top``, which holds
 the eight fiber buffers (256 x 128 SRAMs), the feeders, the spine of
@@ -23,9 +23,9 @@ settings, and the feeders read the fibers, unpack them and send the
 elements to the tiles. Each PE merges its weight stream with its tile's
 activation stream, multiplies the pairs whose indices match and adds the
 products exactly into its accumulator. When all PEs of a tile have
-finished, the tile's drain converts the eight sums to FP8 and sends them
-as one 64-bit beat to the collector, which sends the layer's eight beats
-on ``m_axis``. DONE is set when the last beat has been accepted.
+finished, the tile's drain converts the six sums to FP8 and sends them
+to the collector, which packs the layer's 48 results into six 64-bit
+beats on ``m_axis``. DONE is set when the last beat has been accepted.
 
 Fiber format
 ------------
@@ -92,7 +92,8 @@ Weight stream k goes to PE k of every tile, and activation stream t to
 tile t, where one activation buffer serves all its PEs. A link carries
 up to two elements a cycle. The feeder of a weight stream keeps one
 credit counter for each tile, and sends an element only when all eight
-counters allow it. The activation feeder keeps one counter.
+counters allow it. With six weight streams, weight buffers 0 and 1 hold
+two streams each (channels 0 and 4, 1 and 5) and buffers 2 and 3 one. The activation feeder keeps one counter.
 
 Each stream crosses the spine through one register slice at each tile
 level that it passes, on the elements and on the returned credits. The
@@ -220,9 +221,9 @@ Tile
   its sum, so that no clear is lost.
 - The drain runs when ``r_done`` rises in a layer started without the
   accumulate bit. It reads one sum a cycle through a read register and
-  four stages (the four steps above), and packs the eight results into
-  the output register. The beat is 13 cycles after the last accumulator
-  update, which is the limit.
+  four stages (the four steps above), and packs the six results into
+  the output register. The beat is 11 cycles after the last accumulator
+  update (5 + P), within the limit of 13.
 
 Top
 ---
@@ -246,12 +247,15 @@ Top
   LOAD_ERROR.
 - Each ``sca_sram`` is one 256 x 128 single-port SRAM, shared by the
   loader and the feeders of its two streams.
-- The collector holds one beat for each tile and sends them in tile
-  order, with ``m_axis_tlast`` on tile 7's beat.
+- The collector holds every tile's results until they are sent, and
+  sends the six beats in order, with ``m_axis_tlast`` on the last.
+- The drain settings (scales, ReLU) go from the shadow registers to the
+  tiles' pin registers as ordinary single-cycle paths, because they are
+  static during a layer.
 
 Result packing. The results of a layer form one FP8 sequence, tile t and
-channel k at position 8t + k, packed eight to a beat, position 8i + j in
-bits [8j+7:8j] of beat i. So beat i is tile i's ``r_data``.
+channel k at position 6t + k, packed eight to a beat, position 8i + j in
+bits [8j+7:8j] of beat i. A layer gives six beats.
 
 Throughput
 ----------
@@ -259,7 +263,7 @@ Throughput
 With links that deliver one element per cycle on every stream, each PE
 makes one step per cycle. A dense layer, where every weight fiber and
 the activation fiber hold the same indices, matches at every step, so the
-array makes 64 effectual multiply-accumulates per cycle. The credit loop
+array's 48 PEs make 48 effectual multiply-accumulates per cycle. The credit loop
 and the buffer depths above keep the links delivering in that case. A
 buffer read gives six entries, and each SRAM serves two streams, so the
 SRAMs deliver up to three entries a cycle per stream.
@@ -331,6 +335,17 @@ response is OKAY and no register changes; ``s_axis_tready`` is low).
 Bus masters on these resets must wait those two cycles, as their own
 synchronizers do.
 
+Sizing
+------
+
+The number of PEs in a tile, ``PES_PER_TILE``, may be 6 to 10, and was
+set after the first synthesis of the tile to bring the tile nearest its
+planned 26,000 cells. With 8 PEs the tile synthesized to about 37,000
+cells, of which each PE took about 3,850 (its 16-element weight buffer
+and head registers most of it), so 6 PEs (about 29,000) came nearest.
+Throughput scales with it: 48 PEs make 48 multiply-accumulates per cycle
+at peak. The runs that measured this are listed in ``runs/``.
+
 Floorplan
 ---------
 
@@ -342,7 +357,7 @@ Floorplan
      - Content
    * - ``sca_tile``
      - about 55 um x 110 um
-     - 8 PEs, activation buffer, drain; every pin on the spine edge (east when not mirrored); signals on M1 to M6, power pins on M6
+     - 6 PEs, activation buffer, drain; every pin on the spine edge (east when not mirrored); signals on M1 to M6, power pins on M6
    * - ``sca_top``
      - about 170 um x 475 um
      - Spine about 50 um wide, north to south in the middle, with the eight SRAMs and the feeders; tiles 2p (west) and 2p+1 (east, mirrored) at level p, from south to north; at most 10 um between tiles; every port on the south edge; signals to M7, power on M7 to M9
