@@ -1,0 +1,10 @@
+run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area um2,cells,note
+001-tile-proto,2026-12-25,sca_tile,place,0.0714,0.0,0.0089,-,-,4443.3,27832,stand-in RTL (6063 flops) before the tile RTL compiled; ideal clocks
+002-tile-outline,2026-12-25,sca_tile,place,0.0172,0.0,0.0093,-,-,6490.4,43190,first tile RTL (7872 flops); die 76.140 x 152.280 um against about 55 x 110 planned
+003-tile-place,2026-12-25,sca_tile,place,0.0465,0.0,0.0104,-,-,6506.8,42509,tile RTL with 7984 flops; chains of 499; equivalence proved; own check 28 passed
+004-tile-scan-limit,2026-12-25,sca_tile,floorplan,-,-,-,-,-,-,-,tile RTL with 8004 flops; stitching stops: 8004 flops exceed 16 chains of 500
+005-tile-scan-limit,2026-12-25,sca_tile,place,0.0342,0.0,0.0092,-,-,6506.9,42723,same RTL as 004 with 501 flops a chain allowed to read timing; own check fails on the chain length
+006-top-rtl-first,2026-12-25,sca_top,place,-0.1567,-2.0551,0.0068,-,-,9516.7,65608,first top RTL (55266 own cells); tile stand-in 55 x 110 um; second global placement after the stitch; chains of 821 allowed
+007-top-single-place,2026-12-25,sca_top,place,-0.0886,-0.6593,0.0085,-,-,8939.7,59008,one timing-driven global placement before the stitch; level-3 weight feeder placed two levels south of its SRAM
+008-top-level-bands,2026-12-25,sca_top,place,0.0352,0.0,0.0071,-,-,8926.9,59121,global placement steered into level bands; 49208 own cells; own check fails on 14 chains of 821 flops
+009-top-tile-outline,2026-12-25,sca_top,place,-0.1984,-1.3633,0.0254,-,-,9076.2,61133,as 008 with a 76.14 x 152.28 um tile stand-in; die 212.328 x 644.220 um; func-mode scan_out paths fail
