@@ -8,3 +8,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 007-top-single-place,2026-12-25,sca_top,place,-0.0886,-0.6593,0.0085,-,-,8939.7,59008,one timing-driven global placement before the stitch; level-3 weight feeder placed two levels south of its SRAM
 008-top-level-bands,2026-12-25,sca_top,place,0.0352,0.0,0.0071,-,-,8926.9,59121,global placement steered into level bands; 49208 own cells; own check fails on 14 chains of 821 flops
 009-top-tile-outline,2026-12-25,sca_top,place,-0.1984,-1.3633,0.0254,-,-,9076.2,61133,as 008 with a 76.14 x 152.28 um tile stand-in; die 212.328 x 644.220 um; func-mode scan_out paths fail
+010-tile-pes,2026-12-25,sca_tile,synth,-,-,-,-,-,-,36960,trial synthesis with 8 PEs; PES_PER_TILE set to 6 (estimate 29300 cells)

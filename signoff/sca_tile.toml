@@ -23,3 +23,23 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Port budgets of the tile: 55% of the period outside, from the top's slice
+# flops over the spine (derived in constraints/sca_tile.sdc)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5156]
+output_ns = [0.0, 0.5156]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+against = "mean"
