@@ -2,7 +2,7 @@
 package sca_pkg;
 
   // array shape
-  localparam int PES_PER_TILE = 8;
+  localparam int PES_PER_TILE = 6;
   localparam int TILES = 8;
   localparam int LEVELS = 4;
 
@@ -23,8 +23,10 @@ package sca_pkg;
   localparam int ACC_FRAC = 18;
   localparam int PROD_W = 37;
 
-  // scan chains
+  // scan chains, the tiles' first
   localparam int TILE_SCAN_CHAINS = 16;
-  localparam int TOP_SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + 16;
+  localparam int TOP_CORE_CHAINS = 24;
+  localparam int TOP_FAB_CHAINS = 2;
+  localparam int TOP_SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + TOP_CORE_CHAINS + TOP_FAB_CHAINS;
 
 endpackage

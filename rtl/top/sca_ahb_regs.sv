@@ -1,11 +1,15 @@
 // Iguana-SCA control registers
-module sca_ahb_regs (
+module sca_ahb_regs
+  import sca_pkg::*;
+(
   input  logic             clk,
   input  logic             rst,
   input  logic             core_reset,
   input  logic             ahb_hsel,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0]      ahb_haddr,
   input  logic [1:0]       ahb_htrans,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic             ahb_hwrite,
   input  logic [2:0]       ahb_hsize,
   input  logic [31:0]      ahb_hwdata,
@@ -17,9 +21,9 @@ module sca_ahb_regs (
   output logic             accumulate,
   output logic             relu,
   output logic [7:0]       taps,
-  output logic [7:0][7:0]  wstart,
-  output logic [7:0][7:0]  astart,
-  output logic [7:0][31:0] scale,
+  output logic [PES_PER_TILE-1:0][7:0]  wstart,
+  output logic [TILES-1:0][7:0]         astart,
+  output logic [PES_PER_TILE-1:0][31:0] scale,
   output logic             start_request,
   input  logic             start_acknowledge,
   input  logic             done_request,
@@ -101,6 +105,13 @@ module sca_ahb_regs (
   assign size_ok = ahb_hsize == 3'b010;
   assign address_index = ahb_haddr[11:2];
 
+  // implemented channels of WSTART and SCALE
+  logic data_channel;
+  logic address_channel;
+
+  assign data_channel = 32'(data_index[2:0]) < PES_PER_TILE;
+  assign address_channel = 32'(address_index[2:0]) < PES_PER_TILE;
+
   // A START during a core reset is only known from the write data, so a CTRL
   // write in that state takes one wait state before its response.
   logic start_refused;
@@ -121,9 +132,9 @@ module sca_ahb_regs (
   logic             overflow_next;
   logic             write_ignored_next;
   logic [7:0]       taps_next;
-  logic [7:0][7:0]  wstart_next;
-  logic [7:0][7:0]  astart_next;
-  logic [7:0][31:0] scale_next;
+  logic [PES_PER_TILE-1:0][7:0]  wstart_next;
+  logic [TILES-1:0][7:0]         astart_next;
+  logic [PES_PER_TILE-1:0][31:0] scale_next;
   logic [31:0]      layer_cycles_next;
   logic [31:0]      mac_count_next;
   logic [31:0]      step_count_next;
@@ -197,7 +208,7 @@ module sca_ahb_regs (
         if (ahb_hwdata[7]) begin
           write_ignored_next = 1'b0;
         end
-      end else if (data_index == TAPS || data_index[9:3] == WSTART[9:3] || data_index[9:3] == ASTART[9:3] || data_index[9:3] == SCALE[9:3]) begin
+      end else if (data_index == TAPS || data_index[9:3] == ASTART[9:3] || (data_channel && (data_index[9:3] == WSTART[9:3] || data_index[9:3] == SCALE[9:3]))) begin
         if (busy) begin
           write_ignored_next = 1'b1;
         end else if (data_index == TAPS) begin
@@ -359,11 +370,11 @@ module sca_ahb_regs (
       read_value = mac_count_next;
     end else if (address_index == STEP_COUNT) begin
       read_value = step_count_next;
-    end else if (address_index[9:3] == WSTART[9:3]) begin
+    end else if (address_index[9:3] == WSTART[9:3] && address_channel) begin
       read_value = {24'd0, wstart_next[address_index[2:0]]};
     end else if (address_index[9:3] == ASTART[9:3]) begin
       read_value = {24'd0, astart_next[address_index[2:0]]};
-    end else if (address_index[9:3] == SCALE[9:3]) begin
+    end else if (address_index[9:3] == SCALE[9:3] && address_channel) begin
       read_value = scale_next[address_index[2:0]];
     end
   end

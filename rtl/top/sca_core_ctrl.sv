@@ -1,5 +1,7 @@
 // Iguana-SCA core side control
-module sca_core_ctrl (
+module sca_core_ctrl #(
+  parameter int COUNT_W = 6
+) (
   input  logic        clk,
   input  logic        core_rst,
   input  logic        fab_rst,
@@ -14,8 +16,8 @@ module sca_core_ctrl (
   output logic        load_open,
   output logic        collector_stop,
   input  logic        tiles_done,
-  input  logic [6:0]  step_sum,
-  input  logic [6:0]  match_sum,
+  input  logic [COUNT_W-1:0] step_sum,
+  input  logic [COUNT_W-1:0] match_sum,
   input  logic        overflow_beat,
   input  logic        feeder_error,
   input  logic        last_accepted,
@@ -72,6 +74,8 @@ module sca_core_ctrl (
   end
 
   // layer sequence
+  // The collector registers the accepted last beat, so a layer without the
+  // accumulate bit ends, and LAYER_CYCLES stops, one cycle after it.
   assign layer_end = running && (cfg_accumulate ? (since_start >= DONE_GUARD && tiles_done) : last_accepted);
 
   always_ff @(posedge clk) begin

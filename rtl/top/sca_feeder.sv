@@ -19,7 +19,6 @@ module sca_feeder
   output logic                   format_error
 );
 
-  localparam int SLOTS = 8;
   localparam int WORD_ENTRIES = 6;
 
   typedef struct packed {
@@ -47,11 +46,12 @@ module sca_feeder
   logic [INDEX_W-1:0] hand_index;
   logic [VALUE_W-1:0] hand_value;
 
-  // entry buffer and reads
-  entry_t             slot [SLOTS];
-  logic [2:0]         write_pointer;
-  logic [2:0]         read_pointer;
-  logic [3:0]         count;
+  // head entries, the word behind them and reads
+  entry_t             head [2];
+  logic [1:0]         head_count;
+  logic [125:0]       word;
+  logic               word_reserved;
+  logic [2:0]         word_position;
   logic [8:0]         address;
   logic               in_flight;
 
@@ -62,25 +62,45 @@ module sca_feeder
 
   assign format_error = error;
 
-  // Request a word only while a whole one fits behind the entries left.
-  assign read_request = running && !end_pending && !address[8] && !in_flight && (count <= 4'd2);
-  assign read_address = address[7:0];
+  // A word is read only into an empty word register, so it never waits for room.
+  logic word_empty;
+  logic landing;
 
-  // Split the arriving word. Its reserved bits travel with every entry, so
-  // that words read past the end of a stream never affect the count.
-  entry_t word_entry [WORD_ENTRIES];
-  logic   word_take;
+  assign word_empty = word_position == 3'(WORD_ENTRIES);
+  assign read_request = running && !end_pending && !address[8] && !in_flight && word_empty;
+  assign read_address = address[7:0];
+  assign landing = in_flight && running && !end_pending;
+
+  // next two entries behind the heads, from the arriving word or the held one
+  entry_t     fill [2];
+  logic [2:0] fill_count;
 
   always_comb begin
-    for (int e = 0; e < WORD_ENTRIES; e++) begin
-      word_entry[e].reserved = read_data[127] || read_data[126];
-      word_entry[e].last = read_data[120 + e];
-      word_entry[e].index = read_data[20*e + 8 +: INDEX_W];
-      word_entry[e].value = read_data[20*e +: VALUE_W];
-    end
-  end
+    logic [2:0] position;
 
-  assign word_take = in_flight && running && !end_pending;
+    for (int i = 0; i < 2; i++) begin
+      position = word_position + 3'(i);
+      if (landing) begin
+        fill[i].reserved = read_data[127] || read_data[126];
+        fill[i].last = read_data[120 + i];
+        fill[i].index = read_data[20*i + 8 +: INDEX_W];
+        fill[i].value = read_data[20*i +: VALUE_W];
+      end else begin
+        fill[i].reserved = word_reserved;
+        fill[i].last = 1'b0;
+        fill[i].index = '0;
+        fill[i].value = '0;
+        for (int e = 0; e < WORD_ENTRIES; e++) begin
+          if (position == 3'(e)) begin
+            fill[i].last = word[120 + e];
+            fill[i].index = word[20*e + 8 +: INDEX_W];
+            fill[i].value = word[20*e +: VALUE_W];
+          end
+        end
+      end
+    end
+    fill_count = landing ? 3'(WORD_ENTRIES) : 3'(WORD_ENTRIES) - word_position;
+  end
 
   // check credits
   logic allow_one;
@@ -143,8 +163,8 @@ module sca_feeder
     logic b_zero;
     logic b_above;
 
-    a = slot[read_pointer];
-    b = slot[read_pointer + 3'd1];
+    a = head[0];
+    b = head[1];
 
     // first entry against the element in hand
     a_zero = a.value[6:0] == '0;
@@ -189,11 +209,11 @@ module sca_feeder
     // One entry releases at most two elements, two entries at most four.
     too_many = (candidate_valid[0] && candidate_valid[1] && (candidate_valid[2] || candidate_valid[3])) ||
                (candidate_valid[2] && candidate_valid[3] && (candidate_valid[0] || candidate_valid[1]));
-    take_one = running && !end_pending && (count != '0) && !a.reserved && (room != '0);
-    take_two = take_one && (count >= 4'd2) && !b.reserved && !a_final && !too_many;
+    take_one = running && !end_pending && (head_count != '0) && !a.reserved && (room != '0);
+    take_two = take_one && head_count[1] && !b.reserved && !a_final && !too_many;
 
     // A reserved word, or the end of the buffer, cuts the stream when it is reached.
-    cut = running && !end_pending && ((count != '0 && a.reserved) || (count == '0 && !in_flight && address[8])) && (!hand_valid || room != '0);
+    cut = running && !end_pending && ((head_count != '0 && a.reserved) || (head_count == '0 && word_empty && !in_flight && address[8])) && (!hand_valid || room != '0);
     send_end = running && end_pending && (room != '0);
   end
 
@@ -333,27 +353,59 @@ module sca_feeder
     end
   end
 
-  // entry buffer pointers
+  // refill the heads
+  logic [1:0] taken;
+  entry_t     queue [3];
+  logic [1:0] count_after [3];
+  logic [2:0] position_after [3];
+
+  assign taken = take_two ? 2'd2 : take_one ? 2'd1 : 2'd0;
+
+  // Work out every outcome before the take is known, so that it only picks one of three.
+  always_comb begin
+    logic [2:0] wanted;
+    logic [2:0] used;
+
+    queue[0] = (head_count != '0) ? head[0] : fill[0];
+    queue[1] = head_count[1] ? head[1] : (head_count[0] ? fill[0] : fill[1]);
+    queue[2] = head_count[1] ? fill[0] : fill[1];
+
+    for (int n = 0; n < 3; n++) begin
+      wanted = 3'd2 - 3'(head_count) + 3'(n);
+      used = (fill_count < wanted) ? fill_count : wanted;
+      count_after[n] = 2'(3'(head_count) - 3'(n) + used);
+      position_after[n] = landing ? used : word_position + used;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken == 2'd0) begin
+      head[0] <= queue[0];
+      head[1] <= queue[1];
+    end else if (taken == 2'd1) begin
+      head[0] <= queue[1];
+      head[1] <= queue[2];
+    end else begin
+      head[0] <= fill[0];
+      head[1] <= fill[1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
+      head_count <= '0;
+      word_position <= 3'(WORD_ENTRIES);
     end else begin
-      if (word_take) begin
-        write_pointer <= write_pointer + 3'(WORD_ENTRIES);
-      end
-      read_pointer <= read_pointer + (take_two ? 3'd2 : take_one ? 3'd1 : 3'd0);
-      count <= count + (word_take ? 4'(WORD_ENTRIES) : 4'd0) - (take_two ? 4'd2 : take_one ? 4'd1 : 4'd0);
+      head_count <= count_after[taken];
+      word_position <= position_after[taken];
     end
   end
 
   // land the word
   always_ff @(posedge clk) begin
-    if (word_take) begin
-      for (int e = 0; e < WORD_ENTRIES; e++) begin
-        slot[write_pointer + 3'(e)] <= word_entry[e];
-      end
+    if (landing) begin
+      word <= read_data[125:0];
+      word_reserved <= read_data[127] || read_data[126];
     end
   end
 

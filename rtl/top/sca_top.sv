@@ -27,13 +27,16 @@ module sca_top
   output logic         ahb_hresp,
   output logic         irq,
   input  logic         scan_en,
-  input  logic [143:0] scan_in,
-  output logic [143:0] scan_out
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [TOP_SCAN_CHAINS-1:0] scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [TOP_SCAN_CHAINS-1:0] scan_out
 );
 
   localparam int P = PES_PER_TILE;
   localparam int LINK_W = 2 + 2 * ELEM_W;
   localparam int RESULT_W = 3 + 8 * P;
+  localparam int COUNT_W = $clog2(TILES * P + 1);
 
   // reset synchronizers, each pin into both domains
   logic core_rst_core_n;
@@ -78,9 +81,9 @@ module sca_top
   logic             settings_accumulate;
   logic             settings_relu;
   logic [7:0]       settings_taps;
-  logic [7:0][7:0]  settings_wstart;
-  logic [7:0][7:0]  settings_astart;
-  logic [7:0][31:0] settings_scale;
+  logic [P-1:0][7:0]     settings_wstart;
+  logic [TILES-1:0][7:0] settings_astart;
+  logic [P-1:0][31:0]    settings_scale;
   logic             start_request;
   logic             start_acknowledge;
   logic             done_request;
@@ -134,13 +137,15 @@ module sca_top
   logic       load_open;
   logic       collector_stop;
   logic       tiles_done;
-  logic [6:0] step_sum;
-  logic [6:0] match_sum;
+  logic [COUNT_W-1:0] step_sum;
+  logic [COUNT_W-1:0] match_sum;
   logic       overflow_beat;
   logic       feeder_error;
   logic       last_accepted;
 
-  sca_core_ctrl u_ctrl (
+  sca_core_ctrl #(
+    .COUNT_W (COUNT_W)
+  ) u_ctrl (
     .clk                 (core_clk),
     .core_rst            (core_rst),
     .fab_rst             (fab_rst_in_core),
@@ -171,6 +176,17 @@ module sca_top
     .overflow            (core_overflow)
   );
 
+  // drain settings, copied at the start and passed north one register per level
+  logic             shadow_relu;
+  logic [32*P-1:0]  shadow_scale;
+
+  always_ff @(posedge core_clk) begin
+    if (copy) begin
+      shadow_relu <= settings_relu;
+      shadow_scale <= settings_scale;
+    end
+  end
+
   // fiber loader
   logic         load_valid;
   logic [2:0]   load_dest;
@@ -198,10 +214,10 @@ module sca_top
   // spine signals, indexed by level
   logic                    level_rst [LEVELS];
   logic                    level_cfg_start [LEVELS];
-  logic                    level_feed_start [LEVELS];
   logic                    level_accumulate [LEVELS];
   logic                    level_relu [LEVELS];
   logic [32*P-1:0]         level_scale [LEVELS];
+  logic                    level_feed_start [LEVELS];
   logic [TAP_W-1:0]        level_taps [LEVELS];
   logic [7:0]              level_wstart [LEVELS][P];
   logic [7:0]              level_astart [LEVELS][TILES];
@@ -212,8 +228,8 @@ module sca_top
   logic [LINK_W-1:0]       weight_link [LEVELS][P];
   logic [1:0]              weight_credit [LEVELS][P][TILES];
   logic [RESULT_W-1:0]     result [LEVELS][TILES];
-  logic [6:0]              level_step_sum [LEVELS];
-  logic [6:0]              level_match_sum [LEVELS];
+  logic [COUNT_W-1:0]      level_step_sum [LEVELS];
+  logic [COUNT_W-1:0]      level_match_sum [LEVELS];
   logic                    level_error [LEVELS];
 
   // per tile and per stream signals
@@ -238,14 +254,15 @@ module sca_top
         level_rst[0] <= datapath_rst;
         level_cfg_start[0] <= cfg_start;
         level_feed_start[0] <= feed_start;
-        level_accumulate[0] <= cfg_accumulate;
       end
+
+      assign level_accumulate[0] = cfg_accumulate;
+      assign level_relu[0] = shadow_relu;
+      assign level_scale[0] = shadow_scale;
 
       // Settings are held on the fabric side while BUSY, so the copy is their only capture.
       always_ff @(posedge core_clk) begin
         if (copy) begin
-          level_relu[0] <= settings_relu;
-          level_scale[0] <= settings_scale;
           level_taps[0] <= settings_taps;
           for (int k = 0; k < P; k++) begin
             level_wstart[0][k] <= settings_wstart[k];
@@ -264,10 +281,10 @@ module sca_top
       always_ff @(posedge core_clk) begin
         level_rst[p] <= level_rst[p-1];
         level_cfg_start[p] <= level_cfg_start[p-1];
-        level_feed_start[p] <= level_feed_start[p-1];
         level_accumulate[p] <= level_accumulate[p-1];
         level_relu[p] <= level_relu[p-1];
         level_scale[p] <= level_scale[p-1];
+        level_feed_start[p] <= level_feed_start[p-1];
         level_taps[p] <= level_taps[p-1];
         level_write_dest[p] <= level_write_dest[p-1];
         level_write_address[p] <= level_write_address[p-1];
@@ -306,7 +323,9 @@ module sca_top
 
     // buffers of this level
     logic [1:0]   weight_request;
+    // verilator lint_off UNUSEDSIGNAL
     logic [1:0]   weight_grant;
+    // verilator lint_on UNUSEDSIGNAL
     logic [7:0]   weight_address [2];
     logic         weight_ce;
     logic         weight_we;
@@ -372,28 +391,33 @@ module sca_top
       .rdata (activation_rdata)
     );
 
-    // feeders of weight streams p and p+4 and activation streams 2p and 2p+1
+    // feeders of weight streams p and p+4, where they exist, and activation streams 2p and 2p+1
     for (genvar j = 0; j < 2; j++) begin : g_feeder
       localparam int K = p + LEVELS * j;
       localparam int T = 2 * p + j;
 
-      sca_feeder #(
-        .CONSUMERS (TILES)
-      ) u_weight (
-        .clk          (core_clk),
-        .rst          (level_rst[p]),
-        .start        (level_feed_start[p]),
-        .start_word   (level_wstart[p][K]),
-        .taps         (level_taps[p]),
-        .read_request (weight_request[j]),
-        .read_address (weight_address[j]),
-        .read_grant   (weight_grant[j]),
-        .read_data    (weight_rdata),
-        .link_valid   (weight_feed[K][1:0]),
-        .link_data    (weight_feed[K][LINK_W-1:2]),
-        .credit       (weight_feed_credit[K]),
-        .format_error (weight_error[K])
-      );
+      if (K < P) begin : g_weight
+        sca_feeder #(
+          .CONSUMERS (TILES)
+        ) u_weight (
+          .clk          (core_clk),
+          .rst          (level_rst[p]),
+          .start        (level_feed_start[p]),
+          .start_word   (level_wstart[p][K]),
+          .taps         (level_taps[p]),
+          .read_request (weight_request[j]),
+          .read_address (weight_address[j]),
+          .read_grant   (weight_grant[j]),
+          .read_data    (weight_rdata),
+          .link_valid   (weight_feed[K][1:0]),
+          .link_data    (weight_feed[K][LINK_W-1:2]),
+          .credit       (weight_feed_credit[K]),
+          .format_error (weight_error[K])
+        );
+      end else begin : g_no_weight
+        assign weight_request[j] = 1'b0;
+        assign weight_address[j] = '0;
+      end
 
       sca_feeder #(
         .CONSUMERS (1)
@@ -509,7 +533,7 @@ module sca_top
           assign result_in = result[p+1][t];
         end
 
-        // Level 0 keeps every tile's beat for the collector until the next one.
+        // Level 0 holds every tile's results for the collector until the next layer's arrive.
         sca_slice #(
           .WIDTH   (RESULT_W),
           .CONTROL (3),
@@ -526,40 +550,53 @@ module sca_top
     end
 
     // step and match counts of this level added to those from the north
-    logic [6:0] step_in;
-    logic [6:0] match_in;
-    logic       error_in;
+    localparam int OWN_W = $clog2(2 * P + 1);
+    localparam int SUM_W = $clog2(2 * P * (LEVELS - p) + 1);
+    logic [SUM_W-1:0] step_total;
+    logic [SUM_W-1:0] match_total;
+    logic [SUM_W-1:0] step_in;
+    logic [SUM_W-1:0] match_in;
+    logic             error_in;
 
     always_comb begin
-      if (p == LEVELS - 1) begin
-        step_in = '0;
-        match_in = '0;
-        error_in = 1'b0;
-      end else begin
-        step_in = level_step_sum[(p+1) % LEVELS];
-        match_in = level_match_sum[(p+1) % LEVELS];
-        error_in = level_error[(p+1) % LEVELS];
-      end
+      logic [OWN_W-1:0] step_own;
+      logic [OWN_W-1:0] match_own;
+
+      step_own = '0;
+      match_own = '0;
       for (int j = 0; j < 2; j++) begin
         for (int k = 0; k < P; k++) begin
-          step_in = step_in + 7'(tile_step[2*p + j][k]);
-          match_in = match_in + 7'(tile_match[2*p + j][k]);
+          step_own = step_own + OWN_W'(tile_step[2*p + j][k]);
+          match_own = match_own + OWN_W'(tile_match[2*p + j][k]);
         end
       end
-      error_in = error_in || weight_error[p] || weight_error[p + LEVELS] || activation_error[2*p] || activation_error[2*p + 1];
+      step_in = SUM_W'(step_own);
+      match_in = SUM_W'(match_own);
+      error_in = activation_error[2*p] || activation_error[2*p + 1];
+      for (int k = p; k < P; k += LEVELS) begin
+        error_in = error_in || weight_error[k];
+      end
+      if (p < LEVELS - 1) begin
+        step_in = step_in + SUM_W'(level_step_sum[(p+1) % LEVELS]);
+        match_in = match_in + SUM_W'(level_match_sum[(p+1) % LEVELS]);
+        error_in = error_in || level_error[(p+1) % LEVELS];
+      end
     end
 
     always_ff @(posedge core_clk) begin
       if (level_rst[p]) begin
-        level_step_sum[p] <= '0;
-        level_match_sum[p] <= '0;
+        step_total <= '0;
+        match_total <= '0;
         level_error[p] <= 1'b0;
       end else begin
-        level_step_sum[p] <= step_in;
-        level_match_sum[p] <= match_in;
+        step_total <= step_in;
+        match_total <= match_in;
         level_error[p] <= error_in;
       end
     end
+
+    assign level_step_sum[p] = COUNT_W'(step_total);
+    assign level_match_sum[p] = COUNT_W'(match_total);
   end
 
   // tiles: 2p west and 2p+1 east at level p
@@ -608,15 +645,15 @@ module sca_top
   assign scan_out[TOP_SCAN_CHAINS-1:TILES*TILE_SCAN_CHAINS] = '0;
 
   // south end of the spine
-  logic [TILES-1:0]          beat_valid;
-  logic [TILES-1:0][8*P-1:0] beat_data;
+  logic [TILES-1:0]          result_valid;
+  logic [TILES-1:0][8*P-1:0] result_data;
 
   always_comb begin
     tiles_done = 1'b1;
     overflow_beat = 1'b0;
     for (int t = 0; t < TILES; t++) begin
-      beat_valid[t] = result[0][t][0];
-      beat_data[t] = result[0][t][RESULT_W-1:3];
+      result_valid[t] = result[0][t][0];
+      result_data[t] = result[0][t][RESULT_W-1:3];
       tiles_done = tiles_done && result[0][t][2];
       overflow_beat = overflow_beat || (result[0][t][0] && result[0][t][1]);
     end
@@ -631,8 +668,8 @@ module sca_top
     .clk           (core_clk),
     .rst           (datapath_rst),
     .stop          (collector_stop),
-    .beat_valid    (beat_valid),
-    .beat_data     (beat_data),
+    .result_valid  (result_valid),
+    .result_data   (result_data),
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready),
     .m_axis_tdata  (m_axis_tdata),
