@@ -81,7 +81,7 @@ set_output_delay {*}$fab_outside -max 1250 $ahb_outputs
 set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 
 # Scan ports
-# Chains 142 and 143 shift on fab_clk and the rest on core_clk. In shift the
+# Chains 152 and 153 shift on fab_clk and the rest on core_clk. In shift the
 # tester gets half of each period outside. In func the scan ports carry nothing
 # of use, so they get a token 10 ps outside, which leaves the whole cycle to the
 # wires between the south edge and the northern tiles. scan_en is held by case
@@ -90,14 +90,14 @@ set core_scan_budget [expr {$mode eq "shift" ? 0.5 * $core_period : 10}]
 set fab_scan_budget [expr {$mode eq "shift" ? 0.5 * $fab_period : 10}]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 142} {incr chain} {
+for {set chain 0} {$chain < 152} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
-set fab_scan_in [get_ports {scan_in[142] scan_in[143]}]
-set fab_scan_out [get_ports {scan_out[142] scan_out[143]}]
+set fab_scan_in [get_ports {scan_in[152] scan_in[153]}]
+set fab_scan_out [get_ports {scan_out[152] scan_out[153]}]
 set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out

@@ -249,9 +249,9 @@ Top
   loader and the feeders of its two streams.
 - The collector holds every tile's results until they are sent, and
   sends the six beats in order, with ``m_axis_tlast`` on the last.
-- The drain settings (scales, ReLU) go from the shadow registers to the
-  tiles' pin registers as ordinary single-cycle paths, because they are
-  static during a layer.
+- The drain settings (scales, ReLU and the accumulate bit) go north from
+  the shadow registers through one register per level, like ``cfg_start``,
+  and are timed as ordinary single-cycle paths.
 
 Result packing. The results of a layer form one FP8 sequence, tile t and
 channel k at position 6t + k, packed eight to a beat, position 8i + j in

@@ -22,7 +22,7 @@ SCAN_CHAINS = 16
 SCAN_CHAIN_LIMIT = 500
 SLVT_LIMIT_PCT = 28.0
 BUFFERS = re.compile(r"^(BUF|HB)")
-INVERTERS = re.compile(r"^INV")
+INVERTERS = re.compile(r"^(INV|CKINV)")
 
 
 class Check:

@@ -128,6 +128,11 @@ def reaches(nets, pin_net, components, start, goal):
             master = components.get(instance, {}).get("master", "")
             if instance == "PIN" or pin != "A":
                 continue
+            if instance.startswith("scan_gate_") and master.startswith("AND2"):
+                output = pin_net.get((instance, "Y"))
+                if output:
+                    todo.append((output, inverted))
+                continue
             if BUFFERS.match(master) or INVERTERS.match(master):
                 output = pin_net.get((instance, "Y"))
                 if output:

@@ -33,7 +33,7 @@ export TOP_BUMP_PITCH = 40
 export TOP_BUMP_OFFSET = 5
 
 # Scan
-export TOP_CORE_CHAINS = 14
+export TOP_CORE_CHAINS = 24
 export TOP_FAB_CHAINS = 2
 export TOP_FIRST_CHAIN = 128
 export TOP_SCAN_MAX_LENGTH = 500

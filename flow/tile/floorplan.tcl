@@ -57,8 +57,9 @@ proc bus_bits {name width} {
     }
     return $bits
 }
+set pes [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {r_step\[*}]]
 set order {}
-for {set pe 0} {$pe < 8} {incr pe} {
+for {set pe 0} {$pe < $pes} {incr pe} {
     foreach bit [list [expr {2 * $pe}] [expr {2 * $pe + 1}]] {
         lappend order "w_valid\[$bit\]"
     }
@@ -70,8 +71,8 @@ for {set pe 0} {$pe < 8} {incr pe} {
     }
 }
 lappend order {*}[bus_bits a_valid 2] {*}[bus_bits a_data 60] {*}[bus_bits a_credit 2]
-lappend order core_clk core_rst_n cfg_start cfg_accumulate cfg_relu {*}[bus_bits cfg_scale 256]
-lappend order r_valid {*}[bus_bits r_data 64] r_overflow r_done {*}[bus_bits r_step 8] {*}[bus_bits r_match 8]
+lappend order core_clk core_rst_n cfg_start cfg_accumulate cfg_relu {*}[bus_bits cfg_scale [expr {32 * $pes}]]
+lappend order r_valid {*}[bus_bits r_data [expr {8 * $pes}]] r_overflow r_done {*}[bus_bits r_step $pes] {*}[bus_bits r_match $pes]
 lappend order scan_en
 for {set chain 0} {$chain < 16} {incr chain} {
     lappend order "scan_in\[$chain\]" "scan_out\[$chain\]"

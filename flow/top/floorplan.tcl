@@ -193,7 +193,7 @@ lappend groups [list ahb_hsel {*}[bus_bits ahb_haddr 12] {*}[bus_bits ahb_htrans
 lappend groups [list irq]
 lappend groups [list core_clk core_rst_n fab_clk fab_rst_n]
 set scan [list scan_en]
-for {set chain 0} {$chain < 144} {incr chain} {
+for {set chain 0} {$chain < 154} {incr chain} {
     lappend scan "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 lappend groups $scan

@@ -163,7 +163,7 @@ foreach region [$block getRegions] {
 # The cells are not placed again after stitching, because a second global
 # placement with the scan nets pulled spine registers of the far levels back to
 # the south end. The top's own chains follow the tiles' 128: core_clk flops on
-# 128 to 141 and fab_clk flops on 142 and 143.
+# 128 to 151 and fab_clk flops on 152 and 153.
 set chains $::env(RESULTS)/scan_chains.txt
 set report [open $chains w]
 puts $report "# SDFH has QN only: every flop inverts the shifted bit."
@@ -192,6 +192,35 @@ set core_chains $::env(TOP_CORE_CHAINS)
 set fab_chains $::env(TOP_FAB_CHAINS)
 stitch_scan_chains core_clk $first $core_chains [chain_length core_clk $core_chains] $pattern $chains
 stitch_scan_chains fab_clk [expr {$first + $core_chains}] $fab_chains [chain_length fab_clk $fab_chains] $pattern $chains
+
+# Gate every scan output with scan_en
+# In func mode the chains' last flops are ordinary registers up to 550 um from
+# the south edge. An AND with scan_en holds each scan_out low there, so no
+# functional path runs to these ports and they stop toggling outside test.
+set block [ord::get_db_block]
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set enable_net [[$block findBTerm scan_en] getNet]
+set gated 0
+foreach term [$block getBTerms] {
+    set name [$term getName]
+    if {![string match {scan_out\[*\]} $name]} {
+        continue
+    }
+    set chain_net [$term getNet]
+    $term disconnect
+    set index [string range $name 9 end-1]
+    set gate [odb::dbInst_create $block $and_master "scan_gate_$index"]
+    set port_net [odb::dbNet_create $block "scan_gate_out_$index"]
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm Y] connect $port_net
+    $term connect $port_net
+    set box [[lindex [$term getBPins] 0] getBBox]
+    $gate setLocation [$box xMin] [[$block getCoreArea] yMin]
+    $gate setPlacementStatus PLACED
+    incr gated
+}
+flow_note "$gated scan outputs gated by scan_en"
 global_connect
 check_supplies
 
