@@ -9,3 +9,6 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 008-top-level-bands,2026-12-25,sca_top,place,0.0352,0.0,0.0071,-,-,8926.9,59121,global placement steered into level bands; 49208 own cells; own check fails on 14 chains of 821 flops
 009-top-tile-outline,2026-12-25,sca_top,place,-0.1984,-1.3633,0.0254,-,-,9076.2,61133,as 008 with a 76.14 x 152.28 um tile stand-in; die 212.328 x 644.220 um; func-mode scan_out paths fail
 010-tile-pes,2026-12-25,sca_tile,synth,-,-,-,-,-,-,36960,trial synthesis with 8 PEs; PES_PER_TILE set to 6 (estimate 29300 cells)
+011-tile-six-pes,2026-12-25,sca_tile,place,0.0243,0.0,0.0104,-,-,5095.9,33750,PES_PER_TILE 6: synthesis 30964 cells and 6240 flops; die 67.230 x 134.460 um; 16 chains of 390; equivalence proved; own check 30 passed
+012-top-six-pes,2026-12-25,sca_top,place,-0.8558,-77.2439,0.0076,-,-,8212.1,60756,six-PE top on the real tile views; drain settings sent in one cycle up the spine miss by 856 ps; die 194.508 x 572.940 um
+013-top-level-settings,2026-12-25,sca_top,place,-0.0257,-0.2325,0.0090,-,-,8439.6,60444,drain settings registered per level and scan outputs gated by scan_en; 36557 own cells and 9942 flops after synthesis; worst path s_axis into the loader's word count

@@ -12,10 +12,14 @@ foreach lef [split [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) :
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells, macros and pins, and leave out the power grid and wires
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
+# Drop the power grid from the picture, which would hide the cells
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+    }
+}
 
 # Write the picture at a fixed width
 set width $::env(PICTURE_WIDTH)
