@@ -24,7 +24,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=taps",
-      "+test=latency",
+      "+test=workload",
       "+test=results",
       "+test=backtoback",
       "+test=accumulate",

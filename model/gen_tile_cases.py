@@ -14,7 +14,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import sca_model as model  # noqa: E402
 
 OUTPUT = ROOT / "tests" / "cases" / "tile"
-PES = 8
+PES = model.PES
 ACTIVATION = PES
 MAX_ENTRIES = 1536
 MAX_RECORDS = 32768
@@ -336,74 +336,76 @@ class CaseFile:
 
 # Test: compare steps per tap
 
+def tap_layers(case, items, **options):
+    """Give each PE one (name, steps, activation fiber, weight fiber) in a tap of its own."""
+    for first in range(0, len(items), PES):
+        group = items[first:first + PES]
+        activation = [[] for _ in range(PES)]
+        weights = empty_weights(PES)
+        cases = {}
+        for pe, (name, steps, a_fiber, w_fiber) in enumerate(group):
+            activation[pe] = a_fiber
+            weights[pe][pe] = w_fiber
+            cases[pe] = (name, steps)
+        case.add(Layer(activation, weights, cases=cases, **options))
+
+
 def taps_case():
     rng = random.Random(101)
     case = CaseFile("taps", "compare steps per tap on r_step")
 
     # give each PE one fixed case
-    taps = 8
-    activation = [[] for _ in range(taps)]
-    weights = empty_weights(taps)
     shared = sorted(rng.sample(range(4096), 12))
-    activation[0] = [(index, rng.choice(MODERATE_CODES)) for index in shared]
-    weights[0][0] = [(index, rng.choice(MODERATE_CODES)) for index in shared]
-    activation[1] = [(2 * i, rng.choice(MODERATE_CODES)) for i in range(20)]
-    weights[1][1] = [(2 * i + 1, rng.choice(MODERATE_CODES)) for i in range(20)]
-    activation[2] = [(5, e4m3(1))]
-    weights[2][2] = [(9, e4m3(1))]
-    weights[3][3] = random_fiber(rng, 1)
-    weights[4][4] = random_fiber(rng, 5)
-    weights[5][5] = random_fiber(rng, 100)
-    activation[6], weights[6][6] = overlapping_pair(rng, 15, 9, 4)
-    activation[7], weights[7][7] = overlapping_pair(rng, 6, 22, 5)
-    cases = {0: ("match12", 12), 1: ("disjoint20", 39), 2: ("unmatched1", 1),
-             3: ("empty_a_w1", 0), 4: ("empty_a_w5", 0), 5: ("empty_a_w100", 0),
-             6: ("random_a15_w9", None), 7: ("random_a6_w22", None)}
-    case.add(Layer(activation, weights, cases=cases))
+    items = [
+        ("match12", 12, [(index, rng.choice(MODERATE_CODES)) for index in shared],
+         [(index, rng.choice(MODERATE_CODES)) for index in shared]),
+        ("disjoint20", 39, [(2 * i, rng.choice(MODERATE_CODES)) for i in range(20)],
+         [(2 * i + 1, rng.choice(MODERATE_CODES)) for i in range(20)]),
+        ("unmatched1", 1, [(5, e4m3(1))], [(9, e4m3(1))]),
+        ("empty_a_w1", 0, [], random_fiber(rng, 1)),
+        ("empty_a_w5", 0, [], random_fiber(rng, 5)),
+        ("empty_a_w100", 0, [], random_fiber(rng, 100)),
+        ("random_a15_w9", None) + overlapping_pair(rng, 15, 9, 4),
+        ("random_a6_w22", None) + overlapping_pair(rng, 6, 22, 5),
+    ]
+    tap_layers(case, items)
 
     # pair random fibers
-    activation = [[] for _ in range(taps)]
-    weights = empty_weights(taps)
-    cases = {}
-    for pe in range(PES):
+    items = []
+    for _ in range(PES):
         a_count = rng.randint(1, 30)
         w_count = rng.randint(1, 30)
         common = rng.randint(0, min(a_count, w_count))
-        activation[pe], weights[pe][pe] = overlapping_pair(rng, a_count, w_count, common, span=256)
-        cases[pe] = (f"random_a{a_count}_w{w_count}", None)
-    case.add(Layer(activation, weights, gap=0, cases=cases))
+        items.append((f"random_a{a_count}_w{w_count}", None)
+                     + overlapping_pair(rng, a_count, w_count, common, span=256))
+    tap_layers(case, items, gap=0)
 
     # vary the shape of the overlap
-    activation = [[] for _ in range(taps)]
-    weights = empty_weights(taps)
     shared = sorted(rng.sample(range(4096), 40))
-    activation[0] = [(index, rng.choice(MODERATE_CODES)) for index in shared]
-    weights[0][0] = [(index, rng.choice(MODERATE_CODES)) for index in shared]
-    activation[1] = random_fiber(rng, 24, indices=range(100))
-    weights[1][1] = sorted(rng.sample(activation[1], 7))
-    weights[2][2] = random_fiber(rng, 24, indices=range(100))
-    activation[2] = sorted(rng.sample(weights[2][2], 7))
-    activation[3] = random_fiber(rng, 5, indices=range(0, 10))
-    weights[3][3] = random_fiber(rng, 5, indices=range(10, 20))
-    activation[4] = random_fiber(rng, 5, indices=range(10, 20))
-    weights[4][4] = random_fiber(rng, 5, indices=range(0, 10))
-    activation[5] = [(2 * i, e4m3(2)) for i in range(10)] + [(50, e4m3(1))]
-    weights[5][5] = [(2 * i + 1, e4m3(2)) for i in range(10)] + [(50, e4m3(-1))]
-    activation[6] = [(3, e4m3(1))] + [(10 + 2 * i, e4m3(1)) for i in range(10)]
-    weights[6][6] = [(3, e4m3(1))] + [(11 + 2 * i, e4m3(1)) for i in range(10)]
-    activation[7] = random_fiber(rng, 9)
-    cases = {0: ("match40", 40), 1: ("a24_covers_w7", None), 2: ("w24_covers_a7", None),
-             3: ("a_before_w", 5), 4: ("w_before_a", 5), 5: ("last_common", 21),
-             6: ("first_common", 20), 7: ("empty_w_a9", 0)}
-    case.add(Layer(activation, weights, scales=[fp32(0.25)] * PES, gap=1, cases=cases))
+    covering_a = random_fiber(rng, 24, indices=range(100))
+    covering_w = random_fiber(rng, 24, indices=range(100))
+    items = [
+        ("match40", 40, [(index, rng.choice(MODERATE_CODES)) for index in shared],
+         [(index, rng.choice(MODERATE_CODES)) for index in shared]),
+        ("a24_covers_w7", None, covering_a, sorted(rng.sample(covering_a, 7))),
+        ("w24_covers_a7", None, sorted(rng.sample(covering_w, 7)), covering_w),
+        ("a_before_w", 5, random_fiber(rng, 5, indices=range(0, 10)), random_fiber(rng, 5, indices=range(10, 20))),
+        ("w_before_a", 5, random_fiber(rng, 5, indices=range(10, 20)), random_fiber(rng, 5, indices=range(0, 10))),
+        ("last_common", 21, [(2 * i, e4m3(2)) for i in range(10)] + [(50, e4m3(1))],
+         [(2 * i + 1, e4m3(2)) for i in range(10)] + [(50, e4m3(-1))]),
+        ("first_common", 20, [(3, e4m3(1))] + [(10 + 2 * i, e4m3(1)) for i in range(10)],
+         [(3, e4m3(1))] + [(11 + 2 * i, e4m3(1)) for i in range(10)]),
+        ("empty_w_a9", 0, random_fiber(rng, 9), []),
+    ]
+    tap_layers(case, items, scales=[fp32(0.25)] * PES, gap=1)
     return case
 
 
 # Test: cycle figures at the pins
 
-def latency_case():
+def workload_case():
     rng = random.Random(202)
-    case = CaseFile("latency", "latencies of the tile timing table")
+    case = CaseFile("workload", "latencies of the tile timing table and a sustained dense layer")
 
     def dense(count):
         indices = sorted(rng.sample(range(4096), count))
@@ -425,6 +427,10 @@ def latency_case():
     case.add(Layer(activation, weights, accumulate=True, gap=0, latency=True))
     activation, weights = dense(17)
     case.add(Layer(activation, weights, scales=[fp32(2.0 ** -4)] * PES, gap=0, latency=True))
+
+    # keep every PE matching at one step a cycle
+    activation, weights = dense(1000)
+    case.add(Layer(activation, weights, scales=[fp32(2.0 ** -10)] * PES, gap=0, latency=True))
     return case
 
 
@@ -436,8 +442,19 @@ def results_case():
     tiny = e4m3(2.0 ** -9)
 
     def layer(channels, scales, relu, expect=None, extra_activation=(), gap=3):
-        activation, weights = product_fibers(channels, extra_activation)
-        case.add(Layer(activation, weights, scales=scales, relu=relu, gap=gap, expect=expect))
+        expect = expect or {}
+        for first in range(0, len(channels), PES):
+            group = channels[first:first + PES]
+            group_scales = scales[first:first + PES]
+            padding = PES - len(group)
+            group = group + [[]] * padding
+            group_scales = group_scales + [ONE] * padding
+            group_expect = {channel - first: code for channel, code in expect.items()
+                            if first <= channel < first + PES}
+            group_expect.update({pe: 0x00 for pe in range(PES - padding, PES)})
+            activation, weights = product_fibers(group, extra_activation)
+            case.add(Layer(activation, weights, scales=group_scales, relu=relu, gap=gap,
+                           expect=group_expect))
 
     # check ties, saturation and the subnormal grid
     channels = [
@@ -587,14 +604,14 @@ def accumulate_case():
 
     # keep a NaN through an accumulate pass
     channels = [random_products(rng, 3, MODERATE_CODES) for _ in range(PES)]
-    channels[6] = [(NAN_A, e4m3(1))]
+    channels[5] = [(NAN_A, e4m3(1))]
     activation, weights = product_fibers(channels)
     case.add(Layer(activation, weights, accumulate=True, gap=1))
 
     # drain with idle PEs
     activation = [random_fiber(rng, 10, indices=range(64))]
     weights = [[random_fiber(rng, 6, indices=range(64))] if pe % 3 == 0 else [[]] for pe in range(PES)]
-    case.add(Layer(activation, weights, gap=0, relu=True, expect={6: 0x7F}))
+    case.add(Layer(activation, weights, gap=0, relu=True, expect={5: 0x7F}))
 
     random_layer(5, False, 0)
     random_layer(3, True, 4)
@@ -625,12 +642,12 @@ def overflow_case():
 
     # Each full pass adds 1,536 products of 448 x 448, so 10,699 fit and 10,700 overflow.
     sequences = [
-        ([MAX_ENTRIES, MAX_ENTRIES, 768, SPARSE, SPARSE, SPARSE, SPARSE, MAX_ENTRIES],
-         [MAX_ENTRIES, MAX_ENTRIES, 768, SPARSE, SPARSE, SPARSE, SPARSE, 10699 - 6 * MAX_ENTRIES],
-         [0, 1, 1, 0, 1, 0, 1, 0], {0, 1}),
-        ([SPARSE, SPARSE, SPARSE, SPARSE, SPARSE, MAX_ENTRIES, SPARSE, SPARSE],
-         [SPARSE, SPARSE, SPARSE, SPARSE, SPARSE, 10700 - 6 * MAX_ENTRIES, SPARSE, SPARSE],
-         [0, 0, 0, 0, 0, 1, 0, 0], {5}),
+        ([MAX_ENTRIES, MAX_ENTRIES, 768, SPARSE, SPARSE, MAX_ENTRIES],
+         [MAX_ENTRIES, MAX_ENTRIES, 768, SPARSE, SPARSE, 10699 - 6 * MAX_ENTRIES],
+         [0, 1, 1, 0, 1, 0], {0, 1}),
+        ([SPARSE, SPARSE, SPARSE, MAX_ENTRIES, SPARSE, SPARSE],
+         [SPARSE, SPARSE, SPARSE, 10700 - 6 * MAX_ENTRIES, SPARSE, SPARSE],
+         [0, 0, 0, 1, 0, 0], {3}),
     ]
     for full, final, signs, overflowing in sequences:
         scales = [scale] * PES
@@ -689,7 +706,7 @@ def dead_case():
     # let PEs drift apart on one activation stream
     indices = sorted(rng.sample(range(4096), 300))
     activation = [[(index, rng.choice(MODERATE_CODES)) for index in indices]]
-    weights = [
+    shapes = [
         [[(index, rng.choice(MODERATE_CODES)) for index in indices]],
         [[(index, e4m3(1)) for index in indices[::2]]],
         [[(index, e4m3(1)) for index in indices[::37]]],
@@ -699,7 +716,10 @@ def dead_case():
         [[]],
         [[(index + 1, e4m3(1)) for index in indices[:200] if index + 1 not in set(indices)]],
     ]
-    case.add(Layer(activation, weights, gap=0))
+    for first in range(0, len(shapes), PES):
+        weights = shapes[first:first + PES]
+        weights += shapes[:PES - len(weights)]
+        case.add(Layer(activation, weights, gap=0))
 
     # send nothing, then no activations
     case.add(Layer([[] for _ in range(5)], empty_weights(5), gap=0))
@@ -767,7 +787,7 @@ def random_case():
 
 def main():
     OUTPUT.mkdir(parents=True, exist_ok=True)
-    for build in (taps_case, latency_case, results_case, back_to_back_case, accumulate_case,
+    for build in (taps_case, workload_case, results_case, back_to_back_case, accumulate_case,
                   overflow_case, dead_case, reset_case, random_case):
         build().write()
 

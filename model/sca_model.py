@@ -7,7 +7,9 @@ FRACTION_BITS = 18
 WORDS = 256
 ENTRIES_PER_WORD = 6
 TILES = 8
-PES = 8
+PES = 6
+BEAT_RESULTS = 8
+BEATS = TILES * PES // BEAT_RESULTS
 FP32_NAN = 0x7FC00000
 E4M3_NAN = 0x7F
 E4M3_MAX = 0x7E
@@ -377,6 +379,25 @@ def new_accumulators():
     return [[Accumulator() for _ in range(PES)] for _ in range(TILES)]
 
 
+def result_position(tile, channel):
+    return PES * tile + channel
+
+
+def pack_results(results):
+    """Pack the layer's FP8 sequence eight to a 64-bit beat, position 8i + j in bits [8j+7:8j]."""
+    beats = [0] * BEATS
+    for position, code in enumerate(results):
+        beats[position // BEAT_RESULTS] |= code << (8 * (position % BEAT_RESULTS))
+    return beats
+
+
+def beat_tiles(beat):
+    """Tiles whose results lie in a beat."""
+    first = beat * BEAT_RESULTS // PES
+    last = (beat * BEAT_RESULTS + BEAT_RESULTS - 1) // PES
+    return range(first, last + 1)
+
+
 def weight_buffer(channel):
     return channel % 4
 
@@ -386,7 +407,7 @@ def activation_buffer(tile):
 
 
 def run_streams(weight_streams, activation_streams, scales, relu, accumulate, accumulators):
-    """Merge, accumulate and drain given the sixteen streams' elements.
+    """Merge, accumulate and drain given the fourteen streams' elements.
 
     Returns (beats, overflow, mac_count, step_count) and updates the
     accumulators ([tile][channel]). An accumulate pass drains nothing.
@@ -411,18 +432,16 @@ def run_streams(weight_streams, activation_streams, scales, relu, accumulate, ac
     if accumulate:
         return [], False, mac_count, step_count
 
-    # Drain every channel and pack one beat per tile
-    beats = []
+    # Drain every channel into the layer's sequence
+    results = []
     overflow = False
     for tile in range(TILES):
-        beat = 0
         for channel in range(PES):
             acc = accumulators[tile][channel]
-            beat |= drain_channel(acc, scales[channel], relu) << (8 * channel)
+            results.append(drain_channel(acc, scales[channel], relu))
             overflow |= acc.overflow
             acc.clear()
-        beats.append(beat)
-    return beats, overflow, mac_count, step_count
+    return pack_results(results), overflow, mac_count, step_count
 
 
 def run_layer(buffers, settings, accumulators):
@@ -478,7 +497,7 @@ FEEDER_ENTRIES_PER_CYCLE = 2
 FEEDER_ENTRY_SPACE = 12
 FEEDER_QUEUE = 4
 MULTIPLY_LATENCY = 4
-DRAIN_LATENCY = 12
+DRAIN_LATENCY = PES + 4
 COLLECTOR_LATENCY = 2
 END_SEEN = 1
 TOLERANCE_PERCENT = 10
@@ -669,8 +688,8 @@ def predict_cycles(buffers, settings):
         done.append(last + 1)
     if settings.accumulate:
         return max(done[tile] + tile // 2 + 1 for tile in range(TILES)) + END_SEEN
+    captured = [done[tile] + DRAIN_LATENCY + 1 + tile // 2 + COLLECTOR_LATENCY for tile in range(TILES)]
     offered = 0
-    for tile in range(TILES):
-        captured = done[tile] + DRAIN_LATENCY + 1 + tile // 2 + COLLECTOR_LATENCY
-        offered = max(captured, offered + 1)
+    for beat in range(BEATS):
+        offered = max(max(captured[tile] for tile in beat_tiles(beat)), offered + 1)
     return offered + 1 + END_SEEN

@@ -308,6 +308,36 @@ def test_pack_and_feed():
     assert error and len(elements) == 7 and elements[-2]["last"] == 1
 
 
+def test_result_packing():
+    assert model.PES == 6 and model.BEATS == 6
+    results = [(tile << 4) | channel for tile in range(model.TILES) for channel in range(model.PES)]
+    beats = model.pack_results(results)
+    assert len(beats) == 6
+    for tile in range(model.TILES):
+        for channel in range(model.PES):
+            position = 6 * tile + channel
+            assert (beats[position // 8] >> (8 * (position % 8))) & 0xFF == (tile << 4) | channel
+    assert [list(model.beat_tiles(beat)) for beat in range(6)] == [[0, 1], [1, 2], [2, 3], [4, 5], [5, 6], [6, 7]]
+
+
+def test_weight_buffers():
+    assert [model.weight_buffer(channel) for channel in range(model.PES)] == [0, 1, 2, 3, 0, 1]
+    assert [model.activation_buffer(tile) for tile in range(model.TILES)] == [4, 4, 5, 5, 6, 6, 7, 7]
+
+
+def test_layer_and_prediction():
+    generator = random.Random(13)
+    fibers = [[(index, 0x38 + generator.randint(0, 7)) for index in range(40)] for _ in range(2)]
+    words = model.pack_words(model.pack_stream(fibers))
+    buffers = [words + [0] * (model.WORDS - len(words)) for _ in range(8)]
+    settings = model.Settings(taps=2, wstart=[0] * 6, astart=[0] * 8, scale=[0x3F800000] * 6)
+    result = model.run_layer(buffers, settings, model.new_accumulators())
+    assert result.mac_count == 48 * 80 and result.step_count == 48 * 80
+    assert len(result.beats) == 6 and not result.format_error
+    predicted = model.predict_cycles(buffers, settings)
+    assert 80 < predicted < 200, predicted
+
+
 def main():
     tests = [(name, function) for name, function in globals().items()
              if name.startswith("test_") and callable(function)]

@@ -7,5 +7,5 @@ rtl/tile/sca_pe_product.sv
 rtl/tile/sca_pe.sv
 rtl/tile/sca_drain.sv
 rtl/tile/sca_tile.sv
--v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+tb/cells/ICGx2_ASAP7_75t_R.sv
 tb/sca_tile_tb.sv

@@ -3,14 +3,14 @@
 
 module sca_tile_tb;
 
-  localparam int PES = 8;
+  localparam int PES = 6;
   localparam int LINKS = PES + 1;
   localparam int ACTIVATION = PES;
   localparam int DEPTH = 16;
   localparam int MAX_ELEMENTS = 4096;
   localparam int MAX_RECORDS = 32768;
   localparam int RESET_CYCLES = 8;
-  localparam int DRAIN_CYCLES = 12;
+  localparam int DRAIN_CYCLES = PES + 4;
   localparam int TAIL_CYCLES = 40;
   localparam int MAX_ERRORS = 20;
   localparam int GLOBAL_CYCLES = 400000;
@@ -175,6 +175,7 @@ module sca_tile_tb;
   task automatic conclude();
     if (errors == 0) begin
       $display("SUMMARY test=%s layers=%0d cycles=%0d errors=0", test_name, total_layers, cycle);
+      $display("FIGURE cycles %0d", cycle);
       $display("BENCH PASS");
       $finish;
     end else begin

@@ -1,3 +1,4 @@
+// Iguana-SCA top testbench files
 rtl/common/sca_pkg.sv
 rtl/common/sca_clkgate.sv
 rtl/common/sca_sram.sv
@@ -17,5 +18,5 @@ rtl/top/sca_slice.sv
 rtl/top/sca_sram_port.sv
 rtl/top/sca_top.sv
 tb/fakeram_256x128.sv
-${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+tb/cells/ICGx2_ASAP7_75t_R.sv
 tb/sca_top_tb.sv

@@ -3,7 +3,10 @@ module sca_top_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int LAYER_WORDS = 56;
+  localparam int PES = 6;
+  localparam int TILES = 8;
+  localparam int BEATS = 6;
+  localparam int LAYER_WORDS = 48;
   localparam int MAX_LAYERS = 64;
   localparam int MAX_LINES = 16384;
   localparam int MAX_BEATS = 64;
@@ -40,15 +43,15 @@ module sca_top_tb;
   localparam int FIELD_CTRL = 0;
   localparam int FIELD_TAPS = 1;
   localparam int FIELD_WSTART = 2;
-  localparam int FIELD_ASTART = 10;
-  localparam int FIELD_SCALE = 18;
-  localparam int FIELD_STATUS = 26;
-  localparam int FIELD_MACS = 27;
-  localparam int FIELD_STEPS = 28;
-  localparam int FIELD_PREDICTED = 29;
-  localparam int FIELD_FLAGS = 30;
-  localparam int FIELD_PACKETS = 32;
-  localparam int FIELD_BEATS = 40;
+  localparam int FIELD_ASTART = FIELD_WSTART + PES;
+  localparam int FIELD_SCALE = FIELD_ASTART + TILES;
+  localparam int FIELD_STATUS = FIELD_SCALE + PES;
+  localparam int FIELD_MACS = FIELD_STATUS + 1;
+  localparam int FIELD_STEPS = FIELD_STATUS + 2;
+  localparam int FIELD_PREDICTED = FIELD_STATUS + 3;
+  localparam int FIELD_FLAGS = FIELD_STATUS + 4;
+  localparam int FIELD_PACKETS = FIELD_STATUS + 6;
+  localparam int FIELD_BEATS = FIELD_PACKETS + 8;
 
   // Clocks, resets and ports
   logic core_clk = 1'b0;
@@ -76,8 +79,8 @@ module sca_top_tb;
   logic ahb_hresp;
   logic irq;
   logic scan_en = 1'b0;
-  logic [143:0] scan_in = '0;
-  logic [143:0] scan_out;
+  logic [153:0] scan_in = '0;
+  logic [153:0] scan_out;
 
   assign ahb_hready = ahb_hreadyout;
 
@@ -197,9 +200,15 @@ module sca_top_tb;
       beat_count = beat_count + 1;
       if (m_axis_tlast) last_beat_count = last_beat_count + 1;
     end
-    if (hold_ready) m_axis_tready <= 1'b0;
-    else if (backpressure_percent == 0) m_axis_tready <= 1'b1;
-    else m_axis_tready <= next_random(100) >= backpressure_percent;
+  end
+
+  // Every input changes on the falling edge of its clock. Verilator lets the flops
+  // of a rising edge see a nonblocking assignment that a process made after waking
+  // on that same edge, so inputs driven there arrived a cycle early.
+  always @(negedge core_clk) begin
+    if (hold_ready) m_axis_tready = 1'b0;
+    else if (backpressure_percent == 0) m_axis_tready = 1'b1;
+    else m_axis_tready = next_random(100) >= backpressure_percent;
   end
 
   // AHB-Lite master, pipelined over a short list of transfers
@@ -212,6 +221,7 @@ module sca_top_tb;
   logic [31:0] seq_rdata [0:7];
   logic seq_resp [0:7];
   int seq_error_cycles [0:7];
+  int seq_wait_cycles [0:7];
 
   task automatic seq_set(input int slot, input logic [11:0] address, input logic write,
                          input logic [31:0] data);
@@ -224,23 +234,23 @@ module sca_top_tb;
   endtask
 
   task automatic drive_address(input int slot);
-    ahb_hsel <= seq_select[slot];
-    ahb_haddr <= seq_address[slot];
-    ahb_htrans <= seq_trans[slot];
-    ahb_hwrite <= seq_write[slot];
-    ahb_hsize <= seq_size[slot];
+    ahb_hsel = seq_select[slot];
+    ahb_haddr = seq_address[slot];
+    ahb_htrans = seq_trans[slot];
+    ahb_hwrite = seq_write[slot];
+    ahb_hsize = seq_size[slot];
   endtask
 
   task automatic drive_idle();
-    ahb_hsel <= 1'b0;
-    ahb_haddr <= '0;
-    ahb_htrans <= 2'b00;
-    ahb_hwrite <= 1'b0;
-    ahb_hsize <= 3'b010;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
   endtask
 
-  // Run transfers 0 to count-1, starting right after a fab_clk edge
-  task automatic ahb_run(input int count);
+  // Run transfers 0 to count-1, driving on falling edges and sampling on rising ones
+  task automatic ahb_run(input int count, input bit at_falling_edge = 1'b0);
     int address_slot;
     int data_slot;
     int waited;
@@ -249,9 +259,11 @@ module sca_top_tb;
     waited = 0;
     for (int slot = 0; slot < count; slot++) begin
       seq_error_cycles[slot] = 0;
+      seq_wait_cycles[slot] = 0;
       seq_resp[slot] = 1'b0;
       seq_rdata[slot] = '0;
     end
+    if (!at_falling_edge) @(negedge fab_clk);
     drive_address(0);
     forever begin
       @(posedge fab_clk);
@@ -263,14 +275,17 @@ module sca_top_tb;
         if (address_slot >= count) break;
         data_slot = address_slot;
         address_slot++;
+        @(negedge fab_clk);
         if (address_slot < count) drive_address(address_slot);
         else drive_idle();
-        ahb_hwdata <= seq_wdata[data_slot];
+        ahb_hwdata = seq_wdata[data_slot];
       end else begin
         if (data_slot >= 0 && ahb_hresp) seq_error_cycles[data_slot]++;
+        else if (data_slot >= 0) seq_wait_cycles[data_slot]++;
         waited++;
         if (waited > 50) begin
           fail("ahb_hreadyout stayed low");
+          @(negedge fab_clk);
           drive_idle();
           break;
         end
@@ -287,6 +302,10 @@ module sca_top_tb;
     resp = seq_resp[0];
     if (resp && seq_error_cycles[0] != 1)
       fail($sformatf("ERROR response at %03h took %0d low cycles, not one", address, seq_error_cycles[0]));
+
+    // Only a CTRL write may take a wait state, and only during a core reset
+    if (seq_wait_cycles[0] > ((write && address == REG_CTRL) ? 1 : 0))
+      fail($sformatf("%s of %03h took %0d wait states", write ? "write" : "read", address, seq_wait_cycles[0]));
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
@@ -332,15 +351,20 @@ module sca_top_tb;
   // Send packets on s_axis with random gaps
   task automatic send_packet(input int start, input int length, input int dest);
     for (int beat = 0; beat < length; beat++) begin
-      while (next_random(100) < gap_percent) @(posedge core_clk);
-      s_axis_tvalid <= 1'b1;
-      s_axis_tdata <= load_words[start + beat];
-      s_axis_tdest <= 3'(dest);
-      s_axis_tlast <= beat == length - 1;
+      @(negedge core_clk);
+      while (next_random(100) < gap_percent) begin
+        s_axis_tvalid = 1'b0;
+        @(negedge core_clk);
+      end
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = load_words[start + beat];
+      s_axis_tdest = 3'(dest);
+      s_axis_tlast = beat == length - 1;
       do @(posedge core_clk); while (s_axis_tready !== 1'b1);
-      s_axis_tvalid <= 1'b0;
-      s_axis_tlast <= 1'b0;
     end
+    @(negedge core_clk);
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast = 1'b0;
   endtask
 
   task automatic load_layer(input int layer);
@@ -362,11 +386,12 @@ module sca_top_tb;
   task automatic write_settings(input int layer);
     @(posedge fab_clk);
     reg_write(REG_TAPS, field(layer, FIELD_TAPS));
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < PES; index++) begin
       reg_write(REG_WSTART + 12'(4 * index), field(layer, FIELD_WSTART + index));
-      reg_write(REG_ASTART + 12'(4 * index), field(layer, FIELD_ASTART + index));
       reg_write(REG_SCALE + 12'(4 * index), field(layer, FIELD_SCALE + index));
     end
+    for (int index = 0; index < TILES; index++)
+      reg_write(REG_ASTART + 12'(4 * index), field(layer, FIELD_ASTART + index));
     reg_write(REG_CTRL, field(layer, FIELD_CTRL) | (irq_enable ? CTRL_IRQ_EN : 32'h0));
   endtask
 
@@ -414,7 +439,7 @@ module sca_top_tb;
     int predicted;
     int distance;
     expected = field(layer, FIELD_STATUS);
-    expected_beats = (field(layer, FIELD_CTRL) & CTRL_ACCUMULATE) != 0 ? 0 : 8;
+    expected_beats = (field(layer, FIELD_CTRL) & CTRL_ACCUMULATE) != 0 ? 0 : BEATS;
     if (status !== expected)
       fail($sformatf("layer %0d: STATUS %08h, expected %08h", layer, status, expected));
 
@@ -426,7 +451,7 @@ module sca_top_tb;
       if (beat_data[beat] !== expected_beat(layer, beat))
         fail($sformatf("layer %0d beat %0d: %016h, expected %016h", layer, beat, beat_data[beat],
                        expected_beat(layer, beat)));
-      if (beat_last[beat] !== (beat == 7))
+      if (beat_last[beat] !== (beat == BEATS - 1))
         fail($sformatf("layer %0d beat %0d: m_axis_tlast %b", layer, beat, beat_last[beat]));
     end
 
@@ -478,15 +503,16 @@ module sca_top_tb;
 
   // Resets at their minimum lengths
   task automatic core_reset_pulse(input int cycles = CORE_RESET_CYCLES, input int reload_layer = -1);
-    @(posedge core_clk);
+    @(negedge core_clk);
     stability_check = 1'b0;
-    core_rst_n <= 1'b0;
+    core_rst_n = 1'b0;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(posedge core_clk);
       if (cycle >= 4 && s_axis_tready !== 1'b0) fail("s_axis_tready high during core reset");
       if (cycle >= 4 && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high during core reset");
     end
-    core_rst_n <= 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
 
     // Offer a beat in the first cycle after release
     fork
@@ -513,18 +539,21 @@ module sca_top_tb;
 
   // Fabric reset, optionally probing the synchronizer window with three writes
   task automatic fab_reset_pulse(input bit probe = 1'b1);
-    @(posedge fab_clk);
-    fab_rst_n <= 1'b0;
+    @(negedge fab_clk);
+    fab_rst_n = 1'b0;
     for (int cycle = 0; cycle < FAB_RESET_CYCLES; cycle++) begin
       @(posedge fab_clk);
       if (cycle >= 2 && irq !== 1'b0) fail("irq high during fabric reset");
     end
-    fab_rst_n <= 1'b1;
+    @(negedge fab_clk);
+    fab_rst_n = 1'b1;
+
+    // Offer writes from the first rising edge that sees the pin high
     if (probe) begin
       seq_set(0, REG_TAPS, 1'b1, 32'h11);
       seq_set(1, REG_WSTART, 1'b1, 32'h22);
       seq_set(2, REG_WSTART + 12'h4, 1'b1, 32'h33);
-      ahb_run(3);
+      ahb_run(3, 1'b1);
       for (int slot = 0; slot < 3; slot++)
         if (seq_resp[slot]) fail($sformatf("write %0d after fabric reset got an ERROR response", slot));
       expect_reg(REG_TAPS, 32'h0, "write in the first cycle of the window");
@@ -537,8 +566,9 @@ module sca_top_tb;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     repeat (CORE_RESET_CYCLES + 2) @(posedge core_clk);
-    fab_rst_n <= 1'b1;
-    core_rst_n <= 1'b1;
+    @(negedge core_clk);
+    fab_rst_n = 1'b1;
+    core_rst_n = 1'b1;
     repeat (40) @(posedge core_clk);
     wait_core_reset_clear();
   endtask
@@ -585,19 +615,24 @@ module sca_top_tb;
     cycles = measured_cycles[1] - measured_cycles[0];
     peak = cycles > 0 ? real'(macs) / real'(cycles) : 0.0;
     $display("FIGURE peak_macs_per_cycle %0.2f", peak);
-    $display("FIGURE pe_count 64");
+    $display("FIGURE pe_count %0d", TILES * PES);
     $display("FIGURE cycles %0d", measured_cycles[1]);
-    if (peak < 63.0 || peak > 65.0) fail($sformatf("sustained rate %0.2f MACs per cycle, expected 64", peak));
+    if (peak < 47.0 || peak > 49.0) fail($sformatf("sustained rate %0.2f MACs per cycle, expected 48", peak));
   endtask
 
   task automatic test_errors();
     logic [31:0] status;
     test_layers("errors");
 
-    // Core reset clears LOAD_ERROR
+    // Fabric reset keeps LOAD_ERROR, core reset clears it
     reg_write(REG_STATUS, ST_CLEAR_ALL);
     load_layer(layer_count - 1);
     wait_status(ST_LOAD_ERROR, 200, status);
+    fab_reset_pulse(1'b0);
+    repeat (40) @(posedge core_clk);
+    @(posedge fab_clk);
+    expect_reg(REG_STATUS, ST_LOAD_ERROR, "LOAD_ERROR after fabric reset");
+    $display("  fabric reset kept LOAD_ERROR");
     core_reset_pulse();
     wait_core_reset_clear();
     expect_reg(REG_STATUS, 32'h0, "LOAD_ERROR after core reset");
@@ -636,7 +671,7 @@ module sca_top_tb;
     start_layer(1);
     repeat (300) @(posedge core_clk);
     fork
-      core_reset_pulse(120, 0);
+      core_reset_pulse(200, 0);
       begin
         wait_status(ST_CORE_RESET, 100, status);
         reg_read(REG_STATUS, status);
@@ -644,8 +679,20 @@ module sca_top_tb;
           fail($sformatf("STATUS %08h during core reset in mid-layer", status));
         reg_access(REG_CTRL, 1'b1, CTRL_START | CTRL_IRQ_EN, 3'b010, value, resp);
         if (!resp) fail("START during CORE_RESET did not get an ERROR response");
+        if (seq_wait_cycles[0] != 1)
+          fail($sformatf("START during CORE_RESET took %0d wait states, not one", seq_wait_cycles[0]));
         expect_reg(REG_CTRL, field(1, FIELD_CTRL), "CTRL after a refused START");
+
+        // Write CTRL without START, then restore it
+        reg_access(REG_CTRL, 1'b1, field(1, FIELD_CTRL) | CTRL_IRQ_EN, 3'b010, value, resp);
+        if (resp) fail("CTRL write without START during CORE_RESET got an ERROR response");
+        if (seq_wait_cycles[0] != 1)
+          fail($sformatf("CTRL write during CORE_RESET took %0d wait states, not one", seq_wait_cycles[0]));
+        expect_reg(REG_CTRL, field(1, FIELD_CTRL) | CTRL_IRQ_EN, "CTRL written during core reset");
+        reg_write(REG_CTRL, field(1, FIELD_CTRL));
         expect_reg(REG_TAPS, field(1, FIELD_TAPS), "TAPS during core reset");
+        reg_read(REG_STATUS, status);
+        if (!status[8]) fail("core reset ended before the CTRL writes were checked");
       end
     join
     wait_core_reset_clear();
@@ -813,10 +860,14 @@ module sca_top_tb;
       reg_write(REG_ASTART + 12'(4 * index), 32'h0F0F_0F00 | 32'(29 * index + 200));
       reg_write(REG_SCALE + 12'(4 * index), 32'hA5C3_0000 + 32'(index * 32'h0101_0101));
     end
+
+    // Expect WSTART and SCALE of channels 6 and 7 to read zero
     for (int index = 0; index < 8; index++) begin
-      expect_reg(REG_WSTART + 12'(4 * index), 32'((17 * index + 3) & 255), "WSTART read back");
-      expect_reg(REG_ASTART + 12'(4 * index), 32'((29 * index + 200) & 255), "ASTART read back");
-      expect_reg(REG_SCALE + 12'(4 * index), 32'hA5C3_0000 + 32'(index * 32'h0101_0101), "SCALE read back");
+      expect_reg(REG_WSTART + 12'(4 * index), index < PES ? 32'((17 * index + 3) & 255) : 32'h0,
+                 $sformatf("WSTART[%0d] read back", index));
+      expect_reg(REG_ASTART + 12'(4 * index), 32'((29 * index + 200) & 255), $sformatf("ASTART[%0d] read back", index));
+      expect_reg(REG_SCALE + 12'(4 * index), index < PES ? 32'hA5C3_0000 + 32'(index * 32'h0101_0101) : 32'h0,
+                 $sformatf("SCALE[%0d] read back", index));
     end
     reg_write(REG_LAYER_CYCLES, 32'hFFFF_FFFF);
     reg_write(REG_MAC_COUNT, 32'hFFFF_FFFF);
@@ -878,8 +929,28 @@ module sca_top_tb;
     expect_reg(REG_STATUS, ST_BUSY | ST_WRITE_IGNORED, "settings write right after START");
     reg_write(REG_STATUS, ST_WRITE_IGNORED | ST_BUSY);
     expect_reg(REG_STATUS, ST_BUSY, "W1C of WRITE_IGNORED while BUSY");
+
+    // Change IRQ_EN alone, then RELU and ACCUMULATE
+    reg_access(REG_CTRL, 1'b1, field(1, FIELD_CTRL) | CTRL_IRQ_EN, 3'b010, value, resp);
+    if (resp || seq_wait_cycles[0] != 0) fail("CTRL write while BUSY got an ERROR response or a wait state");
+    expect_reg(REG_STATUS, ST_BUSY, "CTRL write of IRQ_EN alone while BUSY");
+    expect_reg(REG_CTRL, field(1, FIELD_CTRL) | CTRL_IRQ_EN, "IRQ_EN written while BUSY");
+    reg_write(REG_CTRL, field(1, FIELD_CTRL));
+    expect_reg(REG_STATUS, ST_BUSY, "CTRL write clearing IRQ_EN while BUSY");
+    reg_write(REG_CTRL, field(1, FIELD_CTRL) ^ CTRL_RELU);
+    expect_reg(REG_STATUS, ST_BUSY | ST_WRITE_IGNORED, "CTRL write changing RELU while BUSY");
+    expect_reg(REG_CTRL, field(1, FIELD_CTRL), "RELU kept while BUSY");
+    reg_write(REG_STATUS, ST_WRITE_IGNORED);
+    reg_write(REG_CTRL, (field(1, FIELD_CTRL) ^ CTRL_ACCUMULATE) | CTRL_IRQ_EN);
+    expect_reg(REG_STATUS, ST_BUSY | ST_WRITE_IGNORED, "CTRL write changing ACCUMULATE while BUSY");
+    expect_reg(REG_CTRL, field(1, FIELD_CTRL) | CTRL_IRQ_EN, "ACCUMULATE kept and IRQ_EN taken while BUSY");
+    reg_write(REG_CTRL, field(1, FIELD_CTRL));
+    reg_write(REG_STATUS, ST_WRITE_IGNORED);
+    expect_reg(REG_STATUS, ST_BUSY, "WRITE_IGNORED cleared while BUSY");
+    $display("registers: CTRL while BUSY takes IRQ_EN alone, a change of RELU or ACCUMULATE is ignored");
+
     reg_write(REG_TAPS, 32'h1);
-    reg_write(REG_WSTART + 12'h1C, 32'h7);
+    reg_write(REG_WSTART + 12'h14, 32'h7);
     reg_write(REG_ASTART + 12'h8, 32'h7);
     reg_write(REG_SCALE + 12'h4, 32'h0);
     reg_write(REG_CTRL, CTRL_START | CTRL_ACCUMULATE | CTRL_IRQ_EN);
@@ -887,7 +958,7 @@ module sca_top_tb;
     if (status !== (ST_BUSY | ST_WRITE_IGNORED)) fail($sformatf("STATUS %08h after writes while BUSY", status));
     expect_reg(REG_CTRL, field(1, FIELD_CTRL) | CTRL_IRQ_EN, "CTRL write while BUSY changes IRQ_EN alone");
     expect_reg(REG_TAPS, field(1, FIELD_TAPS), "TAPS kept while BUSY");
-    expect_reg(REG_WSTART + 12'h1C, field(1, FIELD_WSTART + 7), "WSTART[7] kept while BUSY");
+    expect_reg(REG_WSTART + 12'h14, field(1, FIELD_WSTART + 5), "WSTART[5] kept while BUSY");
     expect_reg(REG_ASTART + 12'h8, field(1, FIELD_ASTART + 2), "ASTART[2] kept while BUSY");
     expect_reg(REG_SCALE + 12'h4, field(1, FIELD_SCALE + 1), "SCALE[1] kept while BUSY");
     $display("registers: writes while BUSY ignored, WRITE_IGNORED set, IRQ_EN taken");
