@@ -14,9 +14,17 @@ run_synth = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRI
 PNR_TOOL = laypnr
 run_pnr = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) $(1) 2>&1 | tee $(2) | { grep --line-buffered -E '^(flow:|\[ERROR|Error)' || true; }
 
+# Slew aim and skew bound of the clock tree, as laypnr's own options
+# Without -max_skew the tree builder spends skew on data paths.
+export PNR_CTS_ARGS = -max_slew $(CTS_MAX_SLEW) -max_skew $(CTS_MAX_SKEW)
+
 # Equivalence
 EQUIV_SCRIPT = tools/eqcheck_job.py
 run_equiv = THREADS=$(THREADS) python3 $(EQUIV_SCRIPT) $(1)
 
 # Versions, hashed with every stage's inputs
 TOOL_VERSIONS := $(shell { $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; eqcheck --version; } 2>&1 | grep -v generated-by | tr -d "'")
+
+# Simulation
+SIM_TOOL = poppy
+run_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --threads $(THREADS) --build-threads $(THREADS) 2>&1 | tee $(3)
