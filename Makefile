@@ -28,3 +28,16 @@ pictures: tile-place top-place
 		openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl
 
 .PHONY: pictures
+
+# Unknown control outputs after reset, four-state
+XCHECK_BUILD = build/xcheck
+xcheck: xcheck-tile xcheck-top
+
+xcheck-%:
+	mkdir -p $(XCHECK_BUILD)
+	grep -v '_tb\.sv$$' tb/sca_$*.f > $(XCHECK_BUILD)/$*.f
+	echo tests/xcheck/sca_$*_xcheck.sv >> $(XCHECK_BUILD)/$*.f
+	$(call run_sim,$(XCHECK_BUILD)/$*.f,sca_$*_xcheck,$(XCHECK_BUILD)/$*.log)
+	grep -q 'XCHECK PASS sca_$*' $(XCHECK_BUILD)/$*.log
+
+.PHONY: xcheck

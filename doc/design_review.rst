@@ -21,62 +21,62 @@ first review and S1 to S5 from the second.
      - The credit loop to a level-3 tile was counted as 10 cycles. Counted register by register it is 11 to 14, so buffers of 10 sustain only 53 to 61 MACs per cycle in a dense layer.
      - serious
      - The loop is counted register by register in the specification (13 cycles) and every buffer holds 16 elements.
-     - Top bench ``test=workload``: ``FIGURE peak_macs_per_cycle`` of 64, and the goal ``peak_macs_per_pe`` at 1.0.
+     - Top bench ``+test=workload``: ``FIGURE peak_macs_per_cycle`` of 48 with 48 PEs, and the goal ``peak_macs_per_pe`` at 1.0.
    * - R2
      - Back-to-back layers: when the drain clears sum k, PE k's clock gate is off, so the clear is lost and layer 2 adds onto layer 1. A sticky NaN never clears. A PE whose power-up state shows no work never sees its reset.
      - serious
      - The PE's clock gate is also enabled during reset, in the start cycle and while the drain reads and clears its sum.
-     - Top bench back-to-back run (NaN in layer 1 only); tile bench back-to-back layers; gate-level runs from random starts.
+     - Top bench ``+test=fp8`` (back-to-back layers, NaN in the first only); tile bench ``+test=backtoback``. Gate-level runs from random starts are not run yet.
    * - R3
      - Activation {5} against weights {3, 9} took 3 cycles against a + w - 1 = 2, and a = 0 with w = 100 took 100 cycles.
      - serious
      - Each element carries a last-of-fiber bit, the last compare advances both heads, and dead elements are removed two per cycle with no step of their own.
-     - Tile bench step counts for matching, disjoint (a = w = 20), a = w = 1 unmatched, and a = 0 with w = 1, 5 and 100, on RTL and netlists.
+     - Tile bench ``+test=taps`` step counts for matching, disjoint (a = w = 20, 39 steps), a = w = 1 unmatched, and a = 0 with w = 1, 5 and 100 (0 steps), on the RTL. Netlist runs are not run yet.
    * - R4
      - With word-aligned fibers, one-entry fibers need one SRAM read per tap per stream, so two streams on one port take 2T cycles for T taps.
      - serious
      - Fibers are packed back to back with a last bit per entry, and an empty fiber is one zero entry with its last bit set.
-     - Top bench run of one-entry and empty fibers, layer cycles against the model.
+     - Top bench ``+test=drift`` (one-entry and empty fibers over many taps), LAYER_CYCLES within the model's tolerance.
    * - R5
      - A 3x3 layer of 150-entry fibers needs 450 words for one buffer's two streams, against 256, and the sums are cleared at the drain.
      - serious
      - An accumulate bit keeps the sums and skips the drain, so a layer runs in passes over groups of taps. The buffer capacity is stated.
-     - Top bench two-pass run, equal to the model's one-pass result.
+     - Top bench ``+test=passes``, equal to the model's one-pass result.
    * - R6
      - With ten PEs, channels 8 and 9 have no weight buffer and a tile's results no longer fit one beat, and the drain takes 14 cycles. With six, a beat holds six results.
      - serious if P is not 8
-     - Channel k lies in buffer k mod 4 and results form one FP8 sequence. PES_PER_TILE stays at 8, so the tile's eight results fill one beat and the drain takes 13 cycles. Values above 8 are refused at elaboration.
-     - Bench runs at PES_PER_TILE = 8; tile bench drain latency.
+     - Channel k lies in buffer k mod 4 and results form one FP8 sequence, packed eight to a beat. After the first tile synthesis PES_PER_TILE was set to 6, so a layer gives six beats and the drain takes 11 cycles. The RTL is written for 6 to 8 PEs; 9 and 10, which would need the two-lane drain, are not built.
+     - Both benches at PES_PER_TILE = 6 (top bench six-beat packing in every run; tile bench ``+test=workload`` drain latency of 11 cycles).
    * - R7
      - 200 taps from word 128 wrap past word 255 into another stream, and a stream whose last fiber never ends makes the feeder circle forever.
      - serious
      - The feeder never wraps. At the end of its buffer or on a reserved bit it sets FORMAT_ERROR and sends the end element. TAPS of 0 is a settings error.
-     - Top bench error run: missing last fiber, start word near 255, TAPS of 0 and 255, unsorted indices.
+     - Top bench ``+test=errors``: missing last fiber, start word near 255, TAPS of 0 and 255, unsorted indices.
    * - R8
      - A fabric reset after one layer drops the start toggle and starts a layer nobody asked for. A core reset in layer 2 drops the done toggle and reports done for a layer cut short.
      - serious
      - Start and done use four-phase request and acknowledge handshakes. Each reset is synchronized into the other domain and clears that side's handshake flops. A layer cut short by a core reset is reported as ABORTED.
-     - Top bench reset run: each reset alone in mid-layer and in each cycle of a start and a done crossing, both together, at the minimum length, from a random start, and an access right after each reset.
+     - Top bench ``+test=resets``: each reset alone in mid-layer and in each cycle of a start and a done crossing, both together, at the minimum length, and an access right after each reset. Random start states come with the gate-level runs, which are not run yet.
    * - R9
      - An activation fiber spread over 0 to 3800 against a weight fiber of 0 to 149 in PE 0 makes PE 1, whose weight fiber holds the same 20 indices, wait for PE 0, so its tap takes about 169 cycles against 20 to 39.
      - serious, no full fix
      - Streams are shared by design, and a fiber of buffering per stream (about 39,000 bits a tile) does not fit. The per-tap count is the PE's own, with streams that deliver. The model predicts the coupled array's layer cycles. The weakness stays.
-     - Tile bench step counts; top bench drift run whose layer cycles match the model's prediction.
+     - Tile bench ``+test=taps``; top bench ``+test=drift``, which completes with LAYER_CYCLES within the model's tolerance.
    * - R10
      - A reserved header bit or a zero-valued entry inside a fiber had no stated outcome.
      - minor
      - A reserved bit is a format error and ends the stream. A zero entry makes no element.
-     - Top bench error run.
+     - Top bench ``+test=errors``.
    * - S1
      - Accumulate passes can overflow the 50-bit sum: 14 passes of 768 products of 448 x 448 wrap to a negative sum with no error.
      - serious
      - Each PE has a sticky overflow flag, kept over passes, sent with the beat and reported as STATUS.OVERFLOW. At least 10,699 of the largest products are exact.
-     - Top bench overflow run; tile bench overflow run.
+     - Top bench ``+test=passes``; tile bench ``+test=overflow``.
    * - S2
      - A fabric reset alone left the old layer running and its partial sums in place, so the next layer could add to them or take its done.
      - serious
      - The synchronized fabric reset clears the core's datapath (feeders, credits, slices, tiles, drain and collector) after any offered beat is accepted, and starts are held off until the clear is over.
-     - Top bench reset run: fabric reset in mid-layer and after an accumulate pass, then a fresh layer from zero sums.
+     - Top bench ``+test=resets``: fabric reset in mid-layer and after an accumulate pass, then a fresh layer from zero sums.
    * - S3
      - The top's IR-drop analysis had no figure for the tiles' current, so with timing-only views the tiles would draw nothing.
      - serious
@@ -86,12 +86,17 @@ first review and S1 to S5 from the second.
      - A START written while the core side is in reset was accepted but never reached the core, leaving BUSY set with no DONE or ABORTED.
      - serious
      - While the fabric's copy of the core reset is asserted (STATUS.CORE_RESET), a START write gets an ERROR response and changes nothing.
-     - Top bench reset run: START during and just after a core reset.
+     - Top bench ``+test=resets``: START during and just after a core reset.
    * - S5
      - An accumulate pass sends no beat, so a layer end defined by the last beat never came, and feeders having sent their end elements is too early.
      - serious
      - Each tile has a registered ``r_done`` output, high when every PE has finished and its multiply pipeline is empty. An accumulate pass ends when all eight are high.
-     - Top bench two-pass run (the first pass ends with DONE and no beat); tile bench accumulate run.
+     - Top bench ``+test=passes`` (the first pass ends with DONE and no beat); tile bench ``+test=accumulate``.
+
+Every bench run named above passes in the sign-off's bench check at
+both levels (tile: 12 of 12 items, top: 14 of 14, at commit 0863e7f). The
+gate-level and netlist runs that the table names wait for the routed
+netlists.
 
 The reviewers also worked these through and found them sound: the
 deadlock argument, the exact product grid and the 50-bit range for one

@@ -34,6 +34,9 @@ step model python3 model/test_model.py
 step tile-function signoff run signoff/sca_tile.toml -j "$jobs" --only lock,design,bench,mutants --out build/signoff-ci/sca_tile
 step top-function signoff run signoff/sca_top.toml -j "$jobs" --only lock,design,bench,mutants --out build/signoff-ci/sca_top
 
+# Look for unknown control outputs after reset
+step xcheck make xcheck
+
 # Take the tile through placement, prove it and hold it to its targets
 step tile-place make tile-place
 step tile-eqcheck make tile-eqcheck
