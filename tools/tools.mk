@@ -28,3 +28,10 @@ TOOL_VERSIONS := $(shell { $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; eqche
 # Simulation
 SIM_TOOL = poppy
 run_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --threads $(THREADS) --build-threads $(THREADS) 2>&1 | tee $(3)
+
+# Netlist simulation from X, four-state, for the scan shift check
+# The cell models from Liberty carry no time unit, so one is set for them.
+SCAN_SIM = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS)
+
+# Slew aim and skew bound of the top's clock trees, as laypnr's own options
+export TOP_PNR_CTS_ARGS = -max_slew $(TOP_CTS_MAX_SLEW) -max_skew $(TOP_CTS_MAX_SKEW)
