@@ -9,6 +9,7 @@ all: tile-place
 include tools/tools.mk
 include flow/tile.mk
 -include flow/top.mk
+include flow/scan.mk
 
 # Integration checks
 ci:

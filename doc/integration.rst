@@ -87,7 +87,8 @@ In test mode hold ``scan_en`` high to shift and drive ``scan_in``, and
 read ``scan_out`` after the chain's length in ``core_clk`` or
 ``fab_clk`` cycles at 100 MHz. Each chain holds at most 500 flops and
 stays within one clock. Chains 0 to 127 run through the tiles, chains 128
-to 141 through the top's ``core_clk`` flops, and chains 142 and 143
-through its ``fab_clk`` flops. Every chain inverts, because the scan
+to 151 through the top's ``core_clk`` flops, and chains 152 and 153
+through its ``fab_clk`` flops. ``scan_out`` is held low while ``scan_en``
+is low. Every chain inverts, because the scan
 flops have only an inverting output. The chain lists are written by the
 flow to ``build/<level>/scan_chains.txt``.
