@@ -46,6 +46,9 @@ step tile-check make tile-check
 step top-place make top-place
 step top-check make top-check
 
+# Flush every scan chain of both placed levels
+step scan-shift make scan-shift
+
 # Judge constraints and taps early at each level
 step tile-early signoff run signoff/sca_tile.toml -j "$jobs" --early build/sca_tile/3_place.def --out build/signoff-ci/sca_tile.early
 step top-early signoff run signoff/sca_top.toml -j "$jobs" --early build/sca_top/3_place.def --out build/signoff-ci/sca_top.early
