@@ -245,6 +245,29 @@ def case_drift():
     wstart, astart, _ = case.place(weights, activations)
     case.layer(settings(taps, wstart, astart, [random_scale(rng, 0, 3) for _ in range(PES)]),
                "one-entry and empty fibers", check_cycles=True)
+
+    # One slow PE per tap while the other PEs drop their dead activations
+    # The others run ahead by the buffer depth, so an entry must stay until
+    # the slow PE has passed it.
+    taps = PES
+    activation = [[(index, normal_code(rng)) for index in range(60)] for _ in range(taps)]
+    weights = [[activation[tap] if tap == channel else [] for tap in range(taps)] for channel in range(PES)]
+    wstart, astart, _ = case.place(weights, [activation] * TILES)
+    case.layer(settings(taps, wstart, astart, [random_scale(rng, -6, -3) for _ in range(PES)]),
+               "one slow PE per tap", check_cycles=True)
+
+    # Dead weights, then dead activations, which the PEs remove two a cycle
+    long = [(index, normal_code(rng)) for index in range(600)]
+    short = [(index, normal_code(rng)) for index in range(0, 40, 4)]
+    wstart, astart, _ = case.place([[long, short]] * PES, [[[], short]] * TILES)
+    case.layer(settings(2, wstart, astart, [random_scale(rng, -4, -1) for _ in range(PES)]),
+               "dead weights", check_cycles=True)
+
+    # Leave the cycles of dead activations unchecked, because the activation
+    # feeders deliver about 1.5 entries a cycle here and the model assumes two.
+    wstart, astart, _ = case.place([[[], short]] * PES, [[long, short]] * TILES)
+    case.layer(settings(2, wstart, astart, [random_scale(rng, -4, -1) for _ in range(PES)]),
+               "dead activations")
     return case
 
 
@@ -295,6 +318,24 @@ def case_passes():
     final = case.layer(settings(1, [255] * PES, [255] * TILES, overflow_scale), "final pass after overflow",
                        predict=False)
     assert final.overflow
+
+    # Overflow in one PE alone, tile 7 channel 0, farthest from its weight feeder
+    # 1,530 products of 448 x 448 a pass fill 255 words, and the seventh pass
+    # crosses 2**31, so the drained pass is the one that overflows.
+    long = [[(index, 0x7E) for index in range(1530)]]
+    short = [[(index, 0x38) for index in range(0, 12, 2)]]
+    weights = [long if channel == 0 else short for channel in range(PES)]
+    activations = [long if tile == 7 else short for tile in range(TILES)]
+    wstart, astart, _ = case.place(weights, activations)
+    single_scale = [fp32(2.0 ** -24)] * PES
+    for number in range(6):
+        case.layer(settings(1, wstart, astart, single_scale, accumulate=True),
+                   f"one PE near overflow, pass {number + 1}", predict=False)
+    assert not any(acc.overflow for row in case.accumulators for acc in row)
+    final = case.layer(settings(1, wstart, astart, single_scale), "one PE overflows", predict=False)
+    assert final.overflow
+    clean = case.layer(settings(1, wstart, astart, single_scale), "after the overflow", predict=False)
+    assert not clean.overflow
     return case
 
 
@@ -369,6 +410,23 @@ def case_errors():
     activations[3][1] = [(0, 0x80), (2, 0x3C), (8, 0x3D)]
     wstart, astart, _ = case.place(weights, activations)
     case.layer(settings(3, wstart, astart, scale), "zero-valued entries")
+
+    # Reserved word behind a long fiber, reached while the feeders wait for credits
+    # The weights sit between the activations, so every PE takes an activation
+    # only every other cycle and each activation feeder runs out of credit.
+    cut_rng = random.Random(515)
+    for length in (60, 61, 62, 63):
+        fiber = [(2 * index, normal_code(cut_rng)) for index in range(length)]
+        between = sorted(set(range(1, 2 * length + 2, 2)) | set(range(0, 2 * length, 6)))
+        weight_fiber = [(index, normal_code(cut_rng)) for index in between]
+        wstart, astart, images = case.place([[weight_fiber]] * PES, [[[]]] * TILES, load=False)
+        entries = model.pack_stream([fiber])
+        index, value, _ = entries[-1]
+        cut_words = model.pack_words(entries[:-1] + [(index, value, False)]) + [1 << 126]
+        for buffer in range(4, 8):
+            images[buffer] = cut_words
+        case.load_all(images)
+        case.layer(settings(1, wstart, [0] * TILES, scale), f"reserved word after {length} entries")
 
     # Packet longer than 256 words; the extra words must be dropped
     weights, activations = background(2)
@@ -607,6 +665,16 @@ def case_fp8():
     scales = [ONE] * PES
     private_layer(case, nan_products, scales, False, "NaN inputs", extra_activation=unmatched_nan)
     private_layer(case, clean_products, scales, False, "clean after NaN", extra_activation=unmatched_nan)
+
+    # Scales one unit below a midpoint whose lower code is odd
+    # With a sum of one the FP32 product is the scale itself, with a clear
+    # guard bit, so it must round down to the odd code.
+    below_odd = [0x3F97FFFF, 0x3FB7FFFF, 0x3FD7FFFF, 0x3FF7FFFF, 0xBF97FFFF, 0x3B3FFFFF]
+    products = [[[(0xB8 if tile % 2 else 0x38, 0x38)]] * PES for tile in range(TILES)]
+    result = private_layer(case, products, below_odd, False, "scales just below odd midpoints")
+    expected = model.pack_results([code ^ (0x80 if tile % 2 else 0) for tile in range(TILES)
+                                   for code in (0x39, 0x3B, 0x3D, 0x3F, 0xB9, 0x01)])
+    assert result.beats == expected
     return case
 
 

@@ -537,6 +537,48 @@ def results_case():
         channels = [random_products(rng, rng.randint(0, 10)) for _ in range(PES)]
         scales = [random_scale(rng, -12, 6) for _ in range(PES)]
         layer(channels, scales, bool(number & 1), gap=number % 2)
+
+    # set the NaN flag in every PE, then show it cleared
+    one = e4m3(1)
+    channels = [
+        [(NAN_A, one), (e4m3(2), e4m3(3))],
+        [(e4m3(2), NAN_W), (e4m3(-4), one)],
+        [(NAN_W, e4m3(-2))],
+        [(e4m3(448), e4m3(448)), (NAN_A, NAN_W)],
+        [(e4m3(-448), NAN_A)],
+        [(tiny, NAN_W), (tiny, tiny)],
+    ]
+    layer(channels, [ONE] * PES, False, {pe: 0x7F for pe in range(PES)})
+    channels = [[(e4m3(3), NAN_W)]] + [[(e4m3(-3), one)]] * (PES - 1)
+    layer(channels, [ONE] * PES, True, {0: 0x7F, 1: 0x00}, gap=0)
+    channels = [[(e4m3(1.5), one)]] * PES
+    layer(channels, [ONE] * PES, False, {pe: 0x3C for pe in range(PES)}, gap=0)
+
+    # reach the top bits of the sum with both signs
+    # Six products of 448 x 448 lie just above 2^20, so the sum's bit 20 leads.
+    largest = e4m3(448)
+    counts = [6, 6, 2, 3, 11, 21, 42, 84, 168, 335, 669, 1337]
+    channels = []
+    scales = []
+    for number, count in enumerate(counts):
+        sign = (number & 1) << 7
+        channels.append([(largest, largest | sign)] * count + [(e4m3(1.5), e4m3(-3))])
+        scales.append(fp32(2.0 ** (1 - (count * 448 * 448).bit_length())))
+    layer(channels, scales, False, {0: 0x39, 1: 0xB9}, gap=0)
+
+    # set one sticky bit above an E4M3 tie
+    # Each scale is a tie plus one unit in a chosen FP32 fraction bit, and the
+    # sum is exactly 1, so that bit alone decides the rounding. The last three
+    # scales are the ties themselves.
+    tie = 0x3F880000
+    subnormal_tie = 0x3BA00000
+    scales = [tie | 1 << bit for bit in range(19)]
+    scales += [subnormal_tie | 1, subnormal_tie | 1 << 20, tie, 0x3F980000, subnormal_tie]
+    signs = [(number // PES) & 1 for number in range(len(scales))]
+    channels = [[(one | sign << 7, one)] for sign in signs]
+    codes = [0x39] * 19 + [0x03, 0x03, 0x38, 0x3A, 0x02]
+    expect = {number: code | sign << 7 for number, (code, sign) in enumerate(zip(codes, signs))}
+    layer(channels, scales, False, expect, gap=1)
     return case
 
 
@@ -732,6 +774,13 @@ def dead_case():
     weights = [[random_fiber(rng, rng.randint(0, 6), indices=range(24)) for _ in range(taps)]
                for _ in range(PES)]
     case.add(Layer(activation, weights, gap=2, throttle=True))
+
+    # trickle dead weights in while the activations wait in the last tap
+    taps = MAX_TAPS
+    activation = [[] for _ in range(taps - 1)] + [random_fiber(rng, 4, indices=range(16))]
+    weights = [[[(tap % 16, e4m3(1))] for tap in range(taps - 1)] + [random_fiber(rng, 3, indices=range(16))]
+               for _ in range(PES)]
+    case.add(Layer(activation, weights, gap=0, throttle=True))
     return case
 
 
@@ -762,6 +811,12 @@ def reset_case():
     products_layer(3, reset_before=4, gap=0)
     dense_layer(40, accumulate=True, gap=0)
     products_layer(3, reset_before=3, gap=5)
+
+    # cut the drain with a two-cycle reset as it reads the last PE
+    # The pin goes low two cycles after r_done is seen, so the tile's reset
+    # meets the edge that reads PE 5's sum, and no beat may follow it.
+    products_layer(4, gap=0, abort=(ABORT_AFTER_DONE, 2, 2))
+    products_layer(4, gap=0)
     return case
 
 
