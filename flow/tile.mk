@@ -54,6 +54,31 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.68
 export PLACE_WNS_TARGET = -47
 
+# Clock tree
+export SCAN_GATE_CELL = AND2x2_ASAP7_75t_R
+export CLOCK_WIRE_LAYER = M5
+export MIN_CLOCK_LAYER = M4
+export CTS_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+
+# Aim the tree at 70 ps of clock-pin slew at SS, far below Liberty's 320 ps, so
+# that it stays under the 60 ps that sign-off allows at TT.
+export CTS_MAX_SLEW = 70
+export CTS_MAX_SKEW = 25
+
+# Repair margins
+# Hold keeps 10 ps, because flat timing at the top reads hold inside a block
+# 4 to 6 ps worse than the block alone.
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 10
+
+# Routing and finishing
+export ROUTING_ADJUSTMENT = 0.15
+export FILL_CELLS = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+SC_GDS = $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 TILE_FLOW_ENV = export RESULTS=$(TILE_BUILD) TOP=$(TILE_TOP) SDC=$(TILE_SDC);
 
 # Input signatures
@@ -76,9 +101,17 @@ $(eval $(call signature,synth,$(TILE_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_DONT
 $(eval $(call signature,floorplan,$(TILE_SDC) flow/tile/floorplan.tcl flow/tile/pdn.tcl flow/tile/scan.tcl flow/common/read_design.tcl flow/common/scan_swap.tcl,$(SETTINGS_TEXT)))
 $(eval $(call signature,place,$(TILE_SDC) flow/tile/place.tcl flow/tile/report.tcl flow/common/read_design.tcl flow/common/scan_stitch.tcl,$(SETTINGS_TEXT)))
 $(eval $(call signature,equiv,$(EQUIV_SCRIPT),$(TOOL_VERSIONS)))
+LAYOUT_SCRIPTS = $(TILE_SDC) flow/common/read_design.tcl flow/common/corners.tcl
+CTS_SETTINGS_TEXT = $(TOOL_VERSIONS) $(PNR_CTS_ARGS) $(SCAN_GATE_CELL) $(CLOCK_WIRE_LAYER) $(MIN_CLOCK_LAYER) \
+	$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN)
+ROUTE_SETTINGS_TEXT = $(TOOL_VERSIONS) $(CLOCK_WIRE_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN)
+$(eval $(call signature,cts,$(LAYOUT_SCRIPTS) flow/tile/cts.tcl flow/common/scan_gate.tcl,$(CTS_SETTINGS_TEXT)))
+$(eval $(call signature,route,$(LAYOUT_SCRIPTS) flow/tile/route.tcl,$(ROUTE_SETTINGS_TEXT)))
+$(eval $(call signature,finish,$(LAYOUT_SCRIPTS) flow/tile/finish.tcl,$(TOOL_VERSIONS) $(FILL_CELLS) $(RCX_RULES)))
+$(eval $(call signature,gds,flow/common/gds_merge.py $(KLAYOUT_TECH),$(SC_GDS)))
 $(eval $(call signature,views,$(TILE_SDC) flow/tile/views.tcl flow/common/read_design.tcl,$(TOOL_VERSIONS)))
 
-.PHONY: tile-synth tile-floorplan tile-place tile-eqcheck tile-check tile-views tile-clean FORCE
+.PHONY: tile-synth tile-floorplan tile-place tile-eqcheck tile-check tile-cts tile-route tile-views tile-clean FORCE
 
 # Synthesis
 tile-synth: $(TILE_BUILD)/1_synth.v
@@ -142,15 +175,39 @@ tile-check: $(TILE_BUILD)/3_report.txt
 	@python3 flow/check_targets.py --def $(TILE_BUILD)/3_place.def \
 		--chains $(TILE_BUILD)/scan_chains.txt --settings $(TILE_BUILD)/3_place.settings
 
-# Abstract and timing views, one session a corner
+# Clock tree with setup and hold repair
+tile-cts: $(TILE_BUILD)/4_cts.odb
+
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/sig/cts
+	@echo "tile: clock tree"
+	@$(TILE_FLOW_ENV) $(call run_pnr,flow/tile/cts.tcl,$(TILE_BUILD)/4_cts.log)
+
+# Routing, fill and GDS
+tile-route: $(TILE_BUILD)/6_final.gds
+
+$(TILE_BUILD)/5_2_route.odb: $(TILE_BUILD)/4_cts.odb $(TILE_BUILD)/sig/route
+	@echo "tile: routing"
+	@$(TILE_FLOW_ENV) $(call run_pnr,flow/tile/route.tcl,$(TILE_BUILD)/5_route.log)
+
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_2_route.odb $(TILE_BUILD)/sig/finish
+	@echo "tile: fill and final checks"
+	@$(TILE_FLOW_ENV) $(call run_pnr,flow/tile/finish.tcl,$(TILE_BUILD)/6_final.log)
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/sig/gds
+	@echo "tile: GDS"
+	@klayout -zz -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEFS)" -rd gds_files="$(SC_GDS)" \
+		-rd def_file=$(TILE_BUILD)/6_final.def -rd top_name=$(TILE_TOP) -rd gds_file=$@ \
+		-r flow/common/gds_merge.py 2>&1 | tee $(TILE_BUILD)/6_gds.log | { grep --line-buffered -E '^(flow:|gds_merge:|ERROR)' || true; }
+
+# Abstract and timing views of the routed tile, one session a corner
 tile-views: $(TILE_BUILD)/views/$(TILE_TOP).lef $(foreach corner,SS TT FF,$(TILE_BUILD)/views/$(TILE_TOP)_$(corner).lib)
 
-$(TILE_BUILD)/views/$(TILE_TOP).lef: $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/sig/views
+$(TILE_BUILD)/views/$(TILE_TOP).lef: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/sig/views
 	@echo "tile: abstract"
 	@mkdir -p $(@D)
 	@$(TILE_FLOW_ENV) export VIEW=lef; $(call run_pnr,flow/tile/views.tcl,$(TILE_BUILD)/views/lef.log)
 
-$(TILE_BUILD)/views/$(TILE_TOP)_%.lib: $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/sig/views
+$(TILE_BUILD)/views/$(TILE_TOP)_%.lib: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/sig/views
 	@echo "tile: timing view $*"
 	@mkdir -p $(@D)
 	@$(TILE_FLOW_ENV) export VIEW=lib CORNER=$* CORNER_LIBS="$(LIB_$*)" SCA_VIEWS=1; \

@@ -12,3 +12,6 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 011-tile-six-pes,2026-12-25,sca_tile,place,0.0243,0.0,0.0104,-,-,5095.9,33750,PES_PER_TILE 6: synthesis 30964 cells and 6240 flops; die 67.230 x 134.460 um; 16 chains of 390; equivalence proved; own check 30 passed
 012-top-six-pes,2026-12-25,sca_top,place,-0.8558,-77.2439,0.0076,-,-,8212.1,60756,six-PE top on the real tile views; drain settings sent in one cycle up the spine miss by 856 ps; die 194.508 x 572.940 um
 013-top-level-settings,2026-12-25,sca_top,place,-0.0257,-0.2325,0.0090,-,-,8439.6,60444,drain settings registered per level and scan outputs gated by scan_en; 36557 own cells and 9942 flops after synthesis; worst path s_axis into the loader's word count
+014-tile-route,2026-12-25,sca_tile,route,0.0296,0.0,0.0096,0,0,5206.3,35054,first routed tile with slack from sign-off; every gate-level test fails on scan_out in func mode so power and IR drop were not run
+015-tile-scan-gate,2026-12-25,sca_tile,route,0.0313,0.0,0.0076,0,0,5207.3,35061,scan outputs gated by scan_en ahead of their port buffers; sign-off passes all but the record
+016-tile-clock-gates,2026-12-25,sca_tile,route,0.0372,0.0,0.0098,0,0,5228.9,35360,RTL clock gates kept as ICGx2 and hold margin 10 ps; scan shift passes on the routed netlist; sign-off open on the record alone

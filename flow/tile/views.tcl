@@ -6,7 +6,7 @@ set view_dir $::env(RESULTS)/views
 # Write the abstract
 if {$::env(VIEW) eq "lef"} {
     read_libraries
-    read_db $::env(RESULTS)/3_place.odb
+    read_db $::env(RESULTS)/6_final.odb
     write_abstract_lef -bloat_occupied_layers $view_dir/$::env(TOP).lef
     flow_note "abstract in $view_dir/$::env(TOP).lef"
     exit
@@ -17,9 +17,14 @@ if {$::env(VIEW) eq "lef"} {
 # view would take the slow corner's clock-to-output and hide hold at the top.
 set corner $::env(CORNER)
 read_libraries $::env(CORNER_LIBS)
-read_db $::env(RESULTS)/3_place.odb
+read_db $::env(RESULTS)/6_final.odb
+
+# Time the view on the routed tile's extracted wires
+# The wires are read ahead of the constraints, so that the port budgets count
+# from the mean clock arrival of the routed tree.
+read_spef $::env(RESULTS)/6_final.spef
+set ::clock_tree_built 1
 read_constraints $::env(SDC)
-source $::env(RC_TCL)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 write_timing_model -library_name $::env(TOP)_$corner $view_dir/$::env(TOP)_$corner.lib
 flow_note "timing view in $view_dir/$::env(TOP)_$corner.lib"
