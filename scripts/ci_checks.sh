@@ -49,7 +49,8 @@ step top-check make top-check
 # Flush every scan chain of both placed levels
 step scan-shift make scan-shift
 
-# Judge constraints and taps early at each level
+# Judge constraints and taps early at each level, the top on all the tile's views
+step tile-views make tile-views
 step tile-early signoff run signoff/sca_tile.toml -j "$jobs" --early build/sca_tile/3_place.def --out build/signoff-ci/sca_tile.early
 step top-early signoff run signoff/sca_top.toml -j "$jobs" --early build/sca_top/3_place.def --out build/signoff-ci/sca_top.early
 
