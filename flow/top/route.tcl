@@ -1,0 +1,155 @@
+# Top routing
+
+source flow/common/read_design.tcl
+source flow/common/corners.tcl
+read_corner_libraries
+read_liberty -corner ss $::env(TOP_TILE_LIB)
+read_liberty -corner ff $::env(TOP_TILE_FAST_LIB)
+read_liberty -corner ss $::env(TOP_SRAM_LIB)
+read_liberty -corner ff $::env(TOP_SRAM_LIB)
+read_lef $::env(TOP_TILE_LEF)
+read_lef $::env(TOP_SRAM_LEF)
+read_db $::env(RESULTS)/4_cts.odb
+source $::env(RC_TCL)
+set_dont_use $::env(TOP_DONT_USE)
+set_wire_rc -clock -layer $::env(TOP_CLOCK_WIRE_LAYER)
+set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
+    -clock $::env(TOP_MIN_CLOCK_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+# Refuse a tile abstract without blockages
+# The top routes over the tiles on M7 alone. An abstract of the placed tile has
+# no obstruction over its cells, and the router would then wire through them.
+set tile [[ord::get_db] findMaster sca_tile]
+foreach layer {M1 M2 M3 M4 M5 M6} {
+    set covered 0
+    foreach box [$tile getObstructions] {
+        if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= 0 && [$box yMin] <= 0 &&
+                [$box xMax] >= [$tile getWidth] && [$box yMax] >= [$tile getHeight]} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        error "route: the tile abstract $::env(TOP_TILE_LEF) has no obstruction over the whole tile on $layer"
+    }
+}
+flow_note "tile abstract blocks M1 to M6"
+
+# Move ports off the supply straps
+# The ports are spread along the south edge without regard to the M5 straps,
+# and 28 of them fell in the 72 nm between a VDD and a VSS strap, where the
+# router found no way out. Each such port moves by whole tracks to the nearest
+# place that keeps two tracks clear of the straps and of the next port. One
+# clear track was not enough where a strap ends just above the port.
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set pin_layer $::env(TOP_PIN_LAYER)
+set track [expr {round(0.048 * $unit)}]
+set straps {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq $pin_layer && [$box yMin] < 2 * $unit} {
+                lappend straps [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+set ports {}
+foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getName] eq $pin_layer && [$box yMin] == 0} {
+                dict set ports [$term getName] [list [$box xMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+proc port_is_clear {x0 x1 straps ports name track} {
+    foreach strap $straps {
+        lassign $strap s0 s1
+        if {$x0 < $s1 + 2 * $track && $x1 > $s0 - 2 * $track} {
+            return 0
+        }
+    }
+    dict for {other box} $ports {
+        if {$other ne $name && abs([lindex $box 0] - $x0) < 2 * $track} {
+            return 0
+        }
+    }
+    return 1
+}
+set moved 0
+dict for {name box} $ports {
+    lassign $box x0 x1 y1
+    if {[port_is_clear $x0 $x1 $straps $ports $name $track]} {
+        continue
+    }
+    set shift ""
+    for {set step 1} {$step <= 12 && $shift eq ""} {incr step} {
+        foreach sign {1 -1} {
+            set offset [expr {$sign * $step * $track}]
+            if {[port_is_clear [expr {$x0 + $offset}] [expr {$x1 + $offset}] $straps $ports $name $track]} {
+                set shift $offset
+                break
+            }
+        }
+    }
+    if {$shift eq ""} {
+        error "route: no free place for port $name beside the $pin_layer straps"
+    }
+    set x [expr {($x0 + $x1) / 2.0 / $unit + $shift / $unit}]
+    place_pin -pin_name $name -layer $pin_layer -location [list $x [expr {$y1 / 2.0 / $unit}]] \
+        -pin_size [list [expr {($x1 - $x0) / $unit}] [expr {$y1 / $unit}]] -force_to_die_boundary
+    dict set ports $name [list [expr {$x0 + $shift}] [expr {$x1 + $shift}] $y1]
+    incr moved
+}
+flow_note "$moved ports moved off the $pin_layer straps"
+
+# Read the constraints on estimated wires
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Route globally and refuse overflow
+set congestion $::env(RESULTS)/5_1_congestion.rpt
+file delete $congestion
+set_global_routing_layer_adjustment $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
+    $::env(TOP_ROUTING_ADJUSTMENT)
+global_route -congestion_report_file $congestion
+set overflow [expr {[file exists $congestion] ? [regexp -all -line {^violation type} [exec cat $congestion]] : 0}]
+if {$overflow} {
+    error "route: $overflow congested gcell edges in $congestion"
+}
+flow_note "global route done without overflow"
+
+# Repair timing on the global routes
+# The tool layer may add settings of its own for the repair.
+eval $::env(TOP_PNR_REPAIR_SETTINGS)
+estimate_parasitics -global_routing
+repair_design {*}$::env(TOP_PNR_REPAIR_DESIGN_ARGS)
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+
+# Legalize the repairs and update their routes
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+global_connect
+check_supplies
+flow_note "timing repaired on global routes"
+
+estimate_parasitics -global_routing
+report_corners $::env(RESULTS)/5_1_grt_report.txt
+save_stage 5_1_grt
+
+# Route in detail
+detailed_route -output_drc $::env(RESULTS)/5_2_route_drc.rpt \
+    -bottom_routing_layer $::env(TOP_MIN_ROUTING_LAYER) -top_routing_layer $::env(TOP_MAX_ROUTING_LAYER)
+flow_note "detailed route done"
+
+save_stage 5_2_route
