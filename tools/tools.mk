@@ -35,3 +35,14 @@ SCAN_SIM = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) -
 
 # Slew aim and skew bound of the top's clock trees, as laypnr's own options
 export TOP_PNR_CTS_ARGS = -max_slew $(TOP_CTS_MAX_SLEW) -max_skew $(TOP_CTS_MAX_SKEW)
+
+# Repair settings of laypnr for the top's routed stages
+# By default its repair also sharpens the edges of every net into or over a
+# hardened block against crosstalk, which no limit asks for. At the top's global
+# route that took 22,245 buffers into the spine, which then overflowed.
+export TOP_PNR_REPAIR_SETTINGS = set_signoff_parts -noise_cures 0
+
+# Let laypnr's repair_design buffer scan_en too
+# It leaves the nets of ports under case analysis alone, and scan_en reached a
+# tile's pin with a 295 ps edge against its 288 ps limit.
+export TOP_PNR_REPAIR_DESIGN_ARGS = -case_ports
