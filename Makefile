@@ -18,13 +18,13 @@ ci:
 .PHONY: all ci clean
 clean: tile-clean
 
-# Layout pictures of the placed levels
+# Layout pictures of the routed levels
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=480
-pictures: tile-place top-place
+pictures: tile-route top-route
 	mkdir -p doc/images
-	$(PICTURE_ENV) PICTURE_DEF=$(TILE_BUILD)/3_place.def PICTURE_PNG=doc/images/sca_tile_place.png \
+	$(PICTURE_ENV) PICTURE_DEF=$(TILE_BUILD)/6_final.def PICTURE_PNG=doc/images/sca_tile.png \
 		openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl
-	$(PICTURE_ENV) PICTURE_DEF=$(TOP_BUILD)/3_place.def PICTURE_PNG=doc/images/sca_top_place.png \
+	$(PICTURE_ENV) PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE_PNG=doc/images/sca_top.png \
 		MACRO_LEFS="$(TOP_SRAM_LEF) $(TOP_TILE_LEF)" \
 		openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl
 

@@ -8,7 +8,7 @@ and registers are in :doc:`interface`, and the function in
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level into ``build/handoff/``:
+The flow leaves each level's layout views in ``build/``:
 
 .. list-table::
    :header-rows: 1
@@ -16,22 +16,19 @@ Hand-off views
    * - View
      - Files
    * - Layout
-     - ``sca_top.gds``, ``sca_tile.gds``
-   * - Abstract
-     - ``sca_top.lef``, ``sca_tile.lef``
-   * - Timing
-     - ``sca_top_{ss,tt,ff}.lib``, ``sca_tile_{ss,tt,ff}.lib``
+     - ``build/sca_top/6_final.gds``, ``build/sca_tile/6_final.gds``
    * - Netlist
-     - ``sca_top.v``, ``sca_tile.v``
+     - ``build/sca_top/6_final.v``, ``build/sca_tile/6_final.v``
    * - Parasitics
-     - ``sca_top_{ss,ff}.spef``, ``sca_tile_{ss,ff}.spef``
+     - ``build/sca_top/6_final.spef``, ``build/sca_tile/6_final.spef``
+   * - Tile abstract and timing
+     - ``build/sca_tile/views/sca_tile.lef``, ``sca_tile_{SS,TT,FF}.lib``
    * - Constraints
-     - ``sca_top_func.sdc``, ``sca_top_shift.sdc``
-   * - Clones
-     - ``clones.txt``, every register cloned or replicated for fanout, with its original
+     - ``constraints/sca_top.sdc``, ``constraints/sca_tile.sdc``, with ``SCA_MODE`` set to ``func`` or ``shift``
 
-The tile's views are needed only for a flat timing run. The top's
-Liberty views hold the tiles' paths to the top's ports.
+A single target that gathers these, the top's own abstract and Liberty
+views, and the record of registers cloned for fanout is not written yet.
+The tile's views are needed only for a flat timing run.
 
 Clocks and resets
 -----------------

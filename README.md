@@ -10,37 +10,51 @@ of four tiles, with an AHB-Lite control port and two AXI4-Stream ports on
 its south edge. The tile (`sca_tile`) is hardened once and placed eight
 times in the top (`sca_top`).
 
-![Top level after placement: eight tiles around the spine of SRAMs](doc/images/sca_top_place.png)
+![The routed top: eight tiles in two rows around the spine of SRAMs, feeders and register slices](doc/images/sca_top.png)
 
-The picture is the placed top of run 013 (`make pictures`), with the power
-grid left out. `doc/images/sca_tile_place.png` shows the placed tile.
+The picture is the routed top of run 022 (`make pictures`, power grid
+left out). `doc/images/sca_tile.png` shows the routed tile.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized, floorplanned,
-scan-stitched and placed at the real clock. Clock trees, routing, GDS and
-the whole sign-off run are open. The figures below come from commit
-`FIGURES_COMMIT` and the runs named with them (see `runs/`).
+The tile **is signed off**: `signoff run signoff/sca_tile.toml` gives
+SIGNOFF PASS (27 checks passed) on the routed tile of run 016. The top
+**is not signed off**: TOP_VERDICT Its open items, each with its
+figure and cause, are listed in `signoff/pending`. The figures below come
+from commit FIGURES_COMMIT and the runs named with them (`runs/`,
+`runs/signoff-*.txt`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 0.9375 ns at SS, 5% OCV, 28 ps uncertainty | tile placed WNS +24.3 ps, top placed WNS -25.7 ps (ideal clocks) | 011, 013 |
-| Fabric clock | 2.5 ns, 75 ps uncertainty | met at placement | 013 |
-| Tile cells | about 26,000 | 30,964 after synthesis (6 PEs) | 011 |
-| Top's own cells | about 14,000 | 36,557 after synthesis | 013 |
-| Tile utilization | 62% final | 58.2% at placement, outline sized for 62% | 011 |
+| Core clock, setup at SS | 0.9375 ns, 5% OCV, 28 ps uncertainty | tile +37.2 ps; top TOP_SETUP | 016, 022 |
+| Hold at FF (and SS, TT) | 8 ps uncertainty | tile +9.8 ps; top TOP_HOLD | 016, 022 |
+| Fabric clock | 2.5 ns, 75 ps uncertainty | met (top, func) | 022 |
+| Shift mode | 100 MHz, chains of at most 500 flops | met; tile 16 chains of 390, top 24 of 394 or 395 (core) and 2 of 240 (fabric), every chain flushed in simulation | 016, 022 |
+| Clock-pin slew at TT | at most 60 ps | tile 44.0 ps; top TOP_SLEW | 016, 022 |
+| Static IR drop | 1.0% tile, 1.5% top | tile 0.29%; top TOP_IR | 016, 022 |
+| Tile cells | about 26,000 | 30,964 after synthesis, 35,360 routed (6 PEs) | 011, 016 |
+| Top's own cells | about 14,000 | 36,700 after synthesis | 022 |
+| Tile utilization | 62% | 59.8% of the core, routed | 016 |
+| Tile outline | about 55 x 110 um, 2:1 | 67.23 x 134.46 um | 011 |
+| Top outline | about 170 x 475 um | 194.51 x 572.94 um | 013 |
 | Channels between tiles | at most 10 um | 5 um | 013 |
-| SLVT share | at most 28% per level | tile 8.2%, top 3.1% at placement | 011, 013 |
-| Scan chains | at most 500 flops | tile 16 x 390, top 24 x 370 (core) and 2 x 240 (fabric) | 011, 013 |
+| SLVT share | at most 28% of cells | tile 8.2%, top 2.5% after synthesis | 011, 022 |
 | Peak throughput | one MAC per PE per cycle | 48.00 MACs per cycle with 48 PEs | top bench `+test=workload` |
 | Compare-and-advance | 1 cycle | 1 cycle | tile bench `+test=workload` |
 | Match to accumulator | at most 5 cycles | 4 cycles | tile bench `+test=workload` |
 | Tile drain | at most 13 cycles | 11 cycles | tile bench `+test=workload` |
-| Static IR drop | 2.5% (1.0% tile, 1.5% top) | not analysed yet | |
-| Setup and hold at SS and FF, both modes | no violation | not run yet (no clock tree) | |
+| Power at the workload | | tile 15.2 mW; top TOP_POWER | 016, 022 |
 
-Open items are listed in `signoff/pending` once the sign-off has run at a
-level, and in the closing sections of `doc/design_review.rst` and `runs/`.
+Also open: the flat timing across both levels and the fanout check of
+the arithmetic pipelines (the project's own scripts for them are not
+written yet), the record of clones, the hand-off views target
+(`make handoff`), and the RTL freeze. Known weaknesses: the tile is 19%
+over its planned cells and the top's own logic 2.6 times, so both
+outlines grew; with many dead activations the activation feeders deliver
+about 1.5 entries per cycle where the model assumes two, so such layers
+run up to 30% longer than predicted (the bench leaves that layer's cycle
+count unchecked); PEs drift only by their buffer depth (design review
+R9).
 
 ## Using the repository
 
@@ -51,8 +65,10 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-check, sign-off of sources, benches and mutants at both levels, the tile and top flows through placement, equivalence of the placed tile, the target checks, and early sign-off of constraints at both levels |
+| `make ci` | The test command: model self-check, sign-off of sources, benches and mutants at both levels, the four-state check after reset, the tile and top flows through placement, equivalence of the placed tile, the target checks, the scan shift simulation, and early sign-off of constraints at both levels |
 | `make tile-place`, `make top-place` | A level through synthesis, floorplan, power grid, scan and placement |
+| `make tile-route`, `make top-gds` | A level through clock tree, routing, fill and GDS |
+| `make xcheck`, `make scan-shift` | The four-state check after reset, and the scan shift simulation of every chain |
 | `make tile-eqcheck` | Proves the placed tile's netlist equal to the RTL |
 | `make tile-check`, `make top-check` | Holds the placed levels to the floorplan and scan targets |
 | `make tile-views` | The tile's abstract and timing views for the top |
@@ -60,7 +76,9 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 | `signoff run signoff/sca_tile.toml` | The tile's sign-off (likewise `sca_top`) |
 
 `build/` holds every result and is never committed. Every stage is redone
-when the content of its inputs changes.
+when the content of its inputs changes. The tools that each step uses are
+listed in `tools/README.rst`. The sign-off command `signoff` is the
+project's sign-off and is needed for `make ci`.
 
 ## Layout of the repository
 
