@@ -26,5 +26,10 @@ read_spef $::env(RESULTS)/6_final.spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Free scan_en, so that one view carries the arcs of both modes
+# With scan_en held at 0 the gated scan outputs are constant and the view has no
+# arc to them, which leaves the top's scan outputs without a start in shift.
+unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name $::env(TOP)_$corner $view_dir/$::env(TOP)_$corner.lib
 flow_note "timing view in $view_dir/$::env(TOP)_$corner.lib"

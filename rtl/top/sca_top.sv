@@ -176,17 +176,6 @@ module sca_top
     .overflow            (core_overflow)
   );
 
-  // drain settings, copied at the start and passed north one register per level
-  logic             shadow_relu;
-  logic [32*P-1:0]  shadow_scale;
-
-  always_ff @(posedge core_clk) begin
-    if (copy) begin
-      shadow_relu <= settings_relu;
-      shadow_scale <= settings_scale;
-    end
-  end
-
   // fiber loader
   logic         load_valid;
   logic [2:0]   load_dest;
@@ -256,9 +245,19 @@ module sca_top
         level_feed_start[0] <= feed_start;
       end
 
-      assign level_accumulate[0] = cfg_accumulate;
-      assign level_relu[0] = shadow_relu;
-      assign level_scale[0] = shadow_scale;
+      // Keep every level-0 register under its own name rather than an alias of
+      // another module's output, so that each one can be paired with the layout.
+      always_ff @(posedge core_clk) begin
+        level_accumulate[0] <= cfg_accumulate;
+      end
+
+      // drain settings, copied at the start and passed north one register per level
+      always_ff @(posedge core_clk) begin
+        if (copy) begin
+          level_relu[0] <= settings_relu;
+          level_scale[0] <= settings_scale;
+        end
+      end
 
       // Settings are held on the fabric side while BUSY, so the copy is their only capture.
       always_ff @(posedge core_clk) begin
@@ -273,10 +272,16 @@ module sca_top
         end
       end
 
-      assign level_write_valid[0] = load_valid;
-      assign level_write_data[0] = load_data;
-      assign level_write_dest[0] = load_dest;
-      assign level_write_address[0] = load_address;
+      always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+          level_write_valid[0] <= 1'b0;
+        end else begin
+          level_write_valid[0] <= load_valid;
+        end
+        level_write_data[0] <= load_data;
+        level_write_dest[0] <= load_dest;
+        level_write_address[0] <= load_address;
+      end
     end else begin : g_pass
       always_ff @(posedge core_clk) begin
         level_rst[p] <= level_rst[p-1];
