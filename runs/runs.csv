@@ -17,3 +17,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 016-tile-clock-gates,2026-12-25,sca_tile,route,0.0372,0.0,0.0098,0,0,5228.9,35360,RTL clock gates kept as ICGx2 and hold margin 10 ps; scan shift passes on the routed netlist; sign-off open on the record alone
 020-top-route,2026-12-25,sca_top,gds,0.0911,0.0,0.0071,0,0,8804.7,63052,clock trees with the tiles balanced by their views and the SRAMs on leaf buffers of their own; no global-route capacity held back; crosstalk cures off; 56 ports moved off the M5 straps; scan_out nets renamed and ports buffered
 021-top-signoff,2026-12-25,sca_top,signoff,0.1100,0.0,0.0071,0,0,8804.7,63052,whole sign-off of run 020: 25 checks pass with DRC clean of all but stock rules; rtl (unpaired registers) and IR drop (1.57% VDD) fail and record is open; shift-mode scan_out of the tile chains unconstrained; levels passes on the GDS remade with the tile of its own passing run
+022-top-names-views,2026-12-25,sca_top,signoff,0.0841,0.0,0.0002,0,0,8635.9,61526,level-0 spine signals registered under their own names and tile views with scan_en free; whole sign-off passes all but the static drop on VSS (1.61%)

@@ -12,3 +12,20 @@ sca_tile,setup_slack_ns,0.037165
 sca_tile,synth_cells,30964
 sca_tile,timed_endpoints,25140
 sca_tile,wire_length_um,208149
+sca_top,bench_cycles,1397
+sca_top,bench_pe_count,48
+sca_top,bench_peak_macs_per_cycle,48
+sca_top,cell_area_um2,8635.92
+sca_top,core_area_um2,111441
+sca_top,die_area_um2,111441
+sca_top,excepted_endpoints,1820
+sca_top,exceptions,8
+sca_top,hold_slack_ns,0.000199
+sca_top,max_delays_ns,13.4375
+sca_top,peak_macs_per_pe,1
+sca_top,period_ns,0.9375
+sca_top,power_mw,192.284
+sca_top,setup_slack_ns,0.0841
+sca_top,synth_cells,36684
+sca_top,timed_endpoints,53234
+sca_top,wire_length_um,1.0174e+06
