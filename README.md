@@ -19,21 +19,21 @@ left out). `doc/images/sca_tile.png` shows the routed tile.
 
 The tile **is signed off**: `signoff run signoff/sca_tile.toml` gives
 SIGNOFF PASS (27 checks passed) on the routed tile of run 016. The top
-**is not signed off**: TOP_VERDICT Its open items, each with its
+**is not signed off**: its whole sign-off run (run 022) passes every check but the static IR drop on VSS, 1.61% against 1.5%. Its open items, each with its
 figure and cause, are listed in `signoff/pending`. The figures below come
-from commit FIGURES_COMMIT and the runs named with them (`runs/`,
+from commit d971672 (the tile's layout is unchanged since 6dc41ac) and the runs named with them (`runs/`,
 `runs/signoff-*.txt`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.9375 ns, 5% OCV, 28 ps uncertainty | tile +37.2 ps; top TOP_SETUP | 016, 022 |
-| Hold at FF (and SS, TT) | 8 ps uncertainty | tile +9.8 ps; top TOP_HOLD | 016, 022 |
+| Core clock, setup at SS | 0.9375 ns, 5% OCV, 28 ps uncertainty | tile +37.2 ps; top +84.1 ps | 016, 022 |
+| Hold at FF (and SS, TT) | 8 ps uncertainty | tile +9.8 ps; top +0.2 ps (+3.4 at SS, +2.6 at TT) | 016, 022 |
 | Fabric clock | 2.5 ns, 75 ps uncertainty | met (top, func) | 022 |
-| Shift mode | 100 MHz, chains of at most 500 flops | met; tile 16 chains of 390, top 24 of 394 or 395 (core) and 2 of 240 (fabric), every chain flushed in simulation | 016, 022 |
-| Clock-pin slew at TT | at most 60 ps | tile 44.0 ps; top TOP_SLEW | 016, 022 |
-| Static IR drop | 1.0% tile, 1.5% top | tile 0.29%; top TOP_IR | 016, 022 |
+| Shift mode | 100 MHz, chains of at most 500 flops | met; tile 16 chains of 390, top 24 of 400 or 401 (core) and 2 of 240 (fabric), every chain flushed in simulation | 016, 022 |
+| Clock-pin slew at TT | at most 60 ps | tile 44.0 ps; top 40.0 ps | 016, 022 |
+| Static IR drop | 1.0% tile, 1.5% top | tile 0.29%; top 1.31% on VDD and **1.61% on VSS (open)** | 016, 022 |
 | Tile cells | about 26,000 | 30,964 after synthesis, 35,360 routed (6 PEs) | 011, 016 |
-| Top's own cells | about 14,000 | 36,700 after synthesis | 022 |
+| Top's own cells | about 14,000 | 36,684 after synthesis | 022 |
 | Tile utilization | 62% | 59.8% of the core, routed | 016 |
 | Tile outline | about 55 x 110 um, 2:1 | 67.23 x 134.46 um | 011 |
 | Top outline | about 170 x 475 um | 194.51 x 572.94 um | 013 |
@@ -43,12 +43,13 @@ from commit FIGURES_COMMIT and the runs named with them (`runs/`,
 | Compare-and-advance | 1 cycle | 1 cycle | tile bench `+test=workload` |
 | Match to accumulator | at most 5 cycles | 4 cycles | tile bench `+test=workload` |
 | Tile drain | at most 13 cycles | 11 cycles | tile bench `+test=workload` |
-| Power at the workload | | tile 15.2 mW; top TOP_POWER | 016, 022 |
+| Power at the workload | | tile 15.2 mW; top 192.3 mW with the tiles and SRAMs | 016, 022 |
 
 Also open: the flat timing across both levels and the fanout check of
 the arithmetic pipelines (the project's own scripts for them are not
-written yet), the record of clones, the hand-off views target
-(`make handoff`), and the RTL freeze. Known weaknesses: the tile is 19%
+written yet), the record of clones, a make target that gathers the hand-off views
+(they lie in `build/`, see `doc/integration.rst`), the top's own
+abstract and Liberty views, and the RTL freeze. Known weaknesses: the tile is 19%
 over its planned cells and the top's own logic 2.6 times, so both
 outlines grew; with many dead activations the activation feeders deliver
 about 1.5 entries per cycle where the model assumes two, so such layers
