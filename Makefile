@@ -42,3 +42,11 @@ xcheck-%:
 	grep -q 'XCHECK PASS sca_$*' $(XCHECK_BUILD)/$*.log
 
 .PHONY: xcheck
+
+# Whole sign-off of both levels, from the RTL to GDS
+# The tile is judged first, because the top's run takes the tile's verdict.
+signoff: tile-route tile-views top-gds xcheck scan-shift
+	signoff run signoff/sca_tile.toml -j $(THREADS)
+	signoff run signoff/sca_top.toml -j $(THREADS)
+
+.PHONY: signoff

@@ -335,6 +335,15 @@ response is OKAY and no register changes; ``s_axis_tready`` is low).
 Bus masters on these resets must wait those two cycles, as their own
 synchronizers do.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 5308e42, after both levels passed every
+check of their whole sign-off runs that the RTL decides (benches on RTL
+and netlists, coverage, mutants, equivalence and the RTL comparison). A
+later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, written in ``runs/``.
+
 Sizing
 ------
 

@@ -31,8 +31,8 @@ step() {
 step model python3 model/test_model.py
 
 # Judge sources, benches and mutants of each level
-step tile-function signoff run signoff/sca_tile.toml -j "$jobs" --only lock,design,bench,mutants --out build/signoff-ci/sca_tile
-step top-function signoff run signoff/sca_top.toml -j "$jobs" --only lock,design,bench,mutants --out build/signoff-ci/sca_top
+step tile-function signoff run signoff/sca_tile.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff-ci/sca_tile
+step top-function signoff run signoff/sca_top.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff-ci/sca_top
 
 # Look for unknown control outputs after reset
 step xcheck make xcheck

@@ -45,11 +45,14 @@ from commit d971672 (the tile's layout is unchanged since 6dc41ac) and the runs 
 | Tile drain | at most 13 cycles | 11 cycles | tile bench `+test=workload` |
 | Power at the workload | | tile 15.2 mW; top 192.3 mW with the tiles and SRAMs | 016, 022 |
 
+The RTL is frozen at commit 5308e42 (see the specification); coverage
+(90% of lines and branches) passes at both levels and runs in CI.
+
 Also open: the flat timing across both levels and the fanout check of
 the arithmetic pipelines (the project's own scripts for them are not
 written yet), the record of clones, a make target that gathers the hand-off views
-(they lie in `build/`, see `doc/integration.rst`), the top's own
-abstract and Liberty views, and the RTL freeze. Known weaknesses: the tile is 19%
+(they lie in `build/`, see `doc/integration.rst`), and the top's own
+abstract and Liberty views. Known weaknesses: the tile is 19%
 over its planned cells and the top's own logic 2.6 times, so both
 outlines grew; with many dead activations the activation feeders deliver
 about 1.5 entries per cycle where the model assumes two, so such layers
@@ -66,7 +69,7 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-check, sign-off of sources, benches and mutants at both levels, the four-state check after reset, the tile and top flows through placement, equivalence of the placed tile, the target checks, the scan shift simulation, and early sign-off of constraints at both levels |
+| `make ci` | The test command: model self-check, sign-off of sources, benches, coverage and mutants at both levels, the four-state check after reset, the tile and top flows through placement, equivalence of the placed tile, the target checks, the scan shift simulation, and early sign-off of constraints at both levels |
 | `make tile-place`, `make top-place` | A level through synthesis, floorplan, power grid, scan and placement |
 | `make tile-route`, `make top-gds` | A level through clock tree, routing, fill and GDS |
 | `make xcheck`, `make scan-shift` | The four-state check after reset, and the scan shift simulation of every chain |
@@ -74,6 +77,7 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 | `make tile-check`, `make top-check` | Holds the placed levels to the floorplan and scan targets |
 | `make tile-views` | The tile's abstract and timing views for the top |
 | `make pictures` | The layout pictures in `doc/images` |
+| `make signoff` | Both levels from the RTL to GDS, the own checks, and the sign-off of the tile and then the top |
 | `signoff run signoff/sca_tile.toml` | The tile's sign-off (likewise `sca_top`) |
 
 `build/` holds every result and is never committed. Every stage is redone
