@@ -30,7 +30,7 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* DHL* D
 
 # Floorplan
 export CORE_UTIL = 62
-export GROWTH_AFTER_SCAN = 1.10
+export GROWTH_AFTER_SCAN = 1.05
 export ASPECT_RATIO = 2.0
 export CORE_MARGIN = 0.54
 export SITE = asap7sc7p5t
@@ -54,6 +54,13 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.68
 export PLACE_WNS_TARGET = -47
 
+# Register clones
+# No register of the PE's multiply-accumulate pipeline or of the drain's
+# pipeline may drive more than 16 sinks.
+export CLONE_PATTERNS = *.u_pe.u_product.* *.u_pe.sum* *.u_pe.clear_sum* *.u_pe.nan_flag* *.u_pe.overflow_flag* u_drain.*
+export CLONE_FANOUT = 16
+export CLONE_INVERTER = INVx2_ASAP7_75t_R
+
 # Clock tree
 export SCAN_GATE_CELL = AND2x2_ASAP7_75t_R
 export CLOCK_WIRE_LAYER = M5
@@ -73,7 +80,10 @@ export SETUP_MARGIN = 0
 export HOLD_MARGIN = 10
 
 # Routing and finishing
-export ROUTING_ADJUSTMENT = 0.15
+# Global routing holds 10% of each layer's tracks back for the detailed router.
+# With 15% held back, the core sized for 62% left one vertical gcell edge one
+# track over its reduced capacity, with free tracks still under it.
+export ROUTING_ADJUSTMENT = 0.10
 export FILL_CELLS = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -86,7 +96,8 @@ TILE_FLOW_ENV = export RESULTS=$(TILE_BUILD) TOP=$(TILE_TOP) SDC=$(TILE_SDC);
 # because the checkout is laid anew while build/ is kept.
 SETTINGS_TEXT = $(TOOL_VERSIONS) $(CORE_UTIL) $(GROWTH_AFTER_SCAN) $(ASPECT_RATIO) $(CORE_MARGIN) \
 	$(TAP_CELL) $(TAP_DISTANCE) $(PIN_LAYER) $(POWER_PIN_LAYER) $(STRAP_PITCH) $(SCAN_CHAINS) \
-	$(SCAN_MAX_LENGTH) $(SCAN_SYNC_PATTERN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY)
+	$(SCAN_MAX_LENGTH) $(SCAN_SYNC_PATTERN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) \
+	$(CLONE_PATTERNS) $(CLONE_FANOUT) $(CLONE_INVERTER)
 
 define signature
 $(TILE_BUILD)/sig/$(1): FORCE
@@ -99,7 +110,7 @@ TILE_SOURCES = $(if $(filter $(TILE_BUILD)/files.f,$(TILE_FILELIST)),$(TILE_RTL)
 TILE_SYNTH_INPUTS = $(TILE_SOURCES) $(TILE_SDC) tools/synth.tcl
 $(eval $(call signature,synth,$(TILE_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
 $(eval $(call signature,floorplan,$(TILE_SDC) flow/tile/floorplan.tcl flow/tile/pdn.tcl flow/tile/scan.tcl flow/common/read_design.tcl flow/common/scan_swap.tcl,$(SETTINGS_TEXT)))
-$(eval $(call signature,place,$(TILE_SDC) flow/tile/place.tcl flow/tile/report.tcl flow/common/read_design.tcl flow/common/scan_stitch.tcl,$(SETTINGS_TEXT)))
+$(eval $(call signature,place,$(TILE_SDC) flow/tile/place.tcl flow/tile/report.tcl flow/common/read_design.tcl flow/common/scan_stitch.tcl flow/common/clone_registers.tcl,$(SETTINGS_TEXT)))
 $(eval $(call signature,equiv,$(EQUIV_SCRIPT),$(TOOL_VERSIONS)))
 LAYOUT_SCRIPTS = $(TILE_SDC) flow/common/read_design.tcl flow/common/corners.tcl
 CTS_SETTINGS_TEXT = $(TOOL_VERSIONS) $(PNR_CTS_ARGS) $(SCAN_GATE_CELL) $(CLOCK_WIRE_LAYER) $(MIN_CLOCK_LAYER) \
@@ -173,6 +184,12 @@ $(TILE_BUILD)/equiv/passed: $(TILE_BUILD)/3_place.odb $(TILE_FILELIST) $(TILE_BU
 tile-check: $(TILE_BUILD)/3_report.txt
 	@echo "tile: target check"
 	@python3 flow/check_targets.py --def $(TILE_BUILD)/3_place.def \
+		--chains $(TILE_BUILD)/scan_chains.txt --settings $(TILE_BUILD)/3_place.settings
+
+# Own target check of the routed tile
+tile-final-check: $(TILE_BUILD)/6_final.odb
+	@echo "tile: target check, routed"
+	@python3 flow/check_targets.py --stage final --def $(TILE_BUILD)/6_final.def \
 		--chains $(TILE_BUILD)/scan_chains.txt --settings $(TILE_BUILD)/3_place.settings
 
 # Clock tree with setup and hold repair

@@ -25,8 +25,9 @@ foreach inst [$block getInsts] {
 
 # Size the core
 # The core holds the synthesized cells, the growth of every DFFHQN into its SDFH
-# twin (0.073 um2 each) and 10% for the clock tree, hold buffers and repair that
-# come after placement, all at 62% utilization. The die is 2:1 with a margin of
+# twin (0.073 um2 each) and 5% for the clones, clock tree, hold buffers and
+# repair that come after placement, all at 62% utilization. With 10% the routed
+# tile ended at 59.8%. The die is 2:1 with a margin of
 # two rows, so width w solves (w - 2m)(2w - 2m) = core.
 set unit [expr {double([$block getDbUnitsPerMicron])}]
 set scan_area [expr {$cell_area + $flop_growth}]

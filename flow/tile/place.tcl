@@ -2,6 +2,7 @@
 
 source flow/common/read_design.tcl
 source flow/common/scan_stitch.tcl
+source flow/common/clone_registers.tcl
 read_libraries
 read_db $::env(RESULTS)/2_3_scan.odb
 read_constraints $::env(SDC)
@@ -11,6 +12,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Place roughly for the chain order
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 flow_note "first global placement done"
+
+# Clone the arithmetic registers with too many sinks
+# The clones are made before the stitch, so that the chains take them in.
+clone_wide_registers $::env(CLONE_PATTERNS) $::env(CLONE_FANOUT) $::env(CLONE_INVERTER) $::env(RESULTS)/clones.txt
 
 # Stitch the chains by location
 set chains $::env(RESULTS)/scan_chains.txt
@@ -58,7 +63,7 @@ write_verilog $::env(RESULTS)/3_place.v
 
 # Record the settings for the target check
 set settings [open $::env(RESULTS)/3_place.settings w]
-foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_UTIL ASPECT_RATIO SCAN_CHAINS SCAN_MAX_LENGTH POWER_PIN_LAYER PIN_LAYER} {
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_UTIL ASPECT_RATIO SCAN_CHAINS SCAN_MAX_LENGTH POWER_PIN_LAYER PIN_LAYER CLONE_FANOUT CLONE_PATTERNS} {
     puts $settings "$name $::env($name)"
 }
 close $settings
