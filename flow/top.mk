@@ -57,8 +57,9 @@ export TOP_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export TOP_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export TOP_CTS_MAX_SLEW = 70
 export TOP_CTS_MAX_SKEW = 25
+# Hold keeps 15 ps. With 5 ps a scan input met hold at FF by 0.2 ps at sign-off.
 export TOP_SETUP_MARGIN = 0
-export TOP_HOLD_MARGIN = 5
+export TOP_HOLD_MARGIN = 15
 
 # Routing and finishing
 # Global routing holds no capacity back. The gcells on the SRAMs' pin edges,

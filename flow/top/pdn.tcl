@@ -16,20 +16,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Place the bump columns and rows
 # Each supply has a bump every 40 um in both directions, and VSS sits 20 um
-# across and up from VDD. The M9 straps run up the bump columns and the M8 straps
-# along the bump rows, centred on them, so that every bump lands on a strap of its
-# own net.
+# across and up from VDD. The M9 and M8 straps of the two supplies alternate
+# every 4 um, so that every bump lands on an M9 strap of its own net.
 set pitch $::env(TOP_BUMP_PITCH)
 set offset $::env(TOP_BUMP_OFFSET)
 set half [expr {$pitch / 2.0}]
 
 # Size the bump meshes
-# At an assumed 1.6 W/mm2 the 170 x 475 um die draws about 185 mA from some 60
-# bumps a rail, 3.1 mA each. A 1.6 um strap on M8 or M9 (0.25 ohm/um at 0.4 ohm a
-# square) spreads that over at most 20 um either way for about 2 mV, which leaves
-# most of the top's 1.5% (10.5 mV) to M7, the vias and the rails.
-set mesh_width 1.6
-set mesh_spacing [expr {$half - $mesh_width}]
+# With straps on the bump lines alone (1.6 um every 40 um), VSS dropped 11.3 mV
+# (1.61%), about 4 mV of it along M7 between M8 rows 40 um apart and some 5 mV
+# in M8 and M9. Straps of 2.0 um, the kit's widest on M8 and M9, every 8 um per
+# supply cut the M7 runs to 4 um and make both layers a mesh of half cover.
+set mesh_width 2.0
+set mesh_pitch [expr {$pitch / 5.0}]
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 
 # Build the core grid
 # Rails on M1 and M2 follow the rows. M5 and M6 straps every 5.4 um, as in the
@@ -41,9 +41,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $pitch -offset $offset \
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $offset \
     -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $pitch -offset $offset \
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $offset \
     -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
