@@ -42,6 +42,12 @@ export TOP_PNR_CTS_ARGS = -max_slew $(TOP_CTS_MAX_SLEW) -max_skew $(TOP_CTS_MAX_
 # route that took 22,245 buffers into the spine, which then overflowed.
 export TOP_PNR_REPAIR_SETTINGS = set_signoff_parts -noise_cures 0
 
+# Keep the top's port buffers through laypnr's repairs
+# Its repairs otherwise take out buffers that do not pay for themselves. With a
+# hold margin of 15 ps the one on fab_rst_n went, and sign-off found the port
+# on two synchronizer flops with nothing between.
+export TOP_PNR_PORT_SETTINGS = set_opt_config -keep_port_buffers 1
+
 # Let laypnr's repair_design buffer scan_en too
 # It leaves the nets of ports under case analysis alone, and scan_en reached a
 # tile's pin with a 295 ps edge against its 288 ps limit.
