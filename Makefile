@@ -43,10 +43,35 @@ xcheck-%:
 
 .PHONY: xcheck
 
+# Hand-off views of both levels
+HANDOFF = build/handoff
+handoff: tile-route tile-views tile-sdc top-gds top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/sca_tile $(HANDOFF)/sca_top
+	cp $(TILE_BUILD)/6_final.gds $(HANDOFF)/sca_tile/sca_tile.gds
+	cp $(TILE_BUILD)/6_final.v $(HANDOFF)/sca_tile/sca_tile.v
+	cp $(TILE_BUILD)/6_final.spef $(HANDOFF)/sca_tile/sca_tile.spef
+	cp $(TILE_BUILD)/clones.txt $(HANDOFF)/sca_tile/sca_tile_clones.txt
+	cp $(TILE_BUILD)/views/*.lef $(TILE_BUILD)/views/*.lib $(TILE_BUILD)/views/*.sdc $(HANDOFF)/sca_tile/
+	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/sca_top/sca_top.gds
+	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/sca_top/sca_top.v
+	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/sca_top/sca_top.spef
+	cp $(TOP_BUILD)/views/*.lef $(TOP_BUILD)/views/*.lib $(TOP_BUILD)/views/*.sdc $(HANDOFF)/sca_top/
+	ls -l $(HANDOFF)/sca_tile $(HANDOFF)/sca_top
+
+.PHONY: handoff
+
 # Whole sign-off of both levels, from the RTL to GDS
-# The tile is judged first, because the top's run takes the tile's verdict.
-signoff: tile-route tile-views top-gds xcheck scan-shift
-	signoff run signoff/sca_tile.toml -j $(THREADS)
-	signoff run signoff/sca_top.toml -j $(THREADS)
+# Every own check and both sign-off runs are made, and the target fails at the
+# end if any of them failed. The tile is judged first, because the top's run
+# takes the tile's verdict.
+OWN_CHECKS = tile-final-check xcheck flat-timing "scan-shift SCAN_STAGE=6_final"
+signoff: handoff
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	signoff run signoff/sca_tile.toml -j $(THREADS) || failed="$$failed sca_tile"; \
+	signoff run signoff/sca_top.toml -j $(THREADS) || failed="$$failed sca_top"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every own check passed and both runs ended"
 
 .PHONY: signoff

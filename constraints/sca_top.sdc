@@ -1,7 +1,8 @@
 # Iguana-SCA top constraints
 
 # Mode
-# SCA_MODE (or the sign-off's SIGNOFF_MODE) selects func or shift.
+# SCA_MODE (or the sign-off's SIGNOFF_MODE) selects func or shift. SCA_VIEWS drops the clock ports'
+# driving cells, because the timing views must not count them into every arc.
 set mode func
 foreach name {SCA_MODE SIGNOFF_MODE} {
     if {[info exists ::$name]} {
@@ -22,6 +23,7 @@ if {$mode eq "func"} {
 } else {
     error "sca_top.sdc: unknown mode $mode"
 }
+set views [expr {[info exists ::env(SCA_VIEWS)] && $::env(SCA_VIEWS)}]
 
 # Clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -52,7 +54,10 @@ if {$mode eq "shift"} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {!$views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk fab_clk}]
+}
 set_load 10 [all_outputs]
 
 # Port budgets

@@ -8,27 +8,37 @@ and registers are in :doc:`interface`, and the function in
 Hand-off views
 --------------
 
-The flow leaves each level's layout views in ``build/``:
+``make handoff`` builds both levels and gathers their views in
+``build/handoff/sca_top/`` and ``build/handoff/sca_tile/``:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Files
+     - Files in each level's folder
    * - Layout
-     - ``build/sca_top/6_final.gds``, ``build/sca_tile/6_final.gds``
-   * - Netlist
-     - ``build/sca_top/6_final.v``, ``build/sca_tile/6_final.v``
-   * - Parasitics
-     - ``build/sca_top/6_final.spef``, ``build/sca_tile/6_final.spef``
-   * - Tile abstract and timing
-     - ``build/sca_tile/views/sca_tile.lef``, ``sca_tile_{SS,TT,FF}.lib``
+     - ``<level>.gds``, with the kit's cells and, in the top, the tile
+   * - Abstract
+     - ``<level>.lef``
+   * - Timing
+     - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``, each
+       written in a session of its own with ``scan_en`` free
+   * - Netlist and parasitics
+     - ``<level>.v`` and ``<level>.spef`` of the routed layout
    * - Constraints
-     - ``constraints/sca_top.sdc``, ``constraints/sca_tile.sdc``, with ``SCA_MODE`` set to ``func`` or ``shift``
+     - ``<level>_func.sdc`` and ``<level>_shift.sdc``, as timed on the
+       routed layout
+   * - Clones
+     - ``sca_tile_clones.txt``: every register of the tile's arithmetic
+       pipelines that drove more than 16 sinks, with each copy, its sinks
+       and its starting place
 
-A single target that gathers these, the top's own abstract and Liberty
-views, and the record of registers cloned for fanout is not written yet.
-The tile's views are needed only for a flat timing run.
+The SRAM ``fakeram_256x128`` is a black box in the top's GDS, so you need
+its own layout at your level. The timing views carry the arcs of both
+modes, and the constraint files hold ``scan_en`` at 0 (``func``) or 1
+(``shift``). The source constraints are ``constraints/sca_top.sdc`` and
+``constraints/sca_tile.sdc``, with ``SCA_MODE`` set to ``func`` or
+``shift``.
 
 Clocks and resets
 -----------------

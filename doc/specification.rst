@@ -362,18 +362,29 @@ Floorplan
    :header-rows: 1
 
    * - Level
-     - Outline
+     - Outline, planned and built
      - Content
    * - ``sca_tile``
-     - about 55 um x 110 um
+     - about 55 um x 110 um; 65.88 um x 131.76 um
      - 6 PEs, activation buffer, drain; every pin on the spine edge (east when not mirrored); signals on M1 to M6, power pins on M6
    * - ``sca_top``
-     - about 170 um x 475 um
+     - about 170 um x 475 um; 191.81 um x 562.14 um
      - Spine about 50 um wide, north to south in the middle, with the eight SRAMs and the feeders; tiles 2p (west) and 2p+1 (east, mirrored) at level p, from south to north; at most 10 um between tiles; every port on the south edge; signals to M7, power on M7 to M9
 
 At level p the spine holds activation buffer p and weight buffer p,
 each with its pin edge toward the spine's centre line, where the level's
 feeders and slices sit. The tiles' pins face the spine.
+
+The tile's core is sized so that the routed cells fill 62% of its rows.
+The built outlines are larger than planned because the tile synthesized
+to about 31,000 cells and the top's own logic to about 37,000.
+
+No register of a PE's multiply-accumulate pipeline or of the drain's
+pipeline drives more than 16 sinks. The operands of the drain's scale
+multiplier, the shift amounts of its normalizer and the PE's alignment
+shift reach more, so the place stage clones those registers after the
+first placement and shares each one's sinks among the copies by place.
+The list of clones is part of the hand-off.
 
 Power
 -----
@@ -382,3 +393,10 @@ The supply comes from the engine's bump array, taken as a bump of each
 rail every 40 um in both directions, the two rails offset by 20 um. The
 static IR-drop limit of 2.5% is shared as 1.0% within the tile and 1.5%
 in the top's grid. Each SRAM is counted at 3 mW.
+
+The top's grid takes the bumps on M9. Straps of 2.0 um on M9 (north to
+south) and M8 (east to west) alternate between the rails every 4 um, so
+each rail has a strap every 8 um on both layers and every bump lands on
+an M9 strap of its own rail. M7 straps of 0.544 um every 10.8 um drop
+onto the tiles' M6 supply pins and the top's M6 straps, and M5 straps
+over each SRAM reach its M4 supply bars.

@@ -122,7 +122,7 @@ $(eval $(call signature,finish,$(LAYOUT_SCRIPTS) flow/tile/finish.tcl,$(TOOL_VER
 $(eval $(call signature,gds,flow/common/gds_merge.py $(KLAYOUT_TECH),$(SC_GDS)))
 $(eval $(call signature,views,$(TILE_SDC) flow/tile/views.tcl flow/common/read_design.tcl,$(TOOL_VERSIONS)))
 
-.PHONY: tile-synth tile-floorplan tile-place tile-eqcheck tile-check tile-cts tile-route tile-views tile-clean FORCE
+.PHONY: tile-synth tile-floorplan tile-place tile-eqcheck tile-check tile-final-check tile-cts tile-route tile-views tile-sdc tile-clean FORCE
 
 # Synthesis
 tile-synth: $(TILE_BUILD)/1_synth.v
@@ -229,6 +229,14 @@ $(TILE_BUILD)/views/$(TILE_TOP)_%.lib: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/s
 	@mkdir -p $(@D)
 	@$(TILE_FLOW_ENV) export VIEW=lib CORNER=$* CORNER_LIBS="$(LIB_$*)" SCA_VIEWS=1; \
 		$(call run_pnr,flow/tile/views.tcl,$(TILE_BUILD)/views/lib_$*.log)
+
+# Constraints of each mode as timed on the routed tile
+tile-sdc: $(foreach mode,func shift,$(TILE_BUILD)/views/$(TILE_TOP)_$(mode).sdc)
+
+$(TILE_BUILD)/views/$(TILE_TOP)_%.sdc: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/sig/views
+	@echo "tile: constraints $*"
+	@mkdir -p $(@D)
+	@$(TILE_FLOW_ENV) export VIEW=sdc SCA_MODE=$*; $(call run_pnr,flow/tile/views.tcl,$(TILE_BUILD)/views/sdc_$*.log)
 
 tile-clean:
 	rm -rf $(TILE_BUILD)

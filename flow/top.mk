@@ -101,9 +101,10 @@ $(eval $(call top_signature,place,$(TOP_PLACE_INPUTS),$(TOP_SETTINGS_TEXT)))
 TOP_CTS_INPUTS = $(TOP_SDC) $(TOP_TILE_FAST_LIB) flow/top/cts.tcl flow/common/read_design.tcl \
 	flow/common/corners.tcl flow/common/scan_stitch.tcl
 TOP_CTS_TEXT = $(TOOL_VERSIONS) $(TOP_PNR_CTS_ARGS) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_CTS_BUFFERS) \
-	$(TOP_CTS_ROOT_BUFFER) $(TOP_SRAM_CLOCK_BUFFER) $(TOP_PORT_BUFFER) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_DONT_USE)
+	$(TOP_CTS_ROOT_BUFFER) $(TOP_SRAM_CLOCK_BUFFER) $(TOP_PORT_BUFFER) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_DONT_USE) \
+	$(TOP_PNR_PORT_SETTINGS)
 TOP_ROUTE_INPUTS = $(TOP_SDC) $(TOP_TILE_LEF) flow/top/route.tcl flow/common/read_design.tcl flow/common/corners.tcl
-TOP_ROUTE_TEXT = $(TOOL_VERSIONS) $(TOP_PNR_REPAIR_SETTINGS) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_PIN_LAYER) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTING_ADJUSTMENT) \
+TOP_ROUTE_TEXT = $(TOOL_VERSIONS) $(TOP_PNR_REPAIR_SETTINGS) $(TOP_PNR_PORT_SETTINGS) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_PIN_LAYER) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTING_ADJUSTMENT) \
 	$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER)
 TOP_FINISH_INPUTS = $(TOP_SDC) flow/top/finish.tcl flow/common/read_design.tcl flow/common/corners.tcl
 TOP_GDS_INPUTS = flow/common/gds_merge.py $(KLAYOUT_TECH) $(TOP_SRAM_LEF) $(TOP_TILE_GDS)
@@ -220,6 +221,52 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/macros.gds
 	@klayout -zz -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(TOP_SRAM_LEF) $(abspath $(TOP_TILE_LEF))" \
 		-rd gds_files=$(TOP_BUILD)/macros.gds -rd def_file=$(TOP_BUILD)/6_final.def -rd top_name=$(TOP_TOP) -rd gds_file=$@ \
 		-r flow/common/gds_merge.py 2>&1 | tee $(TOP_BUILD)/6_gds.log | { grep --line-buffered -E '^(flow:|gds_merge:|ERROR)' || true; }
+
+# Abstract, timing views and constraints of the routed top, one session each
+TOP_VIEWS_DIR = $(TOP_BUILD)/views
+top-views: $(TOP_VIEWS_DIR)/$(TOP_TOP).lef $(foreach corner,SS TT FF,$(TOP_VIEWS_DIR)/$(TOP_TOP)_$(corner).lib) \
+	$(foreach mode,func shift,$(TOP_VIEWS_DIR)/$(TOP_TOP)_$(mode).sdc)
+TOP_VIEW_INPUTS = $(TOP_BUILD)/6_final.odb flow/top/views.tcl $(TOP_SDC)
+
+$(TOP_VIEWS_DIR)/$(TOP_TOP).lef: $(TOP_VIEW_INPUTS)
+	@echo "top: abstract"
+	@mkdir -p $(@D)
+	@$(TOP_FLOW_ENV) export VIEW=lef; $(call run_pnr,flow/top/views.tcl,$(TOP_VIEWS_DIR)/lef.log)
+
+$(TOP_VIEWS_DIR)/$(TOP_TOP)_%.lib: $(TOP_VIEW_INPUTS)
+	@echo "top: timing view $*"
+	@mkdir -p $(@D)
+	@$(TOP_FLOW_ENV) export VIEW=lib CORNER=$* CORNER_LIBS="$(LIB_$*)" TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) SCA_VIEWS=1; \
+		$(call run_pnr,flow/top/views.tcl,$(TOP_VIEWS_DIR)/lib_$*.log)
+
+$(TOP_VIEWS_DIR)/$(TOP_TOP)_%.sdc: $(TOP_VIEW_INPUTS)
+	@echo "top: constraints $*"
+	@mkdir -p $(@D)
+	@$(TOP_FLOW_ENV) export VIEW=sdc SCA_MODE=$*; $(call run_pnr,flow/top/views.tcl,$(TOP_VIEWS_DIR)/sdc_$*.log)
+
+.PHONY: top-views
+
+# Flat timing of the top with its tiles, one session for each mode and corner
+# The static timer reads the tile's wires into each copy by its instance path.
+FLAT_BUILD ?= build/flat
+FLAT_RUNS ?= func_SS func_FF shift_SS shift_FF
+FLAT_INPUTS = $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef \
+	flow/top/flat.tcl $(TOP_SDC)
+
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT_BUILD)/$(run).txt)
+	@cat $^
+
+$(FLAT_BUILD)/%.txt: $(FLAT_INPUTS) | $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/6_final.odb
+	@echo "flat: timing $*"
+	@mkdir -p $(@D)
+	@$(TOP_FLOW_ENV) export SCA_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) FLAT_DIR=$(FLAT_BUILD) \
+		TILE_NETLIST=$(TILE_BUILD)/6_final.v TILE_SPEF=$(TILE_BUILD)/6_final.spef \
+		TOP_NETLIST=$(TOP_BUILD)/6_final.v TOP_SPEF=$(TOP_BUILD)/6_final.spef; \
+		sta -no_splash -exit -threads $(THREADS) flow/top/flat.tcl > $(FLAT_BUILD)/$*.log 2>&1; \
+		grep -E '^(flat:|Error)' $(FLAT_BUILD)/$*.log; \
+		grep -q '^flat: $* done' $(FLAT_BUILD)/$*.log || { rm -f $@; exit 1; }
+
+.PHONY: flat-timing
 
 top-clean:
 	rm -rf $(TOP_BUILD)

@@ -12,6 +12,19 @@ if {$::env(VIEW) eq "lef"} {
     exit
 }
 
+# Write the constraints of one mode as timed, for the hand-off
+if {$::env(VIEW) eq "sdc"} {
+    read_libraries
+    read_db $::env(RESULTS)/6_final.odb
+    read_spef $::env(RESULTS)/6_final.spef
+    set ::clock_tree_built 1
+    read_constraints $::env(SDC)
+    set_propagated_clock [all_clocks]
+    write_sdc $view_dir/$::env(TOP)_$::env(SCA_MODE).sdc
+    flow_note "constraints in $view_dir/$::env(TOP)_$::env(SCA_MODE).sdc"
+    exit
+}
+
 # Write one corner's timing view
 # Each corner runs in a session of its own. With several corners loaded, the fast
 # view would take the slow corner's clock-to-output and hide hold at the top.

@@ -183,6 +183,8 @@ foreach scene {ss ff} {
 close $file
 
 # Repair slew and load, then setup and hold
+# The tool layer may add settings of its own that keep the port buffers.
+eval $::env(TOP_PNR_PORT_SETTINGS)
 repair_design {*}$::env(TOP_PNR_REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)

@@ -55,7 +55,17 @@ flow_note "no signal wire above $::env(TOP_MAX_ROUTING_LAYER)"
 # They are written before extraction, which drops the router's patches.
 save_stage 6_final
 write_def $::env(RESULTS)/6_final.def
-write_verilog $::env(RESULTS)/6_final.v
+
+# Write the netlist without the fill cells
+set fill_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] eq "CORE_SPACER"} {
+            lappend fill_masters [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $fill_masters $::env(RESULTS)/6_final.v
 
 # Check the rules on the final layout
 set drc_file $::env(RESULTS)/6_final_drc.rpt

@@ -129,6 +129,7 @@ flow_note "global route done without overflow"
 # Repair timing on the global routes
 # The tool layer may add settings of its own for the repair.
 eval $::env(TOP_PNR_REPAIR_SETTINGS)
+eval $::env(TOP_PNR_PORT_SETTINGS)
 estimate_parasitics -global_routing
 repair_design {*}$::env(TOP_PNR_REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
