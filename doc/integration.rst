@@ -98,4 +98,5 @@ to 151 through the top's ``core_clk`` flops, and chains 152 and 153
 through its ``fab_clk`` flops. ``scan_out`` is held low while ``scan_en``
 is low. Every chain inverts, because the scan
 flops have only an inverting output. The chain lists are written by the
-flow to ``build/<level>/scan_chains.txt``.
+flow to ``build/<level>/scan_chains.txt``. The tile's routed chains, with
+the register clones, are in ``build/sca_tile/scan_chains_final.txt``.

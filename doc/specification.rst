@@ -382,9 +382,10 @@ to about 31,000 cells and the top's own logic to about 37,000.
 No register of a PE's multiply-accumulate pipeline or of the drain's
 pipeline drives more than 16 sinks. The operands of the drain's scale
 multiplier, the shift amounts of its normalizer and the PE's alignment
-shift reach more, so the place stage clones those registers after the
-first placement and shares each one's sinks among the copies by place.
-The list of clones is part of the hand-off.
+shift reach more, so the clock tree stage clones those registers on the
+placed tile and shares each one's sinks among the copies by place. Each
+copy joins the register's scan chain right behind it. The list of clones
+is part of the hand-off.
 
 Power
 -----

@@ -231,15 +231,18 @@ def main():
     patterns = settings["CLONE_PATTERNS"].split()
     check.expect(int(settings["CLONE_FANOUT"]) == FANOUT_LIMIT,
                  f"flow clones registers over {settings['CLONE_FANOUT']} sinks, {FANOUT_LIMIT} wanted")
-    wide = []
-    arithmetic = [name for name in flops if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
-    for name in arithmetic:
-        output = pin_net.get((name, "QN")) or pin_net.get((name, "Q"))
-        sinks = leaf_sinks(nets, pin_net, components, output) if output else 0
-        if sinks > FANOUT_LIMIT:
-            wide.append(f"{name} ({sinks})")
-    check.expect(arithmetic and not wide,
-                 f"{len(arithmetic)} arithmetic pipeline registers drive at most {FANOUT_LIMIT} sinks {sorted(wide)[:3]}")
+    if args.stage == "final":
+        wide = []
+        arithmetic = [name for name in flops if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+        for name in arithmetic:
+            output = pin_net.get((name, "QN")) or pin_net.get((name, "Q"))
+            sinks = leaf_sinks(nets, pin_net, components, output) if output else 0
+            if sinks > FANOUT_LIMIT:
+                wide.append(f"{name} ({sinks})")
+        check.expect(arithmetic and not wide,
+                     f"{len(arithmetic)} arithmetic pipeline registers drive at most {FANOUT_LIMIT} sinks {sorted(wide)[:3]}")
+    else:
+        print("check_targets: register sinks are checked on the routed tile, after the clock tree stage clones", flush=True)
 
     if args.stage == "final":
         print("check_targets: chain links are left to the scan shift simulation of the final netlist", flush=True)

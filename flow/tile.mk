@@ -56,7 +56,7 @@ export PLACE_WNS_TARGET = -47
 
 # Register clones
 # No register of the PE's multiply-accumulate pipeline or of the drain's
-# pipeline may drive more than 16 sinks.
+# pipeline may drive more than 16 sinks. The clock tree stage clones them.
 export CLONE_PATTERNS = *.u_pe.u_product.* *.u_pe.sum* *.u_pe.clear_sum* *.u_pe.nan_flag* *.u_pe.overflow_flag* u_drain.*
 export CLONE_FANOUT = 16
 export CLONE_INVERTER = INVx2_ASAP7_75t_R
@@ -97,7 +97,7 @@ TILE_FLOW_ENV = export RESULTS=$(TILE_BUILD) TOP=$(TILE_TOP) SDC=$(TILE_SDC);
 SETTINGS_TEXT = $(TOOL_VERSIONS) $(CORE_UTIL) $(GROWTH_AFTER_SCAN) $(ASPECT_RATIO) $(CORE_MARGIN) \
 	$(TAP_CELL) $(TAP_DISTANCE) $(PIN_LAYER) $(POWER_PIN_LAYER) $(STRAP_PITCH) $(SCAN_CHAINS) \
 	$(SCAN_MAX_LENGTH) $(SCAN_SYNC_PATTERN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PLACE_DENSITY) \
-	$(CLONE_PATTERNS) $(CLONE_FANOUT) $(CLONE_INVERTER)
+	$(CLONE_PATTERNS) $(CLONE_FANOUT)
 
 define signature
 $(TILE_BUILD)/sig/$(1): FORCE
@@ -110,13 +110,13 @@ TILE_SOURCES = $(if $(filter $(TILE_BUILD)/files.f,$(TILE_FILELIST)),$(TILE_RTL)
 TILE_SYNTH_INPUTS = $(TILE_SOURCES) $(TILE_SDC) tools/synth.tcl
 $(eval $(call signature,synth,$(TILE_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
 $(eval $(call signature,floorplan,$(TILE_SDC) flow/tile/floorplan.tcl flow/tile/pdn.tcl flow/tile/scan.tcl flow/common/read_design.tcl flow/common/scan_swap.tcl,$(SETTINGS_TEXT)))
-$(eval $(call signature,place,$(TILE_SDC) flow/tile/place.tcl flow/tile/report.tcl flow/common/read_design.tcl flow/common/scan_stitch.tcl flow/common/clone_registers.tcl,$(SETTINGS_TEXT)))
+$(eval $(call signature,place,$(TILE_SDC) flow/tile/place.tcl flow/tile/report.tcl flow/common/read_design.tcl flow/common/scan_stitch.tcl,$(SETTINGS_TEXT)))
 $(eval $(call signature,equiv,$(EQUIV_SCRIPT),$(TOOL_VERSIONS)))
 LAYOUT_SCRIPTS = $(TILE_SDC) flow/common/read_design.tcl flow/common/corners.tcl
 CTS_SETTINGS_TEXT = $(TOOL_VERSIONS) $(PNR_CTS_ARGS) $(SCAN_GATE_CELL) $(CLOCK_WIRE_LAYER) $(MIN_CLOCK_LAYER) \
-	$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN)
+	$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CLONE_PATTERNS) $(CLONE_FANOUT) $(CLONE_INVERTER)
 ROUTE_SETTINGS_TEXT = $(TOOL_VERSIONS) $(CLOCK_WIRE_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN)
-$(eval $(call signature,cts,$(LAYOUT_SCRIPTS) flow/tile/cts.tcl flow/common/scan_gate.tcl,$(CTS_SETTINGS_TEXT)))
+$(eval $(call signature,cts,$(LAYOUT_SCRIPTS) flow/tile/cts.tcl flow/common/scan_gate.tcl flow/common/clone_registers.tcl,$(CTS_SETTINGS_TEXT)))
 $(eval $(call signature,route,$(LAYOUT_SCRIPTS) flow/tile/route.tcl,$(ROUTE_SETTINGS_TEXT)))
 $(eval $(call signature,finish,$(LAYOUT_SCRIPTS) flow/tile/finish.tcl,$(TOOL_VERSIONS) $(FILL_CELLS) $(RCX_RULES)))
 $(eval $(call signature,gds,flow/common/gds_merge.py $(KLAYOUT_TECH),$(SC_GDS)))
@@ -190,7 +190,7 @@ tile-check: $(TILE_BUILD)/3_report.txt
 tile-final-check: $(TILE_BUILD)/6_final.odb
 	@echo "tile: target check, routed"
 	@python3 flow/check_targets.py --stage final --def $(TILE_BUILD)/6_final.def \
-		--chains $(TILE_BUILD)/scan_chains.txt --settings $(TILE_BUILD)/3_place.settings
+		--chains $(TILE_BUILD)/scan_chains_final.txt --settings $(TILE_BUILD)/3_place.settings
 
 # Clock tree with setup and hold repair
 tile-cts: $(TILE_BUILD)/4_cts.odb

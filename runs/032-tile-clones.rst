@@ -85,3 +85,13 @@ bench's taps and latencies in ``runs/gatesim-sca_tile.txt``.
 
 The drop rose with the smaller core's higher power density and stays
 within the tile's 1.0%.
+
+What followed
+-------------
+
+The equivalence check of the placed netlist, which CI runs, could not
+relate the clones to their registers: with mode ``replace``, ``settled``
+and ``reset`` (core reset held two cycles) it ended each time with no
+answer after its 900 s budget, naming 104 candidate registers without a
+partner. The clones were therefore moved to the clock tree stage, on the
+placed and proved netlist (run 033). The layout of this run is replaced.

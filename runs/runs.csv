@@ -20,3 +20,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 022-top-names-views,2026-12-25,sca_top,signoff,0.0841,0.0,0.0002,0,0,8635.9,61526,level-0 spine signals registered under their own names and tile views with scan_en free; whole sign-off passes all but the static drop on VSS (1.61%)
 031-top-bump-mesh,2026-12-25,sca_top,signoff,-,-,-,0,0,-,-,M8 and M9 straps of 2.0 um every 8 um for each rail; power and ir only on the tile views of run 016 with each tile at 15.2 mW: drop 1.05% VDD and 0.87% VSS
 032-tile-clones,2026-12-25,sca_tile,signoff,0.0318,0.0,0.0102,0,0,5259.5,35457,100 arithmetic registers cloned by place (104 copies) to at most 16 sinks; core sized for 62% (62.6% routed); die 65.880 x 131.760 um; SIGNOFF PASS
+033-tile-clones-cts,2026-12-25,sca_tile,signoff,0.0439,0.0,0.0054,0,0,5244.1,35357,clones made at the clock tree stage on the proved placed netlist and put on the chains behind their registers; placed netlist equivalent; SIGNOFF PASS

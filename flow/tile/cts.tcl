@@ -3,8 +3,15 @@
 source flow/common/read_design.tcl
 source flow/common/corners.tcl
 source flow/common/scan_gate.tcl
+source flow/common/clone_registers.tcl
 read_corner_libraries
 read_db $::env(RESULTS)/3_place.odb
+
+# Clone the arithmetic registers with too many sinks
+# The clones are made on the placed netlist, which the equivalence check of the
+# placement proves without them, and join the chains behind their registers.
+clone_wide_registers $::env(CLONE_PATTERNS) $::env(CLONE_FANOUT) $::env(CLONE_INVERTER) \
+    $::env(RESULTS)/clones.txt $::env(RESULTS)/scan_chains.txt $::env(RESULTS)/scan_chains_final.txt
 
 # Gate the scan outputs with scan_en
 # The chains end on ordinary registers, so in func mode scan_out would follow

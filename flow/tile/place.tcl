@@ -2,7 +2,6 @@
 
 source flow/common/read_design.tcl
 source flow/common/scan_stitch.tcl
-source flow/common/clone_registers.tcl
 read_libraries
 read_db $::env(RESULTS)/2_3_scan.odb
 read_constraints $::env(SDC)
@@ -12,10 +11,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Place roughly for the chain order
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 flow_note "first global placement done"
-
-# Clone the arithmetic registers with too many sinks
-# The clones are made before the stitch, so that the chains take them in.
-clone_wide_registers $::env(CLONE_PATTERNS) $::env(CLONE_FANOUT) $::env(CLONE_INVERTER) $::env(RESULTS)/clones.txt
 
 # Stitch the chains by location
 set chains $::env(RESULTS)/scan_chains.txt
