@@ -21,3 +21,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 031-top-bump-mesh,2026-12-25,sca_top,signoff,-,-,-,0,0,-,-,M8 and M9 straps of 2.0 um every 8 um for each rail; power and ir only on the tile views of run 016 with each tile at 15.2 mW: drop 1.05% VDD and 0.87% VSS
 032-tile-clones,2026-12-25,sca_tile,signoff,0.0318,0.0,0.0102,0,0,5259.5,35457,100 arithmetic registers cloned by place (104 copies) to at most 16 sinks; core sized for 62% (62.6% routed); die 65.880 x 131.760 um; SIGNOFF PASS
 033-tile-clones-cts,2026-12-25,sca_tile,signoff,0.0439,0.0,0.0054,0,0,5244.1,35357,clones made at the clock tree stage on the proved placed netlist and put on the chains behind their registers; placed netlist equivalent; SIGNOFF PASS
+034-top-signoff-pass,2026-12-25,sca_top,signoff,0.0602,0.0,0.0129,0,0,8364.7,59955,supply meshes and 15 ps hold margin on the tile of run 032; port buffers kept through repair; drop 1.03% VDD 0.69% VSS; SIGNOFF PASS
+035-top-flat,2026-12-25,sca_top,signoff,0.0667,0.0,0.0093,0,0,8779.5,62600,top on the tile of run 033: SIGNOFF PASS; flat timing of both levels meets at SS and FF in both modes (worst +21.6 ps hold at SS and +9.2 ps at FF inside a tile)

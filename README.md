@@ -12,59 +12,70 @@ times in the top (`sca_top`).
 
 ![The routed top: eight tiles in two rows around the spine of SRAMs, feeders and register slices](doc/images/sca_top.png)
 
-The picture is the routed top of run 022 (`make pictures`, power grid
-left out). `doc/images/sca_tile.png` shows the routed tile.
+The picture is the routed top of run 035 (`make pictures`).
+`doc/images/sca_tile.png` shows the routed tile of run 033.
 
 ## Status
 
-The tile **is signed off**: `signoff run signoff/sca_tile.toml` gives
-SIGNOFF PASS (27 checks passed) on the routed tile of run 016. The top
-**is not signed off**: its whole sign-off run (run 022) passes every check but the static IR drop on VSS, 1.61% against 1.5%. Its open items, each with its
-figure and cause, are listed in `signoff/pending`. The figures below come
-from commit d971672 (the tile's layout is unchanged since 6dc41ac) and the runs named with them (`runs/`,
-`runs/signoff-*.txt`).
+Both levels **are signed off**. `signoff run signoff/sca_tile.toml`
+gives SIGNOFF PASS (26 checks passed) on the routed tile of run 033, and
+`signoff run signoff/sca_top.toml` gives SIGNOFF PASS (29 checks passed)
+on the routed top of run 035, which holds eight copies of that tile. The
+pending list `signoff/pending` is empty. The project's own checks pass
+on the same layouts: the routed tile's targets (`make tile-final-check`),
+flat timing of the top with its tiles in both modes at SS and FF
+(`make flat-timing`), the scan shift of every chain of the final
+netlists (`make scan-shift SCAN_STAGE=6_final`) and the four-state check
+after reset (`make xcheck`). The figures below come from commit 6a1031e
+and the runs named with them (`runs/`, `runs/signoff-*.txt`,
+`runs/gatesim-*.txt`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.9375 ns, 5% OCV, 28 ps uncertainty | tile +37.2 ps; top +84.1 ps | 016, 022 |
-| Hold at FF (and SS, TT) | 8 ps uncertainty | tile +9.8 ps; top +0.2 ps (+3.4 at SS, +2.6 at TT) | 016, 022 |
-| Fabric clock | 2.5 ns, 75 ps uncertainty | met (top, func) | 022 |
-| Shift mode | 100 MHz, chains of at most 500 flops | met; tile 16 chains of 390, top 24 of 400 or 401 (core) and 2 of 240 (fabric), every chain flushed in simulation | 016, 022 |
-| Clock-pin slew at TT | at most 60 ps | tile 44.0 ps; top 40.0 ps | 016, 022 |
-| Static IR drop | 1.0% tile, 1.5% top | tile 0.29%; top 1.31% on VDD and **1.61% on VSS (open)** | 016, 022 |
-| Tile cells | about 26,000 | 30,964 after synthesis, 35,360 routed (6 PEs) | 011, 016 |
-| Top's own cells | about 14,000 | 36,684 after synthesis | 022 |
-| Tile utilization | 62% | 59.8% of the core, routed | 016 |
-| Tile outline | about 55 x 110 um, 2:1 | 67.23 x 134.46 um | 011 |
-| Top outline | about 170 x 475 um | 194.51 x 572.94 um | 013 |
-| Channels between tiles | at most 10 um | 5 um | 013 |
-| SLVT share | at most 28% of cells | tile 8.2%, top 2.5% after synthesis | 011, 022 |
-| Peak throughput | one MAC per PE per cycle | 48.00 MACs per cycle with 48 PEs | top bench `+test=workload` |
-| Compare-and-advance | 1 cycle | 1 cycle | tile bench `+test=workload` |
+| Core clock, setup at SS | 0.9375 ns, 5% OCV, 28 ps uncertainty | tile +43.9 ps; top +66.7 ps; flat +36.2 ps | 033, 035 |
+| Hold at FF (and SS, TT) | 8 ps uncertainty | tile +5.4 ps; top +9.3 ps; flat +9.2 ps | 033, 035 |
+| Fabric clock | 2.5 ns, 75 ps uncertainty | met (top, func) | 035 |
+| Shift mode | 100 MHz, chains of at most 500 flops | met; tile 16 chains of 390 to 437, top 24 of 400 or 401 (core) and 2 of 240 (fabric), every chain of the final netlists flushed in simulation | 033, 035 |
+| Clock-pin slew at TT | at most 60 ps | tile 37.5 ps; top 46.2 ps | 033, 035 |
+| Skew at the tile pins, flat, SS | | -28.8 to +31.7 ps between top and tile registers | 035 |
+| Static IR drop | 1.0% tile, 1.5% top | tile 0.43%; top 1.12% on VDD, 0.82% on VSS | 033, 035 |
+| Tile cells | about 26,000 | 30,964 after synthesis, 35,357 routed (6 PEs) | 011, 033 |
+| Top's own cells | about 14,000 | 36,772 after synthesis | 035 |
+| Tile utilization | 62% | 62.4% of the core rows, routed | 033 |
+| Tile outline | about 55 x 110 um, 2:1 | 65.88 x 131.76 um | 033 |
+| Top outline | about 170 x 475 um | 191.81 x 562.14 um | 035 |
+| Channels between tiles | at most 10 um | 5 um | 035 |
+| SLVT share | at most 28% of cells | tile 7.8% at placement, top 2.5% after synthesis | 033, 035 |
+| Arithmetic pipeline fanout | at most 16 sinks a flop | at most 16; 100 registers cloned (104 copies, `build/sca_tile/clones.txt`) | 033 |
+| Peak throughput | one MAC per PE per cycle | 48.00 MACs per cycle with 48 PEs, on the routed netlist too | 035 |
+| Compare-and-advance | 1 cycle | 1 cycle, on the routed tile too | 033 |
 | Match to accumulator | at most 5 cycles | 4 cycles | tile bench `+test=workload` |
-| Tile drain | at most 13 cycles | 11 cycles | tile bench `+test=workload` |
-| Power at the workload | | tile 15.2 mW; top 192.3 mW with the tiles and SRAMs | 016, 022 |
+| Tile drain | at most 13 cycles | 11 cycles, on the routed tile too | 033 |
+| Power at the workload | | tile 15.3 mW; top 192.9 mW with the tiles and SRAMs | 033, 035 |
 
 The RTL is frozen at commit 5308e42 (see the specification); coverage
-(90% of lines and branches) passes at both levels and runs in CI.
+(90% of lines and branches) passes at both levels and runs in CI. The
+powers and drops count the SRAM at the 3 mW that the specification
+gives, and paths through the SRAM rest on its typical-only timing view
+with a 10% derate, so those figures are estimates.
 
-Also open: the flat timing across both levels and the fanout check of
-the arithmetic pipelines (the project's own scripts for them are not
-written yet), the record of clones, a make target that gathers the hand-off views
-(they lie in `build/`, see `doc/integration.rst`), and the top's own
-abstract and Liberty views. Known weaknesses: the tile is 19%
-over its planned cells and the top's own logic 2.6 times, so both
-outlines grew; with many dead activations the activation feeders deliver
-about 1.5 entries per cycle where the model assumes two, so such layers
-run up to 30% longer than predicted (the bench leaves that layer's cycle
-count unchecked); PEs drift only by their buffer depth (design review
-R9).
+Known weaknesses: the tile is 19% over its planned cells and the top's
+own logic 2.6 times, so both outlines grew. With many dead activations
+the activation feeders deliver about 1.5 entries per cycle where the
+model assumes two, so such layers run up to 30% longer than predicted
+(the bench leaves that layer's cycle count unchecked). PEs drift only by
+their buffer depth (design review R9). Four mutants of the tile's RTL
+survive in the top's draw; the tile's own bench catches its draw with no
+survivor (run 035). 26 buffers and a tie cell in the top, and a tie cell
+in the tile, drive nothing, left over from the scan stitch (run 035). The
+register clones are proved by the sign-off's equiv and rtl checks, and the
+placed netlist that CI proves with the equivalence tool has none (run 033).
 
 ## Using the repository
 
 You need the machine's tools: the sign-off command `signoff`, the
 synthesis, place-and-route, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD, KLayout, Verilator and Python 3 with NumPy.
+`tools/README.rst`, OpenROAD, OpenSTA, KLayout, Verilator and Python 3 with NumPy.
 The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 
 | Command | What it does |
@@ -76,8 +87,11 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 | `make tile-eqcheck` | Proves the placed tile's netlist equal to the RTL |
 | `make tile-check`, `make top-check` | Holds the placed levels to the floorplan and scan targets |
 | `make tile-views` | The tile's abstract and timing views for the top |
+| `make tile-final-check` | Holds the routed tile to its utilization, Vt, pin, layer and fanout targets |
+| `make flat-timing` | Times the routed top with each tile's own netlist and parasitics, both modes at SS and FF |
+| `make handoff` | Gathers GDS, LEF, Liberty, netlist, SPEF, SDC and the record of clones of both levels in `build/handoff/` |
 | `make pictures` | The layout pictures in `doc/images` |
-| `make signoff` | Both levels from the RTL to GDS, the own checks, and the sign-off of the tile and then the top |
+| `make signoff` | Both levels from the RTL to GDS and their hand-off views, every own check, and the sign-off of the tile and then the top; fails at the end if any of them failed |
 | `signoff run signoff/sca_tile.toml` | The tile's sign-off (likewise `sca_top`) |
 
 `build/` holds every result and is never committed. Every stage is redone
