@@ -154,3 +154,46 @@ proc stitch_scan_chains {clock first count max_length sync_pattern out_file} {
     close $report
     return $total
 }
+
+# Take out the cells that the stitch left driving nothing
+# The RTL ties every scan_out and scan input low, and synthesis may buffer such
+# a tie. Once the chains take those pins over, the ties and their buffers drive
+# no load, so they are removed, and so on back to the first cell.
+proc sweep_dead_drivers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(TIE|BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set dead 1
+            set outputs {}
+            foreach term [$inst getITerms] {
+                if {![$term isOutputSignal]} {
+                    continue
+                }
+                set net [$term getNet]
+                if {$net ne "NULL"} {
+                    lappend outputs $net
+                    if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+                        set dead 0
+                    }
+                }
+            }
+            if {!$dead} {
+                continue
+            }
+            odb::dbInst_destroy $inst
+            foreach net $outputs {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set changed 1
+        }
+    }
+    return $removed
+}
+

@@ -18,6 +18,7 @@ set report [open $chains w]
 puts $report "# Flops in shift order from scan_in to scan_out, as netlist names. SDFH has QN only, so every flop inverts the shifted bit."
 close $report
 stitch_scan_chains $::env(SCAN_CLOCK) 0 $::env(SCAN_CHAINS) $::env(SCAN_MAX_LENGTH) $::env(SCAN_SYNC_PATTERN) $chains
+flow_note "[sweep_dead_drivers] cells left driving nothing removed"
 global_connect
 check_supplies
 

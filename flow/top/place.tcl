@@ -192,6 +192,7 @@ set core_chains $::env(TOP_CORE_CHAINS)
 set fab_chains $::env(TOP_FAB_CHAINS)
 stitch_scan_chains core_clk $first $core_chains [chain_length core_clk $core_chains] $pattern $chains
 stitch_scan_chains fab_clk [expr {$first + $core_chains}] $fab_chains [chain_length fab_clk $fab_chains] $pattern $chains
+flow_note "[sweep_dead_drivers] cells left driving nothing removed"
 
 # Gate every scan output with scan_en
 # In func mode the chains' last flops are ordinary registers up to 550 um from
