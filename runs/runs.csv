@@ -23,3 +23,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 033-tile-clones-cts,2026-12-25,sca_tile,signoff,0.0439,0.0,0.0054,0,0,5244.1,35357,clones made at the clock tree stage on the proved placed netlist and put on the chains behind their registers; placed netlist equivalent; SIGNOFF PASS
 034-top-signoff-pass,2026-12-25,sca_top,signoff,0.0602,0.0,0.0129,0,0,8364.7,59955,supply meshes and 15 ps hold margin on the tile of run 032; port buffers kept through repair; drop 1.03% VDD 0.69% VSS; SIGNOFF PASS
 035-top-flat,2026-12-25,sca_top,signoff,0.0667,0.0,0.0093,0,0,8779.5,62600,top on the tile of run 033: SIGNOFF PASS; flat timing of both levels meets at SS and FF in both modes (worst +21.6 ps hold at SS and +9.2 ps at FF inside a tile)
+036-dead-cells,2026-12-25,sca_tile,signoff,0.0201,0.0,0.0085,0,0,5278.2,35443,cells that the scan stitch left driving nothing removed (17); SIGNOFF PASS
+036-dead-cells,2026-12-25,sca_top,signoff,0.0824,0.0,0.0133,0,0,8813.8,63114,cells that the scan stitch left driving nothing removed (27); SIGNOFF PASS; drop 1.42% VDD 0.89% VSS; flat timing met in both modes at SS and FF
