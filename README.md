@@ -12,46 +12,46 @@ times in the top (`sca_top`).
 
 ![The routed top: eight tiles in two rows around the spine of SRAMs, feeders and register slices](doc/images/sca_top.png)
 
-The picture is the routed top of run 035 (`make pictures`).
-`doc/images/sca_tile.png` shows the routed tile of run 033.
+The picture is the routed top of run 036 (`make pictures`).
+`doc/images/sca_tile.png` shows the routed tile of the same run.
 
 ## Status
 
 Both levels **are signed off**. `signoff run signoff/sca_tile.toml`
-gives SIGNOFF PASS (26 checks passed) on the routed tile of run 033, and
+gives SIGNOFF PASS (26 checks passed) on the routed tile of run 036, and
 `signoff run signoff/sca_top.toml` gives SIGNOFF PASS (29 checks passed)
-on the routed top of run 035, which holds eight copies of that tile. The
+on the routed top of run 036, which holds eight copies of that tile. The
 pending list `signoff/pending` is empty. The project's own checks pass
 on the same layouts: the routed tile's targets (`make tile-final-check`),
 flat timing of the top with its tiles in both modes at SS and FF
 (`make flat-timing`), the scan shift of every chain of the final
 netlists (`make scan-shift SCAN_STAGE=6_final`) and the four-state check
-after reset (`make xcheck`). The figures below come from commit 6a1031e
+after reset (`make xcheck`). The figures below come from commit fca748d
 and the runs named with them (`runs/`, `runs/signoff-*.txt`,
 `runs/gatesim-*.txt`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.9375 ns, 5% OCV, 28 ps uncertainty | tile +43.9 ps; top +66.7 ps; flat +36.2 ps | 033, 035 |
-| Hold at FF (and SS, TT) | 8 ps uncertainty | tile +5.4 ps; top +9.3 ps; flat +9.2 ps | 033, 035 |
-| Fabric clock | 2.5 ns, 75 ps uncertainty | met (top, func) | 035 |
-| Shift mode | 100 MHz, chains of at most 500 flops | met; tile 16 chains of 390 to 437, top 24 of 400 or 401 (core) and 2 of 240 (fabric), every chain of the final netlists flushed in simulation | 033, 035 |
-| Clock-pin slew at TT | at most 60 ps | tile 37.5 ps; top 46.2 ps | 033, 035 |
-| Skew at the tile pins, flat, SS | | -28.8 to +31.7 ps between top and tile registers | 035 |
-| Static IR drop | 1.0% tile, 1.5% top | tile 0.43%; top 1.12% on VDD, 0.82% on VSS | 033, 035 |
-| Tile cells | about 26,000 | 30,964 after synthesis, 35,357 routed (6 PEs) | 011, 033 |
-| Top's own cells | about 14,000 | 36,772 after synthesis | 035 |
-| Tile utilization | 62% | 62.4% of the core rows, routed | 033 |
-| Tile outline | about 55 x 110 um, 2:1 | 65.88 x 131.76 um | 033 |
-| Top outline | about 170 x 475 um | 191.81 x 562.14 um | 035 |
-| Channels between tiles | at most 10 um | 5 um | 035 |
-| SLVT share | at most 28% of cells | tile 7.8% at placement, top 2.5% after synthesis | 033, 035 |
-| Arithmetic pipeline fanout | at most 16 sinks a flop | at most 16; 100 registers cloned (104 copies, `build/sca_tile/clones.txt`) | 033 |
-| Peak throughput | one MAC per PE per cycle | 48.00 MACs per cycle with 48 PEs, on the routed netlist too | 035 |
-| Compare-and-advance | 1 cycle | 1 cycle, on the routed tile too | 033 |
+| Core clock, setup at SS | 0.9375 ns, 5% OCV, 28 ps uncertainty | tile +20.1 ps; top +82.4 ps; flat +15.2 ps | 036 |
+| Hold at FF (and SS, TT) | 8 ps uncertainty | tile +8.5 ps; top +13.3 ps; flat +10.3 ps | 036 |
+| Fabric clock | 2.5 ns, 75 ps uncertainty | met (top, func) | 036 |
+| Shift mode | 100 MHz, chains of at most 500 flops | met; tile 16 chains of 390 to 437, top 24 of 400 or 401 (core) and 2 of 240 (fabric), every chain of the final netlists flushed in simulation | 036 |
+| Clock-pin slew at TT | at most 60 ps | tile 44.5 ps; top 45.4 ps | 036 |
+| Skew at the tile pins, flat, SS | | -30.8 to +30.2 ps between top and tile registers | 036 |
+| Static IR drop | 1.0% tile, 1.5% top | tile 0.55%; top 1.42% on VDD, 0.89% on VSS | 036 |
+| Tile cells | about 26,000 | 30,964 after synthesis, 35,443 routed (6 PEs) | 011, 036 |
+| Top's own cells | about 14,000 | 36,503 after synthesis | 036 |
+| Tile utilization | 62% | 62.8% of the core rows, routed | 036 |
+| Tile outline | about 55 x 110 um, 2:1 | 65.88 x 131.76 um | 036 |
+| Top outline | about 170 x 475 um | 191.81 x 562.14 um | 036 |
+| Channels between tiles | at most 10 um | 5 um | 036 |
+| SLVT share | at most 28% of cells | tile 8.3% at placement, top 2.0% after synthesis | 036 |
+| Arithmetic pipeline fanout | at most 16 sinks a flop | at most 16; 100 registers cloned (104 copies, `build/sca_tile/clones.txt`) | 036 |
+| Peak throughput | one MAC per PE per cycle | 48.00 MACs per cycle with 48 PEs, on the routed netlist too | 036 |
+| Compare-and-advance | 1 cycle | 1 cycle, on the routed tile too | 036 |
 | Match to accumulator | at most 5 cycles | 4 cycles | tile bench `+test=workload` |
-| Tile drain | at most 13 cycles | 11 cycles, on the routed tile too | 033 |
-| Power at the workload | | tile 15.3 mW; top 192.9 mW with the tiles and SRAMs | 033, 035 |
+| Tile drain | at most 13 cycles | 11 cycles, on the routed tile too | 036 |
+| Power at the workload | | tile 15.5 mW; top 194.4 mW with the tiles and SRAMs | 036 |
 
 The RTL is frozen at commit 5308e42 (see the specification); coverage
 (90% of lines and branches) passes at both levels and runs in CI. The
@@ -59,17 +59,19 @@ powers and drops count the SRAM at the 3 mW that the specification
 gives, and paths through the SRAM rest on its typical-only timing view
 with a 10% derate, so those figures are estimates.
 
-Known weaknesses: the tile is 19% over its planned cells and the top's
-own logic 2.6 times, so both outlines grew. With many dead activations
-the activation feeders deliver about 1.5 entries per cycle where the
-model assumes two, so such layers run up to 30% longer than predicted
-(the bench leaves that layer's cycle count unchecked). PEs drift only by
+Known weaknesses: the top's drop on VDD has little margin (1.42%
+against 1.5%). Its worst point lies in the row of port buffers on the
+south edge and moved with their placement from 1.03% to 1.42% over runs
+034 to 036. The tile is 19% over its planned cells and the top's own
+logic 2.6 times, so both outlines grew. With many dead activations the
+activation feeders deliver about 1.5 entries per cycle where the model
+assumes two, so such layers run up to 30% longer than predicted (the
+bench leaves that layer's cycle count unchecked). PEs drift only by
 their buffer depth (design review R9). Four mutants of the tile's RTL
 survive in the top's draw; the tile's own bench catches its draw with no
-survivor (run 035). 26 buffers and a tie cell in the top, and a tie cell
-in the tile, drive nothing, left over from the scan stitch (run 035). The
-register clones are proved by the sign-off's equiv and rtl checks, and the
-placed netlist that CI proves with the equivalence tool has none (run 033).
+survivor (runs 035 and 036). The register clones are proved by the
+sign-off's equiv and rtl checks, and the placed netlist that CI proves
+with the equivalence tool has none (run 033).
 
 ## Using the repository
 
