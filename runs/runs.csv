@@ -25,3 +25,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 035-top-flat,2026-12-25,sca_top,signoff,0.0667,0.0,0.0093,0,0,8779.5,62600,top on the tile of run 033: SIGNOFF PASS; flat timing of both levels meets at SS and FF in both modes (worst +21.6 ps hold at SS and +9.2 ps at FF inside a tile)
 036-dead-cells,2026-12-25,sca_tile,signoff,0.0201,0.0,0.0085,0,0,5278.2,35443,cells that the scan stitch left driving nothing removed (17); SIGNOFF PASS
 036-dead-cells,2026-12-25,sca_top,signoff,0.0824,0.0,0.0133,0,0,8813.8,63114,cells that the scan stitch left driving nothing removed (27); SIGNOFF PASS; drop 1.42% VDD 0.89% VSS; flat timing met in both modes at SS and FF
+037-make-signoff,2026-12-25,sca_top,signoff,0.0824,0.0,0.0133,0,0,8813.8,63114,make signoff on a clean clone of ece763f: both levels SIGNOFF PASS with their records compared; every own check passes; 80 minutes

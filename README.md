@@ -26,7 +26,8 @@ on the same layouts: the routed tile's targets (`make tile-final-check`),
 flat timing of the top with its tiles in both modes at SS and FF
 (`make flat-timing`), the scan shift of every chain of the final
 netlists (`make scan-shift SCAN_STAGE=6_final`) and the four-state check
-after reset (`make xcheck`). The figures below come from commit fca748d
+after reset (`make xcheck`). `make signoff` on a clean clone gave the
+same verdicts and figures in 80 minutes (run 037). The figures below come from commit fca748d
 and the runs named with them (`runs/`, `runs/signoff-*.txt`,
 `runs/gatesim-*.txt`).
 
