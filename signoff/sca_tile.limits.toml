@@ -25,3 +25,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: the core sized for 62% utilization of the frozen tile's cells (65.88 x 131.76 um).
+[[goal]]
+figure = "die_area_um2"
+max = 8700

@@ -73,6 +73,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Outline at RTL freeze: two rows of four 62%-utilized tiles, 5 um channels, a 50 um spine and the south band (191.81 x 562.14 um).
+[[goal]]
+figure = "die_area_um2"
+max = 108000
+
 # Peak rate: one effectual multiply-accumulate per PE per cycle (64 with 8 PEs in 8 tiles).
 [[goal]]
 figure = "peak_macs_per_pe"
