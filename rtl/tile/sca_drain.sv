@@ -31,7 +31,7 @@ module sca_drain
   logic                    read_valid;
   logic [IDX_W-1:0]        read_idx;
   logic [ACC_W-1:0]        read_sum;
-  logic [3:0]              read_sign;
+  logic                    read_sign;
   logic                    read_nan;
   logic                    read_overflow;
 
@@ -42,12 +42,12 @@ module sca_drain
   logic                    s1_valid;
   logic [IDX_W-1:0]        s1_idx;
   logic [ACC_W-1:0]        s1_magnitude;
-  logic [4:0][LEAD_W-1:0]  s1_lead;
+  logic [LEAD_W-1:0]       s1_lead;
   logic                    s1_sign;
   logic                    s1_nan;
   logic                    s1_overflow;
 
-  logic [3:0][ACC_W-1:0]   normal;
+  logic [ACC_W-1:0]        normal;
   logic [ACC_W-1:0]        sticky_mask_low;
   logic                    round_up;
   logic [SIG_W-1:0]        sum_sig;
@@ -59,8 +59,8 @@ module sca_drain
 
   logic                    s2_valid;
   logic [IDX_W-1:0]        s2_idx;
-  logic [1:0][SIG_W-1:0]   s2_sum_sig;
-  logic [1:0]              s2_round_up;
+  logic [SIG_W-1:0]        s2_sum_sig;
+  logic                    s2_round_up;
   logic [SIG_W-1:0]        s2_scale_sig;
   logic [7:0]              s2_sum_exp;
   logic [7:0]              s2_scale_exp;
@@ -161,19 +161,14 @@ module sca_drain
     end
     read_idx <= read_index;
     read_sum <= picked_sum;
-    read_sign <= {4{picked_sum[ACC_W-1]}};
+    read_sign <= picked_sum[ACC_W-1];
     read_nan <= |(read & nan);
     read_overflow <= |(read & overflow);
   end
 
   // take the magnitude and count its leading zeros
-  always_comb begin
-    for (int b = 0; b < ACC_W; b++) begin
-      inverted[b] = read_sum[b] ^ read_sign[b * 3 / ACC_W];
-    end
-  end
-
-  assign magnitude_d = inverted + ACC_W'(read_sign[3]);
+  assign inverted = read_sum ^ {ACC_W{read_sign}};
+  assign magnitude_d = inverted + ACC_W'(read_sign);
 
   always_comb begin
     lead_d = LEAD_W'(ACC_W);
@@ -192,21 +187,15 @@ module sca_drain
     end
     s1_idx <= read_idx;
     s1_magnitude <= magnitude_d;
-    s1_lead <= {5{lead_d}};
-    s1_sign <= read_sign[0];
+    s1_lead <= lead_d;
+    s1_sign <= read_sign;
     s1_nan <= read_nan;
     s1_overflow <= read_overflow;
   end
 
-  // normalize, one lead copy for each part of the result
-  // Copies 0 to 3 shift a quarter of the significand each, copy 0 also the
-  // guard bit, and copy 4 forms the sticky mask and the exponent.
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      normal[g] = shift_up(s1_magnitude, s1_lead[g]);
-    end
-    sticky_mask_low = ~({ACC_W{1'b1}} << (ACC_W - SIG_W - 1)) >> s1_lead[4];
-  end
+  // normalize
+  assign normal = shift_up(s1_magnitude, s1_lead);
+  assign sticky_mask_low = ~({ACC_W{1'b1}} << (ACC_W - SIG_W - 1)) >> s1_lead;
 
   function automatic logic [ACC_W-1:0] shift_up(input logic [ACC_W-1:0] value, input logic [LEAD_W-1:0] amount);
     logic [ACC_W-1:0] coarse;
@@ -228,14 +217,9 @@ module sca_drain
   // The increment is left to the multiplier, which adds the scale once more
   // when the sum rounds up. A carry out of the significand then gives the
   // same product as the next binade would, so the exponent needs no fix.
-  always_comb begin
-    for (int b = 0; b < SIG_W; b++) begin
-      sum_sig[b] = normal[b * 4 / SIG_W][ACC_W - SIG_W + b];
-    end
-  end
-
-  assign round_up = normal[0][ACC_W-SIG_W-1] & ((|(s1_magnitude & sticky_mask_low)) | normal[0][ACC_W-SIG_W]);
-  assign sum_exp = 8'(ACC_W - 1 - ACC_FRAC) - 8'(s1_lead[4]);
+  assign sum_sig = normal[ACC_W-1:ACC_W-SIG_W];
+  assign round_up = normal[ACC_W-SIG_W-1] & ((|(s1_magnitude & sticky_mask_low)) | normal[ACC_W-SIG_W]);
+  assign sum_exp = 8'(ACC_W - 1 - ACC_FRAC) - 8'(s1_lead);
 
   // pick the channel's scale
   always_comb begin
@@ -257,13 +241,13 @@ module sca_drain
       s2_valid <= s1_valid;
     end
     s2_idx <= s1_idx;
-    s2_sum_sig <= {2{sum_sig}};
-    s2_round_up <= {2{round_up}};
+    s2_sum_sig <= sum_sig;
+    s2_round_up <= round_up;
     s2_scale_sig <= {1'b1, picked_scale[22:0]};
     s2_sum_exp <= sum_exp;
     s2_scale_exp <= picked_scale[30:23];
     s2_sign <= s1_sign ^ picked_scale[31];
-    s2_sum_zero <= s1_lead[4] == LEAD_W'(ACC_W);
+    s2_sum_zero <= s1_lead == LEAD_W'(ACC_W);
     s2_scale_zero <= scale_zero;
     s2_scale_inf <= scale_top & (picked_scale[22:0] == 23'd0);
     s2_scale_nan <= scale_top & (picked_scale[22:0] != 23'd0);
@@ -272,12 +256,10 @@ module sca_drain
   end
 
   // multiply the significands in two halves
-  // The sum's significand has one register copy for each half of the scale,
-  // so every copy feeds a 24 x 12 product alone.
-  assign low_d = (SIG_W + HALF)'(s2_sum_sig[0] * s2_scale_sig[HALF-1:0])
-               + (SIG_W + HALF)'({HALF{s2_round_up[0]}} & s2_scale_sig[HALF-1:0]);
-  assign high_d = (SIG_W + HALF)'(s2_sum_sig[1] * s2_scale_sig[SIG_W-1:HALF])
-                + (SIG_W + HALF)'({HALF{s2_round_up[1]}} & s2_scale_sig[SIG_W-1:HALF]);
+  assign low_d = (SIG_W + HALF)'(s2_sum_sig * s2_scale_sig[HALF-1:0])
+               + (SIG_W + HALF)'({HALF{s2_round_up}} & s2_scale_sig[HALF-1:0]);
+  assign high_d = (SIG_W + HALF)'(s2_sum_sig * s2_scale_sig[SIG_W-1:HALF])
+                + (SIG_W + HALF)'({HALF{s2_round_up}} & s2_scale_sig[SIG_W-1:HALF]);
 
   assign exponent_d = 10'(signed'(s2_sum_exp)) + 10'(s2_scale_exp) - 10'd127;
   assign result_nan_d = s2_nan | s2_scale_nan | (s2_scale_inf & s2_sum_zero);

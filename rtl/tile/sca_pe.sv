@@ -82,12 +82,12 @@ module sca_pe
   logic [VALUE_W-1:0]            w_value;
   logic [VALUE_W-1:0]            a_value;
   logic [PROD_W-1:0]             product;
-  logic [2:0]                    product_sign;
+  logic                          product_sign;
   logic                          product_carry;
   logic                          product_nan;
   logic                          busy;
 
-  logic [4:0]                    clear_sum;
+  logic                          clear_sum;
   logic [ACC_W-1:0]              addend;
   logic [ACC_W-1:0]              sum_d;
   logic                          add_overflow;
@@ -103,7 +103,7 @@ module sca_pe
                       | (|a_valid)
                       | busy
                       | drain_read
-                      | (|clear_sum);
+                      | clear_sum;
 
   sca_clkgate u_clkgate (
     .clk         (clk),
@@ -260,28 +260,20 @@ module sca_pe
   );
 
   // accumulate
-  // The drain read is registered into five clear copies, so the sum is
-  // cleared one edge after it was read, while the PE is idle.
+  // The drain read is registered, so the sum is cleared one edge after it
+  // was read, while the PE is idle.
   always_ff @(posedge gclk) begin
-    clear_sum <= {5{rst | drain_read}};
+    clear_sum <= rst | drain_read;
   end
 
-  always_comb begin
-    addend[PROD_W-1:0] = product;
-    for (int b = PROD_W; b < ACC_W; b++) begin
-      addend[b] = product_sign[(b - PROD_W) * 3 / (ACC_W - PROD_W)];
-    end
-  end
-
+  assign addend = {{(ACC_W - PROD_W){product_sign}}, product};
   assign sum_d = sum + addend + ACC_W'(product_carry);
-  assign add_overflow = (sum[ACC_W-1] == product_sign[0]) & (sum_d[ACC_W-1] != sum[ACC_W-1]);
+  assign add_overflow = (sum[ACC_W-1] == product_sign) & (sum_d[ACC_W-1] != sum[ACC_W-1]);
 
   always_ff @(posedge gclk) begin
-    for (int b = 0; b < ACC_W; b++) begin
-      sum[b] <= clear_sum[b * 4 / ACC_W] ? 1'b0 : sum_d[b];
-    end
-    nan_flag <= clear_sum[4] ? 1'b0 : nan_flag | product_nan;
-    overflow_flag <= clear_sum[4] ? 1'b0 : overflow_flag | add_overflow;
+    sum <= clear_sum ? '0 : sum_d;
+    nan_flag <= clear_sum ? 1'b0 : nan_flag | product_nan;
+    overflow_flag <= clear_sum ? 1'b0 : overflow_flag | add_overflow;
   end
 
   assign idle = finished & ~busy;

@@ -8,14 +8,13 @@ module sca_pe_product
   input  logic [VALUE_W-1:0]  weight,
   input  logic [VALUE_W-1:0]  activation,
   output logic [PROD_W-1:0]   product,
-  output logic [2:0]          product_sign,
+  output logic                product_sign,
   output logic                product_carry,
   output logic                nan,
   output logic                busy
 );
 
   localparam int MAG_W = PROD_W - 1;
-  localparam int GROUP = MAG_W / 3;
 
   logic                op_valid;
   logic [VALUE_W-1:0]  op_weight;
@@ -41,7 +40,7 @@ module sca_pe_product
 
   logic                mag_valid;
   logic [MAG_W-1:0]    magnitude;
-  logic [3:0]          mag_sign;
+  logic                mag_sign;
   logic                mag_nan;
 
   logic [PROD_W-1:0]   inverted;
@@ -103,17 +102,12 @@ module sca_pe_product
       mag_nan <= fine_nan;
     end
     magnitude <= magnitude_d;
-    mag_sign <= {4{fine_sign}};
+    mag_sign <= fine_sign;
   end
 
-  // invert negative products, one sign copy for each third of the word
+  // invert negative products
   // The increment that completes the negation is the accumulator's carry in.
-  always_comb begin
-    for (int b = 0; b < MAG_W; b++) begin
-      inverted[b] = magnitude[b] ^ mag_sign[b / GROUP];
-    end
-    inverted[PROD_W-1] = mag_sign[2];
-  end
+  assign inverted = {mag_sign, magnitude ^ {MAG_W{mag_sign}}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -124,8 +118,8 @@ module sca_pe_product
       nan <= mag_nan;
     end
     product <= inverted;
-    product_sign <= {3{mag_sign[2]}};
-    product_carry <= mag_sign[3];
+    product_sign <= mag_sign;
+    product_carry <= mag_sign;
   end
 
   assign busy = op_valid | fine_valid | mag_valid | product_valid;
