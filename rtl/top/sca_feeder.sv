@@ -46,12 +46,17 @@ module sca_feeder
   logic [INDEX_W-1:0] hand_index;
   logic [VALUE_W-1:0] hand_value;
 
-  // head entries, the word behind them and reads
+  // head entries, the current and next words and reads
   entry_t             head [2];
   logic [1:0]         head_count;
   logic [125:0]       word;
+  logic [125:0]       word_inverted;
   logic               word_reserved;
   logic [2:0]         word_position;
+  logic [125:0]       next_word;
+  logic [125:0]       next_inverted;
+  logic               next_reserved;
+  logic               next_valid;
   logic [8:0]         address;
   logic               in_flight;
 
@@ -62,34 +67,47 @@ module sca_feeder
 
   assign format_error = error;
 
-  // A word is read only into an empty word register, so it never waits for room.
+  // A word is read only while the next register is free, and lands there. The
+  // current word is loaded from it in the cycle that takes its last entry.
   logic word_empty;
   logic landing;
 
   assign word_empty = word_position == 3'(WORD_ENTRIES);
-  assign read_request = running && !end_pending && !address[8] && !in_flight && word_empty;
+  assign read_request = running && !end_pending && !address[8] && !in_flight && !next_valid;
   assign read_address = address[7:0];
   assign landing = in_flight && running && !end_pending;
 
-  // next two entries behind the heads, from the arriving word or the held one
+  // Both word registers hold the complement of the word. The flops have only an
+  // inverted output, so a held word then costs one inverting mux a bit and no
+  // inverter.
+  assign word = ~word_inverted;
+  assign next_word = ~next_inverted;
+
+  // pick the next two entries behind the heads
+  entry_t     next_entry [2];
   entry_t     fill [2];
-  logic [2:0] fill_count;
+  logic [1:0] fill_count;
 
   always_comb begin
     logic [2:0] position;
 
     for (int i = 0; i < 2; i++) begin
+      next_entry[i].reserved = next_reserved;
+      next_entry[i].last = next_word[120 + i];
+      next_entry[i].index = next_word[20*i + 8 +: INDEX_W];
+      next_entry[i].value = next_word[20*i +: VALUE_W];
+    end
+
+    // An entry past the end of the current word is entry 0 of the next one.
+    for (int i = 0; i < 2; i++) begin
       position = word_position + 3'(i);
-      if (landing) begin
-        fill[i].reserved = read_data[127] || read_data[126];
-        fill[i].last = read_data[120 + i];
-        fill[i].index = read_data[20*i + 8 +: INDEX_W];
-        fill[i].value = read_data[20*i +: VALUE_W];
+      if (word_empty) begin
+        fill[i] = next_entry[i];
       end else begin
-        fill[i].reserved = word_reserved;
-        fill[i].last = 1'b0;
-        fill[i].index = '0;
-        fill[i].value = '0;
+        fill[i] = next_entry[0];
+        if (i == 0 || position != 3'(WORD_ENTRIES)) begin
+          fill[i].reserved = word_reserved;
+        end
         for (int e = 0; e < WORD_ENTRIES; e++) begin
           if (position == 3'(e)) begin
             fill[i].last = word[120 + e];
@@ -99,7 +117,14 @@ module sca_feeder
         end
       end
     end
-    fill_count = landing ? 3'(WORD_ENTRIES) : 3'(WORD_ENTRIES) - word_position;
+
+    if (word_empty) begin
+      fill_count = next_valid ? 2'd2 : 2'd0;
+    end else if (word_position == 3'(WORD_ENTRIES - 1)) begin
+      fill_count = next_valid ? 2'd2 : 2'd1;
+    end else begin
+      fill_count = 2'd2;
+    end
   end
 
   // check credits
@@ -213,7 +238,7 @@ module sca_feeder
     take_two = take_one && head_count[1] && !b.reserved && !a_final && !too_many;
 
     // A reserved word, or the end of the buffer, cuts the stream when it is reached.
-    cut = running && !end_pending && ((head_count != '0 && a.reserved) || (head_count == '0 && word_empty && !in_flight && address[8])) && (!hand_valid || room != '0);
+    cut = running && !end_pending && ((head_count != '0 && a.reserved) || (head_count == '0 && word_empty && !next_valid && !in_flight && address[8])) && (!hand_valid || room != '0);
     send_end = running && end_pending && (room != '0);
   end
 
@@ -358,23 +383,34 @@ module sca_feeder
   entry_t     queue [3];
   logic [1:0] count_after [3];
   logic [2:0] position_after [3];
+  logic       load_after [3];
 
   assign taken = take_two ? 2'd2 : take_one ? 2'd1 : 2'd0;
 
   // Work out every outcome before the take is known, so that it only picks one of three.
   always_comb begin
-    logic [2:0] wanted;
-    logic [2:0] used;
+    logic [1:0] wanted;
+    logic [1:0] used;
+    logic [3:0] reached;
 
     queue[0] = (head_count != '0) ? head[0] : fill[0];
     queue[1] = head_count[1] ? head[1] : (head_count[0] ? fill[0] : fill[1]);
     queue[2] = head_count[1] ? fill[0] : fill[1];
 
+    // count the heads and place the word after each take
     for (int n = 0; n < 3; n++) begin
-      wanted = 3'd2 - 3'(head_count) + 3'(n);
+      wanted = 2'd2 - head_count + 2'(n);
       used = (fill_count < wanted) ? fill_count : wanted;
-      count_after[n] = 2'(3'(head_count) - 3'(n) + used);
-      position_after[n] = landing ? used : word_position + used;
+      count_after[n] = head_count - 2'(n) + used;
+      reached = word_empty ? 4'(WORD_ENTRIES) + 4'(used) : 4'(word_position) + 4'(used);
+      load_after[n] = next_valid && reached >= 4'(WORD_ENTRIES);
+      if (reached < 4'(WORD_ENTRIES)) begin
+        position_after[n] = 3'(reached);
+      end else if (next_valid) begin
+        position_after[n] = 3'(reached - 4'(WORD_ENTRIES));
+      end else begin
+        position_after[n] = 3'(WORD_ENTRIES);
+      end
     end
   end
 
@@ -395,17 +431,33 @@ module sca_feeder
     if (rst || start) begin
       head_count <= '0;
       word_position <= 3'(WORD_ENTRIES);
+      next_valid <= 1'b0;
     end else begin
       head_count <= count_after[taken];
       word_position <= position_after[taken];
+      if (landing) begin
+        next_valid <= 1'b1;
+      end else if (load_after[taken]) begin
+        next_valid <= 1'b0;
+      end
     end
   end
 
-  // land the word
+  // move the next word up
   always_ff @(posedge clk) begin
-    if (landing) begin
-      word <= read_data[125:0];
-      word_reserved <= read_data[127] || read_data[126];
+    if (load_after[taken]) begin
+      word_inverted <= next_inverted;
+      word_reserved <= next_reserved;
+    end
+  end
+
+  // Land every granted word, also one that lands after the stream has ended. The
+  // next register is free whenever a read is in flight, so the load enable can
+  // come straight from a flop.
+  always_ff @(posedge clk) begin
+    if (in_flight) begin
+      next_inverted <= ~read_data[125:0];
+      next_reserved <= read_data[127] || read_data[126];
     end
   end
 
