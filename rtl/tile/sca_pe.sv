@@ -83,7 +83,6 @@ module sca_pe
   logic [VALUE_W-1:0]            a_value;
   logic [PROD_W-1:0]             product;
   logic                          product_sign;
-  logic                          product_carry;
   logic                          product_nan;
   logic                          busy;
 
@@ -253,8 +252,6 @@ module sca_pe
     .weight        (w_value),
     .activation    (a_value),
     .product       (product),
-    .product_sign  (product_sign),
-    .product_carry (product_carry),
     .nan           (product_nan),
     .busy          (busy)
   );
@@ -266,8 +263,10 @@ module sca_pe
     clear_sum <= rst | drain_read;
   end
 
+  // sign extension and carry in from the product's top bit
+  assign product_sign = product[PROD_W-1];
   assign addend = {{(ACC_W - PROD_W){product_sign}}, product};
-  assign sum_d = sum + addend + ACC_W'(product_carry);
+  assign sum_d = sum + addend + ACC_W'(product_sign);
   assign add_overflow = (sum[ACC_W-1] == product_sign) & (sum_d[ACC_W-1] != sum[ACC_W-1]);
 
   always_ff @(posedge gclk) begin

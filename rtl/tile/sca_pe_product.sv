@@ -8,8 +8,6 @@ module sca_pe_product
   input  logic [VALUE_W-1:0]  weight,
   input  logic [VALUE_W-1:0]  activation,
   output logic [PROD_W-1:0]   product,
-  output logic                product_sign,
-  output logic                product_carry,
   output logic                nan,
   output logic                busy
 );
@@ -118,8 +116,6 @@ module sca_pe_product
       nan <= mag_nan;
     end
     product <= inverted;
-    product_sign <= mag_sign;
-    product_carry <= mag_sign;
   end
 
   assign busy = op_valid | fine_valid | mag_valid | product_valid;
