@@ -207,33 +207,77 @@ if {[lsort $order] ne $ports} {
 
 # Spread the ports over the south edge
 # M5 tracks lie at 0.012 + k * 0.048 um. Ports take a whole number of tracks each,
-# and 2 um separate the interfaces.
+# and 2 um separate the interfaces. A port that lands on or beside an M5 supply
+# strap makes the grid cut that strap short of the bottom rails, which then lose
+# their vias. Each port therefore moves up to the next track that keeps three
+# tracks clear of both straps of the pair. With two, the VSS straps lost their
+# vias to the rail on the die's edge wherever a port stood at that distance.
 set layer $::env(TOP_PIN_LAYER)
 set track_pitch 0.048
 set track_offset 0.012
+set port_width 0.024
+set clearance [expr {3 * $track_pitch}]
 set group_gap 2.0
 set margin 2.0
-set count [llength $order]
-set breaks [expr {[llength $groups] - 1}]
-set usable [expr {$width - 2 * $margin - $breaks * $group_gap}]
-set step [expr {int($usable / ($count - $breaks) / $track_pitch) * $track_pitch}]
-if {$step < 2 * $track_pitch} {
-    error "floorplan: $count ports do not fit on the south edge"
-}
-set spread [expr {($count - 1 - $breaks) * $step + $breaks * $group_gap}]
-set x [expr {($width - $spread) / 2}]
-set pins [open $::env(RESULTS)/pin_order.txt w]
-foreach group $groups {
-    foreach name $group {
-        set snapped [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
-        place_pin -pin_name $name -layer $layer -location [list $snapped 0.1] -pin_size {0.024 0.2} \
-            -force_to_die_boundary
-        puts $pins [format "%-16s %9.3f" $name $snapped]
-        set x [expr {$x + $step}]
+set strap_width $::env(TOP_M5_STRAP_WIDTH)
+set pair_start [expr {$::env(TOP_M5_STRAP_OFFSET) - $strap_width / 2}]
+set rules [dict create track_pitch $track_pitch track_offset $track_offset half_port [expr {$port_width / 2}] \
+    clearance $clearance strap_pitch $::env(TOP_M5_STRAP_PITCH) pair_start $pair_start \
+    pair_width [expr {2 * $strap_width + $::env(TOP_M5_STRAP_SPACING)}] group_gap $group_gap]
+proc clear_track {x rules} {
+    dict with rules {
+        set x [expr {$track_offset + ceil(($x - $track_offset) / $track_pitch - 1e-6) * $track_pitch}]
+        while 1 {
+            set phase [expr {fmod($x - $pair_start + $strap_pitch, $strap_pitch)}]
+            if {$phase + $half_port > $strap_pitch - $clearance || $phase - $half_port < $pair_width + $clearance} {
+                set x [expr {$x + $track_pitch}]
+            } else {
+                return $x
+            }
+        }
     }
-    set x [expr {$x - $step + $group_gap}]
+}
+proc spread_ports {groups start step rules} {
+    set places {}
+    set x $start
+    foreach group $groups {
+        foreach name $group {
+            set x [clear_track $x $rules]
+            lappend places $name $x
+            set x [expr {$x + $step * [dict get $rules track_pitch]}]
+        }
+        set x [expr {$x - $step * [dict get $rules track_pitch] + [dict get $rules group_gap]}]
+    }
+    return $places
+}
+
+# Take the widest spacing that fits, then centre the ports
+set count [llength $order]
+set places {}
+for {set step 8} {$step >= 3} {incr step -1} {
+    set trial [spread_ports $groups $margin $step $rules]
+    if {[lindex $trial end] <= $width - $margin} {
+        set places $trial
+        break
+    }
+}
+if {$places eq ""} {
+    error "floorplan: $count ports do not fit on the south edge clear of the $layer straps"
+}
+set slack [expr {$width - $margin - [lindex $places end]}]
+set centred [spread_ports $groups [expr {$margin + $slack / 2}] $step $rules]
+if {[lindex $centred end] <= $width - $margin} {
+    set places $centred
+}
+
+# Place the ports and write their order
+set pins [open $::env(RESULTS)/pin_order.txt w]
+foreach {name x} $places {
+    place_pin -pin_name $name -layer $layer -location [list $x 0.1] -pin_size [list $port_width 0.2] \
+        -force_to_die_boundary
+    puts $pins [format "%-16s %9.3f" $name $x]
 }
 close $pins
-flow_note [format "%d ports on %s, %.3f um apart" $count $layer $step]
+flow_note [format "%d ports on %s, %d tracks apart or more, clear of the supply straps" $count $layer $step]
 
 save_stage 2_1_floorplan

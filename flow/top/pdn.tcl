@@ -38,7 +38,8 @@ set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width $::env(TOP_M5_STRAP_WIDTH) -spacing $::env(TOP_M5_STRAP_SPACING) \
+    -pitch $::env(TOP_M5_STRAP_PITCH) -offset $::env(TOP_M5_STRAP_OFFSET)
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $offset \
@@ -76,6 +77,49 @@ pdngen
 check_supplies
 foreach net {VDD VSS} {
     check_power_grid -net $net
+}
+
+# Refuse a south edge whose bottom rails lost their vias
+# Where a port sat on an M5 strap, the strap stopped short of the bottom rails and
+# the rails of the port buffers fed only through the 18 nm M1 and M2 lines. Every
+# M5 strap of each supply must reach the lowest rail of that supply.
+foreach net {VDD VSS} {
+    set rails {}
+    set straps {}
+    set stacks {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                if {[[$via getBottomLayer] getName] eq "M4"} {
+                    lappend stacks [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+                }
+            } elseif {[[$box getTechLayer] getName] eq "M2" && [$box getDX] > [$box getDY]} {
+                lappend rails [$box yMin]
+            } elseif {[[$box getTechLayer] getName] eq "M5" && [$box yMin] < 20 * $unit} {
+                lappend straps [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set lowest [tcl::mathfunc::min {*}$rails]
+    set missing {}
+    foreach strap [lsort -unique $straps] {
+        lassign $strap x0 x1
+        set found 0
+        foreach stack $stacks {
+            lassign $stack v0 v1 w0 w1
+            if {$v0 < $x1 && $v1 > $x0 && $w0 <= $lowest && $w1 >= $lowest} {
+                set found 1
+            }
+        }
+        if {!$found} {
+            lappend missing [format %.2f [expr {$x0 / $unit}]]
+        }
+    }
+    if {[llength $missing]} {
+        error "pdn: [llength $missing] of [llength $straps] M5 $net straps miss the lowest rail, at x = $missing"
+    }
+    flow_note "lowest $net rail joined to all [llength $straps] M5 straps"
 }
 
 # List the bumps as supply sources

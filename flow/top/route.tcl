@@ -35,12 +35,10 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
 }
 flow_note "tile abstract blocks M1 to M6"
 
-# Move ports off the supply straps
-# The ports are spread along the south edge without regard to the M5 straps,
-# and 28 of them fell in the 72 nm between a VDD and a VSS strap, where the
-# router found no way out. Each such port moves by whole tracks to the nearest
-# place that keeps two tracks clear of the straps and of the next port. One
-# clear track was not enough where a strap ends just above the port.
+# Refuse ports beside the supply straps
+# A port in the 72 nm between a VDD and a VSS strap has no way out for the
+# router, and one clear track was not enough where a strap ends just above the
+# port. The floorplan keeps two tracks clear of the straps and of the next port.
 set unit [expr {double([$block getDbUnitsPerMicron])}]
 set pin_layer $::env(TOP_PIN_LAYER)
 set track [expr {round(0.048 * $unit)}]
@@ -81,32 +79,17 @@ proc port_is_clear {x0 x1 straps ports name track} {
     }
     return 1
 }
-set moved 0
+set crowded {}
 dict for {name box} $ports {
     lassign $box x0 x1 y1
-    if {[port_is_clear $x0 $x1 $straps $ports $name $track]} {
-        continue
+    if {![port_is_clear $x0 $x1 $straps $ports $name $track]} {
+        lappend crowded $name
     }
-    set shift ""
-    for {set step 1} {$step <= 12 && $shift eq ""} {incr step} {
-        foreach sign {1 -1} {
-            set offset [expr {$sign * $step * $track}]
-            if {[port_is_clear [expr {$x0 + $offset}] [expr {$x1 + $offset}] $straps $ports $name $track]} {
-                set shift $offset
-                break
-            }
-        }
-    }
-    if {$shift eq ""} {
-        error "route: no free place for port $name beside the $pin_layer straps"
-    }
-    set x [expr {($x0 + $x1) / 2.0 / $unit + $shift / $unit}]
-    place_pin -pin_name $name -layer $pin_layer -location [list $x [expr {$y1 / 2.0 / $unit}]] \
-        -pin_size [list [expr {($x1 - $x0) / $unit}] [expr {$y1 / $unit}]] -force_to_die_boundary
-    dict set ports $name [list [expr {$x0 + $shift}] [expr {$x1 + $shift}] $y1]
-    incr moved
 }
-flow_note "$moved ports moved off the $pin_layer straps"
+if {[llength $crowded]} {
+    error "route: [llength $crowded] ports lie within two tracks of a $pin_layer strap or port: [lrange $crowded 0 9]"
+}
+flow_note "[dict size $ports] ports clear of the $pin_layer straps"
 
 # Read the constraints on estimated wires
 estimate_parasitics -placement
@@ -127,11 +110,14 @@ if {$overflow} {
 flow_note "global route done without overflow"
 
 # Repair timing on the global routes
+# Slews are repaired with 10% to spare. Without it, one net that the repair had
+# split into a chain of buffers reached 340 ps at sign-off's slow corner, over
+# the limit of 320.
 # The tool layer may add settings of its own for the repair.
 eval $::env(TOP_PNR_REPAIR_SETTINGS)
 eval $::env(TOP_PNR_PORT_SETTINGS)
 estimate_parasitics -global_routing
-repair_design {*}$::env(TOP_PNR_REPAIR_DESIGN_ARGS)
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) {*}$::env(TOP_PNR_REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 
