@@ -32,6 +32,13 @@ export TOP_TAP_DISTANCE = 25
 export TOP_BUMP_PITCH = 40
 export TOP_BUMP_OFFSET = 5
 
+# M5 supply straps, as in the tile
+# The floorplan keeps the ports clear of them, so they are set here for both.
+export TOP_M5_STRAP_WIDTH = 0.12
+export TOP_M5_STRAP_SPACING = 0.072
+export TOP_M5_STRAP_PITCH = 5.4
+export TOP_M5_STRAP_OFFSET = 0.3
+
 # Scan
 export TOP_CORE_CHAINS = 24
 export TOP_FAB_CHAINS = 2
@@ -53,6 +60,7 @@ export TOP_CLOCK_WIRE_LAYER = M5
 export TOP_MIN_CLOCK_LAYER = M4
 export TOP_CTS_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export TOP_CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export TOP_CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export TOP_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export TOP_CTS_MAX_SLEW = 70
@@ -60,6 +68,7 @@ export TOP_CTS_MAX_SKEW = 25
 # Hold keeps 15 ps. With 5 ps a scan input met hold at FF by 0.2 ps at sign-off.
 export TOP_SETUP_MARGIN = 0
 export TOP_HOLD_MARGIN = 15
+export TOP_SLEW_MARGIN = 10
 
 # Routing and finishing
 # Global routing holds no capacity back. The gcells on the SRAMs' pin edges,
@@ -77,6 +86,7 @@ TOP_FLOW_ENV = export RESULTS=$(TOP_BUILD) TOP=$(TOP_TOP) SDC=$(TOP_SDC) SCA_MOD
 # As for the tile, a stage is remade when the hash of its inputs changes.
 TOP_SETTINGS_TEXT = $(TOOL_VERSIONS) $(TOP_SPINE_WIDTH) $(TOP_SPINE_GAP) $(TOP_LEVEL_CHANNEL) $(TOP_SOUTH_BAND) \
 	$(TOP_MACRO_HALO) $(TOP_PIN_LAYER) $(TOP_TAP_CELL) $(TOP_TAP_DISTANCE) $(TOP_BUMP_PITCH) $(TOP_BUMP_OFFSET) \
+	$(TOP_M5_STRAP_WIDTH) $(TOP_M5_STRAP_SPACING) $(TOP_M5_STRAP_PITCH) $(TOP_M5_STRAP_OFFSET) \
 	$(TOP_CORE_CHAINS) $(TOP_FAB_CHAINS) $(TOP_SCAN_MAX_LENGTH) $(TOP_SYNC_PATTERN) \
 	$(TOP_DONT_USE) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_PLACE_DENSITY)
 
@@ -101,10 +111,10 @@ $(eval $(call top_signature,place,$(TOP_PLACE_INPUTS),$(TOP_SETTINGS_TEXT)))
 TOP_CTS_INPUTS = $(TOP_SDC) $(TOP_TILE_FAST_LIB) flow/top/cts.tcl flow/common/read_design.tcl \
 	flow/common/corners.tcl flow/common/scan_stitch.tcl
 TOP_CTS_TEXT = $(TOOL_VERSIONS) $(TOP_PNR_CTS_ARGS) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_CTS_BUFFERS) \
-	$(TOP_CTS_ROOT_BUFFER) $(TOP_SRAM_CLOCK_BUFFER) $(TOP_PORT_BUFFER) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_DONT_USE) \
+	$(TOP_CTS_ROOT_BUFFER) $(TOP_CLOCK_TRUNK_BUFFER) $(TOP_SRAM_CLOCK_BUFFER) $(TOP_PORT_BUFFER) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_DONT_USE) \
 	$(TOP_PNR_PORT_SETTINGS)
 TOP_ROUTE_INPUTS = $(TOP_SDC) $(TOP_TILE_LEF) flow/top/route.tcl flow/common/read_design.tcl flow/common/corners.tcl
-TOP_ROUTE_TEXT = $(TOOL_VERSIONS) $(TOP_PNR_REPAIR_SETTINGS) $(TOP_PNR_PORT_SETTINGS) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_PIN_LAYER) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTING_ADJUSTMENT) \
+TOP_ROUTE_TEXT = $(TOOL_VERSIONS) $(TOP_SLEW_MARGIN) $(TOP_PNR_REPAIR_SETTINGS) $(TOP_PNR_PORT_SETTINGS) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_PIN_LAYER) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTING_ADJUSTMENT) \
 	$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER)
 TOP_FINISH_INPUTS = $(TOP_SDC) flow/top/finish.tcl flow/common/read_design.tcl flow/common/corners.tcl
 TOP_GDS_INPUTS = flow/common/gds_merge.py $(KLAYOUT_TECH) $(TOP_SRAM_LEF) $(TOP_TILE_GDS)
@@ -114,6 +124,8 @@ $(eval $(call top_signature,finish,$(TOP_FINISH_INPUTS),$(TOOL_VERSIONS) $(TOP_F
 $(eval $(call top_signature,gds,$(TOP_GDS_INPUTS),$(SC_GDS)))
 
 $(TOP_BUILD)/sig/synth $(TOP_BUILD)/sig/floorplan: | $(TOP_TILE_LIB) $(TOP_TILE_LEF)
+$(TOP_BUILD)/sig/cts: | $(TOP_TILE_FAST_LIB)
+$(TOP_BUILD)/sig/gds: | $(TOP_TILE_GDS)
 
 .PHONY: top-synth top-floorplan top-place top-check top-cts top-route top-gds top-clean
 
@@ -270,3 +282,33 @@ $(FLAT_BUILD)/%.txt: $(FLAT_INPUTS) | $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/6_f
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# Clock report and own target check of the routed top
+# The report times the top flat, as flat-timing does, one session a corner. Its
+# slew bar is the limits file's clock_slew_ps, or else sign-off's 60 ps for ASAP7.
+TOP_CLOCK_DIR ?= $(TOP_BUILD)/clock
+TOP_CLOCK_CORNERS = SS TT FF
+TOP_CLOCK_SLEW_LIMIT = $(shell python3 -c 'import tomllib; \
+	print(tomllib.load(open("signoff/sca_top.limits.toml", "rb")).get("limits", {}).get("clock_slew_ps", 60))')
+TOP_CLOCK_INPUTS = $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef \
+	flow/top/clock_report.tcl $(TOP_SDC)
+
+top-clock-report: $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP_CLOCK_DIR)/$(corner).txt)
+	@cat $^
+
+$(TOP_CLOCK_DIR)/%.txt: $(TOP_CLOCK_INPUTS) | $(TOP_BUILD)/6_final.odb $(TILE_BUILD)/6_final.odb
+	@echo "top: clock report $*"
+	@mkdir -p $(@D)
+	@$(TOP_FLOW_ENV) export CORNER=$* CLOCK_DIR=$(TOP_CLOCK_DIR) CLOCK_SLEW_LIMIT=$(TOP_CLOCK_SLEW_LIMIT) \
+		TILE_NETLIST=$(TILE_BUILD)/6_final.v TILE_SPEF=$(TILE_BUILD)/6_final.spef \
+		TOP_NETLIST=$(TOP_BUILD)/6_final.v TOP_SPEF=$(TOP_BUILD)/6_final.spef; \
+		sta -no_splash -exit -threads $(THREADS) flow/top/clock_report.tcl > $(TOP_CLOCK_DIR)/$*.log 2>&1; \
+		grep -E '^(clock:|Error)' $(TOP_CLOCK_DIR)/$*.log; \
+		grep -q '^clock: $* done' $(TOP_CLOCK_DIR)/$*.log || { rm -f $@; exit 1; }
+
+top-final-check: $(TOP_BUILD)/6_final.odb $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP_CLOCK_DIR)/$(corner).txt)
+	@echo "top: target check, routed"
+	@python3 flow/check_top_targets.py --stage final --def $(TOP_BUILD)/6_final.def --netlist $(TOP_BUILD)/6_final.v \
+		--clocks $(TOP_CLOCK_DIR) --settings $(TOP_BUILD)/3_place.settings --lef $(TOP_TILE_LEF) --lef $(TOP_SRAM_LEF)
+
+.PHONY: top-clock-report top-final-check

@@ -95,12 +95,118 @@ foreach inst [$block getInsts] {
 }
 flow_note "[expr {[llength $srams] / 2}] SRAM clock pins taken off the clock"
 
-# Build the trees
+# Place a clock buffer and drive a new net from it
+proc clock_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+# Find the levels
+# Each level's tap sits on the spine's centre line, level with the middle of
+# its two tiles.
+set die [$block getDieArea]
+set spine_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $unit}]
+set level_y {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sca_tile"} {
+        set box [$inst getBBox]
+        lappend level_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+    }
+}
+set level_y [lsort -unique -real $level_y]
+if {[llength $level_y] != 4} {
+    error "cts: tiles stand on [llength $level_y] levels, not 4"
+}
+
+# Build the core clock trunk
+# The trunk runs from the core_clk port to the spine's centre line and up it to
+# a point midway between levels 1 and 2. From there two equal branches reach
+# the points between levels 0 and 1 and between 2 and 3, and each of those
+# drives the taps of its two levels over equal wires. Every tap is then six
+# buffers and the same length of wire from the port.
+set trunk_master [[ord::get_db] findMaster $::env(TOP_CLOCK_TRUNK_BUFFER)]
+set core_net [$block findNet core_clk]
+set core_sinks [$core_net getITerms]
+set core_port [lindex [[$block findBTerm core_clk] getBPins] 0]
+set port_x [expr {([[$core_port getBBox] xMin] + [[$core_port getBBox] xMax]) / 2.0 / $unit}]
+set south_y [expr {[lindex $level_y 0] / 2.0}]
+set centre_y [expr {([lindex $level_y 1] + [lindex $level_y 2]) / 2.0}]
+set lower_y [expr {([lindex $level_y 0] + [lindex $level_y 1]) / 2.0}]
+set upper_y [expr {([lindex $level_y 2] + [lindex $level_y 3]) / 2.0}]
+set net [clock_buffer core_trunk_root $trunk_master $port_x 1.0 $core_net]
+set net [clock_buffer core_trunk_south $trunk_master $spine_x $south_y $net]
+set net [clock_buffer core_trunk_mid $trunk_master $spine_x [expr {($south_y + $centre_y) / 2.0}] $net]
+set centre [clock_buffer core_trunk_centre $trunk_master $spine_x $centre_y $net]
+set lower [clock_buffer core_trunk_lower $trunk_master $spine_x $lower_y $centre]
+set upper [clock_buffer core_trunk_upper $trunk_master $spine_x $upper_y $centre]
+set tap_nets {}
+foreach level {0 1 2 3} branch [list $lower $lower $upper $upper] {
+    lappend tap_nets [clock_buffer core_tap_$level $trunk_master $spine_x [lindex $level_y $level] $branch]
+}
+
+# Move each core_clk sink to the tap of its level
+# The south band hangs on level 0's tap, the nearest.
+set bounds [list -1e9]
+foreach lower_level [lrange $level_y 0 2] upper_level [lrange $level_y 1 3] {
+    lappend bounds [expr {($lower_level + $upper_level) / 2.0}]
+}
+set moved [dict create 0 0 1 0 2 0 3 0]
+foreach iterm $core_sinks {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set y [expr {$y / $unit}]
+    set level 0
+    foreach bound [lrange $bounds 1 end] {
+        if {$y >= $bound} {
+            incr level
+        }
+    }
+    $iterm disconnect
+    $iterm connect [lindex $tap_nets $level]
+    dict incr moved $level
+}
+flow_note "core_clk trunk: taps at [join [lmap y $level_y {format %.1f $y}] {, }] um, sinks by level [dict values $moved]"
+
+# Build the fabric clock's tap
+# fab_clk serves the register file in the south band: one buffer at the port
+# and one tap at the middle of its registers.
+set fab_net [$block findNet fab_clk]
+set fab_sinks [$fab_net getITerms]
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $fab_sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set count [llength $fab_sinks]
+set fab_port [lindex [[$block findBTerm fab_clk] getBPins] 0]
+set fab_port_x [expr {([[$fab_port getBBox] xMin] + [[$fab_port getBBox] xMax]) / 2.0 / $unit}]
+set net [clock_buffer fab_trunk_root $trunk_master $fab_port_x 1.0 $fab_net]
+set fab_tap [clock_buffer fab_tap $trunk_master [expr {$sum_x / $count / $unit}] [expr {$sum_y / $count / $unit}] $net]
+foreach iterm $fab_sinks {
+    $iterm disconnect
+    $iterm connect $fab_tap
+}
+lappend tap_nets $fab_tap
+flow_note "fab_clk tap drives $count sinks"
+detailed_placement
+global_connect
+
+# Build the leaf trees below the taps
 # The tiles are balanced by the clock tree delay that their Liberty views give,
 # so that the tiles' registers and the top's are clocked together.
 clock_tree_synthesis -buf_list $::env(TOP_CTS_BUFFERS) -root_buf $::env(TOP_CTS_ROOT_BUFFER) \
-    {*}$::env(TOP_PNR_CTS_ARGS)
-flow_note "clock trees built"
+    -clk_nets [lmap net $tap_nets {$net getName}] {*}$::env(TOP_PNR_CTS_ARGS)
+flow_note "leaf trees built"
 
 # Find the leaf nets of the register tree
 set leaves {}
@@ -185,7 +291,7 @@ close $file
 # Repair slew and load, then setup and hold
 # The tool layer may add settings of its own that keep the port buffers.
 eval $::env(TOP_PNR_PORT_SETTINGS)
-repair_design {*}$::env(TOP_PNR_REPAIR_DESIGN_ARGS)
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) {*}$::env(TOP_PNR_REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 flow_note "timing repaired"
