@@ -40,6 +40,7 @@
       "+test=workload",
       "+test=sparse",
       "+test=drift",
+      "+test=floods",
       "+test=passes",
       "+test=errors",
       "+test=fp8",

@@ -28,6 +28,7 @@ CTRL_ACCUMULATE = 1 << 1
 CTRL_RELU = 1 << 2
 FLAG_CHECK_CYCLES = 1 << 0
 FLAG_LOAD_ERROR = 1 << 1
+FLAG_SAME_CYCLES = 1 << 2
 
 ONE = 0x3F800000
 
@@ -115,7 +116,7 @@ class Case:
         for buffer, image in enumerate(images):
             self.load(buffer, image)
 
-    def layer(self, settings, note, check_cycles=False, predict=True):
+    def layer(self, settings, note, check_cycles=False, predict=True, same_cycles_as=None):
         result = model.run_layer(self.buffers, settings, self.accumulators)
         predicted = 0
         if predict and not result.settings_error:
@@ -128,12 +129,13 @@ class Case:
             status |= STATUS_OVERFLOW if result.overflow else 0
         flags = FLAG_CHECK_CYCLES if check_cycles else 0
         flags |= FLAG_LOAD_ERROR if self.load_error else 0
+        flags |= FLAG_SAME_CYCLES if same_cycles_as is not None else 0
         ctrl = (CTRL_ACCUMULATE if settings.accumulate else 0) | (CTRL_RELU if settings.relu else 0)
         if len(self.packets) > 8:
             raise ValueError(f"{self.name}: more than eight packets before one layer")
         record = [ctrl, settings.taps] + list(settings.wstart) + list(settings.astart)
         record += list(settings.scale)
-        record += [status, result.mac_count, result.step_count, predicted, flags, 0]
+        record += [status, result.mac_count, result.step_count, predicted, flags, same_cycles_as or 0]
         packets = [(dest << 29) | (length << 16) | start for start, length, dest in self.packets]
         record += packets + [0] * (8 - len(packets))
         for beat in result.beats + [0] * (model.BEATS - len(result.beats)):
@@ -263,11 +265,170 @@ def case_drift():
     case.layer(settings(2, wstart, astart, [random_scale(rng, -4, -1) for _ in range(PES)]),
                "dead weights", check_cycles=True)
 
-    # Leave the cycles of dead activations unchecked, because the activation
-    # feeders deliver about 1.5 entries a cycle here and the model assumes two.
     wstart, astart, _ = case.place([[[], short]] * PES, [[long, short]] * TILES)
     case.layer(settings(2, wstart, astart, [random_scale(rng, -4, -1) for _ in range(PES)]),
-               "dead activations")
+               "dead activations", check_cycles=True)
+    return case
+
+
+# Floods of dead elements
+
+FLOOD_PADS = (1, 3, 5, 2)
+
+
+def live_length(length):
+    """Entries of a live tap that move the next flood by one entry in its word."""
+    return next(size for size in range(1, 7) if (size + length) % 6 in (1, 5))
+
+
+def flood_streams(rng, roles, length, closing):
+    """Streams of floods, each unit a live tap and then length dead elements.
+
+    roles gives each unit's dead stream, "activations" or "weights". Even
+    units put the flood in a tap of its own against an empty fiber, odd
+    units behind the partner's last element in the live tap. Each live tap
+    is sized so that the next flood starts one entry earlier or later in
+    its word. Tap 0 holds only zero entries, FLOOD_PADS of them in the
+    streams of the role's buffers, so that each buffer starts its floods
+    at another entry of the word. Returns the four streams of each role,
+    by buffer, and the floods of each role as (tap, entries before it).
+    """
+    live = live_length(length)
+    bodies = {"activations": [], "weights": []}
+    floods = {"activations": [], "weights": []}
+    for unit, role in enumerate(roles):
+        other = "weights" if role == "activations" else "activations"
+        dead = [(live + index, normal_code(rng)) for index in range(length)]
+        mine = [(index, normal_code(rng)) for index in range(live)]
+        theirs = [(index, normal_code(rng)) for index in range(live)]
+        if unit % 2 == 0:
+            bodies[role] += [mine, dead]
+            bodies[other] += [theirs, []]
+            floods[role].append((len(bodies[role]) - 1, 0))
+        else:
+            bodies[role].append(mine + dead)
+            bodies[other].append(theirs)
+            floods[role].append((len(bodies[role]) - 1, live))
+    if closing:
+        for body in bodies.values():
+            body.append([(index, normal_code(rng)) for index in range(closing)])
+
+    # Pad tap 0 per buffer of each role that holds floods
+    streams = {}
+    for role, body in bodies.items():
+        pads = FLOOD_PADS if floods[role] else (1,) * 4
+        streams[role] = [[[(index, 0x00) for index in range(pad)]] + body for pad in pads]
+
+    return streams, floods
+
+
+def flood_layer(case, rng, roles, length, closing, note):
+    """One layer of the floods of flood_streams, with its cycles checked."""
+    streams, floods = flood_streams(rng, roles, length, closing)
+
+    # Check that the floods start and end at every entry of a word
+    starts = set()
+    ends = set()
+    for role, stream_list in streams.items():
+        for stream in stream_list:
+            offsets = [0]
+            for fiber in stream:
+                offsets.append(offsets[-1] + max(len(fiber), 1))
+            assert offsets[-1] <= model.WORDS * model.ENTRIES_PER_WORD
+            for tap, skip in floods[role]:
+                first = offsets[tap + 1] + skip
+                starts.add(first % 6)
+                ends.add((first + length - 1) % 6)
+    assert starts == set(range(6)) and ends == set(range(6)), (note, starts, ends)
+
+    weights = [streams["weights"][channel % 4] for channel in range(PES)]
+    activations = [streams["activations"][tile // 2] for tile in range(TILES)]
+    taps = len(streams["weights"][0])
+    wstart, astart, _ = case.place(weights, activations)
+    case.layer(settings(taps, wstart, astart, [random_scale(rng, -3, 0) for _ in range(PES)]),
+               note, check_cycles=True)
+
+
+def case_floods():
+    rng = random.Random(909)
+    case = Case("floods")
+    for role in ("activations", "weights"):
+        for number, length in enumerate((1, 5, 6, 7, 12, 13, 60, 600)):
+
+            # Fill most of a buffer, in at most 254 taps at 1.5 taps a unit
+            units = min(1400 // (live_length(length) + length), 168)
+            flood_layer(case, rng, [role] * units, length, 2 if number % 2 else 0,
+                        f"{units} floods of {length} dead {role}")
+
+    # Alternate the dead stream from flood to flood
+    roles = ["activations", "weights"] * 40
+    flood_layer(case, rng, roles, 13, 2, "floods of 13, dead activations and weights in turn")
+    return case
+
+
+# Mirrored layers
+
+def case_mirror():
+    """Layers in pairs whose LAYER_CYCLES must be equal.
+
+    Channels 0 and 4 (and 1 and 5) share a weight buffer and a spine level,
+    so swapping their weight streams must not change the layer's cycles. A
+    pair's first layer follows one with the same streams, and the second
+    follows its mirror, so each SRAM's turn is mirrored too. Only the
+    channel under test has weights, matched against activations that have
+    three zero entries after each element, so its PEs wait for every
+    activation and take it in the cycle that the tile timing gives. One
+    tile at a time gets its activations two words late, so that each tile
+    in turn ends the layer.
+
+    The two tiles of a level are mirrors in the same way, with their
+    activation streams swapped. These layers have the accumulate bit, so
+    that they end when every tile is done, whatever order the collector
+    sends the tiles' results in.
+    """
+    rng = random.Random(1010)
+    case = Case("mirror")
+    taps = 4
+    length = 20
+
+    def spaced_stream(lead):
+        stream = []
+        for tap in range(taps):
+            fiber = [(0, 0x00)] * (lead if tap == 0 else 0)
+            for position in range(length):
+                fiber.append((4 * position, normal_code(rng)))
+                fiber += [(4 * position + gap, 0x00) for gap in range(1, 4)]
+            stream.append(fiber)
+        return stream
+
+    empty = [[] for _ in range(taps)]
+    scale = [random_scale(rng, -3, 0) for _ in range(PES)]
+    for pair in ((0, 4), (1, 5)):
+        for late in range(TILES):
+            usual = spaced_stream(0)
+            activations = [spaced_stream(12) if tile == late else usual for tile in range(TILES)]
+            busy = [[(index, normal_code(rng)) for index, code in fiber if code] for fiber in usual]
+            previous = None
+            for number, channel in enumerate((pair[1], pair[0], pair[1])):
+                weights = [busy if other == channel else empty for other in range(PES)]
+                wstart, astart, _ = case.place(weights, activations)
+                case.layer(settings(taps, wstart, astart, scale), f"channel {channel} busy, tile {late} late",
+                           check_cycles=True, same_cycles_as=previous if number == 2 else None)
+                previous = len(case.records) - 1
+
+    # Floods of dead activations in one tile of a level, the others idle
+    streams, _ = flood_streams(rng, ["activations"] * 60, 12, 0)
+    weights = [streams["weights"][0]] * PES
+    idle = [[] for _ in weights[0]]
+    for level in range(TILES // 2):
+        previous = None
+        for number, busy_tile in enumerate((2 * level + 1, 2 * level, 2 * level + 1)):
+            activations = [streams["activations"][0] if tile == busy_tile else idle for tile in range(TILES)]
+            wstart, astart, _ = case.place(weights, activations)
+            case.layer(settings(len(idle), wstart, astart, scale, accumulate=True),
+                       f"floods in tile {busy_tile}, accumulate", check_cycles=True,
+                       same_cycles_as=previous if number == 2 else None)
+            previous = len(case.records) - 1
     return case
 
 
@@ -721,6 +882,10 @@ def control_case(name, seed):
     for buffer in range(8):
         case.load(buffer, weight_words if buffer < 4 else activation_words)
     scale = [random_scale(rng, -5, -2) for _ in range(PES)]
+
+    # Give channel 0 a negative scale, so that a stray write of a zero result
+    # after a reset would show as 0x80 in its byte
+    scale[0] |= 1 << 31
     short = settings(1, [0] * PES, [0] * TILES, scale)
     long = settings(taps, [offset_w] * PES, [offset_a] * TILES, scale, relu=True)
     case.layer(short, "short layer")
@@ -732,7 +897,7 @@ def control_case(name, seed):
 
 def main():
     OUTPUT.mkdir(parents=True, exist_ok=True)
-    builders = [case_workload, case_sparse, case_drift, case_passes, case_errors, case_fp8,
+    builders = [case_workload, case_sparse, case_drift, case_floods, case_mirror, case_passes, case_errors, case_fp8,
                 lambda: case_stress(1), lambda: case_stress(2),
                 lambda: control_case("resets", 801), lambda: control_case("registers", 802)]
     for build in builders:

@@ -1,4 +1,5 @@
 // Iguana-SCA top testbench files
++define+WHITE_BOX_CHECKS
 rtl/common/sca_pkg.sv
 rtl/common/sca_clkgate.sv
 rtl/common/sca_sram.sv

@@ -50,6 +50,7 @@ module sca_top_tb;
   localparam int FIELD_STEPS = FIELD_STATUS + 2;
   localparam int FIELD_PREDICTED = FIELD_STATUS + 3;
   localparam int FIELD_FLAGS = FIELD_STATUS + 4;
+  localparam int FIELD_MIRROR = FIELD_STATUS + 5;
   localparam int FIELD_PACKETS = FIELD_STATUS + 6;
   localparam int FIELD_BEATS = FIELD_PACKETS + 8;
 
@@ -131,6 +132,7 @@ module sca_top_tb;
   logic [31:0] layer_words [0:LAYER_WORDS*MAX_LAYERS];
   int layer_count = 0;
   int measured_cycles [0:MAX_LAYERS-1];
+  bit pe_clocks_stopped = 1'b0;
 
   logic [63:0] beat_data [0:MAX_BEATS-1];
   logic beat_last [0:MAX_BEATS-1];
@@ -146,7 +148,32 @@ module sca_top_tb;
     if (errors <= 30) $display("ERROR at %t: %s", $realtime, message);
   endtask
 
+`ifdef WHITE_BOX_CHECKS
+  int gate_count = 0;
+  longint gate_edges [0:TILES*PES-1];
+
+  // Give each bound clock gate watch its own counter
+  function automatic int add_gate();
+    gate_count++;
+    if (gate_count > TILES * PES) return -1;
+    gate_edges[gate_count - 1] = 0;
+    return gate_count - 1;
+  endfunction
+`endif
+
   task automatic finish_run();
+`ifdef WHITE_BOX_CHECKS
+    longint fewest;
+    longint most;
+    fewest = gate_edges[0];
+    most = gate_edges[0];
+    for (int index = 1; index < TILES * PES; index++) begin
+      if (gate_edges[index] < fewest) fewest = gate_edges[index];
+      if (gate_edges[index] > most) most = gate_edges[index];
+    end
+    if (gate_count != TILES * PES) fail($sformatf("%0d PE clock gates watched, expected %0d", gate_count, TILES * PES));
+    $display("gates: %0d PE clock gates, %0d to %0d gated edges each", gate_count, fewest, most);
+`endif
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -258,6 +285,7 @@ module sca_top_tb;
     data_slot = -1;
     waited = 0;
     for (int slot = 0; slot < count; slot++) begin
+      if (seq_write[slot] && seq_address[slot] == REG_CTRL) pe_clocks_stopped = 1'b0;
       seq_error_cycles[slot] = 0;
       seq_wait_cycles[slot] = 0;
       seq_resp[slot] = 1'b0;
@@ -471,6 +499,17 @@ module sca_top_tb;
       if (distance > predicted * TOLERANCE_PERCENT / 100 + TOLERANCE_CYCLES)
         fail($sformatf("layer %0d: LAYER_CYCLES %0d outside the prediction %0d", layer, cycles, predicted));
     end
+
+    // Compare with the mirrored layer
+    if ((field(layer, FIELD_FLAGS) & 32'h4) != 0) begin
+      int mirror;
+      mirror = int'(field(layer, FIELD_MIRROR));
+      if (cycles != measured_cycles[mirror])
+        fail($sformatf("layer %0d: LAYER_CYCLES %0d, but its mirror, layer %0d, took %0d", layer, cycles, mirror,
+                       measured_cycles[mirror]));
+      else
+        $display("  layer %0d: LAYER_CYCLES %0d, the same as its mirror, layer %0d", layer, cycles, mirror);
+    end
     $display("  layer %0d: checked STATUS %08h, %0d beats, MAC_COUNT %0d, STEP_COUNT %0d", layer, status,
              beat_count, field(layer, FIELD_MACS), field(layer, FIELD_STEPS));
   endtask
@@ -499,12 +538,16 @@ module sca_top_tb;
     end
     wait_status(ST_DONE | ST_ABORTED, 100000, status);
     check_layer(layer, status);
+
+    // Every PE is idle until the next CTRL write or reset
+    if (status[1]) pe_clocks_stopped = 1'b1;
   endtask
 
   // Resets at their minimum lengths
   task automatic core_reset_pulse(input int cycles = CORE_RESET_CYCLES, input int reload_layer = -1);
     @(negedge core_clk);
     stability_check = 1'b0;
+    pe_clocks_stopped = 1'b0;
     core_rst_n = 1'b0;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(posedge core_clk);
@@ -540,6 +583,7 @@ module sca_top_tb;
   // Fabric reset, optionally probing the synchronizer window with three writes
   task automatic fab_reset_pulse(input bit probe = 1'b1);
     @(negedge fab_clk);
+    pe_clocks_stopped = 1'b0;
     fab_rst_n = 1'b0;
     for (int cycle = 0; cycle < FAB_RESET_CYCLES; cycle++) begin
       @(posedge fab_clk);
@@ -571,6 +615,7 @@ module sca_top_tb;
     core_rst_n = 1'b1;
     repeat (40) @(posedge core_clk);
     wait_core_reset_clear();
+    pe_clocks_stopped = 1'b1;
   endtask
 
   task automatic expect_registers_reset(input string what, input logic [31:0] wstart1 = 32'h0);
@@ -618,6 +663,11 @@ module sca_top_tb;
     $display("FIGURE pe_count %0d", TILES * PES);
     $display("FIGURE cycles %0d", measured_cycles[1]);
     if (peak < 47.0 || peak > 49.0) fail($sformatf("sustained rate %0.2f MACs per cycle, expected 48", peak));
+  endtask
+
+  task automatic test_floods();
+    test_layers("floods");
+    test_layers("mirror");
   endtask
 
   task automatic test_errors();
@@ -835,6 +885,24 @@ module sca_top_tb;
       run_layer(0, 1'b0);
     end
     $display("resets: both resets together, in mid-layer and in the start crossing");
+
+    // Core reset while the tiles drain
+    // The first beat is held, so the layer cannot end, and the reset comes 0 to 7
+    // cycles after it, while the later tiles read their sums.
+    for (int offset = 0; offset < 8; offset++) begin
+      write_settings(0);
+      reg_write(REG_STATUS, ST_CLEAR_ALL);
+      hold_ready = 1'b1;
+      start_layer(0);
+      while (m_axis_tvalid !== 1'b1) @(posedge core_clk);
+      repeat (offset) @(posedge core_clk);
+      core_reset_pulse();
+      hold_ready = 1'b0;
+      wait_core_reset_clear();
+      expect_quiet(100, ST_ABORTED, $sformatf("core reset %0d cycles into the drain", offset));
+    end
+    run_layer(0, 1'b0);
+    $display("resets: core reset in 8 cycles of the drain gave ABORTED, then the layer ran clean");
   endtask
 
   task automatic test_registers();
@@ -1020,6 +1088,7 @@ module sca_top_tb;
       "workload": test_workload();
       "sparse": test_layers("sparse");
       "drift": test_layers("drift");
+      "floods": test_floods();
       "passes": test_layers("passes");
       "errors": test_errors();
       "fp8": test_layers("fp8");
@@ -1033,3 +1102,53 @@ module sca_top_tb;
   end
 
 endmodule
+
+// The watches below reach inside the design, which the sign-off build of this
+// bench must not do, so only the simulator's file list defines WHITE_BOX_CHECKS.
+`ifdef WHITE_BOX_CHECKS
+// PE clock gate watch
+// Between layers every PE is idle, so no gated clock may run then. The bench
+// holds pe_clocks_stopped high from DONE, or the end of startup, until its
+// next CTRL write or reset.
+module sca_gate_watch (
+  input logic gated_clk
+);
+  int index;
+
+  initial index = sca_top_tb.add_gate();
+
+  always @(posedge gated_clk) begin
+    if (index >= 0) sca_top_tb.gate_edges[index]++;
+    if (sca_top_tb.pe_clocks_stopped) sca_top_tb.fail($sformatf("%m: PE clock ran between layers"));
+  end
+endmodule
+
+// Tile result watch
+// The result register may change only in reset and while the drain packs a
+// beat, from r_done rising to r_valid. Sampled on falling edges.
+module sca_result_watch (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        r_done,
+  input logic        r_valid,
+  input logic [47:0] r_data
+);
+  logic [47:0] previous;
+  logic [2:0] reset_seen = 3'b111;
+  bit sent = 1'b0;
+
+  always @(negedge clk) begin
+    reset_seen = {reset_seen[1:0], !rst_n};
+    if (r_data !== previous && reset_seen == 3'b000 && !(r_done && !sent))
+      sca_top_tb.fail($sformatf("%m: r_data changed from %012h to %012h outside a drain", previous, r_data));
+    if (!r_done) sent = 1'b0;
+    else if (r_valid) sent = 1'b1;
+    previous = r_data;
+  end
+endmodule
+
+bind sca_clkgate sca_gate_watch u_gate_watch (.gated_clk(gated_clk));
+bind sca_tile sca_result_watch u_result_watch (
+  .clk(core_clk), .rst_n(core_rst_n), .r_done(r_done), .r_valid(r_valid), .r_data(r_data)
+);
+`endif
