@@ -128,10 +128,10 @@ if {[llength $level_y] != 4} {
 
 # Build the core clock trunk
 # The trunk runs from the core_clk port to the spine's centre line and up it to
-# a point midway between levels 1 and 2. From there two equal branches reach
-# the points between levels 0 and 1 and between 2 and 3, and each of those
-# drives the taps of its two levels over equal wires. Every tap is then six
-# buffers and the same length of wire from the port.
+# a point midway between levels 1 and 2. From there two equal branches, each
+# with a buffer of its own, reach the points between levels 0 and 1 and between
+# 2 and 3, and each of those drives the taps of its two levels over equal wires.
+# Every tap is then six buffers and the same length of wire from the port.
 set trunk_master [[ord::get_db] findMaster $::env(TOP_CLOCK_TRUNK_BUFFER)]
 set core_net [$block findNet core_clk]
 set core_sinks [$core_net getITerms]
@@ -144,9 +144,10 @@ set upper_y [expr {([lindex $level_y 2] + [lindex $level_y 3]) / 2.0}]
 set net [clock_buffer core_trunk_root $trunk_master $port_x 1.0 $core_net]
 set net [clock_buffer core_trunk_south $trunk_master $spine_x $south_y $net]
 set net [clock_buffer core_trunk_mid $trunk_master $spine_x [expr {($south_y + $centre_y) / 2.0}] $net]
-set centre [clock_buffer core_trunk_centre $trunk_master $spine_x $centre_y $net]
-set lower [clock_buffer core_trunk_lower $trunk_master $spine_x $lower_y $centre]
-set upper [clock_buffer core_trunk_upper $trunk_master $spine_x $upper_y $centre]
+set centre_lower [clock_buffer core_trunk_centre_lower $trunk_master $spine_x $centre_y $net]
+set centre_upper [clock_buffer core_trunk_centre_upper $trunk_master $spine_x $centre_y $net]
+set lower [clock_buffer core_trunk_lower $trunk_master $spine_x $lower_y $centre_lower]
+set upper [clock_buffer core_trunk_upper $trunk_master $spine_x $upper_y $centre_upper]
 set tap_nets {}
 foreach level {0 1 2 3} branch [list $lower $lower $upper $upper] {
     lappend tap_nets [clock_buffer core_tap_$level $trunk_master $spine_x [lindex $level_y $level] $branch]
