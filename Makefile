@@ -19,12 +19,15 @@ ci:
 clean: tile-clean
 
 # Layout pictures of the routed levels
+# The top's signal wiring fills the spine, so its picture shows the cells, the
+# macros and the clock nets alone.
+PICTURE_DIR ?= doc/images
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=480
 pictures: tile-route top-route
-	mkdir -p doc/images
-	$(PICTURE_ENV) PICTURE_DEF=$(TILE_BUILD)/6_final.def PICTURE_PNG=doc/images/sca_tile.png \
+	mkdir -p $(PICTURE_DIR)
+	$(PICTURE_ENV) PICTURE_DEF=$(TILE_BUILD)/6_final.def PICTURE_PNG=$(PICTURE_DIR)/sca_tile.png \
 		openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl
-	$(PICTURE_ENV) PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE_PNG=doc/images/sca_top.png \
+	$(PICTURE_ENV) PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE_PNG=$(PICTURE_DIR)/sca_top.png PICTURE_HIDE=Nets/Signal \
 		MACRO_LEFS="$(TOP_SRAM_LEF) $(TOP_TILE_LEF)" \
 		openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl
 
@@ -44,6 +47,8 @@ xcheck-%:
 .PHONY: xcheck
 
 # Hand-off views of both levels
+# The constraints in the package must stand alone, so one that reads another
+# file stops the target.
 HANDOFF = build/handoff
 handoff: tile-route tile-views tile-sdc top-gds top-views
 	rm -rf $(HANDOFF)
@@ -57,6 +62,7 @@ handoff: tile-route tile-views tile-sdc top-gds top-views
 	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/sca_top/sca_top.v
 	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/sca_top/sca_top.spef
 	cp $(TOP_BUILD)/views/*.lef $(TOP_BUILD)/views/*.lib $(TOP_BUILD)/views/*.sdc $(HANDOFF)/sca_top/
+	! grep -H -E '^[[:space:]]*(source|read_[a-z]+|include)[[:space:]]' $(HANDOFF)/*/*.sdc
 	ls -l $(HANDOFF)/sca_tile $(HANDOFF)/sca_top
 
 .PHONY: handoff
@@ -64,13 +70,15 @@ handoff: tile-route tile-views tile-sdc top-gds top-views
 # Whole sign-off of both levels, from the RTL to GDS
 # Every own check and both sign-off runs are made, and the target fails at the
 # end if any of them failed. The tile is judged first, because the top's run
-# takes the tile's verdict.
-OWN_CHECKS = tile-final-check xcheck flat-timing "scan-shift SCAN_STAGE=6_final"
+# takes the tile's verdict. The runs hold the release bars, so that nothing may
+# stand open.
+OWN_CHECKS = tile-final-check top-final-check xcheck flat-timing "scan-shift SCAN_STAGE=6_final"
+SIGNOFF_FLAGS = --release
 signoff: handoff
 	@failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	signoff run signoff/sca_tile.toml -j $(THREADS) || failed="$$failed sca_tile"; \
-	signoff run signoff/sca_top.toml -j $(THREADS) || failed="$$failed sca_top"; \
+	signoff run signoff/sca_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sca_tile"; \
+	signoff run signoff/sca_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sca_top"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every own check passed and both runs ended"
 

@@ -115,6 +115,16 @@ def read_chains(path):
     return chains
 
 
+def netlist_cells(path):
+    """List the master of every instance in a flat gate-level netlist."""
+    cells = []
+    for line in open(path):
+        found = re.match(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(", line)
+        if found and found.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
+            cells.append(found.group(1))
+    return cells
+
+
 def reaches(nets, pin_net, components, start, goal):
     """Follow a net through buffers and inverter pairs to the goal pin, with its polarity kept."""
     seen = set()
@@ -165,6 +175,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--stage", choices=["placed", "final"], default="placed")
+    parser.add_argument("--netlist", help="routed netlist for the final Vt mix, by default the .v beside the DEF")
     args = parser.parse_args()
 
     settings = dict(line.split(None, 1) for line in open(args.settings).read().strip().splitlines())
@@ -200,9 +211,19 @@ def main():
                      f"utilization {utilization:.1f}% of the core rows, routed, at least {FINAL_UTILIZATION_PCT}%")
 
     # Threshold voltage mix
-    logic = [master for master in components.values() if not master.startswith("TAPCELL")]
-    slvt = 100 * sum(master.endswith("_ASAP7_75t_SL") for master in logic) / len(logic)
-    check.expect(slvt <= SLVT_LIMIT_PCT, f"SLVT share {slvt:.1f}% of cells, at most {SLVT_LIMIT_PCT}%")
+    # The routed DEF also holds fill, so the final share is counted on the netlist.
+    if args.stage == "placed":
+        logic = [master for master in components.values() if not master.startswith("TAPCELL")]
+        source = "cells"
+    else:
+        netlist = args.netlist or os.path.splitext(args.def_file)[0] + ".v"
+        if not os.path.exists(netlist):
+            sys.exit(f"check_targets: no routed netlist {netlist}")
+        logic = [master for master in netlist_cells(netlist) if not FILLERS.match(master)
+                 and not master.startswith("TAPCELL")]
+        source = f"the {len(logic)} cells of {netlist}"
+    slvt = 100 * sum(master.endswith("_ASAP7_75t_SL") for master in logic) / max(len(logic), 1)
+    check.expect(logic and slvt <= SLVT_LIMIT_PCT, f"SLVT share {slvt:.1f}% of {source}, at most {SLVT_LIMIT_PCT}%")
 
     # Pins
     signal = {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Top target check on the placed DEF, the scan chain list and the flow's settings."""
+"""Top target check on the placed or routed DEF, the scan chain list and the flow's settings."""
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
+
+from check_targets import netlist_cells
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 EDGE_TOLERANCE_UM = 1.0
@@ -13,7 +16,29 @@ INVERTERS = re.compile(r"^(INV|CKINV)")
 FLOPS = re.compile(r"^(SDF|DFF|DLL|DHL)")
 TILE = "sca_tile"
 SRAM = "fakeram_256x128"
-MIRRORED = {"FN", "FS"}
+PIN_EDGE_TOLERANCE_UM = 0.001
+SLVT_LIMIT_PCT = 28.0
+
+# Macro orientations of the floorplan: west tiles unmirrored (N), east tiles
+# mirrored (FN), activation buffers west and mirrored, weight buffers east and
+# unmirrored. The pin edge of each then faces the spine's centre line.
+TILE_ORIENT = {"west": "N", "east": "FN"}
+SRAM_SIDE = {"activation": ("west", "FN"), "weight": ("east", "N")}
+EDGE_FLIPS = {"N": {}, "FN": {"W": "E", "E": "W"}, "FS": {"N": "S", "S": "N"},
+              "S": {"W": "E", "E": "W", "N": "S", "S": "N"}}
+
+# Clock limits at the port registers, at every corner
+# The port budgets count from the mean clock arrival. Before the tree is built
+# the constraints cover every clock error with the setup uncertainty, so the
+# registers of the functional interfaces may spread by no more than it, which a
+# path out of one port and back into another through the engine sees in full.
+# The scan ports carry nothing in func and shift at 100 MHz with half of each
+# period outside, so their registers count only for the insertion delay. The
+# engine must delay its own clock by the block's insertion delay to use the
+# budgets, which is held to one period.
+CORNERS = ["SS", "TT", "FF"]
+CLOCK_PERIOD_PS = {"core_clk": 937.5, "fab_clk": 2500.0}
+PORT_SKEW_LIMIT_PS = {"core_clk": 28.0, "fab_clk": 75.0}
 
 
 class Check:
@@ -41,7 +66,7 @@ def section(text, name):
     return [item.strip() for item in found.group(1).split(";") if item.strip()]
 
 
-def read_def(path):
+def read_def(path, with_nets=True):
     text = open(path).read()
     unit = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     box = [float(value) / unit for value in re.search(
@@ -72,24 +97,58 @@ def read_def(path):
         }
 
     nets = {}
-    for item in section(text, "NETS"):
+    for item in section(text, "NETS") if with_nets else []:
         words = item.split()
         pairs = [(plain(instance), plain(pin)) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", item)]
         nets[plain(words[1])] = pairs
     return box, pins, components, nets
 
 
-def read_sizes(lefs):
-    sizes = {}
+def read_macros(lefs):
+    """Read each macro's size and the edges that its signal pins touch."""
+    macros = {}
     for lef in lefs:
-        master = None
+        master = pin = None
         for line in open(lef):
-            words = line.split()
-            if words[:1] == ["MACRO"]:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
                 master = words[1]
-            elif words[:1] == ["SIZE"] and master:
-                sizes[master] = (float(words[1]), float(words[3]))
-    return sizes
+                macros[master] = {"size": None, "pins": {}}
+            elif master and words[0] == "SIZE":
+                macros[master]["size"] = (float(words[1]), float(words[3]))
+            elif master and words[0] == "PIN":
+                pin = words[1]
+                macros[master]["pins"][pin] = {"use": "SIGNAL", "rects": []}
+            elif pin and words[0] == "USE":
+                macros[master]["pins"][pin]["use"] = words[1]
+            elif pin and words[0] == "RECT":
+                numbers = [float(word) for word in words[1:] if re.match(r"^-?[\d.]+$", word)]
+                macros[master]["pins"][pin]["rects"].append(numbers[-4:])
+            elif words[0] == "END" and words[1:2] == [pin]:
+                pin = None
+            elif words[0] == "END" and words[1:2] == [master]:
+                master = None
+    return macros
+
+
+def pin_edges(macro):
+    """Give the edges that the signal pins touch, and the pins that touch none."""
+    width, height = macro["size"]
+    edges = set()
+    inside = []
+    for name, pin in macro["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        touched = set()
+        for x1, y1, x2, y2 in pin["rects"]:
+            touched |= {edge for edge, near in (("W", x1), ("S", y1), ("E", width - x2), ("N", height - y2))
+                        if near <= PIN_EDGE_TOLERANCE_UM}
+        edges |= touched
+        if not touched:
+            inside.append(name)
+    return edges, inside
 
 
 def read_chains(path):
@@ -106,6 +165,25 @@ def read_chains(path):
         else:
             chains[current]["flops"].append(plain(line.split()[0]))
     return chains
+
+
+def read_clock_report(path):
+    """Read the tables of one corner's clock report, keyed by table, row label and clock."""
+    tables = {}
+    title = None
+    for line in open(path):
+        if line.startswith("#"):
+            continue
+        if not line.strip():
+            title = None
+            continue
+        label, words = line[:22].strip(), line[22:].split()
+        if title is None:
+            title = label
+            tables[title] = {}
+        elif len(words) >= 2:
+            tables[title][(label, words[0])] = words[1:]
+    return tables
 
 
 def indexes(name):
@@ -161,17 +239,23 @@ def clock_root(nets, pin_net, components, flop):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--chains", required=True)
+    parser.add_argument("--chains")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--stage", choices=["placed", "final"], default="placed")
+    parser.add_argument("--netlist", help="routed netlist, for the final stage")
+    parser.add_argument("--clocks", help="folder of the clock report, for the final stage")
     args = parser.parse_args()
+    if args.stage == "placed" and not args.chains:
+        parser.error("the placed stage needs --chains")
+    if args.stage == "final" and not (args.netlist and args.clocks):
+        parser.error("the final stage needs --netlist and --clocks")
 
     settings = dict(line.split(None, 1) for line in open(args.settings).read().strip().splitlines())
     settings = {key: value.strip() for key, value in settings.items()}
     print(f"check_top_targets: reading {args.def_file}", flush=True)
-    box, pins, components, nets = read_def(args.def_file)
-    sizes = read_sizes(args.lef)
-    chains = read_chains(args.chains)
+    box, pins, components, nets = read_def(args.def_file, with_nets=args.stage == "placed")
+    macros = read_macros(args.lef)
     check = Check()
     centre = (box[0] + box[2]) / 2
 
@@ -182,12 +266,16 @@ def main():
     check.expect(signal and not off_edge, f"{len(signal)} ports on the south edge {off_edge[:5]}")
 
     # Routing layers
-    top = settings["TOP_MAX_ROUTING_LAYER"]
-    check.expect(top in LAYERS and LAYERS.index(top) <= LAYERS.index("M7"),
-                 f"signal routing up to {top}, within M7")
-    high = sorted(name for name, pin in signal.items()
-                  if any(LAYERS.index(layer) > LAYERS.index("M7") for layer in pin["layers"] if layer in LAYERS))
-    check.expect(not high, f"port shapes on M7 or below {high[:5]}")
+    if args.stage == "placed":
+        top = settings["TOP_MAX_ROUTING_LAYER"]
+        check.expect(top in LAYERS and LAYERS.index(top) <= LAYERS.index("M7"),
+                     f"signal routing up to {top}, within M7")
+        high = sorted(name for name, pin in signal.items()
+                      if any(LAYERS.index(layer) > LAYERS.index("M7") for layer in pin["layers"] if layer in LAYERS))
+        check.expect(not high, f"port shapes on M7 or below {high[:5]}")
+    else:
+        print("check_top_targets: wire and port layers of the routed top are left to the sign-off's routing check",
+              flush=True)
 
     # Macros by kind, level and side
     tiles = {}
@@ -199,36 +287,68 @@ def main():
             srams[name] = component
     check.expect(sorted(tiles) == list(range(8)), f"tiles {sorted(tiles)}, 0 to 7 expected")
     check.expect(len(srams) == 8, f"{len(srams)} SRAMs, 8 expected")
-    if TILE not in sizes:
-        sys.exit("check_top_targets: no LEF gives the tile's size (--lef)")
-    tile_width, tile_height = sizes[TILE]
+    for master in (TILE, SRAM):
+        if master not in macros or macros[master]["size"] is None:
+            sys.exit(f"check_top_targets: no LEF gives the size of {master} (--lef)")
+    tile_width, tile_height = macros[TILE]["size"]
+    sram_width, sram_height = macros[SRAM]["size"]
 
-    # Tile sides and orientations
-    # Tile 2p is west and unmirrored, 2p+1 east and mirrored, so both face the spine.
+    # Pin edges of the macros
+    edges = {}
+    for master in (TILE, SRAM):
+        edges[master], inside = pin_edges(macros[master])
+        check.expect(len(edges[master]) == 1 and not inside,
+                     f"{master} has its signal pins on one edge, {''.join(sorted(edges[master]))} {inside[:3]}")
+
+    def facing(master, orient):
+        flips = EDGE_FLIPS.get(orient)
+        return None if flips is None else "".join(sorted(flips.get(edge, edge) for edge in edges[master]))
+
+    # Tile sides, orientations and pin edges
+    # Tile 2p is west and 2p+1 east, and both face the spine.
     for index, (name, tile) in sorted(tiles.items()):
-        west = tile["x"] + tile_width / 2 < centre
-        want_west = index % 2 == 0
-        mirrored = tile["orient"] in MIRRORED
-        check.expect(west == want_west and mirrored != want_west,
-                     f"tile {index} {'west' if west else 'east'}, {tile['orient']}")
+        side = "west" if tile["x"] + tile_width / 2 < centre else "east"
+        want = "west" if index % 2 == 0 else "east"
+        pins_face = facing(TILE, tile["orient"])
+        check.expect(side == want and tile["orient"] == TILE_ORIENT[want] and pins_face == ("E" if want == "west" else "W"),
+                     f"tile {index} {side}, {tile['orient']}, pins on its {pins_face} edge")
 
     # Tile levels and channels
+    limit = float(settings["TOP_CHANNEL_LIMIT"])
     for side in (0, 1):
         column = [tiles[2 * level + side][1] for level in range(4) if 2 * level + side in tiles]
         ordered = all(lower["y"] < upper["y"] for lower, upper in zip(column, column[1:]))
         check.expect(ordered, f"{'west' if side == 0 else 'east'} tiles rise with their level")
-        limit = float(settings["TOP_CHANNEL_LIMIT"])
         gaps = [upper["y"] - lower["y"] - tile_height for lower, upper in zip(column, column[1:])]
-        check.expect(all(0 <= gap <= limit for gap in gaps),
+        check.expect(len(gaps) == 3 and all(0 <= gap <= limit for gap in gaps),
                      f"channels of {', '.join(f'{gap:.2f}' for gap in gaps)} um, at most {limit}")
 
-    # SRAM orientations
-    # fakeram pins are on its west edge, so a west SRAM is mirrored and an east one is not.
-    sram_width = sizes.get(SRAM, (0.0, 0.0))[0]
+    # SRAM levels, sides, orientations and pin edges
+    # Level p holds activation buffer p and weight buffer p in the spine, beside the tiles of level p.
+    spine = (tile_width, box[2] - tile_width)
     for name, sram in sorted(srams.items()):
-        west = sram["x"] + sram_width / 2 < centre
-        mirrored = sram["orient"] in MIRRORED
-        check.expect(mirrored == west, f"SRAM {name} {'west' if west else 'east'}, {sram['orient']}")
+        kind = "activation" if re.search(r"activation", name) else "weight" if re.search(r"weight", name) else None
+        level = indexes(name)[0] if indexes(name) else None
+        if kind is None or level not in range(4) or 2 * level not in tiles:
+            check.expect(False, f"SRAM {name} is no activation or weight buffer of levels 0 to 3")
+            continue
+        band = tiles[2 * level][1]["y"], tiles[2 * level][1]["y"] + tile_height
+        side = "west" if sram["x"] + sram_width / 2 < centre else "east"
+        want_side, want_orient = SRAM_SIDE[kind]
+        in_place = spine[0] <= sram["x"] and sram["x"] + sram_width <= spine[1] \
+            and band[0] <= sram["y"] and sram["y"] + sram_height <= band[1]
+        pins_face = facing(SRAM, sram["orient"])
+        check.expect(in_place and side == want_side and sram["orient"] == want_orient
+                     and pins_face == ("E" if want_side == "west" else "W"),
+                     f"SRAM {name} in the spine at level {level}, {side}, {sram['orient']}, pins on its {pins_face} edge")
+
+    if args.stage == "final":
+        final_checks(check, args)
+        print("check_top_targets: chain links are left to the scan shift simulation of the final netlist", flush=True)
+        print(f"{check.passed} passed, {check.failed} failed", flush=True)
+        sys.exit(1 if check.failed else 0)
+
+    chains = read_chains(args.chains)
 
     # Chains by clock and length
     pin_net = {}
@@ -289,6 +409,54 @@ def main():
 
     print(f"{check.passed} passed, {check.failed} failed", flush=True)
     sys.exit(1 if check.failed else 0)
+
+
+def final_checks(check, args):
+    """Judge the routed netlist's threshold voltages and the clock report."""
+
+    # Threshold voltage mix
+    cells = netlist_cells(args.netlist)
+    unknown = sorted({master for master in cells
+                      if not re.search(r"_ASAP7_75t_(L|R|SL)$", master) and master not in (TILE, SRAM)})
+    check.expect(not unknown, f"every cell of the routed netlist is a kit cell or a macro {unknown[:3]}")
+    logic = [master for master in cells if master not in (TILE, SRAM) and not re.match(r"^(TAPCELL|FILLER|DECAP)", master)]
+    slvt = 100 * sum(master.endswith("_ASAP7_75t_SL") for master in logic) / max(len(logic), 1)
+    check.expect(logic and slvt <= SLVT_LIMIT_PCT,
+                 f"SLVT share {slvt:.1f}% of the routed netlist's {len(logic)} cells, at most {SLVT_LIMIT_PCT}%")
+
+    # Clocks at the port registers
+    for corner in CORNERS:
+        path = os.path.join(args.clocks, f"{corner}.txt")
+        if not os.path.exists(path):
+            check.expect(False, f"clock report {path} exists")
+            continue
+        with open(path) as report:
+            header = report.readline().strip()
+        if header != f"# sca_top clocks, mode func, corner {corner}":
+            check.expect(False, f"{path} reports func at {corner}, not '{header}'")
+            continue
+        tables = read_clock_report(path)
+        rows = tables.get("Port registers", {})
+        for clock, period in CLOCK_PERIOD_PS.items():
+            try:
+                count, low, mean, high, skew = read_row(rows, "interfaces", clock)
+                limit = PORT_SKEW_LIMIT_PS[clock]
+                check.expect(count > 0 and skew <= limit,
+                             f"{corner} {clock}: skew {skew:.1f} ps at {count} interface port registers, at most {limit:.1f}")
+                count, low, mean, high, skew = read_row(rows, "all ports", clock)
+                check.expect(count > 0 and high <= period,
+                             f"{corner} {clock}: insertion delay {low:.1f} to {high:.1f} ps at {count} port registers, "
+                             f"at most {period:.1f}")
+            except ValueError as error:
+                check.expect(False, f"{corner} {clock}: {error} in {path}")
+
+
+def read_row(rows, label, clock):
+    """Take pins, min, mean, max and skew from a row of the port register table."""
+    words = rows.get((label, clock))
+    if not words or len(words) != 5:
+        raise ValueError(f"no row '{label}' of five figures")
+    return int(words[0]), *map(float, words[1:])
 
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 # Layout picture
 
-# Read the cells, any macros and the placed design
+# Read the cells, any macros and the routed design
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEFS) {
     read_lef $lef
@@ -12,19 +12,27 @@ foreach lef [split [expr {[info exists ::env(MACRO_LEFS)] ? $::env(MACRO_LEFS) :
 }
 read_def $::env(PICTURE_DEF)
 
-# Drop the power grid from the picture, which would hide the cells
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-        foreach wire [$net getSWires] {
-            odb::dbSWire_destroy $wire
-        }
-    }
+# Hide the supply wiring and the insides of the macros
+# The supply meshes cover the cells, and a macro's obstructions and pins fill
+# its outline. PICTURE_HIDE names further display controls to hide.
+set hidden {Nets/Power Nets/Ground Misc/Instances/Blockages Misc/Instances/Pins}
+if {[info exists ::env(PICTURE_HIDE)]} {
+    lappend hidden {*}$::env(PICTURE_HIDE)
+}
+set options {}
+foreach control $hidden {
+    lappend options -display_option [list $control false]
 }
 
-# Write the picture at a fixed width
+# Draw at twice the width, then shrink to 16 colours
+# A cell smaller than a pixel is not drawn, and the shrink averages the cells
+# of the top into grey. Full colour made the tile's picture 1 MB.
 set width $::env(PICTURE_WIDTH)
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set scale [expr {double([$die dx]) / $width / [$block getDefUnits]}]
-save_image -resolution $scale $::env(PICTURE_PNG)
-puts "flow: picture $::env(PICTURE_PNG)"
+set scale [expr {double([$die dx]) / (2 * $width) / [$block getDefUnits]}]
+close [file tempfile drawing .png]
+save_image -resolution $scale {*}$options $drawing
+exec magick $drawing -resize ${width}x -colors 16 PNG8:$::env(PICTURE_PNG)
+file delete $drawing
+puts "flow: picture $::env(PICTURE_PNG), [file size $::env(PICTURE_PNG)] bytes"
