@@ -6,7 +6,8 @@ written, by reviewers who had no part in it, and again later from the
 plan alone. Each row below is a fault that a reviewer showed with a
 concrete case. The fix is in the specification, and the last column
 names the test or run that covers it. Findings R1 to R10 come from the
-first review and S1 to S5 from the second.
+first review, S1 to S5 from the second, and T1 to T7 from a review of
+the signed-off layouts of run 036.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +93,41 @@ first review and S1 to S5 from the second.
      - serious
      - Each tile has a registered ``r_done`` output, high when every PE has finished and its multiply pipeline is empty. An accumulate pass ends when all eight are high.
      - Top bench ``+test=passes`` (the first pass ends with DONE and no beat); tile bench ``+test=accumulate``.
+   * - T1
+     - In the top bench's dead-activation layer the activation feeders delivered 1.49 entries a cycle against the two that the specification states, and the layer's cycle count was left unchecked (455 cycles against 354).
+     - serious
+     - Each feeder reads the next word into a register of its own as soon as that register is free, and reloads the current word from it with no bubble.
+     - Top bench ``+test=drift`` with the layer's cycles checked again (358), and ``+test=floods``: floods of 1 to 600 dead activations and dead weights at every entry position of a word (run 038).
+   * - T2
+     - Four mutants of the tile's RTL survived the top's bench: a PE clock gate's enable stuck at 1, the PE's clock enable stuck at 1, a head buffer's candidate condition inverted, and the drain's read-valid reset value inverted. Nothing showed that a gate ever stops its clock.
+     - moderate
+     - Better tests, with the design and the draw unchanged.
+     - Top bench: ``+test=floods`` mirror layers for the head buffer, and white-box watches of each PE's gated clock between layers and of each tile's ``r_data`` outside a drain, with a core reset during a drain read in ``+test=resets`` (run 042).
+   * - T3
+     - The top's VDD drop was 1.42% against 1.5% and followed the placement of the south-edge port buffers, because ports on the M5 straps had cut 31 of 36 straps short of the bottom rails.
+     - serious
+     - The floorplan keeps every port three tracks clear of the straps, and the grid stage stops the flow if a strap misses the lowest rail.
+     - Top sign-off ``ir`` on two placements: 0.56% and 0.70% on VDD, worst point no longer at the south edge (run 040).
+   * - T4
+     - The top's core clock tree was one run of the tree builder from the port, with no structure from the floorplan.
+     - moderate
+     - A scripted trunk up the spine's centre line with two balanced branches and a tap at each level, and one tap for ``fab_clk``, with the tree builder below the taps.
+     - ``make top-clock-report`` before and after: insertion delay, skew and slew at every tree pin at SS, TT and FF, and the OCV cost of the worst path (run 041).
+   * - T5
+     - The RTL copied seven registers of the drain and the PE for fanout, so the record of clones was incomplete.
+     - minor
+     - Each is one register, and the product's sign and carry in come from its top bit. Placed cloning makes every copy.
+     - Proofs of the new RTL against the old, ``make tile-eqcheck``, and the tile's sign-off (run 039).
+   * - T6
+     - The SLVT share was measured at placement and after synthesis, and the routed top had no check of its own targets.
+     - moderate
+     - The routed netlists are counted, and ``make top-final-check`` holds the routed top to its SLVT share, channels, port edge, macro sides, orientations and pin edges, and the skew and insertion delay at its port registers.
+     - ``make tile-final-check`` and ``make top-final-check``, seen to fail on edited inputs (run 043).
+   * - T7
+     - Routing moved 56 south-edge ports off the M5 straps, so ``pin_order.txt`` was not the layout's, and the top's picture showed only the supply meshes.
+     - minor
+     - The floorplan places the ports clear of the straps and routing only checks them. The pictures hide the supply wiring and outline the macros.
+     - ``flow/top/route.tcl`` stops on a port beside a strap (run 040); ``make pictures``.
 
 Every bench run named above passes in the sign-off's bench check at
 both levels, on the RTL and on the netlists (run 036).

@@ -26,3 +26,9 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 036-dead-cells,2026-12-25,sca_tile,signoff,0.0201,0.0,0.0085,0,0,5278.2,35443,cells that the scan stitch left driving nothing removed (17); SIGNOFF PASS
 036-dead-cells,2026-12-25,sca_top,signoff,0.0824,0.0,0.0133,0,0,8813.8,63114,cells that the scan stitch left driving nothing removed (27); SIGNOFF PASS; drop 1.42% VDD 0.89% VSS; flat timing met in both modes at SS and FF
 037-make-signoff,2026-12-25,sca_top,signoff,0.0824,0.0,0.0133,0,0,8813.8,63114,make signoff on a clean clone of ece763f: both levels SIGNOFF PASS with their records compared; every own check passes; 80 minutes
+038-feeder-rate,2026-12-25,sca_top,bench,-,-,-,-,-,-,39534,feeders read the next word into a register of their own: dead activations leave at two a cycle (drift layer 4: 359 cycles against 354; was 455); top 39534 cells after synthesis against the limit of 42000
+039-rtl-register-copies,2026-12-25,sca_tile,signoff,0.0279,0.0,0.0096,0,0,5204.9,34762,hand-made register copies made single registers; 73 registers cloned with 144 copies; die 65.34 x 130.68 um; SIGNOFF PASS
+040-top-south-rails,2026-12-25,sca_top,signoff,0.0550,0.0,0.0137,0,0,9559.2,65194,ports clear of the M5 straps in the floorplan; drop 0.70% VDD 0.75% VSS (run 040a on the old tile: 0.56% and 0.57%); first clock trunk; every check passes but record
+041-top-clock-trunk,2026-12-25,sca_top,signoff,0.0885,0.0,0.0134,0,0,9584.6,65191,clock trunk with a buffer for each branch; drop 0.71% VDD 0.77% VSS; 196.85 mW; every check passes but record (figures recorded after it)
+042-bench-floods-mutants,2026-12-25,sca_top,bench,-,-,-,-,-,-,-,floods and mirror layers and white-box clock-gate watches; survivors 14 and 91 remain in the sign-off draw
+043-routed-top-check,2026-12-25,sca_top,signoff,-,-,-,-,-,-,65191,routed-top target check 39 of 39; SLVT routed: tile 3.4% top 3.5%
