@@ -1,9 +1,12 @@
 Integration notes
 =================
 
-This page is for you if you place ``sca_top`` in the engine. The ports
-and registers are in :doc:`interface`, and the function in
-:doc:`specification`.
+You place ``sca_top`` in the engine as one hard block, with every port on
+its south edge. It contains eight copies of the hardened ``sca_tile`` and
+eight ``fakeram_256x128`` SRAMs. Its outline, floorplan and power grid are
+derived in Sizing in :doc:`specification`, and its ports and registers
+are given in :doc:`interface`. Unless another run is named, the tile's
+figures on this page are those of run 039 and the top's those of run 041.
 
 Hand-off views
 --------------
@@ -22,81 +25,409 @@ Hand-off views
      - ``<level>.lef``
    * - Timing
      - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``, each
-       written in a session of its own with ``scan_en`` free
+       written in a session of its own with ``scan_en`` free, so that one
+       view carries the arcs of both modes
    * - Netlist and parasitics
      - ``<level>.v`` and ``<level>.spef`` of the routed layout
    * - Constraints
      - ``<level>_func.sdc`` and ``<level>_shift.sdc``, as timed on the
-       routed layout
+       routed layout, with ``scan_en`` held at 0 or 1
    * - Clones
      - ``sca_tile_clones.txt``: every register of the tile's arithmetic
-       pipelines that drove more than 16 sinks, with each copy, its sinks
-       and its starting place
+       pipelines that drove more sinks than the fan-out limit, with each
+       copy, its sinks and its starting place (see Register clones in
+       :doc:`specification`)
 
-The SRAM ``fakeram_256x128`` is a black box in the top's GDS, so you need
-its own layout at your level. The timing views carry the arcs of both
-modes, and the constraint files hold ``scan_en`` at 0 (``func``) or 1
-(``shift``). The source constraints are ``constraints/sca_top.sdc`` and
+The source constraints are ``constraints/sca_top.sdc`` and
 ``constraints/sca_tile.sdc``, with ``SCA_MODE`` set to ``func`` or
-``shift``.
+``shift``. The scan chain lists are not in the hand-off folders. The flow
+writes them to ``build/sca_top/scan_chains.txt`` (the top's own chains)
+and ``build/sca_tile/scan_chains_final.txt`` (each tile's chains with the
+register clones).
+
+Sign-off extracts one parasitic corner, from the kit's single extraction
+rule set (``rcx_patterns.rules``), and times it at SS, TT and FF. The
+hand-off therefore carries one SPEF per level, extracted by the flow with
+the same rules, and no set of SPEF files by corner.
+
+Estimates and the SRAM
+~~~~~~~~~~~~~~~~~~~~~~
+
+The platform gives ``fakeram_256x128`` an abstract and a typical timing
+view alone, with no layout. Everything that rests on them is an
+estimate:
+
+- The top's GDS holds the SRAM as a cell of that name with its outline
+  on the boundary layer alone, so the SRAM is a black box there, as it is
+  in the sign-off's DRC and LVS. You must merge the SRAM's own layout
+  under the same cell name.
+- Paths into and out of the SRAMs are timed at SS and FF from the typical
+  view, with 10% taken off or added to the SRAM's own delays. This
+  applies to the top's timing, to flat timing and to the clock trees,
+  which load each SRAM's clock pin as the typical view gives it.
+- Power and IR drop count each SRAM at the power that the specification
+  gives (Static IR drop, under Sizing), not from a model.
+- The top's routing over the SRAMs (M5 straps and M6 and M7 wires)
+  follows the abstract, which blocks M1 to M4.
+
+Placing the block
+-----------------
+
+Pins
+~~~~
+
+All 601 ports lie on the south edge (y = 0) on M5, grouped by interface,
+with about 2 um between groups. Within a group they are at least five
+tracks (0.24 um) apart, and wider where a port is moved on to keep three
+tracks clear of an M5 supply strap (see Static IR drop in
+:doc:`specification`). The floorplan writes the order and places to
+``build/sca_top/pin_order.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 17 17
+
+   * - Group
+     - Ports
+     - From x (um)
+     - To x (um)
+   * - ``s_axis_*``
+     - 134
+     - 10.188
+     - 46.332
+   * - ``m_axis_*``
+     - 67
+     - 48.348
+     - 66.492
+   * - ``ahb_*``
+     - 86
+     - 68.508
+     - 91.212
+   * - ``irq``
+     - 1
+     - 93.228
+     - 93.228
+   * - ``core_clk``, ``core_rst_n``, ``fab_clk``, ``fab_rst_n``
+     - 4
+     - 95.244
+     - 95.964
+   * - ``scan_en``, then ``scan_in[n]`` and ``scan_out[n]`` in pairs
+     - 309
+     - 97.980
+     - 180.876
+
+The router does not move ports, and it stops the flow if a port lies
+within two tracks of a strap or of another port (run 040), so
+``pin_order.txt`` is the pin list of the routed layout.
+
+What you supply and keep clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Keep your wiring off the whole outline on every layer. The abstract
+  blocks M1 to M9 over the block. M8 and M9 carry only the block's two
+  supply meshes, and your bumps land directly on its M9 straps.
+- Supply the bumps in the pattern below, and the SRAM layout (see
+  `Estimates and the SRAM`_).
+- Bring the signals to the south edge from the south, on M5.
+- Drive both clocks and both resets as `Clocks and resets`_ describes.
+
+Power and supply
+----------------
+
+Power and drop are analysed at TT, at the supply that Static IR drop in
+:doc:`specification` gives. The power comes from the benches' sustained
+workload on the routed netlists (``+test=workload`` of each level), and
+the drop from the static analysis of sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - Level
+     - Power at the workload
+     - Static drop on VDD
+     - Static drop on VSS
+   * - ``sca_tile`` (run 039), from its M6 supply pins
+     - 15.22 mW
+     - 0.37% (2.6 mV)
+     - 0.38% (2.6 mV)
+   * - ``sca_top`` (run 041), from the bumps, with its tiles and SRAMs
+     - 196.85 mW
+     - 0.71% (5.0 mV)
+     - 0.77% (5.4 mV)
+   * - Both drops added
+     -
+     - 1.08%
+     - 1.15%
+
+The drops are read from ``build/signoff/sca_tile/ir/`` and
+``build/signoff/sca_top/ir/``. The top counts every tile at the power of
+the tile's own sign-off run and every SRAM at the specification's
+figure. The added drops are an upper bound, because the worst points of
+the two levels lie in different places. The top's worst point on both
+supplies is a leaf buffer of the clock tree on the spine at level 2, and
+no longer the row of port buffers on the south edge, since every M5
+strap reaches the lowest rail there (run 040). The limits of each level
+are derived in Sizing in :doc:`specification`.
+
+Bump pattern
+~~~~~~~~~~~~
+
+The analysis assumes a bump of each supply every 40 um in both
+directions, the two supplies offset by 20 um. In the block's coordinates,
+from its south-west corner, VDD bumps lie at (5 + 40i, 5 + 40j) um and
+VSS bumps at (25 + 40i, 25 + 40j) um. Each bump is fed as five points
+4 um apart along its M9 strap, because one point would overstate the drop
+of a pad about 16 um wide (``signoff/sca_top.sources.toml``, which
+``flow/top/pdn.tcl`` writes from ``TOP_BUMP_PITCH`` and
+``TOP_BUMP_OFFSET``).
+
+The M9 straps (see Static IR drop in :doc:`specification`) run north to
+south, VDD centred on x = 5 + 8k um and VSS on x = 9 + 8k um. A bump
+array shifted north or south, or east or west by a multiple of 8 um,
+still lands every bump on a strap of its own supply, but the drop must
+then be analysed again with the bumps where they are.
 
 Clocks and resets
 -----------------
 
-``core_clk`` is the LPDDR5X controller clock divided by eight (1,066.625
-MHz or slower), and ``fab_clk`` the 400 MHz fabric clock. They need no
-relation. Both reset pins are asynchronous and are synchronized inside,
-so they can come from any reset controller. Hold ``core_rst_n`` low for at
-least 30 ns and ``fab_rst_n`` for at least 10 ns, with both clocks
-running. Start bus and stream traffic no sooner than two cycles of each
-clock after its reset pin rises.
+``core_clk`` is the LPDDR5X controller clock divided by eight, 1,066.625
+MHz or slower, and ``fab_clk`` the fabric clock. The two need no relation.
+Both reset pins are asynchronous and are synchronized inside, so they can
+come from any reset controller. Hold each reset low for at least its
+minimum length with both clocks running, and start bus and stream
+traffic only after each side has left reset (Clocks and resets in
+:doc:`specification`).
 
 You can reset either side alone. A core reset aborts a running layer
 (STATUS.ABORTED) and keeps the SRAM contents. A fabric reset clears the
 registers and makes the core side drop any layer and all partial sums.
 
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the part of the period that your logic may take outside
+the block, counted from the clock edge as it arrives, on average, at the
+block's own registers. Every minimum delay is 0. The budgets are set in
+``constraints/sca_top.sdc`` and held by ``signoff/sca_top.toml`` and its
+limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 17 17
+
+   * - Ports
+     - Clock
+     - Direction
+     - ``func``
+     - ``shift``
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tlast``,
+       ``s_axis_tdest``
+     - ``core_clk``
+     - input
+     - 420 ps
+     - 420 ps
+   * - ``s_axis_tready``
+     - ``core_clk``
+     - output
+     - 380 ps
+     - 380 ps
+   * - ``m_axis_tready``
+     - ``core_clk``
+     - input
+     - 420 ps
+     - 420 ps
+   * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tlast``
+     - ``core_clk``
+     - output
+     - 380 ps
+     - 380 ps
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - ``fab_clk``
+     - input
+     - 1,250 ps
+     - 1,250 ps
+   * - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``, ``irq``
+     - ``fab_clk``
+     - output
+     - 1,250 ps
+     - 1,250 ps
+   * - ``scan_in[0..151]``, ``scan_out[0..151]``
+     - ``core_clk``
+     - both
+     - 10 ps, as they carry nothing
+     - 5 ns, half the period
+   * - ``scan_in[152..153]``, ``scan_out[152..153]``
+     - ``fab_clk``
+     - both
+     - 10 ps
+     - 5 ns
+   * - ``scan_en``
+     -
+     - input
+     - held at 0, not timed
+     - held at 1, not timed
+   * - ``core_rst_n``, ``fab_rst_n``
+     - own clock
+     - input
+     - Arrival 0, at most one ``core_clk`` period to the synchronizers,
+       no hold check
+     - as ``func``, with the shift period
+
+Every input is timed as driven by a BUFx4_ASAP7_75t_R, the clock ports
+included, and every output as loaded with 10 fF. With a weaker driver or
+a larger load, time the block again from its hand-off views.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the clocks' arrival at the block's own
+registers, not from the clock ports, so you must know how long each
+clock takes to get from its port to those registers. Launch the inputs
+and capture the outputs with a clock that reaches your registers at the
+same time as the block's, or take the difference from the budget. The
+timing views carry these delays in their arcs.
+
+``core_clk`` enters one buffer at its port and runs up the spine's
+centre line as a trunk of buffers and equal wires, built from the
+floorplan (run 041). At the middle of each level a tap on the centre line
+drives the tree of that level, which reaches both tiles' clock pins, the
+spine's registers and both SRAMs. The south band hangs on level 0's tap.
+Every tap lies six BUFx16f and the same length of wire from the port,
+so the four levels see about the same delay. ``fab_clk`` has one buffer
+at its port and one tap at the middle of its registers. Inside each
+tile, the tile's own tree runs from its clock pin to its registers.
+
+The table gives the late arrival of each clock edge, from the clock port
+to each group of sinks, with the sign-off derates, in ``func``, at SS,
+TT and FF. It comes from ``make top-clock-report`` on the routed top of
+run 041, timed flat with each tile's own netlist and parasitics
+(``build/sca_top/clock/``). The interface rows give the arrival at the
+registers that the functional ports reach in one stage, from which the
+port budgets are counted (see `Port budgets`_). The scan ports carry
+nothing in ``func``, so they are left out of those rows.
+
+.. list-table:: Clock insertion delay (ps), min / mean / max
+   :header-rows: 1
+   :widths: 34 10 19 19 18
+
+   * - Clock, sinks
+     - Sinks
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, top registers
+     - 11,395
+     - 574.4 / 586.6 / 602.3
+     - 435.7 / 448.1 / 459.5
+     - 356.7 / 368.8 / 377.4
+   * - ``core_clk``, tile clock pins
+     - 8
+     - 331.1 / 340.7 / 344.7
+     - 262.6 / 269.9 / 272.8
+     - 224.1 / 230.0 / 232.6
+   * - ``core_clk``, tile registers
+     - 50,128
+     - 553.7 / 571.2 / 581.0
+     - 422.6 / 438.0 / 448.9
+     - 348.4 / 362.4 / 375.0
+   * - ``core_clk``, SRAM clock pins
+     - 8
+     - 585.4 / 592.4 / 601.6
+     - 444.2 / 451.4 / 457.9
+     - 363.0 / 370.5 / 375.3
+   * - ``core_clk``, interface port registers
+     - 231
+     - 584.0 / 587.7 / 593.7
+     - 447.9 / 450.0 / 452.8
+     - 369.8 / 371.4 / 372.9
+   * - ``fab_clk``, its registers, of which 372 are interface port
+       registers with the same spread
+     - 480
+     - 215.9 / 217.4 / 218.7
+     - 162.6 / 163.7 / 164.9
+     - 132.1 / 133.2 / 134.7
+
 Running a layer
 ---------------
 
-1. Load the fibers: one ``s_axis`` packet per buffer, with
+1. Load the fibers. Send one ``s_axis`` packet per buffer, with
    ``s_axis_tdest`` naming the buffer and ``s_axis_tlast`` on the last
    word. A packet always starts at word 0.
-2. Write TAPS, WSTART[0..7], ASTART[0..7], SCALE[0..7] and CTRL
+2. Write TAPS, WSTART[0..5], ASTART[0..7], SCALE[0..5] and CTRL
    (ACCUMULATE, RELU, IRQ_EN).
-3. Write CTRL with START set. Check for an ERROR response, which means
-   that the core side is in reset.
-4. Wait for ``irq`` or poll STATUS until BUSY falls. Take the eight result
-   beats from ``m_axis``, in tile order, with ``m_axis_tlast`` on the last.
+3. Write CTRL with START set. An ERROR response means that the core side
+   is in reset.
+4. Wait for ``irq`` or poll STATUS until BUSY falls. Take the layer's
+   result beats from ``m_axis``, with ``m_axis_tlast`` on the last.
 5. Read STATUS for FORMAT_ERROR and OVERFLOW, and the counters if you
    need them. Write 1 to DONE to clear it and ``irq``.
 
-A layer whose fibers do not fit the buffers runs in passes: start each
+A layer whose fibers do not fit the buffers runs in passes. Start each
 pass but the last with ACCUMULATE set, reload the buffers between passes,
-and start the last pass with ACCUMULATE clear. Accumulate passes end
-with DONE and send no beat. The sums stay exact while each output
-receives at most 10,699 products of the largest magnitude over all
-passes, and STATUS.OVERFLOW reports a pass beyond that.
-
-Floorplan and power
--------------------
-
-Every port of ``sca_top`` is on the south edge of its outline, and the
-top uses metal up to M7 for signals. M8 and M9 carry only the two supply
-meshes, which take the engine's bump array directly (a bump of each rail
-every 40 um in both directions, the rails offset by 20 um). Keep your own
-wiring off M8 and M9 over the block. The block's static IR drop stays
-within 2.5% of the supply when fed at those bumps.
+and start the last pass with ACCUMULATE clear. Accumulate passes end with
+DONE and send no beat. How many products the sums hold exactly over all
+passes is given under Arithmetic in :doc:`specification`, and
+STATUS.OVERFLOW reports a pass beyond that.
 
 Scan
 ----
 
-In test mode hold ``scan_en`` high to shift and drive ``scan_in``, and
-read ``scan_out`` after the chain's length in ``core_clk`` or
-``fab_clk`` cycles at 100 MHz. Each chain holds at most 500 flops and
-stays within one clock. Chains 0 to 127 run through the tiles, chains 128
-to 151 through the top's ``core_clk`` flops, and chains 152 and 153
-through its ``fab_clk`` flops. ``scan_out`` is held low while ``scan_en``
-is low. Every chain inverts, because the scan
-flops have only an inverting output. The chain lists are written by the
-flow to ``build/<level>/scan_chains.txt``. The tile's routed chains, with
-the register clones, are in ``build/sca_tile/scan_chains_final.txt``.
+The block has full scan, in chains of at most 500 flops, each within one
+clock (the chains are numbered in :doc:`interface`). To shift, hold
+``scan_en`` at 1, run both clocks at 100 MHz, drive ``scan_in`` and read
+``scan_out`` within the scan ports' budgets (see `Port budgets`_). A bit
+driven on ``scan_in[n]`` appears on ``scan_out[n]`` after as many shift
+cycles as the chain holds flops.
+Every scan flop has an inverting output alone, so a chain of odd length
+returns the bit inverted and a chain of even length returns it as
+driven.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Chains
+     - Flops
+     - Polarity at ``scan_out``
+   * - 16t to 16t+9 of tile t
+     - 383
+     - inverted
+   * - 16t+10, 16t+11, 16t+12 and 16t+15 of tile t
+     - 388, 400, 382 and 474
+     - as driven
+   * - 16t+13 and 16t+14 of tile t
+     - 387 and 405
+     - inverted
+   * - 128 to 146
+     - 475
+     - inverted
+   * - 147 to 151
+     - 474
+     - as driven
+   * - 152 and 153 (``fab_clk``)
+     - 240
+     - as driven
+
+The lengths are those of the chain lists of the tile of run 039 and the
+top of run 041 (see `Hand-off views`_), and the polarity follows from
+the length. The scan shift simulation (``make scan-shift
+SCAN_STAGE=6_final``) has not been run on these netlists. The longer
+chains of the tile are those on which the clock tree stage put register
+clones, so their lengths change whenever the clones do.
+
+What ``scan_en`` does:
+
+- It selects the scan input of every scan flop.
+- It is the test enable of every PE's clock gate, so while it is 1 every
+  gate passes the clock and every flop of the tile shifts.
+- It gates every ``scan_out``, which stays low while ``scan_en`` is 0.
+
+``scan_en`` is held constant in both modes by case analysis, so no path
+from it is timed. Change it only between shift sequences, with the clocks
+stopped. Capture cycles run with ``scan_en`` at 0, which the functional
+mode times. The flops have synchronous resets or none, so the reset pins
+do not disturb a shift. The SRAMs are not on the chains, and their
+enables follow the shifted values, so their contents are lost in a scan
+test. Load the buffers again afterwards.

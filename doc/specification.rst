@@ -10,10 +10,6 @@ elements (PEs), and keeps the sums in place until the layer ends. It runs at
 the eight fiber buffers (256 x 128 SRAMs), the feeders, the spine of
 register slices, the result collector and the control registers.
 
-Ports, registers and the cycle figures at the tile's pins are in
-:doc:`interface`. This page gives the function, the formats and the
-arithmetic, the timing budgets, clocking and resets, and the floorplan.
-
 Operation
 ---------
 
@@ -26,6 +22,9 @@ products exactly into its accumulator. When all PEs of a tile have
 finished, the tile's drain converts the six sums to FP8 and sends them
 to the collector, which packs the layer's 48 results into six 64-bit
 beats on ``m_axis``. DONE is set when the last beat has been accepted.
+
+What each port and register shows, cycle by cycle, is in :doc:`interface`,
+and what you need to place the block is in :doc:`integration`.
 
 Fiber format
 ------------
@@ -93,52 +92,24 @@ tile t, where one activation buffer serves all its PEs. A link carries
 up to two elements a cycle. The feeder of a weight stream keeps one
 credit counter for each tile, and sends an element only when all eight
 counters allow it. With six weight streams, weight buffers 0 and 1 hold
-two streams each (channels 0 and 4, 1 and 5) and buffers 2 and 3 one. The activation feeder keeps one counter.
+two streams each (channels 0 and 4, 1 and 5) and buffers 2 and 3 one.
+The activation feeder keeps one counter.
 
 Each stream crosses the spine through one register slice at each tile
 level that it passes, on the elements and on the returned credits. The
 feeders of level q sit beside the two SRAMs of that level, so weight
-stream k (q = k mod 4) reaches a tile at level p through 1 + |p - q|
+stream k (q = k mod 4) reaches a tile at level p through 1 + \|p - q\|
 slices, and an activation stream through one slice.
 
-Credit loop, counted register by register for the farthest tile
-(|p - q| = 3):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 60
-
-   * - Edge
-     - Register
-   * - 0
-     - Feeder output register
-   * - 1 to 4
-     - Four slices toward the tile
-   * - 5
-     - Tile pin register
-   * - 6
-     - PE buffer write
-   * - 7
-     - Earliest compare step that removes the element
-   * - 8
-     - Tile credit register (``w_credit``)
-   * - 9 to 12
-     - Four slices back
-   * - 13
-     - Feeder credit counter, which the next send uses in the same cycle
-
-So the credit returns 13 cycles after the element was sent, and a link
-that sends one element a cycle has at most 13 elements in flight.
-Every weight buffer and the activation buffer hold 16 elements, which is
-at least as deep as the loop (13 for weights, 7 for activations), so a
-dense layer keeps every PE busy.
+The credit loop that these slices make, and the buffer depth that it
+sets, are counted in `Credit loop and buffer depths`_.
 
 PE
 --
 
-A PE holds a weight buffer (16 elements), a read pointer into its
-tile's activation buffer, the compare-and-advance logic, the multiply
-pipeline and the accumulator.
+A PE holds a weight buffer, a read pointer into its tile's activation
+buffer, the compare-and-advance logic, the multiply pipeline and the
+accumulator.
 
 The heads are the oldest unremoved elements of its two streams. In each
 cycle in which both heads are present:
@@ -186,8 +157,8 @@ Accumulator. 50-bit two's complement with 18 fraction bits, so sums of
 magnitude below 2^31 are exact. Each addition that overflows this range
 sets the PE's sticky overflow flag, and the sum then wraps. At least
 10,699 products of the largest magnitude fit, so a single layer (at most
-1,536 products per PE, since a stream never wraps) cannot overflow;
-accumulate passes can, and the flag reports it. The sum, the NaN flag and
+1,536 products per PE, since a stream never wraps) cannot overflow.
+Accumulate passes can, and the flag reports it. The sum, the NaN flag and
 the overflow flag are cleared when the drain reads them, and by reset.
 
 Drain. For each PE in turn, from PE 0:
@@ -212,9 +183,9 @@ so the flush changes no output.
 Tile
 ----
 
-- The activation buffer holds 16 elements. Each PE has its own read
-  pointer. An entry is freed, and its credit returned, when every PE has
-  removed it.
+- The activation buffer is as deep as a PE's weight buffer. Each PE has
+  its own read pointer. An entry is freed, and its credit returned, when
+  every PE has removed it.
 - Each PE has its own clock gate. It is enabled while the PE has a head
   present, holds work in its multiply pipeline, during reset, in the cycle
   of a layer start, and in the cycles in which the drain reads and clears
@@ -222,8 +193,8 @@ Tile
 - The drain runs when ``r_done`` rises in a layer started without the
   accumulate bit. It reads one sum a cycle through a read register and
   four stages (the four steps above), and packs the six results into
-  the output register. The beat is 11 cycles after the last accumulator
-  update (5 + P), within the limit of 13.
+  the output register. The cycles from the last accumulator update to
+  the beat are given in :doc:`interface`.
 
 Top
 ---
@@ -239,23 +210,27 @@ Top
   counters, sends ``cfg_start`` to every tile, and starts the feeders
   eight cycles later. A layer without the accumulate bit ends when the
   collector's last beat is accepted, and one with it when every tile's
-  ``r_done`` is high. LAYER_CYCLES counts the cycles from the one after
-  the copy to the one in which the end is seen.
-- The fiber loader writes each ``s_axis`` packet into the buffer that
-  ``s_axis_tdest`` of its first beat names, from word 0 upward. Beats
-  after the 256th of a packet are accepted and dropped, and set
-  LOAD_ERROR.
+  ``r_done`` is high.
+- The fiber loader writes each ``s_axis`` packet into one buffer, from
+  word 0 upward, as :doc:`interface` describes.
+- Each feeder holds two word registers, the current word and the next.
+  Every SRAM read lands in the next register, and the entries are taken
+  from the current one, which is loaded from the next in the cycle that
+  takes its last entry. A feeder reads a word whenever its next register
+  is free and no read is in flight, and takes up to two entries a cycle,
+  across a word boundary too, so dead activations leave at two a cycle
+  (run 038).
 - Each ``sca_sram`` is one 256 x 128 single-port SRAM, shared by the
   loader and the feeders of its two streams.
 - The collector holds every tile's results until they are sent, and
-  sends the six beats in order, with ``m_axis_tlast`` on the last.
+  sends the beats in order, with ``m_axis_tlast`` on the last.
 - The drain settings (scales, ReLU and the accumulate bit) go north from
   the shadow registers through one register per level, like ``cfg_start``,
   and are timed as ordinary single-cycle paths.
 
 Result packing. The results of a layer form one FP8 sequence, tile t and
 channel k at position 6t + k, packed eight to a beat, position 8i + j in
-bits [8j+7:8j] of beat i. A layer gives six beats.
+bits [8j+7:8j] of beat i.
 
 Throughput
 ----------
@@ -263,10 +238,13 @@ Throughput
 With links that deliver one element per cycle on every stream, each PE
 makes one step per cycle. A dense layer, where every weight fiber and
 the activation fiber hold the same indices, matches at every step, so the
-array's 48 PEs make 48 effectual multiply-accumulates per cycle. The credit loop
-and the buffer depths above keep the links delivering in that case. A
+array's 48 PEs make 48 effectual multiply-accumulates per cycle. The
+credit loop and the buffer depths (see Sizing) keep the links delivering
+in that case. A
 buffer read gives six entries, and each SRAM serves two streams, so the
-SRAMs deliver up to three entries a cycle per stream.
+SRAMs deliver up to three entries a cycle per stream, more than a feeder
+takes. A feeder driven alone with dense streams took 1.894
+entries a cycle, its start included (run 038).
 
 Because a stream is shared, a PE can run ahead of the slowest consumer
 of either of its streams only by its buffer depth. With fibers that make
@@ -311,10 +289,11 @@ request is withdrawn, a running layer is reported as ABORTED and BUSY
 falls, and a START write gets an ERROR response. The other registers keep
 their values.
 
-Fabric reset alone (``fab_rst_n`` low). All registers are reset, and
-``irq`` falls. On the core side the synchronized fabric reset withdraws
-the done request and clears the datapath: if a beat is being offered on
-``m_axis``, it is held until accepted, and then the feeders, credits,
+Fabric reset alone (``fab_rst_n`` low). Every register is reset, except
+LOAD_ERROR and CORE_RESET, which follow the core side, and ``irq`` falls.
+On the core side the synchronized fabric reset withdraws the done request
+and clears the datapath. If a beat is being offered on ``m_axis``, it is
+held until accepted, and then the feeders, credits,
 slices, tiles (sums and flags), drain and collector are reset for 16
 cycles. ``s_axis_tready`` is low from the cycle after the fabric reset
 is seen until this clear is over. The loader keeps its place in a
@@ -330,8 +309,9 @@ the tile's pin register).
 
 After release. Each side leaves reset two cycles of its own clock after
 its pin rises. An AHB transfer in those two ``fab_clk`` cycles, or an
-``s_axis`` beat in the two ``core_clk`` cycles, is not taken (the AHB
-response is OKAY and no register changes; ``s_axis_tready`` is low).
+``s_axis`` beat in the two ``core_clk`` cycles, is not taken. The AHB
+response is then OKAY and no register changes, and ``s_axis_tready``
+stays low.
 Bus masters on these resets must wait those two cycles, as their own
 synchronizers do.
 
@@ -342,62 +322,492 @@ The RTL is frozen at commit 5308e42, after both levels passed every
 check of their whole sign-off runs that the RTL decides (benches on RTL
 and netlists, coverage, mutants, equivalence and the RTL comparison). A
 later change to ``rtl/`` needs a reason from a report, a review or a
-failing test, written in ``runs/``.
+failing test, written in ``runs/``. The feeders' second word register
+(run 038) and the tile's single registers (run 039) were made under this
+rule.
 
 Sizing
 ------
 
-The number of PEs in a tile, ``PES_PER_TILE``, may be 6 to 10, and was
-set after the first synthesis of the tile to bring the tile nearest its
-planned 26,000 cells. With 8 PEs the tile synthesized to about 37,000
-cells, of which each PE took about 3,850 (its 16-element weight buffer
-and head registers most of it), so 6 PEs (about 29,000) came nearest.
-Throughput scales with it: 48 PEs make 48 multiply-accumulates per cycle
-at peak. The runs that measured this are listed in ``runs/``.
+The plan sized both levels from a tile of about 26,000 cells with eight
+PEs. The sizes and margins below are derived from the design as built,
+with ``PES_PER_TILE`` = 6. Unless another run is named, the tile's
+counts and figures in this section are those of run 039 and the top's
+those of run 041.
 
-Floorplan
----------
+PEs per tile
+~~~~~~~~~~~~
+
+``PES_PER_TILE`` may be 6 to 10 and was set after the first synthesis of
+the tile to bring the tile nearest its planned cells. With 8 PEs the
+tile synthesized to about 37,000 cells, of which each PE took about
+3,850, so 6 PEs came nearest (run 010). Throughput scales with it (see
+Throughput).
+
+Tile outline and pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan stage sizes the tile's core from its synthesized cells, so
+that the routed cells fill 62% of the rows. It adds the growth of every
+flop into its scan twin and 5% for the work after placement (register
+clones, clock tree, hold buffers and repair), and divides by 0.62. The
+die is 2:1 with a margin of two rows (0.54 um) on every side, so its
+width w solves (w - 1.08)(2w - 1.08) = core area, rounded up to whole
+rows of 0.27 um. The figures come from ``build/sca_tile/2_1_floorplan.log``
+and ``6_final_report.txt``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 60 40
 
-   * - Level
-     - Outline, planned and built
-     - Content
-   * - ``sca_tile``
-     - about 55 um x 110 um; 65.88 um x 131.76 um
-     - 6 PEs, activation buffer, drain; every pin on the spine edge (east when not mirrored); signals on M1 to M6, power pins on M6
-   * - ``sca_top``
-     - about 170 um x 475 um; 191.81 um x 562.14 um
-     - Spine about 50 um wide, north to south in the middle, with the eight SRAMs and the feeders; tiles 2p (west) and 2p+1 (east, mirrored) at level p, from south to north; at most 10 um between tiles; every port on the south edge; signals to M7, power on M7 to M9
+   * - Quantity
+     - Value
+   * - Synthesized cells
+     - 4,457.3 um2
+   * - Growth of every flop into a scan flop
+     - 446.3 um2
+   * - Core target, times 1.05 and divided by 0.62
+     - 8,304.4 um2
+   * - Die, rounded up to whole rows
+     - 65.34 x 130.68 um, core 8,328.1 um2
+   * - Routed cells
+     - 5,204.9 um2, 63.0% of the core rows with the tap cells
 
-At level p the spine holds activation buffer p and weight buffer p,
-each with its pin edge toward the spine's centre line, where the level's
-feeders and slices sit. The tiles' pins face the spine.
+With 10% allowed after placement the routed tile filled only 59.8% of
+its rows (runs 016 and 032), so the allowance was cut to 5%. The die
+shrank with the synthesized cells when the RTL's own register copies
+were removed (run 039).
 
-The tile's core is sized so that the routed cells fill 62% of its rows.
-The built outlines are larger than planned because the tile synthesized
-to about 31,000 cells and the top's own logic to about 37,000.
+All 741 pins lie on the spine edge (east when the tile is not mirrored),
+on M4, at every third track (0.144 um). They take 106.6 um of the
+129.6 um of core height. Signals are routed on M1 to M6, and the M6
+supply straps are the tile's supply pins.
 
-No register of a PE's multiply-accumulate pipeline or of the drain's
-pipeline drives more than 16 sinks. The operands of the drain's scale
-multiplier, the shift amounts of its normalizer and the PE's alignment
-shift reach more, so the clock tree stage clones those registers on the
-placed tile and shares each one's sinks among the copies by place. Each
-copy joins the register's scan chain right behind it. The list of clones
-is part of the hand-off.
+Top outline, spine, channels and south band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Power
------
+The top's outline follows from the tile. Across, it holds the west tile,
+a gap, the spine, a gap and the east tile. Upward, it holds the south
+band and four levels of tiles with a channel between levels.
 
-The supply comes from the engine's bump array, taken as a bump of each
-rail every 40 um in both directions, the two rails offset by 20 um. The
-static IR-drop limit of 2.5% is shared as 1.0% within the tile and 1.5%
-in the top's grid. Each SRAM is counted at 3 mW.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Dimension
+     - Size (um)
+     - Setting in ``flow/top.mk``
+   * - Spine
+     - 50
+     - ``TOP_SPINE_WIDTH``
+   * - Gap between a tile and the spine
+     - 5
+     - ``TOP_SPINE_GAP``
+   * - Channel between levels
+     - 5
+     - ``TOP_LEVEL_CHANNEL``
+   * - South band
+     - 20
+     - ``TOP_SOUTH_BAND``
+   * - Width, 2 x 65.34 + 2 x 5 + 50
+     - 190.728
+     - rounded up to whole sites
+   * - Height, 20 + 4 x 130.68 + 3 x 5
+     - 557.82
+     - rounded up to whole rows
+
+The plan gave about 170 x 475 um for a tile of about 55 x 110 um.
+
+Level p holds tile 2p on the west, unmirrored, and tile 2p+1 on the east,
+mirrored (MY), so that both tiles' pins face the spine. Between them the
+spine holds activation buffer p and weight buffer p, each SRAM with its
+pin edge toward the spine's centre line. Each level starts on a multiple
+of 0.192 um, so that the tile's M4 and M6 pins stay on the top's tracks.
+
+Spine. A ``fakeram_256x128`` is 16.72 um wide and 84 um tall. The two
+SRAMs of a level take 33.44 um of the spine and leave 16.56 um on the
+centre line for the level's feeders, port arbiters and slices, less a
+1 um halo around each SRAM. Each SRAM is centred on its level, which
+leaves about 23.3 um of the full spine width above and below it. At
+placement the four level bands held 14,463, 10,165, 7,835 and 7,449
+cells, from level 0 (with the south band) to level 3
+(``build/sca_top/3_place.log``). The routed top's own cells fill 45.1% of
+its rows (84.1% of the core with the tiles and SRAMs,
+``build/sca_top/6_final_report.txt``).
+
+Channels. Both the gap and the channel are 5 um, half the 10 um limit.
+Only wires pass between two tiles of one side, so the floorplan removes
+the rows there. Soft blockages keep global placement out of the strip
+between each tile and its SRAMs, which every tile pin crosses.
+
+South band. Every port of the top lies on the south edge, where the
+spine begins. The band below level 0 holds the logic at the ports (the
+fiber loader, the collector, ``ahb_regs``, ``core_ctrl`` and the reset
+synchronizers) and the port buffers. The places of the ports are listed
+in :doc:`integration`.
+
+Layers. The tiles use M1 to M6. The top routes signals on M2 to M7, and
+M8 and M9 carry the two supply meshes alone.
+
+Credit loop and buffer depths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The credit loop is counted register by register for the farthest tile
+(\|p - q\| = 3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60
+
+   * - Edge
+     - Register
+   * - 0
+     - Feeder output register
+   * - 1 to 4
+     - Four slices toward the tile
+   * - 5
+     - Tile pin register
+   * - 6
+     - PE buffer write
+   * - 7
+     - Earliest compare step that removes the element
+   * - 8
+     - Tile credit register (``w_credit``)
+   * - 9 to 12
+     - Four slices back
+   * - 13
+     - Feeder credit counter, which the next send uses in the same cycle
+
+So the credit returns 13 cycles after the element was sent, and a link
+that sends one element a cycle has at most 13 elements in flight. An
+activation stream passes one slice each way, so its loop is 7 cycles.
+Every weight buffer and the activation buffer hold 16 elements, at least
+as deep as the longer loop, so a dense layer keeps every PE busy. The
+depth cannot shrink below the loop, and the weight buffer is most of a
+PE's cells (see `Cells against the plan`_).
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Every tile input goes straight into a pin register and every output
+comes from a flop, so each path across the tile's boundary is one
+register-to-register hop shared by the two levels. The top takes 55% of
+the period outside the tile for its slice flop, about 60 um of spine
+wire with repeaters, and the difference between the two levels' clock
+latencies. The tile keeps 45% for its pin register or output flop and
+the wire to its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Budget
+     - ``func``
+     - ``shift``
+   * - Outside the tile, input and output delay (55%)
+     - 515.6 ps
+     - 5.5 ns
+   * - Inside the tile (45%)
+     - 421.9 ps, 393.9 ps after the setup uncertainty
+     - 4.5 ns
+   * - Minimum delay outside
+     - 0
+     - 0
+
+``constraints/sca_tile.sdc`` sets these budgets, and
+``signoff/sca_tile.toml`` holds the tile's sign-off to them, with a
+BUFx4_ASAP7_75t_L driving every input and 5 fF on every output, counted
+from the mean arrival of ``core_clk`` at the tile's registers. Because
+the minimum delay outside is 0, the tile's own hold check takes the whole
+hold margin at its pins. Flat timing of the routed top of run 041 with
+the tiles of run 039, in ``func`` at SS (``build/flat/func_SS.txt``),
+shows that the split holds: the worst setup paths keep +138.6 ps into
+the tiles and +134.6 ps out of them, with the tiles' registers clocked
+up to 29 ps before the top's.
+
+The top's own port budgets are the specification's targets. They are
+listed by interface in :doc:`integration`.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit of 2.5% of the supply is shared, 1.0% within the tile and 1.5%
+in the top's grid, because the drops add. A tile's cells draw their
+current through the top's grid to the tile's M6 pins and then through
+the tile's own grid. At the 0.70 V of the analysis these are 7.0 mV,
+10.5 mV and 17.5 mV. Each SRAM is counted at 3 mW.
+
+The top takes the larger share because it carries the whole block's
+current down from the bumps through M9, M8 and M7, while each tile
+spreads its own current over a dense grid. The tile has M1 and M2 rails
+on the rows and straps of each supply every 5.4 um on M5 and M6, and
+every M6 strap is a supply pin. A hand estimate at 2 W/mm2 gives that
+grid less than 0.1% (``flow/tile/pdn.tcl``).
 
 The top's grid takes the bumps on M9. Straps of 2.0 um on M9 (north to
-south) and M8 (east to west) alternate between the rails every 4 um, so
-each rail has a strap every 8 um on both layers and every bump lands on
-an M9 strap of its own rail. M7 straps of 0.544 um every 10.8 um drop
-onto the tiles' M6 supply pins and the top's M6 straps, and M5 straps
-over each SRAM reach its M4 supply bars.
+south) and M8 (east to west) alternate between the supplies every 4 um,
+so each supply has a strap every 8 um on both layers and every bump
+lands on an M9 strap of its own supply. M7 straps of 0.544 um every
+10.8 um drop onto the tiles' M6 supply pins and the top's M6 straps, and
+M5 straps over each SRAM reach its M4 supply bars. With M8 and M9 straps
+on the bump lines alone, VSS dropped 1.61% at tile 7 (run 022), and the
+meshes every 8 um brought the top inside its share (run 031). The ports
+on the south edge are placed clear of the M5 straps (see Pins in
+:doc:`integration`), so that every M5 strap of both supplies reaches the
+lowest rail of its supply. Ports beside the straps had cut most of them short, and the
+port buffers of the bottom row then drew their current along the M1 and
+M2 rails (run 040). The bump
+pattern that the analysis assumes and the drop of each supply at each
+level are given in :doc:`integration`.
+
+Flow margins
+~~~~~~~~~~~~
+
+The flow's settings are in ``flow/tile.mk`` and ``flow/top.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Setting
+     - Tile
+     - Top
+     - Reason
+   * - Setup margin of repair
+     - 0
+     - 0
+     - The constraints already hold 28 ps of setup uncertainty on
+       ``core_clk``, 75 ps on ``fab_clk`` and 5% OCV.
+   * - Hold margin of repair
+     - 10 ps
+     - 15 ps
+     - Both add to the 8 ps of hold uncertainty. Flat timing reads hold
+       inside a tile 4 to 6 ps worse than the tile alone (run 016). With
+       5 ps at the top, a scan input met hold at FF by 0.2 ps at sign-off
+       (run 022).
+   * - Slack target of placement
+     - -47 ps
+     - -47 ps
+     - 5% of the period, judged with ideal clocks before the clock tree.
+   * - Slew and skew aims of the clock tree
+     - 70 ps, 25 ps
+     - 70 ps, 25 ps
+     - Aiming at 70 ps at SS keeps the clock-pin slew under the 60 ps
+       that sign-off allows at TT.
+
+Register clones
+~~~~~~~~~~~~~~~
+
+No register of a PE's multiply-accumulate pipeline or of the drain's
+pipeline may drive more than 16 sinks. The RTL keeps no register copy of
+its own (run 039), so every copy in the tile is a clone that the clock
+tree stage makes on the placed tile (``CLONE_FANOUT`` and
+``CLONE_PATTERNS`` in ``flow/tile.mk``). The registers that reach more
+sinks are the operands of the drain's scale multiplier, the shift
+amounts of its normalizer, its read sign, rounding bit and active flag,
+and the PE's alignment shift, product sign and accumulator clear. The
+chains are stitched by then, and a register's scan link is one of its
+sinks, so its functional sinks are split by place into groups of at
+most 15. Each group gets a copy of the register, with an inverter of its
+own where the sinks took the inverted value, and each copy joins the
+chain right behind its register. Groups of 16, tried first, left 22
+registers at 17 sinks once the chains were stitched (run 032). In run
+039, 73 registers got 144 copies.
+
+The record of clones (``build/sca_tile/clones.txt``, part of the
+hand-off) names each cloned register with its copies, their sinks and
+their starting places. It is the whole record of register copies in the
+tile, and a register that it does not name has no copy.
+
+Cells against the plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The counts below come from the netlists of the tile of run 039 and the
+top of run 041, after synthesis (``build/sca_tile/1_synth.v``,
+``build/sca_top/synth.v``) and routed (``6_final.v`` of each level).
+Registers are counted by their instance names. Each unnamed gate is
+counted with the nearest register, SRAM input or output port that it
+feeds, and the cells that the layout adds by the names that the layout
+gives them. Tap and fill cells are left out, as in the flow's own count.
+
+.. list-table:: ``sca_tile``, planned at about 26,000 cells with 8 PEs
+   :header-rows: 1
+   :widths: 40 15 20 20
+
+   * - Unit
+     - Flops
+     - Cells after synthesis
+     - Cells routed
+   * - Six PEs
+     - 4,590
+     - 24,032
+     - 25,138
+   * - Drain
+     - 385
+     - 3,451
+     - 3,588
+   * - Activation buffer
+     - 491
+     - 2,058
+     - 2,230
+   * - Pin registers and tile control
+     - 656
+     - 799
+     - 1,455
+   * - Register clones and their inverters
+     - 144
+     -
+     - 283
+   * - Scan (ties, ``scan_en`` and ``scan_in`` trees, output gates)
+     -
+     - 17
+     - 443
+   * - Hold buffers
+     -
+     -
+     - 1,379
+   * - Clock tree
+     -
+     -
+     - 246
+   * - Total
+     - 6,122 (6,266 routed)
+     - 30,357
+     - 34,762
+
+The tile is 17% over its plan after synthesis, with two PEs fewer. A PE
+costs about 4,000 cells and 765 flops. Most of it is the 16-element
+weight buffer, whose 480 flops each need a hold mux because ASAP7 has no
+flop with an enable, and the two 16-to-1 reads of 30-bit elements into
+its heads, one from its own buffer and one from the shared activation
+buffer (runs 002 and 010). The buffer depth follows from the credit
+loop. Routing adds another 15%: hold buffers for the hold margin, the
+clock tree, the register clones and the buffers of repair. With the
+RTL's own copies gone (run 039), fewer registers reach the fan-out
+limit, but each of them needs more copies, and the PEs and the drain
+lost the flops of the removed copies.
+
+.. list-table:: ``sca_top``, own cells, planned at about 14,000
+   :header-rows: 1
+   :widths: 40 15 20 20
+
+   * - Unit
+     - Flops
+     - Cells after synthesis
+     - Cells routed
+   * - Activation feeders (8)
+     - 3,368
+     - 13,810
+     - 15,462
+   * - Weight feeders (6)
+     - 2,736
+     - 11,059
+     - 12,551
+   * - Weight link and credit slices
+     - 1,704
+     - 3,924
+     - 10,211
+   * - Activation link and credit slices
+     - 512
+     - 1,563
+     - 1,993
+   * - Layer settings up the spine (scales, ReLU, starts, taps, start words)
+     - 1,080
+     - 2,681
+     - 5,851
+   * - Result registers
+     - 1,020
+     - 1,858
+     - 4,399
+   * - Result collector
+     - 78
+     - 438
+     - 798
+   * - Fiber loader and its write path up the spine
+     - 714
+     - 958
+     - 1,583
+   * - SRAM port arbiters and SRAM inputs
+     - 6
+     - 759
+     - 2,510
+   * - ``ahb_regs``
+     - 476
+     - 1,990
+     - 2,342
+   * - ``core_ctrl`` and the reset synchronizers
+     - 135
+     - 577
+     - 609
+   * - Step, match and error sums
+     - 46
+     - 268
+     - 513
+   * - Scan (ties, ``scan_en`` and ``scan_in`` trees, repeaters on the
+       tiles' scan outputs, output gates and port buffers)
+     -
+     - 27
+     - 3,559
+   * - Hold buffers
+     -
+     -
+     - 2,162
+   * - Clock trees, with the 13 buffers of the trunks
+     -
+     -
+     - 648
+   * - Total
+     - 11,875
+     - 39,912
+     - 65,191
+
+The top's own logic is 2.9 times its plan after synthesis. With eight
+PEs a tile it had 49,208 cells (run 008), six PEs brought it to 36,557
+(run 013), and the feeders' second word register added 128 flops to
+each feeder (run 038). Six in ten of its cells are the 14 feeders. Each
+feeder holds two 126-bit word registers, two entry heads, an element in
+hand and a two-element output register, and unpacks up to two entries a
+cycle with the look-ahead that the last bit needs. Each weight feeder
+also keeps eight credit counters. The spine
+holds a register of every stream, credit, result and setting at each
+level that it passes (4,316 flops). The drain settings go north one
+register per level, because a single-cycle path to level 3 missed by
+856 ps (run 013). The kit's flops have an inverted output alone and no
+enable, so synthesis adds an inverter or a hold mux to many of them, and
+the netlist holds 9,895 inverters beside its flops
+(``build/sca_top/synth.v``). The word registers need none, because they
+hold the complement of the word. Routing adds another 63%. Most of it is
+21,715 buffers that repair adds for slew, load and timing, mainly on the
+spine's wires, which run up to 550 um from the south edge (see the
+slices, settings and results above), and the hold buffers for the hold
+margin.
+
+.. list-table:: The array as placed, planned at about 222,000 cells
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Plan
+     - After synthesis
+     - Routed
+   * - Eight tiles
+     - 208,000
+     - 242,856
+     - 278,096
+   * - ``sca_top``, own cells
+     - 14,000
+     - 39,912
+     - 65,191
+   * - Total
+     - 222,000
+     - 282,768
+     - 343,287
+   * - Flops in total
+     -
+     - 60,851
+     - 62,003
+
+The array holds 27% more cells than planned after synthesis and 55% more
+as placed. Both levels grew for the reasons above, so both outlines grew
+with them, while the tile's core is still sized for 62% of its rows and
+the channels stay at 5 um.
