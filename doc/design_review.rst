@@ -27,12 +27,12 @@ the signed-off layouts of run 036.
      - Back-to-back layers: when the drain clears sum k, PE k's clock gate is off, so the clear is lost and layer 2 adds onto layer 1. A sticky NaN never clears. A PE whose power-up state shows no work never sees its reset.
      - serious
      - The PE's clock gate is also enabled during reset, in the start cycle and while the drain reads and clears its sum.
-     - Top bench ``+test=fp8`` (back-to-back layers, NaN in the first only); tile bench ``+test=backtoback``. The same runs pass on the synthesized and final netlists from three random starts and from all ones (sign-off gatesim, run 036).
+     - Top bench ``+test=fp8`` (back-to-back layers, NaN in the first only); tile bench ``+test=backtoback``. The same runs pass on the synthesized and final netlists from three random starts and from all ones (sign-off gatesim, run 044).
    * - R3
      - Activation {5} against weights {3, 9} took 3 cycles against a + w - 1 = 2, and a = 0 with w = 100 took 100 cycles.
      - serious
      - Each element carries a last-of-fiber bit, the last compare advances both heads, and dead elements are removed two per cycle with no step of their own.
-     - Tile bench ``+test=taps`` step counts for matching, disjoint (a = w = 20, 39 steps), a = w = 1 unmatched, and a = 0 with w = 1, 5 and 100 (0 steps), on the RTL and on the synthesized and final netlists (sign-off gatesim, run 036; excerpt in ``runs/gatesim-sca_tile.txt``).
+     - Tile bench ``+test=taps`` step counts for matching, disjoint (a = w = 20, 39 steps), a = w = 1 unmatched, and a = 0 with w = 1, 5 and 100 (0 steps), on the RTL and on the synthesized and final netlists (sign-off gatesim, run 044; excerpt in ``runs/gatesim-sca_tile.txt``).
    * - R4
      - With word-aligned fibers, one-entry fibers need one SRAM read per tap per stream, so two streams on one port take 2T cycles for T taps.
      - serious
@@ -57,7 +57,7 @@ the signed-off layouts of run 036.
      - A fabric reset after one layer drops the start toggle and starts a layer nobody asked for. A core reset in layer 2 drops the done toggle and reports done for a layer cut short.
      - serious
      - Start and done use four-phase request and acknowledge handshakes. Each reset is synchronized into the other domain and clears that side's handshake flops. A layer cut short by a core reset is reported as ABORTED.
-     - Top bench ``+test=resets``: each reset alone in mid-layer and in each cycle of a start and a done crossing, both together, at the minimum length, and an access right after each reset. The run passes on the final netlist from three random starts and from all ones (sign-off gatesim, run 036).
+     - Top bench ``+test=resets``: each reset alone in mid-layer and in each cycle of a start and a done crossing, both together, at the minimum length, and an access right after each reset. The run passes on the final netlist from three random starts and from all ones (sign-off gatesim, run 044).
    * - R9
      - An activation fiber spread over 0 to 3800 against a weight fiber of 0 to 149 in PE 0 makes PE 1, whose weight fiber holds the same 20 indices, wait for PE 0, so its tap takes about 169 cycles against 20 to 39.
      - serious, no full fix
@@ -82,7 +82,7 @@ the signed-off layouts of run 036.
      - The top's IR-drop analysis had no figure for the tiles' current, so with timing-only views the tiles would draw nothing.
      - serious
      - The top's static IR analysis counts each tile at the power of its own sign-off run (the sign-off's default for a hardened block), from the tile bench's workload.
-     - Top sign-off ``ir`` (run 036): with every tile at its own run's 15.5 mW the drop is 1.42% on VDD and 0.89% on VSS, within the top's 1.5%. The first grid read 1.61% on VSS (run 022), and the M8 and M9 meshes were made denser (run 031).
+     - Top sign-off ``ir`` (run 044): with every tile at its own run's 15.22 mW the drop is 0.71% on VDD and 0.77% on VSS, within the top's 1.5%. The first grid read 1.61% on VSS (run 022), the M8 and M9 meshes were made denser (run 031), and the south rails got their vias back (run 040).
    * - S4
      - A START written while the core side is in reset was accepted but never reached the core, leaving BUSY set with no DONE or ABORTED.
      - serious
@@ -130,7 +130,7 @@ the signed-off layouts of run 036.
      - ``flow/top/route.tcl`` stops on a port beside a strap (run 040); ``make pictures``.
 
 Every bench run named above passes in the sign-off's bench check at
-both levels, on the RTL and on the netlists (run 036).
+both levels, on the RTL and on the netlists (run 044).
 
 The reviewers also worked these through and found them sound: the
 deadlock argument, the exact product grid and the 50-bit range for one

@@ -32,3 +32,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 041-top-clock-trunk,2026-12-25,sca_top,signoff,0.0885,0.0,0.0134,0,0,9584.6,65191,clock trunk with a buffer for each branch; drop 0.71% VDD 0.77% VSS; 196.85 mW; every check passes but record (figures recorded after it)
 042-bench-floods-mutants,2026-12-25,sca_top,bench,-,-,-,-,-,-,-,floods and mirror layers and white-box clock-gate watches; survivors 14 and 91 remain in the sign-off draw
 043-routed-top-check,2026-12-25,sca_top,signoff,-,-,-,-,-,-,65191,routed-top target check 39 of 39; SLVT routed: tile 3.4% top 3.5%
+044-release-1.0,2026-12-25,sca_tile,signoff,0.0279,0.0,0.0096,0,0,5204.9,34762,release 1.0: make signoff on a clean clone of 6c56acb with the release bars; SIGNOFF PASS; equal to run 039
+044-release-1.0,2026-12-25,sca_top,signoff,0.0885,0.0,0.0134,0,0,9584.6,65191,release 1.0: make signoff on a clean clone of 6c56acb with the release bars; SIGNOFF PASS with every own check; equal to run 041; 83 minutes

@@ -18,28 +18,32 @@ and signal wires, with the tiles and SRAMs outlined (`make pictures`).
 
 ## Status
 
-Both levels **are signed off**. `signoff run signoff/sca_tile.toml`
-gives SIGNOFF PASS on the routed tile of run 039, and
-`signoff run signoff/sca_top.toml` passes every check on the routed top
-of run 041, which holds eight copies of that tile; its record check
-failed only because `runs/signoff.csv` still held run 036's figures,
-and they are now recorded. The pending list `signoff/pending` is empty.
-The project's own checks pass on the same layouts: the routed tile's and
-the routed top's targets (`make tile-final-check`, `make top-final-check`),
-flat timing of the top with its tiles (`make flat-timing`), the scan
-shift of every chain of the final netlists and the four-state check after
-reset. The figures below come from commit c4b2048 and the runs named with
-them (`runs/`, `runs/signoff-*.txt`, `runs/gatesim-*.txt`).
+**Release 1.0.** Both levels are signed off with nothing open.
+`make signoff` on a clean clone of commit 6c56acb built both levels from
+the RTL to GDS and their hand-off views, ran every own check, and then
+`signoff run signoff/sca_tile.toml --release` and
+`signoff run signoff/sca_top.toml --release`, which both gave SIGNOFF
+PASS (28 and 30 checks, the record of `runs/signoff.csv` among them) in
+83 minutes (run 044, `runs/044-release-1.0.rst`). The pending list
+`signoff/pending` is empty. The own checks passed in the same run: the
+routed tile's and the routed top's targets (`make tile-final-check`,
+`make top-final-check`), flat timing of the top with its tiles in both
+modes at SS and FF (`make flat-timing`), the scan shift of every chain
+of the final netlists and the four-state check after reset. The layouts
+of run 044 equal those of runs 039 (tile) and 041 (top). The figures
+below come from commit 6c56acb and the runs named with them (`runs/`,
+`runs/signoff-*.txt`, `runs/gatesim-*.txt`); later commits change only
+`runs/`, `doc/design_review.rst` and this file.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.9375 ns, 5% OCV, 28 ps uncertainty | tile +27.9 ps; top +88.5 ps; flat +23.1 ps | 039, 041 |
-| Hold at FF (and SS, TT) | 8 ps uncertainty | tile +9.6 ps; top +13.4 ps | 039, 041 |
+| Core clock, setup at SS | 0.9375 ns, 5% OCV, 28 ps uncertainty | tile +27.9 ps; top +88.5 ps; flat +23.1 ps (inside a tile), +138.6 ps into the tiles, +134.6 ps out of them | 044 |
+| Hold at FF (and SS, TT) | 8 ps uncertainty | tile +9.6 ps; top +13.4 ps; flat +9.3 ps | 044 |
 | Fabric clock | 2.5 ns, 75 ps uncertainty | met (top, func) | 041 |
-| Shift mode | 100 MHz, chains of at most 500 flops | met in both levels' sign-off | 039, 041 |
+| Shift mode | 100 MHz, chains of at most 500 flops | met; tile 16 chains of 382 to 474 flops, top 154 chains, every chain of the final netlists flushed in simulation | 044 |
 | Clock-pin slew at TT | at most 60 ps | tile 38.8 ps; top 37.8 ps | 039, 041 |
 | Clock insertion delay at SS | | `core_clk` 586.6 ps to the top's registers, 340.7 ps to the tile pins; `fab_clk` 217.4 ps | 041 |
-| Skew at the interface port registers, SS | at most the setup uncertainty | `core_clk` 9.7 ps, `fab_clk` 2.8 ps | 041 |
+| Skew at the interface port registers, SS | at most the setup uncertainty | `core_clk` 9.7 ps, `fab_clk` 2.8 ps; tile registers 0 to 29 ps ahead of the top's across the tile pins (flat) | 041, 044 |
 | Static IR drop | 1.0% tile, 1.5% top | tile 0.37% VDD, 0.38% VSS; top 0.71% VDD, 0.77% VSS | 039, 041 |
 | Tile cells | about 26,000 | 30,357 after synthesis, 34,762 routed (6 PEs) | 039 |
 | Top's own cells | about 14,000 | 39,912 after synthesis (sign-off limit 42,000) | 041 |
@@ -63,6 +67,31 @@ the 3 mW that the specification gives, and paths through the SRAM rest
 on its typical-only timing view with a 10% derate, so those figures are
 estimates.
 
+### Release notes, 1.0
+
+The release holds the RTL of both levels, the reference model and the
+self-checking benches, the constraints of both modes, the flow that takes
+each level from the RTL to GDS, and the hand-off that `make handoff`
+gathers for each level: GDS, LEF, Liberty at SS, TT and FF, the routed
+netlist, one SPEF (sign-off extracts one parasitic corner), the SDC of
+each mode as timed, and the record of clones. The integration notes
+(`doc/integration.rst`) say which views are estimates.
+
+Since the first signed-off layouts (run 036) the release has changed
+these, each with its record in `runs/`:
+
+- The activation and weight feeders take the next word into a register of
+  their own, so dead activations leave at two a cycle as specified (run
+  038). The bench checks every layer's cycles and has floods of dead
+  elements at every entry position of a word (run 042).
+- The tile's RTL keeps no register copies; placed cloning makes them all
+  (run 039).
+- The top's ports stand clear of the M5 supply straps, which gives the
+  south rails their vias back and took the top's drop from 1.42% to 0.71%
+  (run 040).
+- The top's clocks run on a trunk built from the floorplan (run 041).
+- The routed top has its own target check and clock report (run 043).
+
 Known weaknesses:
 
 - Two mutants of the tile's RTL survive in the top's sign-off draw: a PE
@@ -73,9 +102,13 @@ Known weaknesses:
 - The designed clock trunk costs 44 to 54 ps more insertion delay at SS
   than the tree builder's own tree did, and `fab_clk` about 70 ps more,
   for sharper edges at the sinks (run 041).
+- Sign-off's RTL-to-netlist proof leaves 60 of 18,879 compare points of
+  the tile and 1 of 42,023 of the top to random simulation (run 044).
 - The tile is 17% over its planned cells and the top's own logic 2.9
   times its plan, so both outlines grew (see the specification).
-- PEs drift only by their buffer depth (design review R9).
+- PEs drift only by their buffer depth (design review R9): a PE whose
+  weight fiber shares its indices with a far sparser neighbour waits for
+  it, up to about 169 cycles for a tap of 20 to 39.
 
 ## Using the repository
 
