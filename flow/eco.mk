@@ -1,0 +1,206 @@
+# Release 1.1: functional ECO on the routed top of release 1.0
+
+ECO_BUILD ?= build/sca_top_eco
+ECO_SOURCES = $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+# Patched sources
+# The RTL and the testbench of release 1.0 are copied as they stand and the
+# patches in eco/ are applied to the copy, so that rtl/ and tb/ stay frozen.
+eco-sources: $(ECO_SOURCES)/stamp
+
+$(ECO_BUILD)/sig/sources: FORCE
+	@mkdir -p $(@D)
+	@{ for file in $(ECO_PATCHES) $(sort $(shell find rtl tb -type f)); do echo "$$file"; cat "$$file"; done; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco sources: inputs changed"; fi
+
+$(ECO_SOURCES)/stamp: $(ECO_BUILD)/sig/sources
+	@echo "eco: patched sources"
+	@rm -rf $(ECO_SOURCES)
+	@mkdir -p $(ECO_SOURCES)
+	@cp -r rtl tb $(ECO_SOURCES)/
+	@for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; \
+		patch -p1 --no-backup-if-mismatch --forward -s -d $(ECO_SOURCES) < $$patch || exit 1; done
+	@sed -E 's#^(rtl|tb)/#$(ECO_SOURCES)/\1/#' tb/sca_top.f > $(ECO_SOURCES)/sca_top.f
+	@touch $@
+
+.PHONY: eco-sources
+
+# Synthesis of the patched RTL
+# The settings are release 1.0's, so that the changed register's cone is the only
+# difference that matters. The netlist is the reference for the cone copy and
+# for equivalence.
+ECO_RTL = $(patsubst %,$(ECO_SOURCES)/%,$(TOP_RTL))
+
+eco-synth: $(ECO_BUILD)/synth.v
+
+$(ECO_BUILD)/files.f: $(ECO_SOURCES)/stamp
+	@printf '%s\n' $(abspath $(ECO_RTL)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The netlist follows the patched RTL's content alone, so that a change of the
+# testbench's patch leaves the layout as it stands.
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/sig/synth | $(ECO_BUILD)/files.f $(TOP_TILE_LIB) $(TOP_TILE_LEF)
+	@echo "eco: synthesis"
+	@mkdir -p $(ECO_BUILD)/synth
+	@export SYNTH_TOP=$(TOP_TOP) SYNTH_FILELIST=$(abspath $(ECO_BUILD)/files.f) \
+		SYNTH_SDC=$(abspath $(TOP_SDC)) SYNTH_SDC_DIR=/opt/signoff SCA_MODE=func \
+		SYNTH_LIBS="$(LIB_SS) $(abspath $(TOP_TILE_LIB)) $(TOP_SRAM_LIB)" \
+		SYNTH_LEFS="$(TECH_LEF) $(SC_LEFS) $(abspath $(TOP_TILE_LEF)) $(TOP_SRAM_LEF)" \
+		SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+		SYNTH_OUT=$(abspath $@).tmp SYNTH_REPORTS=$(abspath $(ECO_BUILD))/synth; \
+		$(call run_synth,$(ECO_BUILD)/synth/synth.log)
+	@mv $@.tmp $@
+
+.PHONY: eco-synth
+
+# Stages on the routed top of release 1.0
+ECO_START = $(TOP_BUILD)/6_final.odb
+ECO_REGISTERS = u_regs.irq
+ECO_FLOW_ENV = export RESULTS=$(ECO_BUILD) TOP=$(TOP_TOP) SDC=$(TOP_SDC) SCA_MODE=func;
+
+define eco_signature
+$(ECO_BUILD)/sig/$(1): FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(strip $(3))'; for file in $(2); do echo "$$$$file"; cat "$$$$file"; done; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco $(1): inputs changed"; fi
+endef
+
+$(eval $(call eco_signature,synth,$(ECO_RTL) $(TOP_SDC) $(TOP_TILE_LIB) tools/synth.tcl,$(TOOL_VERSIONS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
+$(ECO_BUILD)/sig/synth: | $(ECO_BUILD)/files.f
+$(eval $(call eco_signature,patch,flow/eco/cone_patch.py,$(ECO_REGISTERS)))
+$(eval $(call eco_signature,place,flow/eco/patch.tcl flow/common/read_design.tcl flow/common/corners.tcl,$(TOP_SETTINGS_TEXT) $(TOP_ROUTING_ADJUSTMENT) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER)))
+$(eval $(call eco_signature,route,flow/eco/route.tcl,$(TOOL_VERSIONS) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER)))
+.PHONY: eco-patch eco-place eco-route eco-gds eco-views
+
+# Cone patch from the two netlists
+eco-patch: $(ECO_BUILD)/patch.tcl
+
+$(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/synth.v $(ECO_BUILD)/sig/patch | $(ECO_START)
+	@echo "eco: cone patch"
+	@python3 flow/eco/cone_patch.py --reference $(ECO_BUILD)/synth.v --netlist $(TOP_BUILD)/6_final.v \
+		--lib "$(LIB_SS) $(abspath $(TOP_TILE_LIB)) $(TOP_SRAM_LIB)" $(addprefix --register ,$(ECO_REGISTERS)) \
+		--tcl $@.tmp --report $(ECO_BUILD)/patch.txt
+	@mv $@.tmp $@
+
+# New cells placed and globally routed
+eco-place: $(ECO_BUILD)/5_1_grt.odb
+
+$(ECO_BUILD)/5_1_grt.odb: $(ECO_BUILD)/patch.tcl $(ECO_START) $(ECO_BUILD)/sig/place
+	@echo "eco: patch and placement"
+	@$(ECO_FLOW_ENV) export ECO_START=$(ECO_START) ECO_PATCH_TCL=$(ECO_BUILD)/patch.tcl; \
+		$(call run_pnr,flow/eco/patch.tcl,$(ECO_BUILD)/5_1_grt.log)
+
+# Detailed routing, fill and the final reports
+eco-route: $(ECO_BUILD)/6_final.odb
+
+$(ECO_BUILD)/5_2_route.odb: $(ECO_BUILD)/5_1_grt.odb $(ECO_BUILD)/sig/route
+	@echo "eco: routing"
+	@$(ECO_FLOW_ENV) $(call run_pnr,flow/eco/route.tcl,$(ECO_BUILD)/5_2_route.log)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_2_route.odb $(TOP_BUILD)/sig/finish
+	@echo "eco: fill and final checks"
+	@cp $(TOP_BUILD)/scan_chains.txt $(TOP_BUILD)/3_place.settings $(ECO_BUILD)/
+	@$(ECO_FLOW_ENV) $(call run_pnr,flow/top/finish.tcl,$(ECO_BUILD)/6_final.log)
+
+# GDS of the changed top, on the macros' library of release 1.0
+eco-gds: $(ECO_BUILD)/6_final.gds
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb $(TOP_BUILD)/macros.gds
+	@echo "eco: GDS"
+	@klayout -zz -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(SC_LEFS) $(TOP_SRAM_LEF) $(abspath $(TOP_TILE_LEF))" \
+		-rd gds_files=$(TOP_BUILD)/macros.gds -rd def_file=$(ECO_BUILD)/6_final.def -rd top_name=$(TOP_TOP) -rd gds_file=$@ \
+		-r flow/common/gds_merge.py 2>&1 | tee $(ECO_BUILD)/6_gds.log | { grep --line-buffered -E '^(flow:|gds_merge:|ERROR)' || true; }
+
+# Abstract, timing views and constraints of the changed top
+ECO_VIEWS_DIR = $(ECO_BUILD)/views
+ECO_VIEW_INPUTS = $(ECO_BUILD)/6_final.odb flow/top/views.tcl $(TOP_SDC)
+eco-views: $(ECO_VIEWS_DIR)/$(TOP_TOP).lef $(foreach corner,SS TT FF,$(ECO_VIEWS_DIR)/$(TOP_TOP)_$(corner).lib) \
+	$(foreach mode,func shift,$(ECO_VIEWS_DIR)/$(TOP_TOP)_$(mode).sdc)
+
+$(ECO_VIEWS_DIR)/$(TOP_TOP).lef: $(ECO_VIEW_INPUTS)
+	@echo "eco: abstract"
+	@mkdir -p $(@D)
+	@$(ECO_FLOW_ENV) export VIEW=lef; $(call run_pnr,flow/top/views.tcl,$(ECO_VIEWS_DIR)/lef.log)
+
+$(ECO_VIEWS_DIR)/$(TOP_TOP)_%.lib: $(ECO_VIEW_INPUTS)
+	@echo "eco: timing view $*"
+	@mkdir -p $(@D)
+	@$(ECO_FLOW_ENV) export VIEW=lib CORNER=$* CORNER_LIBS="$(LIB_$*)" TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) SCA_VIEWS=1; \
+		$(call run_pnr,flow/top/views.tcl,$(ECO_VIEWS_DIR)/lib_$*.log)
+
+$(ECO_VIEWS_DIR)/$(TOP_TOP)_%.sdc: $(ECO_VIEW_INPUTS)
+	@echo "eco: constraints $*"
+	@mkdir -p $(@D)
+	@$(ECO_FLOW_ENV) export VIEW=sdc SCA_MODE=$*; $(call run_pnr,flow/top/views.tcl,$(ECO_VIEWS_DIR)/sdc_$*.log)
+
+.PHONY: eco-flat-timing eco-clock-report eco-final-check eco-scan-shift eco-xcheck eco-interrupt-check eco-checks
+
+# Flat timing of the changed top with its tiles, one session for each mode and corner
+ECO_FLAT_DIR = $(ECO_BUILD)/flat
+ECO_TIMING_ENV = $(ECO_FLOW_ENV) export TILE_NETLIST=$(TILE_BUILD)/6_final.v TILE_SPEF=$(TILE_BUILD)/6_final.spef \
+	TOP_NETLIST=$(ECO_BUILD)/6_final.v TOP_SPEF=$(ECO_BUILD)/6_final.spef;
+ECO_TIMING_INPUTS = $(ECO_BUILD)/6_final.odb $(TILE_BUILD)/6_final.odb $(TOP_SDC)
+
+eco-flat-timing: $(foreach run,$(FLAT_RUNS),$(ECO_FLAT_DIR)/$(run).txt)
+	@cat $^
+
+$(ECO_FLAT_DIR)/%.txt: $(ECO_TIMING_INPUTS) flow/top/flat.tcl
+	@echo "eco: flat timing $*"
+	@mkdir -p $(@D)
+	@$(ECO_TIMING_ENV) export SCA_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) FLAT_DIR=$(ECO_FLAT_DIR); \
+		sta -no_splash -exit -threads $(THREADS) flow/top/flat.tcl > $(ECO_FLAT_DIR)/$*.log 2>&1; \
+		grep -E '^(flat:|Error)' $(ECO_FLAT_DIR)/$*.log; \
+		grep -q '^flat: $* done' $(ECO_FLAT_DIR)/$*.log || { rm -f $@; exit 1; }
+
+# Clock report and own target check of the changed top
+ECO_CLOCK_DIR = $(ECO_BUILD)/clock
+
+eco-clock-report: $(foreach corner,$(TOP_CLOCK_CORNERS),$(ECO_CLOCK_DIR)/$(corner).txt)
+	@cat $^
+
+$(ECO_CLOCK_DIR)/%.txt: $(ECO_TIMING_INPUTS) flow/top/clock_report.tcl
+	@echo "eco: clock report $*"
+	@mkdir -p $(@D)
+	@$(ECO_TIMING_ENV) export CORNER=$* CLOCK_DIR=$(ECO_CLOCK_DIR) CLOCK_SLEW_LIMIT=$(TOP_CLOCK_SLEW_LIMIT); \
+		sta -no_splash -exit -threads $(THREADS) flow/top/clock_report.tcl > $(ECO_CLOCK_DIR)/$*.log 2>&1; \
+		grep -E '^(clock:|Error)' $(ECO_CLOCK_DIR)/$*.log; \
+		grep -q '^clock: $* done' $(ECO_CLOCK_DIR)/$*.log || { rm -f $@; exit 1; }
+
+eco-final-check: $(ECO_BUILD)/6_final.odb $(foreach corner,$(TOP_CLOCK_CORNERS),$(ECO_CLOCK_DIR)/$(corner).txt)
+	@echo "eco: target check, routed"
+	@python3 flow/check_top_targets.py --stage final --def $(ECO_BUILD)/6_final.def --netlist $(ECO_BUILD)/6_final.v \
+		--clocks $(ECO_CLOCK_DIR) --settings $(ECO_BUILD)/3_place.settings --lef $(TOP_TILE_LEF) --lef $(TOP_SRAM_LEF)
+
+# Scan shift of the changed top's final netlist with the routed tiles
+eco-scan-shift: $(ECO_BUILD)/6_final.odb
+	mkdir -p $(SCAN_BUILD)
+	python3 flow/scan_shift.py --level top --build $(SCAN_BUILD)/eco/top \
+		--netlist $(ECO_BUILD)/6_final.v --chains $(ECO_BUILD)/scan_chains.txt \
+		--tile-netlist $(TILE_BUILD)/6_final.v --tile-chains $(TILE_BUILD)/scan_chains_final.txt \
+		--libs "$(LIB_SS)" --simulator "$(SCAN_SIM)" --timeout $(SCAN_TIMEOUT) 2>&1 | tee $(SCAN_BUILD)/eco-top.log
+
+# Unknown control outputs after reset, on the patched RTL
+eco-xcheck: $(ECO_SOURCES)/stamp
+	mkdir -p $(XCHECK_BUILD)
+	grep -v '_tb\.sv$$' $(ECO_SOURCES)/sca_top.f > $(XCHECK_BUILD)/eco.f
+	echo tests/xcheck/sca_top_xcheck.sv >> $(XCHECK_BUILD)/eco.f
+	$(call run_sim,$(XCHECK_BUILD)/eco.f,sca_top_xcheck,$(XCHECK_BUILD)/eco.log)
+	grep -q 'XCHECK PASS sca_top' $(XCHECK_BUILD)/eco.log
+
+# Interrupt run on both releases' RTL
+# The patched testbench's interrupt run must fail on release 1.0's RTL and pass
+# on the patched RTL, which shows that the run sees the change.
+eco-interrupt-check: $(ECO_SOURCES)/stamp
+	mkdir -p $(ECO_BUILD)/interrupt
+	sed -E 's#^$(ECO_SOURCES)/rtl/#rtl/#' $(ECO_SOURCES)/sca_top.f > $(ECO_BUILD)/interrupt/release_1_0.f
+	-$(call run_sim,$(ECO_BUILD)/interrupt/release_1_0.f,sca_top_tb +test=interrupt,$(ECO_BUILD)/interrupt/release_1_0.log)
+	grep -q 'BENCH FAIL' $(ECO_BUILD)/interrupt/release_1_0.log
+	! grep -q 'BENCH PASS' $(ECO_BUILD)/interrupt/release_1_0.log
+	$(call run_sim,$(ECO_SOURCES)/sca_top.f,sca_top_tb +test=interrupt,$(ECO_BUILD)/interrupt/release_1_1.log)
+	grep -q 'BENCH PASS' $(ECO_BUILD)/interrupt/release_1_1.log
+	! grep -q 'BENCH FAIL' $(ECO_BUILD)/interrupt/release_1_1.log
+	@echo "eco: the interrupt run fails on release 1.0's RTL and passes on the patched RTL"
+
+# Own checks of release 1.1
+eco-checks: eco-final-check eco-flat-timing eco-scan-shift eco-xcheck eco-interrupt-check
