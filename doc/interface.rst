@@ -423,7 +423,7 @@ aborted layer leaves them unchanged.
    * - 3
      - IRQ_EN
      - RW
-     - Drive ``irq`` from DONE and ABORTED
+     - Drive ``irq`` from DONE, ABORTED and SETTINGS_ERROR
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -478,9 +478,20 @@ aborted layer leaves them unchanged.
      - The fabric side's synchronized copy of ``core_rst_n`` is asserted.
 
 A fabric reset sets every register to zero, except LOAD_ERROR and
-CORE_RESET, which follow the core side. ``irq`` is high while IRQ_EN is 1
-and DONE or ABORTED is 1. It rises at the same edge as the bit that sets
-it.
+CORE_RESET, which follow the core side.
+
+``irq`` is high while IRQ_EN is 1 and DONE, ABORTED or SETTINGS_ERROR is
+1. It rises at the same ``fab_clk`` edge as the bit that sets it, and
+falls at the edge that clears the last of them (a write of 1 to its W1C
+bit) or that clears IRQ_EN. A START refused with an ERROR response
+because CORE_RESET is 1 changes no register, so ``irq`` does not change
+either.
+
+Release 1.0 raises ``irq`` on DONE and ABORTED alone. A start refused
+with SETTINGS_ERROR (TAPS still 0, for example after a fabric reset)
+then leaves ``irq`` low, and a driver that waits on it waits forever.
+Release 1.1 adds SETTINGS_ERROR to the sources, as an ECO on the routed
+top, and changes nothing else.
 
 Writes while a layer runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -811,3 +811,122 @@ The array holds 27% more cells than planned after synthesis and 55% more
 as placed. Both levels grew for the reasons above, so both outlines grew
 with them, while the tile's core is still sized for 62% of its rows and
 the channels stay at 5 um.
+
+Engineering changes
+-------------------
+
+Release 1.0 is signed off and handed off. A change after that is made as
+an engineering change order (ECO) on its routed top, so that what the
+integrator already holds stays valid. Release 1.1 is the first such
+change.
+
+Release 1.1
+~~~~~~~~~~~
+
+In release 1.0, ``irq`` follows DONE and ABORTED. A START refused with
+SETTINGS_ERROR (TAPS still 0) raises neither, so a driver that set
+IRQ_EN and waits on ``irq`` waits forever. Release 1.1 adds
+SETTINGS_ERROR to the sources of ``irq``, as ``doc/interface.rst``
+gives it. The change is one term in the next state of the register
+``u_regs.irq``::
+
+   irq_next = IRQ_EN_next & (DONE_next | ABORTED_next | SETTINGS_ERROR_next)
+
+No port, offset, bit, reset value or other register changes, and the
+core clock domain and the tile are untouched.
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+The RTL, testbench and scripts of release 1.0 stay as they are, so that
+``make`` still rebuilds its databases. The change lives in ``eco/`` as
+patches (``rtl.patch``, ``tb.patch``) that ``make eco-sources`` applies to
+a copy of ``rtl/`` and ``tb/`` in ``build/sca_top_eco/src``.
+
+The tile is release 1.0's, database and views alike. On the top, the
+ports, pin shapes, pin order, outline, the place of every start cell,
+the clock tree, and the supply layers above M7 (M8, M9 and the vias V7
+and V8) are frozen. These are what the integrator has built around: the
+abstract, the clock insertion delay and the port budgets of the
+integration notes, and the bump grid. A new run of the flow would move
+every cell and clock buffer, and the whole top would need closing again.
+``signoff/sca_top_eco.toml`` holds them in its ``[frozen]`` table against
+``build/sca_top/6_final.def``, and lists the one start cell that the
+change removes.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-route`` runs these stages on ``build/sca_top/6_final.odb``,
+each saving its database in ``build/sca_top_eco``:
+
+#. The patched RTL is synthesized with release 1.0's settings
+   (``synth.v``, the reference for equivalence).
+#. ``flow/eco/cone_patch.py`` takes the fan-in cone of each changed
+   register, found by name in both netlists. Both netlists are simulated
+   on 1,024 random patterns over their registers, macros and ports. A net
+   of the new cone that computes the same function as a net of the
+   layout is taken from the layout, and a gate is added only where none
+   does. The register's data pin is moved to the new net, and the gates
+   that then drive nothing are removed. The match is only a search;
+   sign-off's equivalence and RTL checks prove the result.
+#. ``flow/eco/patch.tcl`` makes these edits, puts each new cell at the
+   mean of the pins that it joins, and legalizes it with every start cell
+   locked. It refuses a start cell that moved. The fill is removed and
+   the wires of every net whose pins changed are destroyed, inside an
+   incremental global route (``5_1_grt.odb``).
+#. ``flow/eco/route.tcl`` routes those nets in detail (``5_2_route.odb``).
+#. The top's own finishing, GDS and view scripts lay the fill again and
+   write ``6_final.*``, the GDS and the views.
+
+For release 1.1 the search found the four next-state terms as nets of
+the layout. One OA33x2 cell was added and the OA21x2 that formed the old
+next state was removed (``build/sca_top_eco/patch.txt``).
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO's own targets are goals in ``signoff/sca_top_eco.toml``, on the
+figures that sign-off's ``frozen`` check measures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 2
+     - The four next-state terms are the data nets of their own
+       registers, so the new function needs at most an OR of three and an
+       AND of two. ASAP7 has both in one cell (OA31, OA211).
+   * - ``cells_removed``
+     - 2
+     - The old function, an OR of two and an AND, used at most two cells
+       of its own.
+   * - ``cells_moved``
+     - 0
+     - Every start cell is locked while the new cells are placed.
+   * - ``cells_resized``
+     - 0
+     - No timing repair runs, because the changed path lies in the
+       2.5 ns ``fab_clk`` domain.
+   * - ``nets_rerouted``
+     - 12
+     - The old and new data nets of the register and the nets on the
+       inputs of the cells added and removed: at most two cells each way
+       with up to five distinct inputs.
+
+A later change
+~~~~~~~~~~~~~~
+
+Make a later change the same way. Write its RTL and testbench changes as
+further patches in ``eco/``, with a directed run that fails on the RTL
+before the change. Name the changed registers in ``ECO_REGISTERS``
+(``flow/eco.mk``), derive the new bounds here, and set them in the ECO's
+configuration with any removed start cell under ``except``. A change
+that adds or removes registers, touches the clock trees or needs timing
+repair is no longer a small cone copy. Its placement would then need
+``clock_tree`` and ``placement`` exceptions that the integrator must
+agree to.
