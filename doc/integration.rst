@@ -8,11 +8,20 @@ derived in Sizing in :doc:`specification`, and its ports and registers
 are given in :doc:`interface`. Unless another run is named, the tile's
 figures on this page are those of run 039 and the top's those of run 041.
 
+This page describes release 1.1. Its tile is release 1.0's, and its top
+is release 1.0's routed top with one engineering change (run 045): ``irq``
+also rises on SETTINGS_ERROR. One cell was added and one removed, seven
+nets were rerouted, and no start cell, port, pin or clock buffer moved.
+The outline, pins, clock insertion delays, port budgets, power and drop
+on this page are therefore the same in both releases, as the sign-off
+runs of both show (runs 044 and 046).
+
 Hand-off views
 --------------
 
-``make handoff`` builds both levels and gathers their views in
-``build/handoff/sca_top/`` and ``build/handoff/sca_tile/``:
+``make handoff`` builds both levels, makes the change of release 1.1 on
+the top, and gathers their views in ``build/handoff/sca_top/`` and
+``build/handoff/sca_tile/``:
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +41,9 @@ Hand-off views
    * - Constraints
      - ``<level>_func.sdc`` and ``<level>_shift.sdc``, as timed on the
        routed layout, with ``scan_en`` held at 0 or 1
+   * - Change record
+     - ``sca_top_eco.txt``: the cells that release 1.1 added to and
+       removed from the routed top, and the nets that it took from it
    * - Clones
      - ``sca_tile_clones.txt``: every register of the tile's arithmetic
        pipelines that drove more sinks than the fan-out limit, with each
@@ -359,7 +371,9 @@ Running a layer
    (ACCUMULATE, RELU, IRQ_EN).
 3. Write CTRL with START set. An ERROR response means that the core side
    is in reset.
-4. Wait for ``irq`` or poll STATUS until BUSY falls. Take the layer's
+4. Wait for ``irq`` or poll STATUS until BUSY falls. With release 1.1,
+   ``irq`` also rises when the start was refused with SETTINGS_ERROR,
+   so check that bit before you wait for results. Take the layer's
    result beats from ``m_axis``, with ``m_axis_tlast`` on the last.
 5. Read STATUS for FORMAT_ERROR and OVERFLOW, and the counters if you
    need them. Write 1 to DONE to clear it and ``irq``.

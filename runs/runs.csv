@@ -34,3 +34,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 043-routed-top-check,2026-12-25,sca_top,signoff,-,-,-,-,-,-,65191,routed-top target check 39 of 39; SLVT routed: tile 3.4% top 3.5%
 044-release-1.0,2026-12-25,sca_tile,signoff,0.0279,0.0,0.0096,0,0,5204.9,34762,release 1.0: make signoff on a clean clone of 6c56acb with the release bars; SIGNOFF PASS; equal to run 039
 044-release-1.0,2026-12-25,sca_top,signoff,0.0885,0.0,0.0134,0,0,9584.6,65191,release 1.0: make signoff on a clean clone of 6c56acb with the release bars; SIGNOFF PASS with every own check; equal to run 041; 83 minutes
+045-eco-interrupt,2026-12-25,sca_top,signoff,0.0885,0.0,0.0134,0,0,9584.6,65191,release 1.1 ECO on the routed top of run 044: irq also on SETTINGS_ERROR; 1 cell added 1 removed 7 nets rerouted 0 moved; SIGNOFF PASS (--record); interrupt run fails on 1.0 RTL
