@@ -75,7 +75,7 @@ handoff: tile-route tile-views tile-sdc eco-gds eco-views
 # and the target fails at the end if any of them failed. The tile is judged
 # first, because the top's run takes the tile's verdict. The runs hold the
 # release bars, so that nothing may stand open.
-OWN_CHECKS = tile-final-check eco-final-check xcheck-tile eco-xcheck eco-flat-timing \
+OWN_CHECKS = tile-final-check eco-final-check eco-eqcheck xcheck-tile eco-xcheck eco-flat-timing \
 	"scan-shift-tile SCAN_STAGE=6_final" eco-scan-shift eco-interrupt-check
 SIGNOFF_FLAGS = --release
 signoff: handoff

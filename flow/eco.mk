@@ -203,4 +203,20 @@ eco-interrupt-check: $(ECO_SOURCES)/stamp
 	@echo "eco: the interrupt run fails on release 1.0's RTL and passes on the patched RTL"
 
 # Own checks of release 1.1
-eco-checks: eco-final-check eco-flat-timing eco-scan-shift eco-xcheck eco-interrupt-check
+eco-checks: eco-final-check eco-eqcheck eco-flat-timing eco-scan-shift eco-xcheck eco-interrupt-check
+
+# Equivalence of the changed top's routed netlist with the patched RTL
+# The tiles and SRAMs are compared at their pins, as black boxes.
+eco-eqcheck: $(ECO_BUILD)/equiv/passed
+
+$(ECO_BUILD)/equiv/passed: $(ECO_BUILD)/6_final.odb
+	@echo "eco: equivalence"
+	@rm -f $@
+	@export EQ_TOP=$(TOP_TOP) EQ_FILELIST=$(abspath $(ECO_BUILD)/files.f) EQ_NETLIST=$(abspath $(ECO_BUILD))/6_final.v \
+		EQ_STAGES=$(abspath $(ECO_BUILD))/synth/stages \
+		EQ_LIBS="$(LIB_SS) $(abspath $(TOP_TILE_LIB)) $(TOP_SRAM_LIB)" EQ_CLOCKS="core_clk fab_clk" \
+		EQ_SCAN_ENABLE=scan_en EQ_SCAN_OUT=scan_out; \
+		$(call run_equiv,$(abspath $(ECO_BUILD))/equiv)
+	@touch $@
+
+.PHONY: eco-eqcheck
