@@ -868,8 +868,10 @@ each saving its database in ``build/sca_top_eco``:
    of the new cone that computes the same function as a net of the
    layout is taken from the layout, and a gate is added only where none
    does. The register's data pin is moved to the new net, and the gates
-   that then drive nothing are removed. The match is only a search;
-   sign-off's equivalence and RTL checks prove the result.
+   that then drive nothing are removed. The match is only a search. The
+   result is proved by ``make eco-eqcheck`` (the routed netlist against
+   the patched RTL, with the tiles and SRAMs as black boxes) and by
+   sign-off's equivalence and RTL checks.
 #. ``flow/eco/patch.tcl`` makes these edits, puts each new cell at the
    mean of the pins that it joins, and legalizes it with every start cell
    locked. It refuses a start cell that moved. The fill is removed and

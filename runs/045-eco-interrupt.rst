@@ -25,7 +25,9 @@ IRQ_EN and the three sources after every edge around each write and
 event. It covers each source with IRQ_EN 0 and 1, the rise at the edge
 that sets the bit, the fall on W1C and on IRQ_EN cleared, two sources
 with one cleared, and three STARTs refused during a core reset. It adds
-lines only, so the eleven runs of release 1.0 are unchanged.
+lines only, so the eleven runs of release 1.0 are unchanged. The reference
+model computes the layers' results and has no interrupt, so it needs no
+patch.
 
 The run on release 1.0's RTL and on the patched RTL
 ---------------------------------------------------
@@ -145,10 +147,13 @@ Not proved or not judged
 ------------------------
 
 The cone match is a search by random simulation, not a proof. The
-result is proved by sign-off's ``equiv`` check against the patched
-RTL's netlist (6 of 6) and its ``rtl`` check against the patched RTL,
-which leaves 1 of 42,023 compare points to 20,000 random cycles, as in
-release 1.0. The two PE clock-gate mutants that survive release 1.0's
+result is proved by ``make eco-eqcheck`` (the routed netlist against
+the patched RTL, with the tiles and SRAMs as black boxes and scan_en
+held at 0), which found them equivalent in 10 s and, given release
+1.0's RTL instead, found ``irq`` different. Sign-off's ``equiv`` check
+compares it with the patched RTL's netlist (6 of 6), and its ``rtl``
+check with the patched RTL, which leaves 1 of 42,023 compare points to
+20,000 random cycles, as in release 1.0. The two PE clock-gate mutants that survive release 1.0's
 draw survive here too. The top's layout picture is release 1.0's, since
 the change is one cell. A CI dry run of this work (16 steps, with four
 jobs beside a sign-off run) passed in 1,114 s.

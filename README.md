@@ -14,39 +14,70 @@ times in the top (`sca_top`).
 
 The picture is the routed top of run 041, drawn without its supply wiring
 and signal wires, with the tiles and SRAMs outlined (`make pictures`).
-`doc/images/sca_tile.png` shows the routed tile of run 039.
+`doc/images/sca_tile.png` shows the routed tile of run 039. Release 1.1
+adds one cell to the top and removes one, so the picture stands for both
+releases.
 
 ## Status
 
-**Release 1.0.** Both levels are signed off with nothing open.
-`make signoff` on a clean clone of commit 6c56acb built both levels from
-the RTL to GDS and their hand-off views, ran every own check, and then
-`signoff run signoff/sca_tile.toml --release` and
-`signoff run signoff/sca_top.toml --release`, which both gave SIGNOFF
-PASS (28 and 30 checks, the record of `runs/signoff.csv` among them) in
-83 minutes (run 044, `runs/044-release-1.0.rst`). The pending list
-`signoff/pending` is empty. The own checks passed in the same run: the
-routed tile's and the routed top's targets (`make tile-final-check`,
-`make top-final-check`), flat timing of the top with its tiles in both
-modes at SS and FF (`make flat-timing`), the scan shift of every chain
-of the final netlists and the four-state check after reset. The layouts
-of run 044 equal those of runs 039 (tile) and 041 (top). The figures
-below come from commit 6c56acb and the runs named with them (`runs/`,
-`runs/signoff-*.txt`, `runs/gatesim-*.txt`); later commits change only
-`runs/`, `doc/design_review.rst` and this file.
+**Release 1.1.** Both levels are signed off with nothing open. Release
+1.1 is release 1.0 with one engineering change on its routed top: `irq`
+also rises on STATUS.SETTINGS_ERROR, so that a start refused for its
+settings interrupts the driver (see `doc/interface.rst`). `make signoff`
+on a clean clone of commit COMMIT built release 1.0 as before, made the
+change on its routed top, ran every own check of the tile and of the
+changed top, and then `signoff run signoff/sca_tile.toml --release` and
+`signoff run signoff/sca_top_eco.toml --release`, which both gave
+SIGNOFF PASS (run 046, `runs/046-release-1.1.rst`). The pending list
+`signoff/pending` is empty. Release 1.0's own configuration,
+`signoff/sca_top.toml`, still builds and runs (`make signoff-1.0`).
+The figures below come from commit COMMIT and the runs named with them
+(`runs/`, `runs/signoff-*.txt`, `runs/gatesim-*.txt`); later commits
+change only `runs/`, the documents and this file.
+
+### Release notes, 1.1
+
+- `irq` is high while IRQ_EN is 1 and DONE, ABORTED or SETTINGS_ERROR is
+  1. Release 1.0 left out SETTINGS_ERROR. Nothing else changes: no port,
+  offset, bit, reset value or timing of another register.
+- The change is an ECO (run 045). The RTL, testbench and scripts of
+  release 1.0 stay as they are. The RTL and testbench changes are
+  patches in `eco/`, which `make eco-sources` applies to a copy. The
+  layout change is a scripted set of stages in `flow/eco/` and
+  `flow/eco.mk` on `build/sca_top/6_final.odb`: synthesis of the patched
+  RTL, the changed register's cone mapped onto the layout, the new cell
+  placed with every start cell locked, the changed nets rerouted, then
+  fill, GDS and views.
+- On the routed top, 1 cell was added and 1 removed, 7 nets were
+  rerouted, and no start cell moved or changed size. Sign-off's `frozen`
+  check held the ports, pins, pin order, outline, placement, clock tree
+  and the supply layers M8, M9, V7 and V8 to release 1.0's, and the
+  ECO's own goals (`signoff/sca_top_eco.toml`, derived in the
+  specification) passed.
+- The testbench has a new run, `+test=interrupt`, which fails on release
+  1.0's RTL and passes on release 1.1's (`make eco-interrupt-check`, also
+  in CI). The changed top's routed netlist is proved equal to the
+  patched RTL (`make eco-eqcheck`), and sign-off proves it against the
+  patched RTL's netlist.
+- Timing, power, drop, clock insertion delay and port skew of the top
+  are those of release 1.0 (run 045 compares them).
+- `make handoff` gives release 1.1: the tile's views as before and the
+  changed top's, with the record of the change (`sca_top_eco.txt`).
+
+What stays open in release 1.1 is what release 1.0 left, below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0.9375 ns, 5% OCV, 28 ps uncertainty | tile +27.9 ps; top +88.5 ps; flat +23.1 ps (inside a tile), +138.6 ps into the tiles, +134.6 ps out of them | 044 |
-| Hold at FF (and SS, TT) | 8 ps uncertainty | tile +9.6 ps; top +13.4 ps; flat +9.3 ps | 044 |
+| Core clock, setup at SS | 0.9375 ns, 5% OCV, 28 ps uncertainty | tile +27.9 ps; top +88.5 ps; flat +23.1 ps (inside a tile), +138.6 ps into the tiles, +134.6 ps out of them | 046 |
+| Hold at FF (and SS, TT) | 8 ps uncertainty | tile +9.6 ps; top +13.4 ps; flat +9.3 ps | 046 |
 | Fabric clock | 2.5 ns, 75 ps uncertainty | met (top, func) | 041 |
-| Shift mode | 100 MHz, chains of at most 500 flops | met; tile 16 chains of 382 to 474 flops, top 154 chains, every chain of the final netlists flushed in simulation | 044 |
+| Shift mode | 100 MHz, chains of at most 500 flops | met; tile 16 chains of 382 to 474 flops, top 154 chains, every chain of the final netlists flushed in simulation | 046 |
 | Clock-pin slew at TT | at most 60 ps | tile 38.8 ps; top 37.8 ps | 039, 041 |
 | Clock insertion delay at SS | | `core_clk` 586.6 ps to the top's registers, 340.7 ps to the tile pins; `fab_clk` 217.4 ps | 041 |
 | Skew at the interface port registers, SS | at most the setup uncertainty | `core_clk` 9.7 ps, `fab_clk` 2.8 ps; tile registers 0 to 29 ps ahead of the top's across the tile pins (flat) | 041, 044 |
-| Static IR drop | 1.0% tile, 1.5% top | tile 0.37% VDD, 0.38% VSS; top 0.71% VDD, 0.77% VSS | 039, 041 |
+| Static IR drop | 1.0% tile, 1.5% top | tile 0.37% VDD, 0.38% VSS; top 0.71% VDD, 0.77% VSS | 039, 046 |
 | Tile cells | about 26,000 | 30,357 after synthesis, 34,762 routed (6 PEs) | 039 |
-| Top's own cells | about 14,000 | 39,912 after synthesis (sign-off limit 42,000) | 041 |
+| Top's own cells | about 14,000 | 39,912 after synthesis of release 1.0, 39,373 for the patched RTL of release 1.1 (sign-off limit 42,000); 65,191 routed | 041, 046 |
 | Tile utilization | 62% | 63.0% of the core rows, routed | 039 |
 | Tile outline | at most 8,700 um2 | 65.34 x 130.68 um, 8,538.6 um2 | 039 |
 | Top outline | at most 108,000 um2 | 190.73 x 557.82 um, 106,390 um2 | 041 |
@@ -58,18 +89,24 @@ below come from commit 6c56acb and the runs named with them (`runs/`,
 | Compare-and-advance | 1 cycle | 1 cycle | tile bench `+test=taps` |
 | Match to accumulator | at most 5 cycles | 4 cycles | tile bench `+test=workload` |
 | Tile drain | at most 13 cycles | 11 cycles | tile bench `+test=workload` |
-| Power at the workload | | tile 15.22 mW; top 196.85 mW with the tiles and SRAMs | 039, 041 |
+| Power at the workload | | tile 15.22 mW; top 196.85 mW with the tiles and SRAMs | 039, 046 |
+| Release 1.1 ECO size | at most 2 cells added, 2 removed, none moved or resized, 12 nets rerouted | 1 added, 1 removed, 0 moved, 0 resized, 7 nets rerouted | 045, 046 |
+| Release 1.1 frozen items | release 1.0's ports, pins, pin order, outline, placement, clock tree, M8, M9, V7 and V8 | unchanged, but for the one removed cell listed in the configuration | 045, 046 |
 
 The RTL was frozen at commit 5308e42 (see the specification) and changed
 after the freeze only with a record: the feeders (run 038) and the
-tile's register copies (run 039). The powers and drops count the SRAM at
+tile's register copies (run 039). Release 1.1 changes it only through
+`eco/rtl.patch`, applied to a copy. The powers and drops count the SRAM at
 the 3 mW that the specification gives, and paths through the SRAM rest
 on its typical-only timing view with a 10% derate, so those figures are
 estimates.
 
 ### Release notes, 1.0
 
-The release holds the RTL of both levels, the reference model and the
+Release 1.0 was signed off by run 044 (`runs/044-release-1.0.rst`):
+`make signoff` on a clean clone of commit 6c56acb gave SIGNOFF PASS at
+both levels (28 and 30 checks) with every own check passed, in 83
+minutes. The release holds the RTL of both levels, the reference model and the
 self-checking benches, the constraints of both modes, the flow that takes
 each level from the RTL to GDS, and the hand-off that `make handoff`
 gathers for each level: GDS, LEF, Liberty at SS, TT and FF, the routed
@@ -119,7 +156,7 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-check, sign-off of sources, benches, coverage and mutants at both levels, the four-state check after reset, the tile and top flows through placement, equivalence of the placed tile, the target checks, the scan shift simulation, and early sign-off of constraints at both levels |
+| `make ci` | The test command: model self-check, sign-off of sources, benches, coverage and mutants at both levels, sign-off of the release 1.1 sources and bench and its interrupt check, the four-state check after reset, the tile and top flows through placement, equivalence of the placed tile, the target checks, the scan shift simulation, and early sign-off of constraints at both levels |
 | `make tile-place`, `make top-place` | A level through synthesis, floorplan, power grid, scan and placement |
 | `make tile-route`, `make top-gds` | A level through clock tree, routing, fill and GDS |
 | `make xcheck`, `make scan-shift` | The four-state check after reset, and the scan shift simulation of every chain |
@@ -129,10 +166,13 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 | `make tile-final-check` | Holds the routed tile to its utilization, Vt, pin, layer and fanout targets |
 | `make top-clock-report`, `make top-final-check` | The routed top's clock insertion delay, skew and slew at SS, TT and FF, and its own targets (Vt, channels, ports, macros, port-register skew) |
 | `make flat-timing` | Times the routed top with each tile's own netlist and parasitics, both modes at SS and FF |
-| `make handoff` | Gathers GDS, LEF, Liberty, netlist, SPEF, SDC and the record of clones of both levels in `build/handoff/` |
+| `make eco-sources`, `make eco-route` | The patched copy of the RTL and testbench, and the release 1.1 change on the routed top, through fill, in `build/sca_top_eco/` |
+| `make eco-checks` | The changed top's targets, equivalence with the patched RTL, flat timing, scan shift, four-state check, and the interrupt run on both releases' RTL |
+| `make handoff` | Gathers GDS, LEF, Liberty, netlist, SPEF, SDC and the records of clones and of the change for release 1.1 in `build/handoff/` |
 | `make pictures` | The layout pictures in `doc/images` (needs ImageMagick's `magick`) |
-| `make signoff` | Both levels from the RTL to GDS and their hand-off views, every own check, and the sign-off of the tile and then the top with the release bars; fails at the end if any of them failed |
-| `signoff run signoff/sca_tile.toml` | The tile's sign-off (likewise `sca_top`) |
+| `make signoff` | Release 1.1: both levels from the RTL to GDS, the change on the top and the hand-off views, every own check, and the sign-off of the tile and then the changed top with the release bars; fails at the end if any of them failed |
+| `make signoff-1.0` | The same for release 1.0, with `signoff/sca_top.toml` |
+| `signoff run signoff/sca_tile.toml` | The tile's sign-off (likewise `sca_top` for release 1.0 and `sca_top_eco` for release 1.1, which needs `make eco-sources` first) |
 
 `build/` holds every result and is never committed. Every stage is redone
 when the content of its inputs changes. The tools that each step uses are
@@ -143,6 +183,8 @@ project's sign-off and is needed for `make ci`.
 
 | Folder | Content |
 |---|---|
+| `eco/` | The patches of release 1.1 to the RTL and the top testbench |
+| `designs/` | The design descriptions of the tile and of release 1.1's top for sign-off |
 | `rtl/` | SystemVerilog: `common/` (package, SRAM, clock gate and synchronizer wrappers), `tile/`, `top/` |
 | `tb/` | The self-checking testbenches of both levels and simulation models |
 | `model/` | The bit-exact reference model, its self-check and the vector generators |
