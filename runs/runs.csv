@@ -35,3 +35,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 044-release-1.0,2026-12-25,sca_tile,signoff,0.0279,0.0,0.0096,0,0,5204.9,34762,release 1.0: make signoff on a clean clone of 6c56acb with the release bars; SIGNOFF PASS; equal to run 039
 044-release-1.0,2026-12-25,sca_top,signoff,0.0885,0.0,0.0134,0,0,9584.6,65191,release 1.0: make signoff on a clean clone of 6c56acb with the release bars; SIGNOFF PASS with every own check; equal to run 041; 83 minutes
 045-eco-interrupt,2026-12-25,sca_top,signoff,0.0885,0.0,0.0134,0,0,9584.6,65191,release 1.1 ECO on the routed top of run 044: irq also on SETTINGS_ERROR; 1 cell added 1 removed 7 nets rerouted 0 moved; SIGNOFF PASS (--record); interrupt run fails on 1.0 RTL
+046-release-1.1,2026-12-25,sca_tile,signoff,0.0279,0.0,0.0096,0,0,5204.9,34762,release 1.1: make signoff on a clean clone of c9a15e8 with the release bars; tile of release 1.0; SIGNOFF PASS
+046-release-1.1,2026-12-25,sca_top,signoff,0.0885,0.0,0.0134,0,0,9584.6,65191,release 1.1: changed top (signoff/sca_top_eco.toml) SIGNOFF PASS 31 checks with frozen and ECO goals; every own check passed; 69 minutes

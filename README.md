@@ -24,14 +24,16 @@ releases.
 1.1 is release 1.0 with one engineering change on its routed top: `irq`
 also rises on STATUS.SETTINGS_ERROR, so that a start refused for its
 settings interrupts the driver (see `doc/interface.rst`). `make signoff`
-on a clean clone of commit COMMIT built release 1.0 as before, made the
+on a clean clone of commit c9a15e8 built release 1.0 as before, made the
 change on its routed top, ran every own check of the tile and of the
 changed top, and then `signoff run signoff/sca_tile.toml --release` and
 `signoff run signoff/sca_top_eco.toml --release`, which both gave
-SIGNOFF PASS (run 046, `runs/046-release-1.1.rst`). The pending list
+SIGNOFF PASS (28 and 31 checks, the record of `runs/signoff.csv`, the
+`frozen` check and the ECO's goals among them) in 69 minutes (run 046,
+`runs/046-release-1.1.rst`). The pending list
 `signoff/pending` is empty. Release 1.0's own configuration,
 `signoff/sca_top.toml`, still builds and runs (`make signoff-1.0`).
-The figures below come from commit COMMIT and the runs named with them
+The figures below come from commit c9a15e8 and the runs named with them
 (`runs/`, `runs/signoff-*.txt`, `runs/gatesim-*.txt`); later commits
 change only `runs/`, the documents and this file.
 
