@@ -66,7 +66,12 @@ change only `runs/`, the documents and this file.
 - `make handoff` gives release 1.1: the tile's views as before and the
   changed top's, with the record of the change (`sca_top_eco.txt`).
 
-What stays open in release 1.1 is what release 1.0 left, below.
+What stays open in release 1.1 is what release 1.0 left, below, and one
+item of the change itself. The ECO's two layout scripts and its make
+rules repeat about ten lines each of the top's stage scripts (reading
+the libraries and views) and of `flow/top.mk`. They were left so,
+because moving that code into a shared file would change release 1.0's
+scripts and make its stages run again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
