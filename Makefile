@@ -47,11 +47,11 @@ xcheck-%:
 
 .PHONY: xcheck
 
-# Hand-off views of release 1.1
-# The tile is release 1.0's and the top is the changed one. The constraints in
-# the package must stand alone, so one that reads another file stops the target.
+# Hand-off views
+# The constraints in the package must stand alone, so one that reads another
+# file stops the target.
 HANDOFF = build/handoff
-handoff: tile-route tile-views tile-sdc eco-gds eco-views
+handoff: tile-route tile-views tile-sdc top-gds top-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/sca_tile $(HANDOFF)/sca_top
 	cp $(TILE_BUILD)/6_final.gds $(HANDOFF)/sca_tile/sca_tile.gds
@@ -59,41 +59,28 @@ handoff: tile-route tile-views tile-sdc eco-gds eco-views
 	cp $(TILE_BUILD)/6_final.spef $(HANDOFF)/sca_tile/sca_tile.spef
 	cp $(TILE_BUILD)/clones.txt $(HANDOFF)/sca_tile/sca_tile_clones.txt
 	cp $(TILE_BUILD)/views/*.lef $(TILE_BUILD)/views/*.lib $(TILE_BUILD)/views/*.sdc $(HANDOFF)/sca_tile/
-	cp $(ECO_BUILD)/6_final.gds $(HANDOFF)/sca_top/sca_top.gds
-	cp $(ECO_BUILD)/6_final.v $(HANDOFF)/sca_top/sca_top.v
-	cp $(ECO_BUILD)/6_final.spef $(HANDOFF)/sca_top/sca_top.spef
-	cp $(ECO_BUILD)/patch.txt $(HANDOFF)/sca_top/sca_top_eco.txt
-	cp $(ECO_BUILD)/views/*.lef $(ECO_BUILD)/views/*.lib $(ECO_BUILD)/views/*.sdc $(HANDOFF)/sca_top/
+	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/sca_top/sca_top.gds
+	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/sca_top/sca_top.v
+	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/sca_top/sca_top.spef
+	cp $(TOP_VIEWS_DIR)/*.lef $(TOP_VIEWS_DIR)/*.lib $(TOP_VIEWS_DIR)/*.sdc $(HANDOFF)/sca_top/
 	! grep -H -E '^[[:space:]]*(source|read_[a-z]+|include)[[:space:]]' $(HANDOFF)/*/*.sdc
 	ls -l $(HANDOFF)/sca_tile $(HANDOFF)/sca_top
 
 .PHONY: handoff
 
-# Whole sign-off of release 1.1, from the RTL to GDS
-# Release 1.0 is built as before and the ECO then changes its routed top. Every
-# own check of the tile and of the changed top is made, and both sign-off runs,
-# and the target fails at the end if any of them failed. The tile is judged
-# first, because the top's run takes the tile's verdict. The runs hold the
-# release bars, so that nothing may stand open.
-OWN_CHECKS = tile-final-check eco-final-check eco-eqcheck xcheck-tile eco-xcheck eco-flat-timing \
-	"scan-shift-tile SCAN_STAGE=6_final" eco-scan-shift eco-interrupt-check
+# Whole sign-off, from the RTL to GDS
+# Every own check of both levels is made, and both sign-off runs, and the target
+# fails at the end if any of them failed. The tile is judged first, because the
+# top's run takes the tile's verdict. The runs hold the release bars, so that
+# nothing may stand open.
+OWN_CHECKS = tile-final-check top-final-check xcheck flat-timing "scan-shift SCAN_STAGE=6_final"
 SIGNOFF_FLAGS = --release
 signoff: handoff
 	@failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	signoff run signoff/sca_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sca_tile"; \
-	signoff run signoff/sca_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sca_top_eco"; \
+	signoff run signoff/sca_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sca_top"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every own check passed and both runs ended"
 
-# Whole sign-off of release 1.0, kept runnable
-OWN_CHECKS_1_0 = tile-final-check top-final-check xcheck flat-timing "scan-shift SCAN_STAGE=6_final"
-signoff-1.0: tile-route tile-views tile-sdc top-gds top-views
-	@failed=""; \
-	for check in $(OWN_CHECKS_1_0); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	signoff run signoff/sca_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sca_tile"; \
-	signoff run signoff/sca_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sca_top"; \
-	if [ -n "$$failed" ]; then echo "signoff-1.0: failed:$$failed"; exit 1; fi; \
-	echo "signoff-1.0: every own check passed and both runs ended"
-
-.PHONY: signoff signoff-1.0
+.PHONY: signoff

@@ -47,7 +47,8 @@
       "+test=stress +seed=1",
       "+test=stress +seed=2",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=interrupt"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,12 +1,15 @@
-# Release 1.1: functional ECO on the routed top of release 1.0
+# Functional ECO on the routed top
+# A change is made by putting its RTL and testbench patches in eco/ and naming
+# the registers whose next state it changes in ECO_REGISTERS. The stages then
+# run on the routed top of the present release.
 
 ECO_BUILD ?= build/sca_top_eco
 ECO_SOURCES = $(ECO_BUILD)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 
 # Patched sources
-# The RTL and the testbench of release 1.0 are copied as they stand and the
-# patches in eco/ are applied to the copy, so that rtl/ and tb/ stay frozen.
+# The RTL and the testbench are copied as they stand and the patches in eco/
+# are applied to the copy, so that rtl/ and tb/ stay frozen.
 eco-sources: $(ECO_SOURCES)/stamp
 
 $(ECO_BUILD)/sig/sources: FORCE
@@ -27,7 +30,7 @@ $(ECO_SOURCES)/stamp: $(ECO_BUILD)/sig/sources
 .PHONY: eco-sources
 
 # Synthesis of the patched RTL
-# The settings are release 1.0's, so that the changed register's cone is the only
+# The settings are the release's own, so that the changed register's cone is the only
 # difference that matters. The netlist is the reference for the cone copy and
 # for equivalence.
 ECO_RTL = $(patsubst %,$(ECO_SOURCES)/%,$(TOP_RTL))
@@ -54,9 +57,9 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/sig/synth | $(ECO_BUILD)/files.f $(TOP_TILE_L
 
 .PHONY: eco-synth
 
-# Stages on the routed top of release 1.0
+# Stages on the routed top
 ECO_START = $(TOP_BUILD)/6_final.odb
-ECO_REGISTERS = u_regs.irq
+ECO_REGISTERS ?=
 ECO_FLOW_ENV = export RESULTS=$(ECO_BUILD) TOP=$(TOP_TOP) SDC=$(TOP_SDC) SCA_MODE=func;
 
 define eco_signature
@@ -78,6 +81,7 @@ eco-patch: $(ECO_BUILD)/patch.tcl
 
 $(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/synth.v $(ECO_BUILD)/sig/patch | $(ECO_START)
 	@echo "eco: cone patch"
+	@test -n "$(ECO_REGISTERS)" || { echo "eco: no changed register is named in ECO_REGISTERS"; exit 1; }
 	@python3 flow/eco/cone_patch.py --reference $(ECO_BUILD)/synth.v --netlist $(TOP_BUILD)/6_final.v \
 		--lib "$(LIB_SS) $(abspath $(TOP_TILE_LIB)) $(TOP_SRAM_LIB)" $(addprefix --register ,$(ECO_REGISTERS)) \
 		--tcl $@.tmp --report $(ECO_BUILD)/patch.txt
@@ -103,7 +107,7 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_2_route.odb $(TOP_BUILD)/sig/finish
 	@cp $(TOP_BUILD)/scan_chains.txt $(TOP_BUILD)/3_place.settings $(ECO_BUILD)/
 	@$(ECO_FLOW_ENV) $(call run_pnr,flow/top/finish.tcl,$(ECO_BUILD)/6_final.log)
 
-# GDS of the changed top, on the macros' library of release 1.0
+# GDS of the changed top, on the macros' library of the release
 eco-gds: $(ECO_BUILD)/6_final.gds
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb $(TOP_BUILD)/macros.gds
@@ -134,7 +138,7 @@ $(ECO_VIEWS_DIR)/$(TOP_TOP)_%.sdc: $(ECO_VIEW_INPUTS)
 	@mkdir -p $(@D)
 	@$(ECO_FLOW_ENV) export VIEW=sdc SCA_MODE=$*; $(call run_pnr,flow/top/views.tcl,$(ECO_VIEWS_DIR)/sdc_$*.log)
 
-.PHONY: eco-flat-timing eco-clock-report eco-final-check eco-scan-shift eco-xcheck eco-interrupt-check eco-checks
+.PHONY: eco-flat-timing eco-clock-report eco-final-check eco-scan-shift eco-xcheck eco-checks
 
 # Flat timing of the changed top with its tiles, one session for each mode and corner
 ECO_FLAT_DIR = $(ECO_BUILD)/flat
@@ -188,22 +192,8 @@ eco-xcheck: $(ECO_SOURCES)/stamp
 	$(call run_sim,$(XCHECK_BUILD)/eco.f,sca_top_xcheck,$(XCHECK_BUILD)/eco.log)
 	grep -q 'XCHECK PASS sca_top' $(XCHECK_BUILD)/eco.log
 
-# Interrupt run on both releases' RTL
-# The patched testbench's interrupt run must fail on release 1.0's RTL and pass
-# on the patched RTL, which shows that the run sees the change.
-eco-interrupt-check: $(ECO_SOURCES)/stamp
-	mkdir -p $(ECO_BUILD)/interrupt
-	sed -E 's#^$(ECO_SOURCES)/rtl/#rtl/#' $(ECO_SOURCES)/sca_top.f > $(ECO_BUILD)/interrupt/release_1_0.f
-	-$(call run_sim,$(ECO_BUILD)/interrupt/release_1_0.f,sca_top_tb +test=interrupt,$(ECO_BUILD)/interrupt/release_1_0.log)
-	grep -q 'BENCH FAIL' $(ECO_BUILD)/interrupt/release_1_0.log
-	! grep -q 'BENCH PASS' $(ECO_BUILD)/interrupt/release_1_0.log
-	$(call run_sim,$(ECO_SOURCES)/sca_top.f,sca_top_tb +test=interrupt,$(ECO_BUILD)/interrupt/release_1_1.log)
-	grep -q 'BENCH PASS' $(ECO_BUILD)/interrupt/release_1_1.log
-	! grep -q 'BENCH FAIL' $(ECO_BUILD)/interrupt/release_1_1.log
-	@echo "eco: the interrupt run fails on release 1.0's RTL and passes on the patched RTL"
-
-# Own checks of release 1.1
-eco-checks: eco-final-check eco-eqcheck eco-flat-timing eco-scan-shift eco-xcheck eco-interrupt-check
+# Own checks of the changed top
+eco-checks: eco-final-check eco-eqcheck eco-flat-timing eco-scan-shift eco-xcheck
 
 # Equivalence of the changed top's routed netlist with the patched RTL
 # The tiles and SRAMs are compared at their pins, as black boxes.

@@ -34,11 +34,6 @@ step model python3 model/test_model.py
 step tile-function signoff run signoff/sca_tile.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff-ci/sca_tile
 step top-function signoff run signoff/sca_top.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff-ci/sca_top
 
-# Judge the patched sources and bench of release 1.1
-step eco-sources make eco-sources
-step eco-function signoff run signoff/sca_top_eco.toml -j "$jobs" --only lock,design,bench --out build/signoff-ci/sca_top_eco
-step eco-interrupt make eco-interrupt-check
-
 # Look for unknown control outputs after reset
 step xcheck make xcheck
 
