@@ -34,6 +34,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_cells
 
+# Clock gates inferred from register enables
+# Registers named in SYNTH_CLOCK_GATE_EXCEPT keep their hold muxes. The gate's
+# test enable is tied low here and joined to scan_en when scan is inserted.
+set clock_gate [setting SYNTH_CLOCK_GATE none]
+if {$clock_gate ne "none"} {
+    set_clock_gating -cells $clock_gate -min_bits [setting SYNTH_CLOCK_GATE_MIN_BITS] \
+        -max_bits [setting SYNTH_CLOCK_GATE_MAX_BITS] -except [setting SYNTH_CLOCK_GATE_EXCEPT]
+}
+
 # Sources
 set sources {}
 set list [open [setting SYNTH_FILELIST]]
