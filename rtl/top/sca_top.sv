@@ -278,22 +278,49 @@ module sca_top
         end else begin
           level_write_valid[0] <= load_valid;
         end
-        level_write_data[0] <= load_data;
-        level_write_dest[0] <= load_dest;
-        level_write_address[0] <= load_address;
+      end
+
+      always_ff @(posedge core_clk) begin
+        if (load_valid) begin
+          level_write_data[0] <= load_data;
+          level_write_dest[0] <= load_dest;
+          level_write_address[0] <= load_address;
+        end
       end
     end else begin : g_pass
+      logic settings_load;
+
       always_ff @(posedge core_clk) begin
         level_rst[p] <= level_rst[p-1];
         level_cfg_start[p] <= level_cfg_start[p-1];
         level_accumulate[p] <= level_accumulate[p-1];
-        level_relu[p] <= level_relu[p-1];
-        level_scale[p] <= level_scale[p-1];
         level_feed_start[p] <= level_feed_start[p-1];
-        level_taps[p] <= level_taps[p-1];
-        level_write_dest[p] <= level_write_dest[p-1];
-        level_write_address[p] <= level_write_address[p-1];
-        level_write_data[p] <= level_write_data[p-1];
+      end
+
+      // The copy at level 0 is followed by cfg_start, which passes north one
+      // level behind the settings, so each level loads them in the cycle that
+      // they first reach it and holds them until the next start.
+      if (p == 1) begin : g_first
+        assign settings_load = cfg_start;
+      end else begin : g_later
+        assign settings_load = level_cfg_start[p-2];
+      end
+
+      always_ff @(posedge core_clk) begin
+        if (settings_load) begin
+          level_relu[p] <= level_relu[p-1];
+          level_scale[p] <= level_scale[p-1];
+          level_taps[p] <= level_taps[p-1];
+        end
+      end
+
+      // load words, taken with their valid beat
+      always_ff @(posedge core_clk) begin
+        if (level_write_valid[p-1]) begin
+          level_write_dest[p] <= level_write_dest[p-1];
+          level_write_address[p] <= level_write_address[p-1];
+          level_write_data[p] <= level_write_data[p-1];
+        end
       end
 
       always_ff @(posedge core_clk) begin
@@ -308,7 +335,9 @@ module sca_top
       for (genvar k = 0; k < P; k++) begin : g_wstart
         if (k % LEVELS >= p) begin : g_keep
           always_ff @(posedge core_clk) begin
-            level_wstart[p][k] <= level_wstart[p-1][k];
+            if (settings_load) begin
+              level_wstart[p][k] <= level_wstart[p-1][k];
+            end
           end
         end else begin : g_none
           assign level_wstart[p][k] = '0;
@@ -318,7 +347,9 @@ module sca_top
       for (genvar t = 0; t < TILES; t++) begin : g_astart
         if (t / 2 >= p) begin : g_keep
           always_ff @(posedge core_clk) begin
-            level_astart[p][t] <= level_astart[p-1][t];
+            if (settings_load) begin
+              level_astart[p][t] <= level_astart[p-1][t];
+            end
           end
         end else begin : g_none
           assign level_astart[p][t] = '0;
@@ -446,7 +477,7 @@ module sca_top
       sca_slice #(
         .WIDTH   (LINK_W),
         .CONTROL (2),
-        .HOLD    (1'b0)
+        .HOLD    (1'b1)
       ) u_activation_slice (
         .clk (core_clk),
         .rst (level_rst[p]),
@@ -482,7 +513,7 @@ module sca_top
       sca_slice #(
         .WIDTH   (LINK_W),
         .CONTROL (2),
-        .HOLD    (1'b0)
+        .HOLD    (1'b1)
       ) u_slice (
         .clk (core_clk),
         .rst (level_rst[p]),
@@ -542,7 +573,7 @@ module sca_top
         sca_slice #(
           .WIDTH   (RESULT_W),
           .CONTROL (3),
-          .HOLD    (p == 0)
+          .HOLD    (1'b1)
         ) u_slice (
           .clk (core_clk),
           .rst (level_rst[p]),
