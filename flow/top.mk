@@ -17,6 +17,21 @@ export TOP_TILE_LIB = $(TOP_TILE_VIEWS)/sca_tile_SS.lib
 export TOP_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export TOP_SRAM_LIB = $(ASAP7_LIB)/fakeram_256x128.lib
 
+# Clock gates inferred in synthesis
+# The registers on the interface's port paths keep their hold muxes, so that
+# the clock arrival that the port budgets count from stays as it was.
+TOP_CLOCK_GATE = ICGx5_ASAP7_75t_R
+TOP_CLOCK_GATE_MIN_BITS = 4
+TOP_CLOCK_GATE_MAX_BITS = 16
+TOP_UNGATED_REGISTERS = u_regs.ahb_hrdata u_regs.ahb_hreadyout u_regs.ahb_hresp u_regs.response u_regs.irq u_regs.irq_en \
+	u_regs.scale u_regs.astart u_regs.wstart u_regs.taps u_regs.relu u_regs.accumulate u_regs.data_index u_regs.data_valid \
+	u_regs.data_write u_regs.write_ignored u_regs.settings_error u_regs.overflow u_regs.format_error u_regs.done \
+	u_regs.aborted u_regs.start_pending u_regs.busy \
+	u_loader.write_data u_loader.words u_loader.dest u_loader.write_dest u_loader.first u_loader.write_valid \
+	u_loader.load_error u_collector.m_axis_tdata u_collector.m_axis_tvalid u_collector.m_axis_tlast \
+	u_collector.present u_collector.next_beat u_collector.last_accepted \
+	u_ctrl.clear_count u_ctrl.load_open u_ctrl.clearing u_ctrl.clear_wait
+
 # Floorplan
 export TOP_SPINE_WIDTH = 50
 export TOP_SPINE_GAP = 5
@@ -46,12 +61,23 @@ export TOP_FIRST_CHAIN = 128
 export TOP_SCAN_MAX_LENGTH = 500
 export TOP_SYNC_PATTERN = *.meta*
 
+# Spare cells, derived in the specification
+export TOP_SPARE_PITCH = 40
+export TOP_SPARE_TIE = TIELOx1_ASAP7_75t_R
+export TOP_SPARE_TIE_PINS = 8
+export TOP_SPARE_FLOP = SDFHx1_ASAP7_75t_R
+export TOP_SPARE_GATES = INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x2_ASAP7_75t_R NOR2x2_ASAP7_75t_R \
+	AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R AO22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R
+
 # Placement
 # Repair keeps off the weakest drives, as synthesis does.
 export TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7*
 export TOP_MIN_ROUTING_LAYER = M2
 export TOP_MAX_ROUTING_LAYER = M7
 export TOP_PLACE_DENSITY = 0.60
+export TOP_PLACE_KEEP_RESIZE ?= 0
+export TOP_LONG_NET = 60
+export TOP_LONG_NET_FLOP = SDFHx4
 export TOP_WNS_TARGET = -47
 
 # Clock tree
@@ -68,6 +94,7 @@ export TOP_CTS_MAX_SKEW = 25
 # Hold keeps 15 ps. With 5 ps a scan input met hold at FF by 0.2 ps at sign-off.
 export TOP_SETUP_MARGIN = 0
 export TOP_HOLD_MARGIN = 15
+export TOP_SHIFT_HOLD_MARGIN ?= 10
 export TOP_SLEW_MARGIN = 10
 
 # Routing and finishing
@@ -88,7 +115,8 @@ TOP_SETTINGS_TEXT = $(TOOL_VERSIONS) $(TOP_SPINE_WIDTH) $(TOP_SPINE_GAP) $(TOP_L
 	$(TOP_MACRO_HALO) $(TOP_PIN_LAYER) $(TOP_TAP_CELL) $(TOP_TAP_DISTANCE) $(TOP_BUMP_PITCH) $(TOP_BUMP_OFFSET) \
 	$(TOP_M5_STRAP_WIDTH) $(TOP_M5_STRAP_SPACING) $(TOP_M5_STRAP_PITCH) $(TOP_M5_STRAP_OFFSET) \
 	$(TOP_CORE_CHAINS) $(TOP_FAB_CHAINS) $(TOP_SCAN_MAX_LENGTH) $(TOP_SYNC_PATTERN) \
-	$(TOP_DONT_USE) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_PLACE_DENSITY)
+	$(TOP_DONT_USE) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_PLACE_DENSITY) $(TOP_PLACE_KEEP_RESIZE) $(TOP_LONG_NET) $(TOP_LONG_NET_FLOP) $(TOP_PNR_REPAIR_SETTINGS) \
+	$(TOP_SPARE_PITCH) $(TOP_SPARE_TIE) $(TOP_SPARE_TIE_PINS) $(TOP_SPARE_FLOP) $(TOP_SPARE_GATES)
 
 define top_signature
 $(TOP_BUILD)/sig/$(1): FORCE
@@ -102,20 +130,22 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOP_TILE_LIB) tools/synth.tcl \
 	$(if $(filter $(TOP_BUILD)/files.f,$(TOP_FILELIST)),,$(TOP_FILELIST) $(shell cat $(TOP_FILELIST) 2>/dev/null))
 TOP_FLOORPLAN_INPUTS = $(TOP_SDC) $(TOP_VIEW_FILES) flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/scan.tcl \
 	flow/common/read_design.tcl flow/common/scan_swap.tcl
-TOP_PLACE_INPUTS = $(TOP_SDC) flow/top/place.tcl flow/top/report.tcl flow/common/read_design.tcl \
+TOP_PLACE_INPUTS = $(TOP_SDC) flow/top/place.tcl flow/top/spares.tcl flow/top/report.tcl flow/common/read_design.tcl \
 	flow/common/scan_stitch.tcl
-$(eval $(call top_signature,synth,$(TOP_SYNTH_INPUTS),$(TOOL_VERSIONS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
+TOP_SYNTH_TEXT = $(TOOL_VERSIONS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(TOP_CLOCK_GATE) \
+	$(TOP_CLOCK_GATE_MIN_BITS) $(TOP_CLOCK_GATE_MAX_BITS) $(TOP_UNGATED_REGISTERS)
+$(eval $(call top_signature,synth,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_TEXT)))
 $(eval $(call top_signature,floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_SETTINGS_TEXT)))
 $(eval $(call top_signature,place,$(TOP_PLACE_INPUTS),$(TOP_SETTINGS_TEXT)))
 
-TOP_CTS_INPUTS = $(TOP_SDC) $(TOP_TILE_FAST_LIB) flow/top/cts.tcl flow/common/read_design.tcl \
+TOP_CTS_INPUTS = $(TOP_SDC) $(TOP_TILE_FAST_LIB) flow/top/cts.tcl flow/top/hold.tcl flow/top/spares.tcl flow/common/read_design.tcl \
 	flow/common/corners.tcl flow/common/scan_stitch.tcl
 TOP_CTS_TEXT = $(TOOL_VERSIONS) $(TOP_PNR_CTS_ARGS) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_CTS_BUFFERS) \
-	$(TOP_CTS_ROOT_BUFFER) $(TOP_CLOCK_TRUNK_BUFFER) $(TOP_SRAM_CLOCK_BUFFER) $(TOP_PORT_BUFFER) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_DONT_USE) \
-	$(TOP_PNR_PORT_SETTINGS)
-TOP_ROUTE_INPUTS = $(TOP_SDC) $(TOP_TILE_LEF) flow/top/route.tcl flow/common/read_design.tcl flow/common/corners.tcl
+	$(TOP_CTS_ROOT_BUFFER) $(TOP_CLOCK_TRUNK_BUFFER) $(TOP_SRAM_CLOCK_BUFFER) $(TOP_PORT_BUFFER) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_DONT_USE) \
+	$(TOP_PNR_PORT_SETTINGS) $(TOP_PNR_REPAIR_SETTINGS)
+TOP_ROUTE_INPUTS = $(TOP_SDC) $(TOP_TILE_LEF) flow/top/route.tcl flow/top/hold.tcl flow/common/read_design.tcl flow/common/corners.tcl
 TOP_ROUTE_TEXT = $(TOOL_VERSIONS) $(TOP_SLEW_MARGIN) $(TOP_PNR_REPAIR_SETTINGS) $(TOP_PNR_PORT_SETTINGS) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_PIN_LAYER) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTING_ADJUSTMENT) \
-	$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER)
+	$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER)
 TOP_FINISH_INPUTS = $(TOP_SDC) flow/top/finish.tcl flow/common/read_design.tcl flow/common/corners.tcl
 TOP_GDS_INPUTS = flow/common/gds_merge.py $(KLAYOUT_TECH) $(TOP_SRAM_LEF) $(TOP_TILE_GDS)
 $(eval $(call top_signature,cts,$(TOP_CTS_INPUTS),$(TOP_CTS_TEXT)))
@@ -145,7 +175,9 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/sig/synth $(TOP_FILELIST) | $(TOP_TILE_LIB) $
 		SYNTH_SDC=$(abspath $(TOP_SDC)) SYNTH_SDC_DIR=/opt/signoff SCA_MODE=func \
 		SYNTH_LIBS="$(LIB_SS) $(abspath $(TOP_TILE_LIB)) $(TOP_SRAM_LIB)" \
 		SYNTH_LEFS="$(TECH_LEF) $(SC_LEFS) $(abspath $(TOP_TILE_LEF)) $(TOP_SRAM_LEF)" \
-		SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+		SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(TOP_CLOCK_GATE) \
+		SYNTH_CLOCK_GATE_MIN_BITS=$(TOP_CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_MAX_BITS=$(TOP_CLOCK_GATE_MAX_BITS) \
+		SYNTH_CLOCK_GATE_EXCEPT="$(TOP_UNGATED_REGISTERS)" \
 		SYNTH_OUT=$(abspath $@).tmp SYNTH_REPORTS=$(abspath $(TOP_BUILD))/synth; \
 		$(call run_synth,$(TOP_BUILD)/synth/synth.log)
 	@mv $@.tmp $@
@@ -306,9 +338,42 @@ $(TOP_CLOCK_DIR)/%.txt: $(TOP_CLOCK_INPUTS) | $(TOP_BUILD)/6_final.odb $(TILE_BU
 		grep -E '^(clock:|Error)' $(TOP_CLOCK_DIR)/$*.log; \
 		grep -q '^clock: $* done' $(TOP_CLOCK_DIR)/$*.log || { rm -f $@; exit 1; }
 
-top-final-check: $(TOP_BUILD)/6_final.odb $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP_CLOCK_DIR)/$(corner).txt)
+top-final-check: $(TOP_BUILD)/6_final.odb $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP_CLOCK_DIR)/$(corner).txt) \
+	$(RELEASE_1_1_DEF)
 	@echo "top: target check, routed"
 	@python3 flow/check_top_targets.py --stage final --def $(TOP_BUILD)/6_final.def --netlist $(TOP_BUILD)/6_final.v \
-		--clocks $(TOP_CLOCK_DIR) --settings $(TOP_BUILD)/3_place.settings --lef $(TOP_TILE_LEF) --lef $(TOP_SRAM_LEF)
+		--clocks $(TOP_CLOCK_DIR) --settings $(TOP_BUILD)/3_place.settings --lef $(TOP_TILE_LEF) --lef $(TOP_SRAM_LEF) \
+		--reference $(RELEASE_1_1_DEF)
 
-.PHONY: top-clock-report top-final-check
+# Spare cells of the routed top
+# The reach is the distance that the specification derives for a fix on the spares.
+TOP_SPARE_REACH = 50
+top-spare-check: $(TOP_BUILD)/6_final.odb
+	@echo "top: spare cells"
+	@python3 flow/check_spares.py --def $(TOP_BUILD)/6_final.def --netlist $(TOP_BUILD)/6_final.v \
+		--chains $(TOP_BUILD)/scan_chains.txt --pitch $(TOP_SPARE_PITCH) --reach $(TOP_SPARE_REACH) \
+		--south-band $(TOP_SOUTH_BAND) --gates "$(TOP_SPARE_GATES)" --tie $(TOP_SPARE_TIE) --flop $(TOP_SPARE_FLOP) \
+		--tie-pins $(TOP_SPARE_TIE_PINS) $(foreach lef,$(SC_LEFS),--lef $(lef))
+
+.PHONY: top-clock-report top-final-check top-spare-check
+
+# Release 1.1's floorplan for the frozen check
+# The integrator holds release 1.1's ports, pins, pin order and outline. Its
+# commit is built in a worktree of its own as far as the top's floorplan, and
+# sign-off compares the routed top with that floorplan's DEF.
+RELEASE_1_1_COMMIT = c9a15e8
+RELEASE_1_1_TREE = build/release-1.1
+RELEASE_1_1_DEF = $(RELEASE_1_1_TREE)/build/sca_top/2_1_floorplan.def
+
+release-1.1-floorplan: $(RELEASE_1_1_DEF)
+
+$(RELEASE_1_1_DEF):
+	@echo "release 1.1: floorplan from $(RELEASE_1_1_COMMIT)"
+	@test -d $(RELEASE_1_1_TREE) || git worktree add --detach $(RELEASE_1_1_TREE) $(RELEASE_1_1_COMMIT)
+	@test "$$(git -C $(RELEASE_1_1_TREE) rev-parse --short=7 HEAD)" = $(RELEASE_1_1_COMMIT)
+	@$(MAKE) -C $(RELEASE_1_1_TREE) --no-print-directory build/sca_top/2_1_floorplan.odb THREADS=$(THREADS)
+	@export STAGE_DB=$(RELEASE_1_1_TREE)/build/sca_top/2_1_floorplan.odb STAGE_DEF=$@.tmp; \
+		$(call run_pnr,flow/common/write_def.tcl,$(RELEASE_1_1_TREE)/write_def.log)
+	@mv $@.tmp $@
+
+.PHONY: release-1.1-floorplan

@@ -57,13 +57,53 @@ proc scan_snake {flops strip} {
     return [lmap item $ordered {lindex $item 2}]
 }
 
+# Order flops in a band as a snake, with each clock gate's flops together
+# A gate's flops are clocked later than the free ones by the gate's delay, so a
+# chain that enters and leaves a gate's group at every flop would need a hold
+# buffer at each entry. Each group is taken as one point at its centre, and its
+# flops follow one another in their own snake.
+proc scan_snake_by_gate {flops strip} {
+    set members {}
+    foreach inst $flops {
+        set key [$inst getName]
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL"} {
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal] && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+                    set key [$net getName]
+                }
+            }
+        }
+        dict lappend members $key $inst
+    }
+    set keyed {}
+    dict for {key group} $members {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $group {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set row [expr {int($sum_y / [llength $group] / $strip)}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $key]
+    }
+    set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    set order {}
+    foreach item $keyed {
+        lappend order {*}[scan_snake [dict get $members [lindex $item 2]] $strip]
+    }
+    return $order
+}
+
 # Stitch the flops of one clock into chains first .. first+count-1
 # The flops are cut into count bands of equal size along y, south to north, and
 # each band is ordered as a snake. A chain never ends on a synchronizer's first
 # stage, because that stage must feed the second stage alone; such a flop trades
 # places with the nearest earlier one. Every SDFH has QN only, so each flop
 # inverts the shifted data.
-proc stitch_scan_chains {clock first count max_length sync_pattern out_file} {
+proc stitch_scan_chains {clock first count max_length sync_pattern out_file {by_gate 0}} {
     set block [ord::get_db_block]
     set unit [$block getDbUnitsPerMicron]
     set enable [[$block findBTerm scan_en] getNet]
@@ -99,7 +139,11 @@ proc stitch_scan_chains {clock first count max_length sync_pattern out_file} {
         set length [expr {$total / $count + ($index < $total % $count ? 1 : 0)}]
         set band [lmap item [lrange $keyed $start [expr {$start + $length - 1}]] {lindex $item 2}]
         incr start $length
-        set order [scan_snake $band [expr {2 * 0.27 * $unit}]]
+        if {$by_gate} {
+            set order [scan_snake_by_gate $band [expr {2 * 0.27 * $unit}]]
+        } else {
+            set order [scan_snake $band [expr {2 * 0.27 * $unit}]]
+        }
 
         # Keep synchronizer first stages off the chain's end
         set last [expr {[llength $order] - 1}]

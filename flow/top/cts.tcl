@@ -2,6 +2,7 @@
 
 source flow/common/read_design.tcl
 source flow/common/corners.tcl
+source flow/top/hold.tcl
 source flow/common/scan_stitch.tcl
 read_corner_libraries
 read_liberty -corner ss $::env(TOP_TILE_LIB)
@@ -16,6 +17,12 @@ source $::env(RC_TCL)
 set_dont_use $::env(TOP_DONT_USE)
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
+
+# Free the spare flops while the clock moves
+# Their clock pins move to the taps and the tree builder stops at a dont_touch
+# flop, so they are held again once the tree stands.
+source flow/top/spares.tcl
+hold_spare_flops 0
 set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
     -clock $::env(TOP_MIN_CLOCK_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
 
@@ -207,6 +214,7 @@ global_connect
 # so that the tiles' registers and the top's are clocked together.
 clock_tree_synthesis -buf_list $::env(TOP_CTS_BUFFERS) -root_buf $::env(TOP_CTS_ROOT_BUFFER) \
     -clk_nets [lmap net $tap_nets {$net getName}] {*}$::env(TOP_PNR_CTS_ARGS)
+hold_spare_flops 1
 flow_note "leaf trees built"
 
 # Find the leaf nets of the register tree
@@ -291,10 +299,11 @@ close $file
 
 # Repair slew and load, then setup and hold
 # The tool layer may add settings of its own that keep the port buffers.
+eval $::env(TOP_PNR_REPAIR_SETTINGS)
 eval $::env(TOP_PNR_PORT_SETTINGS)
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN) {*}$::env(TOP_PNR_REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_hold_both_modes $::env(TOP_HOLD_MARGIN) $::env(TOP_SHIFT_HOLD_MARGIN)
 flow_note "timing repaired"
 
 # Legalize the new cells

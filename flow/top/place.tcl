@@ -146,7 +146,7 @@ foreach inst [$block getInsts] {
 flow_note "cells by level band: $counts"
 
 # Place for timing
-global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
+global_placement -timing_driven -keep_resize_below_overflow $::env(TOP_PLACE_KEEP_RESIZE) -density $::env(TOP_PLACE_DENSITY)
 flow_note "timing-driven global placement done"
 
 # Drop the level bands
@@ -158,6 +158,10 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# Add the spare flops before the stitch, which puts them on chains
+source flow/top/spares.tcl
+flow_note "[add_spare_flops] spare flops added"
 
 # Stitch the chains by location
 # The cells are not placed again after stitching, because a second global
@@ -190,9 +194,11 @@ proc chain_length {clock count} {
 }
 set core_chains $::env(TOP_CORE_CHAINS)
 set fab_chains $::env(TOP_FAB_CHAINS)
-stitch_scan_chains core_clk $first $core_chains [chain_length core_clk $core_chains] $pattern $chains
-stitch_scan_chains fab_clk [expr {$first + $core_chains}] $fab_chains [chain_length fab_clk $fab_chains] $pattern $chains
+stitch_scan_chains core_clk $first $core_chains [chain_length core_clk $core_chains] $pattern $chains 1
+stitch_scan_chains fab_clk [expr {$first + $core_chains}] $fab_chains [chain_length fab_clk $fab_chains] $pattern $chains 1
 flow_note "[sweep_dead_drivers] cells left driving nothing removed"
+hold_spare_flops 1
+flow_note "[add_spare_gates] spare gates added"
 
 # Gate every scan output with scan_en
 # In func mode the chains' last flops are ordinary registers up to 550 um from
@@ -225,10 +231,48 @@ flow_note "$gated scan outputs gated by scan_en"
 global_connect
 check_supplies
 
+# Give the registers on long nets the strongest scan flop
+# The spine's slices, settings and results drive a hop of a level (136 um) or
+# more. A weak flop there needs a string of repeaters for slew, where the
+# strongest twin costs less area than one buffer.
+set block [ord::get_db_block]
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set strong 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^SDFHx\d_(ASAP7_75t_\w+)$} $master -> suffix] || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+        lassign [$term getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $unit}]
+    set twin [[ord::get_db] findMaster $::env(TOP_LONG_NET_FLOP)_$suffix]
+    if {$span > $::env(TOP_LONG_NET) && $twin ne "NULL" && $twin ne [$inst getMaster]} {
+        $inst swapMaster $twin
+        incr strong
+    }
+}
+flow_note "$strong registers on nets over $::env(TOP_LONG_NET) um take $::env(TOP_LONG_NET_FLOP)"
+
 # Repair slew, load and fanout
 # This also builds the buffer tree of scan_en, which reaches every scan flop.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+eval $::env(TOP_PNR_REPAIR_SETTINGS)
 repair_design
 flow_note "repair_design done"
 
