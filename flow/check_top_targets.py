@@ -37,6 +37,12 @@ EDGE_FLIPS = {"N": {}, "FN": {"W": "E", "E": "W"}, "FS": {"N": "S", "S": "N"},
 # engine must delay its own clock by the block's insertion delay to use the
 # budgets, which is held to one period.
 CORNERS = ["SS", "TT", "FF"]
+
+# Mean clock arrival at SS that the integration notes give (run 041), from
+# which the port budgets count, and how far a later layout may move it
+ARRIVAL_PS = {"core_clk": {"top registers": 586.6, "interfaces": 587.7},
+              "fab_clk": {"top registers": 217.4, "interfaces": 217.4}}
+ARRIVAL_TOLERANCE_PS = 10.0
 CLOCK_PERIOD_PS = {"core_clk": 937.5, "fab_clk": 2500.0}
 PORT_SKEW_LIMIT_PS = {"core_clk": 28.0, "fab_clk": 75.0}
 
@@ -245,6 +251,7 @@ def main():
     parser.add_argument("--stage", choices=["placed", "final"], default="placed")
     parser.add_argument("--netlist", help="routed netlist, for the final stage")
     parser.add_argument("--clocks", help="folder of the clock report, for the final stage")
+    parser.add_argument("--reference", help="DEF whose macro places and orientations must be kept")
     args = parser.parse_args()
     if args.stage == "placed" and not args.chains:
         parser.error("the placed stage needs --chains")
@@ -286,6 +293,17 @@ def main():
         elif component["master"] == SRAM:
             srams[name] = component
     check.expect(sorted(tiles) == list(range(8)), f"tiles {sorted(tiles)}, 0 to 7 expected")
+
+    # Macro places of the reference
+    if args.reference:
+        print(f"check_top_targets: reading {args.reference}", flush=True)
+        reference = read_def(args.reference, with_nets=False)[2]
+        kept = {name: (item["x"], item["y"], item["orient"]) for name, item in reference.items()
+                if item["master"] in (TILE, SRAM)}
+        moved = sorted(name for name, place in kept.items() if name not in components
+                       or (components[name]["x"], components[name]["y"], components[name]["orient"]) != place)
+        check.expect(len(kept) == 16 and not moved,
+                     f"{len(kept)} tiles and SRAMs where {args.reference} has them {moved[:3]}")
     check.expect(len(srams) == 8, f"{len(srams)} SRAMs, 8 expected")
     for master in (TILE, SRAM):
         if master not in macros or macros[master]["size"] is None:
@@ -449,6 +467,26 @@ def final_checks(check, args):
                              f"at most {period:.1f}")
             except ValueError as error:
                 check.expect(False, f"{corner} {clock}: {error} in {path}")
+
+        # Ungated interface registers
+        gated = re.search(r"^Gated port registers\s+(\d+)", open(path).read(), re.MULTILINE)
+        check.expect(gated is not None and int(gated.group(1)) == 0,
+                     f"{corner}: {gated.group(1) if gated else 'no count of'} interface port registers behind a clock gate")
+
+        # Mean arrival against the integration notes
+        if corner != "SS":
+            continue
+        for clock, figures in ARRIVAL_PS.items():
+            for label, reference in figures.items():
+                table = "Insertion delay" if label == "top registers" else "Port registers"
+                words = tables.get(table, {}).get((label, clock))
+                if not words or len(words) < 4:
+                    check.expect(False, f"SS {clock}: no row '{label}' in {path}")
+                    continue
+                mean = float(words[2])
+                check.expect(abs(mean - reference) <= ARRIVAL_TOLERANCE_PS,
+                             f"SS {clock}: mean arrival {mean:.1f} ps at the {label}, "
+                             f"{reference:.1f} +- {ARRIVAL_TOLERANCE_PS:.0f} in the integration notes")
 
 
 def read_row(rows, label, clock):

@@ -125,6 +125,22 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
 }
 puts "clock: [dict size $port_registers] registers on port paths"
 
+# Find the interface registers behind a clock gate
+# Their clock arrival is what the port budgets count from, so none may be gated.
+set gated_ports {}
+dict for {name groups} $port_registers {
+    if {![dict exists $groups interface]} {
+        continue
+    }
+    foreach cell [get_fanin -to [get_pins $name] -flat -only_cells] {
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            lappend gated_ports $name
+            break
+        }
+    }
+}
+puts "clock: [llength $gated_ports] interface registers behind a clock gate"
+
 # Write the insertion delay and port register tables
 set summary [open $summary_file w]
 puts $summary "# sca_top clocks, mode $mode, corner $corner"
@@ -189,6 +205,8 @@ foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
         dict lappend slews "$clock $kind" [list [get_property $pin slew_max] [get_full_name $pin]]
     }
 }
+puts $summary ""
+puts $summary [format "%-22s %6d  %s" "Gated port registers" [llength $gated_ports] [lindex $gated_ports 0]]
 puts $summary ""
 puts $summary [format "%-22s %-9s %6s %8s %8s  %s" "Clock slew" clock pins worst "over $slew_limit" "worst pin"]
 foreach clock $clocks {

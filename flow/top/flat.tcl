@@ -46,6 +46,33 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 puts "flat: constraints read"
 
+# Hold the scan flops in shift rather than the scan_en port
+# The timer passes no clock edge through a clock gate whose test enable is held
+# at 1, which would leave every gated register untimed in shift. The case goes
+# on the scan flops' SE pins instead, and the gates stay open to the timer.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+    set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    set_case_analysis 1 $scan_enables
+    puts "flat: case analysis on [llength $scan_enables] scan flop enables"
+}
+
+# Refuse registers without a clock
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+    if {![llength [get_property $pin clocks]]} {
+        lappend unclocked [get_full_name $pin]
+    }
+}
+puts "flat: [llength [all_registers -clock_pins]] register clock pins, [llength $unclocked] without a clock"
+if {[llength $unclocked]} {
+    foreach name [lrange $unclocked 0 19] {
+        puts "flat: no clock at $name"
+    }
+    error "flat: [llength $unclocked] registers have no clock in $mode"
+}
+
 # Gather the tile pins
 set tile_inputs {}
 set tile_outputs {}
