@@ -86,6 +86,8 @@ export TOP_CLOCK_WIRE_LAYER = M5
 export TOP_MIN_CLOCK_LAYER = M4
 export TOP_CTS_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export TOP_CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export TOP_GATE_TREE_BUFFERS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
+export TOP_GATE_TREE_SPAN = 25
 export TOP_CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export TOP_PORT_BUFFER = BUFx4_ASAP7_75t_R
@@ -141,7 +143,7 @@ $(eval $(call top_signature,place,$(TOP_PLACE_INPUTS),$(TOP_SETTINGS_TEXT)))
 TOP_CTS_INPUTS = $(TOP_SDC) $(TOP_TILE_FAST_LIB) flow/top/cts.tcl flow/top/hold.tcl flow/top/spares.tcl flow/common/read_design.tcl \
 	flow/common/corners.tcl flow/common/scan_stitch.tcl
 TOP_CTS_TEXT = $(TOOL_VERSIONS) $(TOP_PNR_CTS_ARGS) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_CTS_BUFFERS) \
-	$(TOP_CTS_ROOT_BUFFER) $(TOP_CLOCK_TRUNK_BUFFER) $(TOP_SRAM_CLOCK_BUFFER) $(TOP_PORT_BUFFER) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_DONT_USE) \
+	$(TOP_CTS_ROOT_BUFFER) $(TOP_GATE_TREE_BUFFERS) $(TOP_GATE_TREE_SPAN) $(TOP_CLOCK_TRUNK_BUFFER) $(TOP_SRAM_CLOCK_BUFFER) $(TOP_PORT_BUFFER) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_DONT_USE) \
 	$(TOP_PNR_PORT_SETTINGS) $(TOP_PNR_REPAIR_SETTINGS)
 TOP_ROUTE_INPUTS = $(TOP_SDC) $(TOP_TILE_LEF) flow/top/route.tcl flow/top/hold.tcl flow/common/read_design.tcl flow/common/corners.tcl
 TOP_ROUTE_TEXT = $(TOOL_VERSIONS) $(TOP_SLEW_MARGIN) $(TOP_PNR_REPAIR_SETTINGS) $(TOP_PNR_PORT_SETTINGS) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_PIN_LAYER) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTING_ADJUSTMENT) \
@@ -343,7 +345,11 @@ top-final-check: $(TOP_BUILD)/6_final.odb $(foreach corner,$(TOP_CLOCK_CORNERS),
 	@echo "top: target check, routed"
 	@python3 flow/check_top_targets.py --stage final --def $(TOP_BUILD)/6_final.def --netlist $(TOP_BUILD)/6_final.v \
 		--clocks $(TOP_CLOCK_DIR) --settings $(TOP_BUILD)/3_place.settings --lef $(TOP_TILE_LEF) --lef $(TOP_SRAM_LEF) \
-		--reference $(RELEASE_1_1_DEF)
+		--reference $(RELEASE_1_1_DEF) --gates $$(awk '$$1 == "clock_gates" {print $$2}' $(TOP_BUILD)/synth/synth_summary.txt) \
+		--hold-buffers $(TOP_HOLD_BUFFER_LIMIT)
+
+# Hold buffers, derived in the specification
+TOP_HOLD_BUFFER_LIMIT = 3600
 
 # Spare cells of the routed top
 # The reach is the distance that the specification derives for a fix on the spares.
@@ -377,3 +383,15 @@ $(RELEASE_1_1_DEF):
 	@mv $@.tmp $@
 
 .PHONY: release-1.1-floorplan
+
+# Cells and power of the routed top by group and unit
+# The power of each instance is sign-off's, at the workload, from its last run
+# of the top (ANALYSIS_POWER).
+ANALYSIS_POWER ?= build/signoff/sca_top/power/instances.tsv
+ANALYSIS_OUT ?= build/analysis/sca_top.txt
+top-analysis: $(TOP_BUILD)/6_final.odb
+	@mkdir -p $(dir $(ANALYSIS_OUT))
+	python3 flow/top/analysis.py --def $(TOP_BUILD)/6_final.def --netlist $(TOP_BUILD)/6_final.v --power $(ANALYSIS_POWER) \
+		--lef $(TECH_LEF) $(foreach lef,$(SC_LEFS) $(TOP_SRAM_LEF) $(TOP_TILE_LEF),--lef $(lef)) --out $(ANALYSIS_OUT)
+
+.PHONY: top-analysis

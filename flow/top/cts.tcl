@@ -209,15 +209,74 @@ flow_note "fab_clk tap drives $count sinks"
 detailed_placement
 global_connect
 
-# Build the leaf trees below the taps
-# The tiles are balanced by the clock tree delay that their Liberty views give,
-# so that the tiles' registers and the top's are clocked together.
+# Find the gates whose registers lie far apart
+# The tree builder leaves a net behind a gate as it stands unless it is named.
+# A gate drives its registers alone within TOP_GATE_TREE_SPAN, and a net that
+# spans more gets a tree of its own.
+set gate_nets {}
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr gates
+    set net [[$inst findITerm GCLK] getNet]
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+        lassign [$term getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $unit}]
+    if {$span > $::env(TOP_GATE_TREE_SPAN)} {
+        lappend gate_nets $net
+    }
+}
+flow_note "[llength $gate_nets] of $gates nets behind clock gates span over $::env(TOP_GATE_TREE_SPAN) um"
+
+# Build the trees behind the gates, then the leaf trees below the taps
+# A gate drives at most 16 registers, so its tree is built of small buffers and
+# only where its registers lie far apart. The trees below the taps keep those
+# behind the gates as they stand and balance them against the rest. The tiles
+# are balanced by the clock tree delay that their Liberty views give, so that
+# the tiles' registers and the top's are clocked together.
+clock_tree_synthesis -buf_list $::env(TOP_GATE_TREE_BUFFERS) -root_buf [lindex $::env(TOP_GATE_TREE_BUFFERS) 0] \
+    -clk_nets [lmap net $gate_nets {$net getName}] {*}$::env(TOP_PNR_CTS_ARGS)
+flow_note "trees behind the gates built"
 clock_tree_synthesis -buf_list $::env(TOP_CTS_BUFFERS) -root_buf $::env(TOP_CTS_ROOT_BUFFER) \
     -clk_nets [lmap net $tap_nets {$net getName}] {*}$::env(TOP_PNR_CTS_ARGS)
 hold_spare_flops 1
 flow_note "leaf trees built"
 
-# Find the leaf nets of the register tree
+# Tell whether a clock buffer lies behind a clock gate
+proc behind_gate {buffer} {
+    set net [[$buffer findITerm A] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# Find the leaf nets of the free register tree
+# A leaf behind a clock gate would stop the SRAM's clock with the gate.
 set leaves {}
 foreach net [$block getNets] {
     set driver ""
@@ -233,7 +292,8 @@ foreach net [$block getNets] {
             incr other
         }
     }
-    if {$driver ne "" && $flop ne "" && !$other && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    if {$driver ne "" && $flop ne "" && !$other && [regexp {^BUF} [[$driver getMaster] getName]]
+        && ![behind_gate $driver]} {
         lappend leaves [list $net $driver [scan_clock_root $flop]]
     }
 }
