@@ -38,10 +38,11 @@ EDGE_FLIPS = {"N": {}, "FN": {"W": "E", "E": "W"}, "FS": {"N": "S", "S": "N"},
 # budgets, which is held to one period.
 CORNERS = ["SS", "TT", "FF"]
 
-# Mean clock arrival at SS that the integration notes give (run 041), from
-# which the port budgets count, and how far a later layout may move it
-ARRIVAL_PS = {"core_clk": {"top registers": 586.6, "interfaces": 587.7},
-              "fab_clk": {"top registers": 217.4, "interfaces": 217.4}}
+# Clock arrival at the interface registers in release 1.1 (run 046), from
+# which the port budgets count, as min, mean and max in ps, and how far a
+# later layout may move each figure
+ARRIVAL_PS = {"SS": {"core_clk": (584.0, 587.7, 593.7), "fab_clk": (215.9, 217.4, 218.7)},
+              "FF": {"core_clk": (369.8, 371.4, 372.9), "fab_clk": (132.1, 133.2, 134.6)}}
 ARRIVAL_TOLERANCE_PS = 10.0
 CLOCK_PERIOD_PS = {"core_clk": 937.5, "fab_clk": 2500.0}
 PORT_SKEW_LIMIT_PS = {"core_clk": 28.0, "fab_clk": 75.0}
@@ -252,6 +253,8 @@ def main():
     parser.add_argument("--netlist", help="routed netlist, for the final stage")
     parser.add_argument("--clocks", help="folder of the clock report, for the final stage")
     parser.add_argument("--reference", help="DEF whose macro places and orientations must be kept")
+    parser.add_argument("--gates", type=int, help="clock gates that synthesis inferred, for the final stage")
+    parser.add_argument("--hold-buffers", type=int, help="most hold buffers, for the final stage")
     args = parser.parse_args()
     if args.stage == "placed" and not args.chains:
         parser.error("the placed stage needs --chains")
@@ -442,6 +445,36 @@ def final_checks(check, args):
     check.expect(logic and slvt <= SLVT_LIMIT_PCT,
                  f"SLVT share {slvt:.1f}% of the routed netlist's {len(logic)} cells, at most {SLVT_LIMIT_PCT}%")
 
+    # Clock gates and their test enables
+    # Each gate's test enable must reach scan_en through buffers alone, or its
+    # registers stop their chain in shift.
+    text = open(args.netlist).read()
+    instances = re.findall(r"^\s*(\w+)\s+(\\\S+|[\w$\[\].]+)\s*\((.*?)\);", text, re.M | re.S)
+    driver = {}
+    enables = {}
+    holds = 0
+    for master, name, body in instances:
+        pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body))
+        if BUFFERS.match(master) and "Y" in pins:
+            driver[pins["Y"]] = pins.get("A")
+        if master.startswith("ICG"):
+            enables[name] = pins.get("SE", "")
+        if re.fullmatch(r"hold\d+", name):
+            holds += 1
+    loose = []
+    for name, net in enables.items():
+        for _ in range(64):
+            if net == "scan_en" or net not in driver:
+                break
+            net = driver[net]
+        if net != "scan_en":
+            loose.append(name)
+    if args.gates is not None:
+        check.expect(len(enables) == args.gates and not loose,
+                     f"{len(enables)} clock gates, {args.gates} from synthesis, every test enable on scan_en {loose[:3]}")
+    if args.hold_buffers is not None:
+        check.expect(holds <= args.hold_buffers, f"{holds} hold buffers, at most {args.hold_buffers}")
+
     # Clocks at the port registers
     for corner in CORNERS:
         path = os.path.join(args.clocks, f"{corner}.txt")
@@ -473,20 +506,18 @@ def final_checks(check, args):
         check.expect(gated is not None and int(gated.group(1)) == 0,
                      f"{corner}: {gated.group(1) if gated else 'no count of'} interface port registers behind a clock gate")
 
-        # Mean arrival against the integration notes
-        if corner != "SS":
-            continue
-        for clock, figures in ARRIVAL_PS.items():
-            for label, reference in figures.items():
-                table = "Insertion delay" if label == "top registers" else "Port registers"
-                words = tables.get(table, {}).get((label, clock))
-                if not words or len(words) < 4:
-                    check.expect(False, f"SS {clock}: no row '{label}' in {path}")
-                    continue
-                mean = float(words[2])
-                check.expect(abs(mean - reference) <= ARRIVAL_TOLERANCE_PS,
-                             f"SS {clock}: mean arrival {mean:.1f} ps at the {label}, "
-                             f"{reference:.1f} +- {ARRIVAL_TOLERANCE_PS:.0f} in the integration notes")
+        # Arrival at the interface registers against release 1.1
+        for clock, reference in ARRIVAL_PS.get(corner, {}).items():
+            try:
+                count, low, mean, high, skew = read_row(rows, "interfaces", clock)
+            except ValueError as error:
+                check.expect(False, f"{corner} {clock}: {error} in {path}")
+                continue
+            moved = max(abs(value - old) for value, old in zip((low, mean, high), reference))
+            check.expect(moved <= ARRIVAL_TOLERANCE_PS,
+                         f"{corner} {clock}: arrival {low:.1f}, {mean:.1f}, {high:.1f} ps at the interface registers, "
+                         f"release 1.1 {reference[0]:.1f}, {reference[1]:.1f}, {reference[2]:.1f}, "
+                         f"moved {moved:.1f}, at most {ARRIVAL_TOLERANCE_PS:.0f}")
 
 
 def read_row(rows, label, clock):

@@ -186,8 +186,14 @@ def main():
         fail("the cell models could not be generated")
 
     # Keep the used cells, own models first
+    # The kit's clock gates differ only in drive and threshold, so one model
+    # serves each of them under its own name.
     used = cell_types(netlist) | cell_types(tile_netlist)
-    own_files = sorted(OWN_CELLS.glob("*.sv"))
+    template = (OWN_CELLS / "clock_gate.svt").read_text()
+    gates = sorted(name for name in used if name.startswith("ICG"))
+    gate_models = build / "clock_gates.sv"
+    gate_models.write_text("".join(template.replace("CLOCK_GATE", name) for name in gates))
+    own_files = [gate_models] + sorted(OWN_CELLS.glob("*.sv"))
     own = set().union(*(module_names(path.read_text()) for path in own_files))
     blocks = {match.group(1): match.group(0) for match in
               re.finditer(r"^module (\w+)\(.*?^endmodule\n", library.read_text(), re.MULTILINE | re.DOTALL)}

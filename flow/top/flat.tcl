@@ -58,19 +58,22 @@ if {$mode eq "shift"} {
     puts "flat: case analysis on [llength $scan_enables] scan flop enables"
 }
 
-# Refuse registers without a clock
+# Refuse registers without a rising clock edge
+# A register behind a gate that the timer holds shut still lists its clock but
+# has no rising arrival, so the arrival is what counts.
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
-    if {![llength [get_property $pin clocks]]} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival < -1e20} {
         lappend unclocked [get_full_name $pin]
     }
 }
-puts "flat: [llength [all_registers -clock_pins]] register clock pins, [llength $unclocked] without a clock"
+puts "flat: [llength [all_registers -clock_pins]] register clock pins, [llength $unclocked] without a rising clock edge"
 if {[llength $unclocked]} {
     foreach name [lrange $unclocked 0 19] {
-        puts "flat: no clock at $name"
+        puts "flat: no rising clock edge at $name"
     }
-    error "flat: [llength $unclocked] registers have no clock in $mode"
+    error "flat: [llength $unclocked] registers have no rising clock edge in $mode"
 }
 
 # Gather the tile pins
