@@ -84,3 +84,38 @@ signoff: handoff
 	echo "signoff: every own check passed and both runs ended"
 
 .PHONY: signoff
+
+# Ports of this release against release 1.1, cycle by cycle
+# Release 1.1 is its commit's RTL with its interrupt patch, and only its top
+# module differs from this release's, so both tops are renamed and run side by
+# side under a wrapper that compares every output at every clock edge. The
+# white-box watch of the PE clock gates is left out, since it counts the gates
+# of one copy.
+RELEASE_1_1_COMMIT ?= c9a15e8
+LOCKSTEP_BUILD = build/lockstep
+LOCKSTEP_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ":") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+lockstep:
+	rm -rf $(LOCKSTEP_BUILD)
+	mkdir -p $(LOCKSTEP_BUILD)/release_1_1
+	git archive $(RELEASE_1_1_COMMIT) rtl/top eco/rtl.patch | tar -x -C $(LOCKSTEP_BUILD)/release_1_1
+	patch -p1 -s -d $(LOCKSTEP_BUILD)/release_1_1 < $(LOCKSTEP_BUILD)/release_1_1/eco/rtl.patch
+	for file in rtl/top/*.sv; do [ $$file = rtl/top/sca_top.sv ] || cmp $$file $(LOCKSTEP_BUILD)/release_1_1/$$file; done
+	sed 's/^module sca_top$$/module sca_top_1_1/' $(LOCKSTEP_BUILD)/release_1_1/rtl/top/sca_top.sv > $(LOCKSTEP_BUILD)/sca_top_1_1.sv
+	sed 's/^module sca_top$$/module sca_top_release/' rtl/top/sca_top.sv > $(LOCKSTEP_BUILD)/sca_top_release.sv
+	grep -q '^module sca_top_1_1' $(LOCKSTEP_BUILD)/sca_top_1_1.sv
+	grep -q '^module sca_top_release' $(LOCKSTEP_BUILD)/sca_top_release.sv
+	{ grep -v -e WHITE_BOX_CHECKS -e '^rtl/top/sca_top.sv$$' tb/sca_top.f; \
+		echo $(LOCKSTEP_BUILD)/sca_top_1_1.sv; echo $(LOCKSTEP_BUILD)/sca_top_release.sv; \
+		echo tests/lockstep/sca_top_lockstep.sv; } > $(LOCKSTEP_BUILD)/files.f
+	@failed=""; for run in $(LOCKSTEP_RUNS); do \
+		name=$$(echo $$run | tr -c 'a-z0-9\n' '_'); \
+		echo "lockstep: $${run//:/ }"; \
+		$(call run_sim,$(LOCKSTEP_BUILD)/files.f,sca_top_tb $${run//:/ },$(LOCKSTEP_BUILD)/$$name.log) > /dev/null; \
+		grep -h -E '^(BENCH|LOCKSTEP) ' $(LOCKSTEP_BUILD)/$$name.log; \
+		grep -q '^BENCH PASS' $(LOCKSTEP_BUILD)/$$name.log && grep -q '^LOCKSTEP PASS' $(LOCKSTEP_BUILD)/$$name.log \
+			|| failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "lockstep: failed:$$failed"; exit 1; fi; \
+	echo "lockstep: every run passes with the ports equal to release 1.1's"
+
+.PHONY: lockstep
