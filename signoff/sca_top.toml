@@ -7,6 +7,46 @@ synth = "build/sca_top/synth.v"
 def = "build/sca_top/6_final.def"
 gds = "build/sca_top/6_final.gds"
 
+# Release 1.1's abstract, which the integrator holds
+# The floorplan is built from release 1.1's commit (make release-1.1-floorplan).
+[frozen]
+start = "build/release-1.1/build/sca_top/2_1_floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a new layout of the top inside release 1.1's abstract: the integrator's ports, pin shapes, pin order and outline stay"
+
+# Release 1.2 targets, derived in the specification
+[[goal]]
+figure = "power_mw"
+max = 192.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8800
+
+[[goal]]
+figure = "placed_cells"
+max = 56000
+
+[[goal]]
+figure = "synth_cells"
+max = 37000
+
+# Setup slack that a fix on the spare cells may spend
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.065
+
+# Clock arrival at the port registers, which the port budgets count from
+[[goal]]
+figure = "clock_arrival_core_clk_func_SS_ns"
+min = 0.5716
+max = 0.5916
+
+[[goal]]
+figure = "clock_arrival_fab_clk_func_SS_ns"
+min = 0.1935
+max = 0.2135
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sca_top.sdc"]
