@@ -36,10 +36,12 @@ SCAN_SIM = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) -
 # Slew aim and skew bound of the top's clock trees, as laypnr's own options
 export TOP_PNR_CTS_ARGS = -max_slew $(TOP_CTS_MAX_SLEW) -max_skew $(TOP_CTS_MAX_SKEW)
 
-# Repair settings of laypnr for the top's routed stages
+# Repair settings of laypnr for the top's stages
 # By default its repair also sharpens the edges of every net into or over a
 # hardened block against crosstalk, which no limit asks for. At the top's global
-# route that took 22,245 buffers into the spine, which then overflowed.
+# route that took 22,245 buffers into the spine, which then overflowed, and at
+# placement it took 13,218 of the top's 21,715 repair buffers. It is off from
+# placement on.
 export TOP_PNR_REPAIR_SETTINGS = set_signoff_parts -noise_cures 0
 
 # Keep the top's port buffers through laypnr's repairs
