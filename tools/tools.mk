@@ -39,8 +39,9 @@ export TOP_PNR_CTS_ARGS = -max_slew $(TOP_CTS_MAX_SLEW) -max_skew $(TOP_CTS_MAX_
 # Repair settings of laypnr for the top's stages
 # By default its repair also sharpens the edges of every net into or over a
 # hardened block against crosstalk, which no limit asks for. At the top's global
-# route that took 22,245 buffers into the spine, which then overflowed, and at
-# placement it took 13,218 of the top's 21,715 repair buffers. It is off from
+# route that took 22,245 buffers into the spine, which then overflowed. At
+# placement, with timing-driven placement keeping none of its own buffers,
+# repair put in 13,218 buffers with it and 4,389 without. It is off from
 # placement on.
 export TOP_PNR_REPAIR_SETTINGS = set_signoff_parts -noise_cures 0
 
