@@ -764,7 +764,8 @@ def read_power(path):
             except ValueError:
                 fail(f"{path}:{number}: a power value is not a number")
             # The listed total is rounded to single precision, so it may differ from the sum by 1e-7.
-            if min(values) < 0 or abs(values[3] - sum(values[:3])) > 1e-6 * max(values[3], 1e-12):
+            # Liberty allows a cell a little negative internal power, so only the other parts must be positive.
+            if min(values[1:]) < 0 or abs(values[3] - sum(values[:3])) > 1e-6 * max(abs(values[3]), 1e-12):
                 fail(f"{path}:{number}: total is not the sum of internal, switching and leakage")
             if fields[0] in power:
                 fail(f"{path}:{number}: instance {fields[0]} listed twice")
