@@ -73,9 +73,9 @@ handoff: tile-route tile-views tile-sdc top-gds top-views
 # fails at the end if any of them failed. The tile is judged first, because the
 # top's run takes the tile's verdict. The runs hold the release bars, so that
 # nothing may stand open.
-OWN_CHECKS = tile-final-check top-final-check xcheck flat-timing "scan-shift SCAN_STAGE=6_final"
+OWN_CHECKS = tile-final-check top-final-check top-spare-check xcheck flat-timing "scan-shift SCAN_STAGE=6_final" lockstep
 SIGNOFF_FLAGS = --release
-signoff: handoff
+signoff: handoff release-1.1-floorplan
 	@failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	signoff run signoff/sca_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sca_tile"; \
