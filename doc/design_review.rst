@@ -7,7 +7,10 @@ plan alone. Each row below is a fault that a reviewer showed with a
 concrete case. The fix is in the specification, and the last column
 names the test or run that covers it. Findings R1 to R10 come from the
 first review, S1 to S5 from the second, and T1 to T7 from a review of
-the signed-off layouts of run 036.
+the signed-off layouts of run 036. C1 to C5 come from a review of the
+plan of release 1.2 before it was handed on, and D1 to D15 from a
+second review of that plan, by a reviewer who was given only the
+requirements and the plan (the specification's "Engineering changes").
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +131,106 @@ the signed-off layouts of run 036.
      - minor
      - The floorplan places the ports clear of the straps and routing only checks them. The pictures hide the supply wiring and outline the macros.
      - ``flow/top/route.tcl`` stops on a port beside a strap (run 040); ``make pictures``.
+   * - C1
+     - The top bench's white-box watch binds to every ``sca_clkgate``, fails unless exactly 48 are watched and fails on any gated edge between layers, and its file list names only the present RTL files. A top gate written as ``sca_clkgate`` would fail every run.
+     - serious
+     - The top's gates are inferred by synthesis from register enables (``ICGx5``), and the RTL keeps to its files.
+     - The locked bench, every run, on the RTL and both netlists, with 48 PE gates watched (sign-off ``bench`` and ``gatesim``, run 051).
+   * - C2
+     - Copying the lock puts release 1.1's bench patch into ``tb/``, so the ECO build, CI's ECO steps, hand-off and sign-off fail, and no landing can be green.
+     - serious
+     - The change is folded into the RTL, ``+test=interrupt`` joins the bench's runs, and release 1.1's patches, configuration and ECO steps leave CI, sign-off and hand-off. Releases 1.0 and 1.1 rebuild from their commits.
+     - CI of that landing, and the README's rebuild commands.
+   * - C3
+     - Gated flops stitched next to free ones capture late by the gate's delay, and the flow repaired hold in func alone. A gate with its test enable tied low stops its chain.
+     - serious
+     - Every gate's test enable is joined to ``scan_en``, hold is repaired in func and then with ``scan_en`` free, chains keep each gate's flops together, and flat timing fails on a register without a rising clock edge.
+     - Scan shift of every chain on the final netlist with gate models that ignore the functional enable; ``make top-final-check`` traces every test enable to ``scan_en``; flat timing and sign-off in shift at FF (run 051).
+   * - C4
+     - The port budgets count from the clock's arrival at the port registers. Gating them, or a lighter tree, moves that arrival.
+     - serious
+     - The interface registers stay ungated, and the gates' own trees are balanced against the free ones, which brings the arrival back to release 1.1's.
+     - ``make top-final-check`` (no gated interface register, mean arrival at the port registers at SS and FF within 10 ps of release 1.1's), sign-off's ``clocks`` and the goals on ``clock_arrival_*`` (runs 050 and 051).
+   * - C5
+     - The ECO stages place new cells and relay fill, so they can't use spares under frozen base layers.
+     - minor
+     - Release 1.2 places and checks the spares. Mapping a fix onto them is the next change's work.
+     - ``make top-spare-check``, seen to fail on edited inputs (run 050).
+   * - D1
+     - The new enables change what the top holds between valid beats. Only a comparison with release 1.1 at the ports, cycle by cycle, would show that its function there is unchanged, and the bench checks results on valid beats alone.
+     - serious
+     - Both tops are run side by side on every bench run and every output is compared at every clock edge, four-state.
+     - ``make lockstep``, all twelve runs (run 048).
+   * - D2
+     - If the settings moved one stage per START, drains north of level 0 would use the previous layer's settings.
+     - serious
+     - None needed. Each level loads on the start pulse delayed to that level (``level_cfg_start``), which reaches it in the cycle that the settings do. The specification now says so.
+     - ``make lockstep`` and the bench's layer sequences with changing settings (``+test=workload``, ``drift``, ``passes``).
+   * - D3
+     - Gated registers arrive later than free ones, so a mean over every register moves, and the two references (586.6 and 581.6 ps) are different means.
+     - serious
+     - The check holds the figure that the budgets count from, the mean over the port registers as sign-off's helper takes it, at SS and FF, and the skew at the interface registers. The mean over all top registers is reported, not held. Sign-off's own figure is held by the goals.
+     - ``make top-final-check`` and the goals (run 051).
+   * - D4
+     - The power target had no derivation from the enables' duty, and activity without the gates' nets would fall back to default rates.
+     - serious
+     - Power is measured on the routed netlist with activity from sign-off's own netlist run at the workload. Every pin was annotated.
+     - Sign-off ``power``, with ``unannotated.txt`` empty (runs 048 and 051).
+   * - D5
+     - A gate whose test enable the scan stage missed passes the chain shift only if its functional enable happens to be 1.
+     - serious
+     - The target check traces every gate's test enable to ``scan_en`` and counts the gates against synthesis, and the shift simulation's gate models ignore the functional enable.
+     - ``make top-final-check`` and ``make scan-shift SCAN_STAGE=6_final`` (runs 050 and 051).
+   * - D6
+     - The reviewer doubted that the timer passes no edge through a gate whose test enable is held at 1.
+     - minor
+     - It was measured: with ``scan_en`` held at 1 on release 1.1's netlists, 37,000 of 62,011 register clock pins had no rising arrival in the timer, and none with the case on the scan flops' SE pins. Sign-off times them on its own.
+     - Flat timing in shift (run 050).
+   * - D7
+     - Hold repair named modes but not corners.
+     - minor
+     - None needed: the flow's repairs run with the SS and FF corners loaded together.
+     - Sign-off ``slack`` in shift at FF (run 051).
+   * - D8
+     - The spare count did not follow from the list.
+     - minor
+     - The specification gives four ties a group, as the flow fills them in order (17 cells a group).
+     - ``make top-spare-check``.
+   * - D9
+     - The spares' delay budget was set against release 1.1's slack.
+     - minor
+     - A goal holds release 1.2's setup slack at SS to at least 65 ps, the delay of a fix at the reach.
+     - Sign-off ``goals`` (run 051).
+   * - D10
+     - No run shows that the spares can take a fix, and the spare flop has no reset.
+     - minor
+     - Mapping a fix onto the spares is the next change's work (C5). The spare flop's limits are written in the specification. Sign-off's equivalence passes with the spare flops in the netlist.
+     - Sign-off ``equiv`` (run 051).
+   * - D11
+     - The frozen check sees the DEF only, and the Liberty view's port capacitance and drive could move.
+     - minor
+     - Every port keeps its port buffer, and the views of both releases were compared.
+     - Comparison of the SS views' port figures (run 051).
+   * - D12
+     - The ``synth_cells`` goal one cell below release 1.1 showed nothing, and nothing bounded the hold buffers.
+     - minor
+     - ``synth_cells`` is held below 37,000, and the target check holds the hold buffers to 3,600 and the gates to synthesis's count.
+     - Sign-off ``goals`` and ``make top-final-check`` (run 051).
+   * - D13
+     - Two breakdowns in the plan did not add up.
+     - note
+     - The rest of each is stated.
+     - None.
+   * - D14
+     - A later ECO's frozen reference built from the working checkout moves with it.
+     - note
+     - The specification asks for the reference to be built from release 1.2's commit in a worktree of its own, as for release 1.1.
+     - None until a next change.
+   * - D15
+     - 48 PE gates mean six PEs a tile, against eight in the plan.
+     - note
+     - None: ``PES_PER_TILE`` = 6 was set after the first synthesis (run 010) and is in the specification.
+     - None.
 
 Every bench run named above passes in the sign-off's bench check at
 both levels, on the RTL and on the netlists (run 044).

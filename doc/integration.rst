@@ -8,20 +8,40 @@ derived in Sizing in :doc:`specification`, and its ports and registers
 are given in :doc:`interface`. Unless another run is named, the tile's
 figures on this page are those of run 039 and the top's those of run 041.
 
-This page describes release 1.1. Its tile is release 1.0's, and its top
-is release 1.0's routed top with one engineering change (run 045): ``irq``
-also rises on SETTINGS_ERROR. One cell was added and one removed, seven
-nets were rerouted, and no start cell, port, pin or clock buffer moved.
-The outline, pins, clock insertion delays, port budgets, power and drop
-on this page are therefore the same in both releases, as the sign-off
-runs of both show (runs 044 and 046).
+This page describes release 1.2. Its tile is release 1.0's, unchanged,
+and its top is laid out anew inside release 1.1's abstract, with clock
+gates on its registers, far fewer repair buffers and 18 groups of spare
+cells (runs 047 to 051). Its function at the ports is release 1.1's,
+cycle for cycle (``make lockstep``). Figures on this page whose run is
+not named are those of run 051.
+
+What stays as release 1.1 has it:
+
+* The outline, ports, pin shapes, pin order and the places and
+  orientations of the tiles and SRAMs (sign-off's ``frozen`` check and
+  ``make top-final-check``).
+* The port budgets, the interface registers' being ungated, and the mean
+  clock arrival at the port registers that the budgets count from, within
+  10 ps at SS and FF (see `Clock insertion delay`_).
+* The tile's GDS, LEF, timing views and netlist.
+
+What changes in the views of the top:
+
+* The GDS, netlist and parasitics: a new layout, 49,189 own cells
+  against 65,191.
+* The timing views: the arcs follow the new trees. Every functional input
+  still has a port buffer. Its pin capacitance at SS is at most 2.45 fF
+  (3.46 fF in release 1.1), and no input's grew by more than 0.43 fF. The
+  scan inputs now have buffers too, at most 1.40 fF (12.7 fF).
+* The scan chains of the top keep their ports and clocks, with new
+  lengths and order (see `Scan`_).
+* The power and drop (see `Power and supply`_).
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels, makes the change of release 1.1 on
-the top, and gathers their views in ``build/handoff/sca_top/`` and
-``build/handoff/sca_tile/``:
+``make handoff`` builds both levels and gathers their views in
+``build/handoff/sca_top/`` and ``build/handoff/sca_tile/``:
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +61,6 @@ the top, and gathers their views in ``build/handoff/sca_top/`` and
    * - Constraints
      - ``<level>_func.sdc`` and ``<level>_shift.sdc``, as timed on the
        routed layout, with ``scan_en`` held at 0 or 1
-   * - Change record
-     - ``sca_top_eco.txt``: the cells that release 1.1 added to and
-       removed from the routed top, and the nets that it took from it
    * - Clones
      - ``sca_tile_clones.txt``: every register of the tile's arithmetic
        pipelines that drove more sinks than the fan-out limit, with each
@@ -309,16 +326,25 @@ spine's registers and both SRAMs. The south band hangs on level 0's tap.
 Every tap lies six BUFx16f and the same length of wire from the port,
 so the four levels see about the same delay. ``fab_clk`` has one buffer
 at its port and one tap at the middle of its registers. Inside each
-tile, the tile's own tree runs from its clock pin to its registers.
+tile, the tile's own tree runs from its clock pin to its registers. In
+the top, 702 clock gates (``ICGx5``) each drive 4 to 16 registers that
+load on one enable, and the 167 whose registers lie more than 25 um
+apart drive a small tree of their own. The trees below the taps are
+balanced against the gated ones. The interface registers on the port
+paths have no gate.
 
 The table gives the late arrival of each clock edge, from the clock port
 to each group of sinks, with the sign-off derates, in ``func``, at SS,
 TT and FF. It comes from ``make top-clock-report`` on the routed top of
-run 041, timed flat with each tile's own netlist and parasitics
-(``build/sca_top/clock/``). The interface rows give the arrival at the
-registers that the functional ports reach in one stage, from which the
-port budgets are counted (see `Port budgets`_). The scan ports carry
-nothing in ``func``, so they are left out of those rows.
+run 051, timed flat with each tile's own netlist and parasitics
+(``build/sca_top/clock/``). The port register rows give the arrival at
+the registers that the ports reach in one stage. The port budgets count
+from the mean over them (see `Port budgets`_), which release 1.2 holds
+within 10 ps of release 1.1's: 581.5, 445.2 and 367.6 ps on
+``core_clk`` at SS, TT and FF, and 217.4, 163.7 and 133.2 ps on
+``fab_clk``. The interface rows leave out the scan ports, which carry
+nothing in ``func``. The top registers now include those behind gates,
+which arrive later by the gate's delay.
 
 .. list-table:: Clock insertion delay (ps), min / mean / max
    :header-rows: 1
@@ -329,37 +355,46 @@ nothing in ``func``, so they are left out of those rows.
      - SS
      - TT
      - FF
-   * - ``core_clk``, top registers
-     - 11,395
-     - 574.4 / 586.6 / 602.3
-     - 435.7 / 448.1 / 459.5
-     - 356.7 / 368.8 / 377.4
-   * - ``core_clk``, tile clock pins
-     - 8
-     - 331.1 / 340.7 / 344.7
-     - 262.6 / 269.9 / 272.8
-     - 224.1 / 230.0 / 232.6
-   * - ``core_clk``, tile registers
-     - 50,128
-     - 553.7 / 571.2 / 581.0
-     - 422.6 / 438.0 / 448.9
-     - 348.4 / 362.4 / 375.0
-   * - ``core_clk``, SRAM clock pins
-     - 8
-     - 585.4 / 592.4 / 601.6
-     - 444.2 / 451.4 / 457.9
-     - 363.0 / 370.5 / 375.3
+   * - ``core_clk``, port registers (interface and scan)
+     - 382
+     - 557.0 / 588.4 / 606.9
+     - 428.3 / 449.9 / 462.4
+     - 354.3 / 370.7 / 381.2
    * - ``core_clk``, interface port registers
      - 231
-     - 584.0 / 587.7 / 593.7
-     - 447.9 / 450.0 / 452.8
-     - 369.8 / 371.4 / 372.9
-   * - ``fab_clk``, its registers, of which 372 are interface port
-       registers with the same spread
+     - 593.5 / 598.1 / 601.4
+     - 450.7 / 456.1 / 459.1
+     - 369.3 / 374.7 / 377.5
+   * - ``core_clk``, top registers
+     - 11,413
+     - 560.6 / 589.0 / 613.9
+     - 428.7 / 449.6 / 473.9
+     - 353.3 / 370.3 / 397.8
+   * - ``core_clk``, tile clock pins
+     - 8
+     - 336.8 / 343.4 / 347.9
+     - 268.9 / 273.4 / 276.5
+     - 230.2 / 233.7 / 236.0
+   * - ``core_clk``, tile registers
+     - 50,128
+     - 555.4 / 573.0 / 584.1
+     - 426.2 / 440.9 / 452.4
+     - 352.6 / 365.7 / 378.1
+   * - ``core_clk``, SRAM clock pins
+     - 8
+     - 587.8 / 602.8 / 609.4
+     - 445.5 / 458.3 / 464.1
+     - 364.7 / 375.7 / 381.0
+   * - ``fab_clk``, port registers (all interface)
+     - 372
+     - 211.0 / 213.3 / 216.2
+     - 157.7 / 160.3 / 162.5
+     - 127.1 / 129.8 / 132.1
+   * - ``fab_clk``, all its registers
      - 480
-     - 215.9 / 217.4 / 218.7
-     - 162.6 / 163.7 / 164.9
-     - 132.1 / 133.2 / 134.7
+     - 211.0 / 214.4 / 220.3
+     - 157.7 / 161.5 / 169.1
+     - 127.1 / 131.3 / 140.7
 
 Running a layer
 ---------------
@@ -414,28 +449,33 @@ driven.
    * - 16t+13 and 16t+14 of tile t
      - 387 and 405
      - inverted
-   * - 128 to 146
+   * - 128 to 140
+     - 476
+     - as driven
+   * - 141 to 151
      - 475
      - inverted
-   * - 147 to 151
-     - 474
-     - as driven
    * - 152 and 153 (``fab_clk``)
      - 240
      - as driven
 
 The lengths are those of the chain lists of the tile of run 039 and the
-top of run 041 (see `Hand-off views`_), and the polarity follows from
-the length. The scan shift simulation (``make scan-shift
-SCAN_STAGE=6_final``) has not been run on these netlists. The longer
-chains of the tile are those on which the clock tree stage put register
-clones, so their lengths change whenever the clones do.
+top of run 051 (see `Hand-off views`_), and the polarity follows from
+the length. In release 1.1 the top's chains 128 to 146 held 475 flops
+and 147 to 151 held 474. Release 1.2 adds the 18 spare flops to them,
+and orders each chain by clock gate: a gate's flops follow one another,
+so that a chain enters each gate's group once. The chains keep their
+ports and clocks. ``make scan-shift SCAN_STAGE=6_final`` shifts every
+chain of both final netlists in simulation. The longer chains of the
+tile are those on which the clock tree stage put register clones, so
+their lengths change whenever the clones do.
 
 What ``scan_en`` does:
 
 - It selects the scan input of every scan flop.
-- It is the test enable of every PE's clock gate, so while it is 1 every
-  gate passes the clock and every flop of the tile shifts.
+- It is the test enable of every PE's clock gate and of every clock gate
+  of the top, so while it is 1 every gate passes the clock and every
+  flop shifts.
 - It gates every ``scan_out``, which stays low while ``scan_en`` is 0.
 
 ``scan_en`` is held constant in both modes by case analysis, so no path

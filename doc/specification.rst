@@ -815,10 +815,29 @@ the channels stay at 5 um.
 Engineering changes
 -------------------
 
-Release 1.0 is signed off and handed off. A change after that is made as
-an engineering change order (ECO) on its routed top, so that what the
-integrator already holds stays valid. Release 1.1 is the first such
-change.
+Release 1.0 was signed off and handed off first. A change to a released
+design keeps what the integrator already holds: the abstract (ports, pin
+shapes, pin order and outline), the port budgets and the clock arrival
+that they count from, and the tile. Each release is rebuilt from its own
+commit, as the README gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Release
+     - Kind
+     - Change
+   * - 1.0
+     - First layout
+     - The design as specified here.
+   * - 1.1
+     - Functional ECO on 1.0's routed top
+     - ``irq`` also follows SETTINGS_ERROR.
+   * - 1.2
+     - New layout of the top inside 1.1's abstract
+     - Power and area recovery of the top, and spare cells. The function
+       is 1.1's.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -832,103 +851,279 @@ gives it. The change is one term in the next state of the register
 
    irq_next = IRQ_EN_next & (DONE_next | ABORTED_next | SETTINGS_ERROR_next)
 
-No port, offset, bit, reset value or other register changes, and the
-core clock domain and the tile are untouched.
+Release 1.1 made it as an ECO on release 1.0's routed top, with the RTL
+and testbench change as patches applied to a copy, one OA33x2 added and
+one OA21x2 removed (run 045). From release 1.2 on, the change stands in
+``rtl/top/sca_ahb_regs.sv`` and the interrupt run (``+test=interrupt``)
+in the top testbench, and the patches are gone.
 
-What stays frozen
-~~~~~~~~~~~~~~~~~
-
-The RTL, testbench and scripts of release 1.0 stay as they are, so that
-``make`` still rebuilds its databases. The change lives in ``eco/`` as
-patches (``rtl.patch``, ``tb.patch``) that ``make eco-sources`` applies to
-a copy of ``rtl/`` and ``tb/`` in ``build/sca_top_eco/src``.
-
-The tile is release 1.0's, database and views alike. On the top, the
-ports, pin shapes, pin order, outline, the place of every start cell,
-the clock tree, and the supply layers above M7 (M8, M9 and the vias V7
-and V8) are frozen. These are what the integrator has built around: the
-abstract, the clock insertion delay and the port budgets of the
-integration notes, and the bump grid. A new run of the flow would move
-every cell and clock buffer, and the whole top would need closing again.
-``signoff/sca_top_eco.toml`` holds them in its ``[frozen]`` table against
-``build/sca_top/6_final.def``, and lists the one start cell that the
-change removes.
-
-How the change is made
-~~~~~~~~~~~~~~~~~~~~~~
-
-``make eco-route`` runs these stages on ``build/sca_top/6_final.odb``,
-each saving its database in ``build/sca_top_eco``:
-
-#. The patched RTL is synthesized with release 1.0's settings
-   (``synth.v``, the reference for equivalence).
-#. ``flow/eco/cone_patch.py`` takes the fan-in cone of each changed
-   register, found by name in both netlists. Both netlists are simulated
-   on 1,024 random patterns over their registers, macros and ports. A net
-   of the new cone that computes the same function as a net of the
-   layout is taken from the layout, and a gate is added only where none
-   does. The register's data pin is moved to the new net, and the gates
-   that then drive nothing are removed. The match is only a search. The
-   result is proved by ``make eco-eqcheck`` (the routed netlist against
-   the patched RTL, with the tiles and SRAMs as black boxes) and by
-   sign-off's equivalence and RTL checks.
-#. ``flow/eco/patch.tcl`` makes these edits, puts each new cell at the
-   mean of the pins that it joins, and legalizes it with every start cell
-   locked. It refuses a start cell that moved. The fill is removed and
-   the wires of every net whose pins changed are destroyed, inside an
-   incremental global route (``5_1_grt.odb``).
-#. ``flow/eco/route.tcl`` routes those nets in detail (``5_2_route.odb``).
-#. The top's own finishing, GDS and view scripts lay the fill again and
-   write ``6_final.*``, the GDS and the views.
-
-For release 1.1 the search found the four next-state terms as nets of
-the layout. One OA33x2 cell was added and the OA21x2 that formed the old
-next state was removed (``build/sca_top_eco/patch.txt``).
-
-ECO targets
+Release 1.2
 ~~~~~~~~~~~
 
-The ECO's own targets are goals in ``signoff/sca_top_eco.toml``, on the
-figures that sign-off's ``frozen`` check measures.
+Release 1.2 lays out the top again, for less power and area, and puts in
+spare cells for a later metal-only change. Its function at the ports is
+release 1.1's, cycle for cycle.
+
+What stays as release 1.1 has it:
+
+* The tile: RTL, constraints, flow, database and views. Its layout is
+  rebuilt byte for byte and signed off within its record.
+* The top's abstract: ports, pin shapes, pin order and outline, and the
+  places and orientations of the tiles and SRAMs. Sign-off's ``frozen``
+  check compares the routed top with release 1.1's top floorplan, which
+  ``make release-1.1-floorplan`` builds from commit c9a15e8 in a worktree
+  of its own. The pins and outline of release 1.1 are release 1.0's, and
+  the floorplan stage places them, so that DEF holds all four. The macro
+  places are compared with the same DEF by ``make top-final-check``.
+* The port budgets and the clock arrival that they count from. The
+  interface registers on the port paths (those that a functional port
+  reaches in one stage) stay ungated. The budgets count from the mean
+  arrival of each clock over the port registers, the scan ports'
+  included, as sign-off's helper takes it, and that mean stays within
+  10 ps of release 1.1's. ``make top-final-check`` holds it at SS and FF
+  to the clock report of run 046 (581.5 and 217.4 ps at SS, 367.6 and
+  133.2 ps at FF, for ``core_clk`` and ``fab_clk``), with the skew at
+  the interface registers within its limit, and the goals on
+  ``clock_arrival_*_func_SS_ns`` hold sign-off's own figure to release
+  1.1's (0.5816 and 0.2035 ns) within 10 ps. The mean over every top
+  register (586.6 ps on ``core_clk`` in release 1.1) now counts the
+  registers behind gates, which arrive later by the gate's delay, and is
+  reported but not held.
+* The testbench, release 1.1's, with its white-box watch of the 48 PE
+  clock gates (every ``sca_clkgate``). The top's new clock gates are
+  therefore inferred by synthesis, not written as ``sca_clkgate``, and
+  the RTL keeps to its files.
+
+Analysis of release 1.1's top
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``flow/top/analysis.py`` reads the routed top of release 1.1 (run 046)
+with sign-off's power of each instance at the workload (run 047). Of
+the array's 196.85 mW, the tiles take 145.8 mW and the top 51.1 mW, of
+which the SRAMs take 24.2 mW. Only the top's own 26.9 mW can move.
+
+.. list-table:: ``sca_top``'s own cells at the workload, release 1.1
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Group
+     - Cells
+     - Area (um2)
+     - Power (mW)
+     - Note
+   * - Registers
+     - 11,875
+     - 4,345.7
+     - 15.09
+     - 14.79 mW of it internal, mostly the clock pin
+   * - Clock network
+     - 648
+     - 112.0
+     - 7.19
+     - trunk, taps and leaf buffers
+   * - Repair buffers
+     - 21,715
+     - 2,097.0
+     - 3.20
+     - 7,506 trees
+   * - Data logic
+     - 28,218
+     - 2,811.8
+     - 1.33
+     -
+   * - Hold buffers
+     - 2,162
+     - 168.0
+     - 0.11
+     - 1,572 on D pins, 501 on SI pins
+   * - Port and scan cells
+     - 573
+     - 50.0
+     - 0.02
+     -
+   * - Total
+     - 65,191
+     - 9,584.6
+     - 26.93
+     -
+
+Three findings decide the plan:
+
+#. The registers take 56% of the top's own power, almost all on their
+   clock pins, and 11,875 of them clock every cycle. Most load only now
+   and then through a hold mux: the feeders' word registers on a new
+   word, the slices' payloads on a valid beat, the results on a result
+   beat, the layer settings on a start, the load words on a load beat.
+   The settings, the load words and most slice payloads up the spine had
+   no enable at all and loaded every cycle.
+#. The repair buffers are a third of the cells and 22% of the area.
+   6,343 sit on the weight links, 3,200 on the layer settings, 2,530 on
+   the results, 2,100 before the SRAM inputs and 3,224 on the scan
+   wiring (``scan_en`` and the tiles' scan outputs). The other 4,318 are
+   spread over the feeders (2,797) and the rest of the units. By span, 9,300 sit
+   in trees of 100 to 200 um, the hop of a level. The tile scan outputs
+   get a buffer every 40 um on their way south, far closer than slew
+   needs. The placement log gives the cause. Timing-driven placement
+   kept the buffers of its own repair (21,695), and the repair after it
+   also sharpens every net into or over a hardened block against
+   crosstalk (216 nets, 2,931 more buffers), which no limit asks for.
+   The flow had turned the sharpening off at global routing only (run
+   034).
+#. The hold buffers are few (2,162: 1,572 on D pins, 501 on SI pins, 71
+   on SRAM pins and 18 on gates) but will grow: gated registers are
+   clocked later than their free neighbours by the gate's delay, which
+   scan hops between them see as skew, and the flow repaired hold in
+   func alone.
+
+Changes and what each should save
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 10 70
+   :widths: 30 40 30
+
+   * - Change
+     - Why
+     - Expected
+   * - Enables in ``rtl/top/sca_top.sv``: settings north only behind the
+       start, load words with their valid beat, every link and result
+       payload with its valid beat (``HOLD`` set)
+     - Registers that load every cycle can't be gated
+     - 1,900 more registers behind gates
+   * - Clock gates inferred in synthesis, ``ICGx5``, 4 to 16 registers
+       a gate, interface registers excepted
+     - Finding 1
+     - Registers: up to 12.9 mW less if the gates stay shut, less the
+       gates' own 1.4 mW; hold muxes gone, about 3,500 cells
+   * - No crosstalk buffering before routing, and no buffers kept from
+       timing-driven placement
+     - Finding 2
+     - Most of the 21,715 repair buffers, kept only where slew needs
+       them, and about 1,200 um2
+   * - The strongest scan flop (SDFHx4) on nets over 60 um
+     - A hop of a level needs repeaters behind an x1 flop, and x4 costs
+       0.09 um2 more, less than one buffer
+     - A few hundred buffers
+   * - Hold repaired in func, then with ``scan_en`` free; chains keep
+       each gate's registers together
+     - Finding 3; C3
+     - Hold buffers at each entry into a gate's group, not at each flop
+   * - 18 spare groups
+     - Release 1.3
+     - 306 cells, 31 um2
+
+Enables. The layer settings north of level 0 load when the start pulse
+(``cfg_start``, then ``level_cfg_start`` one level behind) reaches their
+level, which is the cycle in which the new settings first do, so every
+level holds what it held before from that cycle on. The load words load
+with the valid bit that travels beside them, and every link and result
+slice's payload with its own valid bit (``HOLD``). Only the values held
+between valid beats change, and no output shows them: ``make lockstep``
+runs release 1.1's top beside this one on every bench run and compares
+every output at every clock edge, four-state.
+
+Clock gates. The gate is ``ICGx5_ASAP7_75t_R``. Sixteen SDFH clock pins
+(0.45 fF each) and the wire of a placed group come to about 12 fF, where
+ICGx5 gives a 42 ps edge at SS and ICGx2, the PE gate, 86 ps, over the
+sign-off clock slew limit of 60 ps. A gate takes at most 16 registers, so
+that it drives them without a tree of its own, and at least 4: a gate
+(0.32 um2) pays for itself against the hold muxes (AO22x1, 0.13 um2)
+from three registers on, and the fourth pays for its clock pin on the
+leaf tree. The interface registers on the port paths (listed in
+``TOP_UNGATED_REGISTERS``, found by tracing every port one stage deep)
+keep their muxes (C4). Synthesis ties the gate's test enable low, and the
+scan stage joins it to ``scan_en``, as the PE gates have it, so that every
+gate passes the clock in shift and every chain still shifts (C3).
+
+Shift mode. A chain hop from a free register into a gated one sees the
+gate's delay as skew. The flow now repairs hold in func with its 15 ps
+margin, and then again with ``scan_en`` free, which times the functional
+and the shift paths at once, with 10 ps for the hops (a hop has no logic,
+and the clock uncertainty of 8 ps stands in both modes). The stitch orders
+each band as a snake over the gates' groups, each group's registers one
+after another, so that a chain enters a group once. Flat timing puts
+shift's case analysis on the scan flops' SE pins rather than on
+``scan_en``, because the timer passes no edge through a gate whose test
+enable is held at 1, and fails on any register without a clock.
+
+Spare cells. A metal-only fix reconnects an existing net through a spare
+gate, so its wire runs to the spare and back. At the reach of 50 um that
+is up to 100 um of M4 or M5 (0.02 kOhm and 0.18 fF a micron), about 45 ps
+at SS behind an x2 drive, and with the gate about 65 ps, within the
+top's setup slack (88.5 ps in release 1.1). The groups stand 40 um apart
+up the spine's centre line and along the south band, so that no cell of
+the spine (50 um wide, with 5 um gaps) is more than 25 + 5 + 20 = 50 um
+from one: 13 up the spine and 5 along the band. A group holds the gates
+of a one- or two-gate fix (two INVx2, BUFx2, NAND2x2, NOR2x2, AND2x2,
+OR2x2, AO21x1, OA21x2, AO22x1, XOR2x2), their 23 inputs tied low through
+four ties filled in that order with at most 8 inputs each, all
+dont_touch, and one SDFHx1 on ``core_clk`` with its D tied by a tie of
+its own, which the tree clocks and the stitch puts on a chain: 17 cells
+and 1.72 um2 a group, 306 cells in all. The spare flop has no reset and
+its clock runs free, so a fix that needs a register with a reset value
+must take the reset into its D logic, and its first value after reset is
+unknown until the reset logic loads it. Sign-off's equivalence check
+passes with the spare flops in the netlist. ``make
+top-spare-check`` counts them, their ties, their clock and chain and
+their spread. Mapping a fix onto them with the base layers frozen is
+the next change's work (C5).
+
+Release 1.2 targets
+^^^^^^^^^^^^^^^^^^^
+
+The specification's targets stand as they are. These goals in
+``signoff/sca_top.toml`` are release 1.2's own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
 
    * - Figure
      - Bound
      - Derivation
-   * - ``cells_added``
-     - 2
-     - The four next-state terms are the data nets of their own
-       registers, so the new function needs at most an OR of three and an
-       AND of two. ASAP7 has both in one cell (OA31, OA211).
-   * - ``cells_removed``
-     - 2
-     - The old function, an OR of two and an AND, used at most two cells
-       of its own.
-   * - ``cells_moved``
-     - 0
-     - Every start cell is locked while the new cells are placed.
-   * - ``cells_resized``
-     - 0
-     - No timing repair runs, because the changed path lies in the
-       2.5 ns ``fab_clk`` domain.
-   * - ``nets_rerouted``
-     - 12
-     - The old and new data nets of the register and the nets on the
-       inputs of the cells added and removed: at most two cells each way
-       with up to five distinct inputs.
+   * - ``power_mw``
+     - at most 192.0
+     - Release 1.1's 196.85 mW less 4.85 mW, 18% of the top's own power,
+       on the same workload
+   * - ``cell_area_um2``
+     - at most 8,800
+     - 8% below release 1.1's 9,584.6, inside the repair buffers' 2,097
+   * - ``placed_cells``
+     - at most 56,000
+     - 14% below release 1.1's 65,191, inside the repair buffers
+   * - ``synth_cells``
+     - at most 37,000
+     - release 1.1's 39,373 less about 3,500 hold muxes, plus the gates
+       and their enable logic
+   * - ``setup_slack_func_SS_ns``
+     - at least 0.065
+     - the delay of a fix on a spare at the reach (Spare cells)
+   * - ``clock_arrival_core_clk_func_SS_ns``
+     - 0.5716 to 0.5916
+     - release 1.1's 0.5816 within 10 ps
+   * - ``clock_arrival_fab_clk_func_SS_ns``
+     - 0.1935 to 0.2135
+     - release 1.1's 0.2035 within 10 ps
+
+``make top-final-check`` also holds the hold buffers to 3,600 (release
+1.1's 2,162 plus two at the entry into each of about 700 gates' groups)
+and the gates to synthesis's count. Every locked limit, both modes at SS
+and FF, flat timing in both modes, clock slew and drop stay as in release
+1.1, and the tile's figures stay within its record.
 
 A later change
 ~~~~~~~~~~~~~~
 
-Make a later change the same way. Write its RTL and testbench changes as
-further patches in ``eco/``, with a directed run that fails on the RTL
-before the change. Name the changed registers in ``ECO_REGISTERS``
-(``flow/eco.mk``), derive the new bounds here, and set them in the ECO's
-configuration with any removed start cell under ``except``. A change
-that adds or removes registers, touches the clock trees or needs timing
-repair is no longer a small cone copy. Its placement would then need
-``clock_tree`` and ``placement`` exceptions that the integrator must
-agree to.
+Make a later functional change as an ECO on release 1.2's routed top,
+with the stages in ``flow/eco/`` and ``flow/eco.mk``. Write its RTL and
+testbench changes as patches in ``eco/``, with a directed run that fails
+on the RTL before the change, name the changed registers in
+``ECO_REGISTERS``, derive its bounds here, and give it a configuration
+of its own with a ``[frozen]`` table against release 1.2's routed top,
+built from release 1.2's commit in a worktree of its own, as
+``make release-1.1-floorplan`` does for release 1.1, so that a later
+script change can't move the reference with the design.
+These stages place new cells and route them, so they do not yet use the
+spares under frozen base layers. A change that adds or removes
+registers, touches the clock trees or needs timing repair is no longer a
+small cone copy.

@@ -37,3 +37,7 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 045-eco-interrupt,2026-12-25,sca_top,signoff,0.0885,0.0,0.0134,0,0,9584.6,65191,release 1.1 ECO on the routed top of run 044: irq also on SETTINGS_ERROR; 1 cell added 1 removed 7 nets rerouted 0 moved; SIGNOFF PASS (--record); interrupt run fails on 1.0 RTL
 046-release-1.1,2026-12-25,sca_tile,signoff,0.0279,0.0,0.0096,0,0,5204.9,34762,release 1.1: make signoff on a clean clone of c9a15e8 with the release bars; tile of release 1.0; SIGNOFF PASS
 046-release-1.1,2026-12-25,sca_top,signoff,0.0885,0.0,0.0134,0,0,9584.6,65191,release 1.1: changed top (signoff/sca_top_eco.toml) SIGNOFF PASS 31 checks with frozen and ECO goals; every own check passed; 69 minutes
+047-top-analysis,2026-12-26,sca_top,analysis,0.0885,0.0,0.0134,0,0,9584.6,65191,release 1.1's routed top (run 046) by group and unit at the workload: registers 15.09 of the own 26.93 mW; 21715 repair buffers from timing-driven placement and crosstalk buffering
+048-clock-gates,2026-12-26,sca_top,route,-,-,-,0,0,9650.8,64824,702 inferred clock gates on 10279 registers and RTL enables; power 187.88 mW (was 196.85); ports equal to release 1.1 on every bench run; 5590 hold buffers
+049-repair-buffers,2026-12-26,sca_top,signoff,0.1064,0.0,0.0048,0,0,7948.6,48416,no crosstalk buffering before routing and no buffers kept from timing-driven placement; r3 fails clock slew behind gates and the clock arrival goals
+050-gate-trees,2026-12-26,sca_top,route,-,-,-,0,0,8163.2,49189,trees behind the 167 gates whose registers span over 25 um; SRAM clocks off gated leaves; port register arrival 588.4 and 213.3 ps at SS
