@@ -150,7 +150,7 @@ requirements and the plan (the specification's "Engineering changes").
      - The port budgets count from the clock's arrival at the port registers. Gating them, or a lighter tree, moves that arrival.
      - serious
      - The interface registers stay ungated, and the gates' own trees are balanced against the free ones, which brings the arrival back to release 1.1's.
-     - ``make top-final-check`` (no gated interface register, mean arrival at the port registers at SS and FF within 10 ps of release 1.1's), sign-off's ``clocks`` and the goals on ``clock_arrival_*`` (runs 050 and 051).
+     - ``make top-final-check`` (no gated interface register, mean arrival at the port registers at SS and FF within 10 ps of release 1.1's) and sign-off's ``clocks`` (runs 050 and 051).
    * - C5
      - The ECO stages place new cells and relay fill, so they can't use spares under frozen base layers.
      - minor
@@ -169,8 +169,8 @@ requirements and the plan (the specification's "Engineering changes").
    * - D3
      - Gated registers arrive later than free ones, so a mean over every register moves, and the two references (586.6 and 581.6 ps) are different means.
      - serious
-     - The check holds the figure that the budgets count from, the mean over the port registers as sign-off's helper takes it, at SS and FF, and the skew at the interface registers. The mean over all top registers is reported, not held. Sign-off's own figure is held by the goals.
-     - ``make top-final-check`` and the goals (run 051).
+     - The check holds the mean over the port registers and over every top register, at SS and FF, to the clock report of release 1.1, and the skew at the interface registers. Sign-off's own mean is recorded, not held, because its extraction and the clock report's disagree on the change by 18 ps (run 051).
+     - ``make top-final-check`` (run 051).
    * - D4
      - The power target had no derivation from the enables' duty, and activity without the gates' nets would fall back to default rates.
      - serious

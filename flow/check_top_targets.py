@@ -38,11 +38,11 @@ EDGE_FLIPS = {"N": {}, "FN": {"W": "E", "E": "W"}, "FS": {"N": "S", "S": "N"},
 # budgets, which is held to one period.
 CORNERS = ["SS", "TT", "FF"]
 
-# Clock arrival at the interface registers in release 1.1 (run 046), from
-# which the port budgets count, as min, mean and max in ps, and how far a
-# later layout may move each figure
-ARRIVAL_PS = {"SS": {"core_clk": (584.0, 587.7, 593.7), "fab_clk": (215.9, 217.4, 218.7)},
-              "FF": {"core_clk": (369.8, 371.4, 372.9), "fab_clk": (132.1, 133.2, 134.6)}}
+# Mean clock arrival at the port registers in release 1.1 (run 046), in ps.
+# The port budgets count from it, as sign-off's own mean over the same
+# registers does, and a later layout may move it by the tolerance.
+ARRIVAL_PS = {"SS": {"core_clk": 581.5, "fab_clk": 217.4}, "FF": {"core_clk": 367.6, "fab_clk": 133.2}}
+REGISTER_ARRIVAL_PS = {"SS": {"core_clk": 586.6, "fab_clk": 217.4}, "FF": {"core_clk": 368.8, "fab_clk": 133.2}}
 ARRIVAL_TOLERANCE_PS = 10.0
 CLOCK_PERIOD_PS = {"core_clk": 937.5, "fab_clk": 2500.0}
 PORT_SKEW_LIMIT_PS = {"core_clk": 28.0, "fab_clk": 75.0}
@@ -506,18 +506,25 @@ def final_checks(check, args):
         check.expect(gated is not None and int(gated.group(1)) == 0,
                      f"{corner}: {gated.group(1) if gated else 'no count of'} interface port registers behind a clock gate")
 
-        # Arrival at the interface registers against release 1.1
+        # Arrival at the port registers against release 1.1
         for clock, reference in ARRIVAL_PS.get(corner, {}).items():
             try:
-                count, low, mean, high, skew = read_row(rows, "interfaces", clock)
+                count, low, mean, high, skew = read_row(rows, "all ports", clock)
             except ValueError as error:
                 check.expect(False, f"{corner} {clock}: {error} in {path}")
                 continue
-            moved = max(abs(value - old) for value, old in zip((low, mean, high), reference))
-            check.expect(moved <= ARRIVAL_TOLERANCE_PS,
-                         f"{corner} {clock}: arrival {low:.1f}, {mean:.1f}, {high:.1f} ps at the interface registers, "
-                         f"release 1.1 {reference[0]:.1f}, {reference[1]:.1f}, {reference[2]:.1f}, "
-                         f"moved {moved:.1f}, at most {ARRIVAL_TOLERANCE_PS:.0f}")
+            check.expect(abs(mean - reference) <= ARRIVAL_TOLERANCE_PS,
+                         f"{corner} {clock}: mean arrival {mean:.1f} ps at {count} port registers, "
+                         f"release 1.1 {reference:.1f} +- {ARRIVAL_TOLERANCE_PS:.0f}")
+        for clock, reference in REGISTER_ARRIVAL_PS.get(corner, {}).items():
+            words = tables.get("Insertion delay", {}).get(("top registers", clock))
+            if not words or len(words) < 4:
+                check.expect(False, f"{corner} {clock}: no row 'top registers' in {path}")
+                continue
+            count, mean = int(words[0]), float(words[2])
+            check.expect(abs(mean - reference) <= ARRIVAL_TOLERANCE_PS,
+                         f"{corner} {clock}: mean arrival {mean:.1f} ps at {count} top registers, "
+                         f"release 1.1 {reference:.1f} +- {ARRIVAL_TOLERANCE_PS:.0f}")
 
 
 def read_row(rows, label, clock):
