@@ -782,6 +782,90 @@ spine's wires, which run up to 550 um from the south edge (see the
 slices, settings and results above), and the hold buffers for the hold
 margin.
 
+Release 1.2 lays the top out anew (see Engineering changes). Its own
+cells by unit, routed, come from ``make top-analysis`` on run 051's
+layout, with each gate counted with the nearest register, SRAM pin or
+port that it feeds and each repair or hold buffer with the root driver
+of its tree:
+
+.. list-table:: ``sca_top``, own cells routed, release 1.1 against 1.2
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Release 1.1
+     - Release 1.2
+     - Power at the workload, 1.2 (mW)
+   * - Activation feeders (8)
+     - 15,744
+     - 11,927
+     - 2.14
+   * - Weight feeders (6)
+     - 12,571
+     - 9,808
+     - 2.05
+   * - Weight link and credit slices
+     - 10,574
+     - 6,618
+     - 1.71
+   * - Activation link and credit slices
+     - 1,990
+     - 1,740
+     - 0.31
+   * - Layer settings up the spine
+     - 6,030
+     - 3,755
+     - 0.03
+   * - Result registers
+     - 4,812
+     - 2,937
+     - 0.08
+   * - Result collector
+     - 730
+     - 559
+     - 0.10
+   * - Fiber loader and its write path
+     - 1,949
+     - 1,987
+     - 0.86
+   * - SRAM port arbiters and SRAM inputs
+     - 2,859
+     - 1,867
+     - 0.80
+   * - ``ahb_regs``
+     - 2,392
+     - 2,127
+     - 0.20
+   * - ``core_ctrl`` and the reset synchronizers
+     - 561
+     - 478
+     - 0.15
+   * - Step, match and error sums
+     - 527
+     - 326
+     - 0.06
+   * - Scan wiring, clock-gate enables, port buffers and scan gates
+     - 3,804
+     - 2,776
+     - 0.17
+   * - Clock network, with the 702 gates
+     - 648
+     - 1,967
+     - 9.32
+   * - Spare cells
+     -
+     - 317
+     - 0.02
+   * - Total
+     - 65,191
+     - 49,189
+     - 18.01
+
+The feeders lost their hold muxes to the gates, the spine's units most
+of their repair buffers, and the fiber loader gained hold buffers on its
+load words. The clock network grew by the gates and their trees, and
+carries half of the top's own power.
+
 .. list-table:: The array as placed, planned at about 222,000 cells
    :header-rows: 1
    :widths: 40 20 20 20

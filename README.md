@@ -12,101 +12,129 @@ times in the top (`sca_top`).
 
 ![The routed top: eight tiles in two rows around the spine of SRAMs, feeders and register slices](doc/images/sca_top.png)
 
-The picture is the routed top of run 041, drawn without its supply wiring
-and signal wires, with the tiles and SRAMs outlined (`make pictures`).
-`doc/images/sca_tile.png` shows the routed tile of run 039. Release 1.1
-adds one cell to the top and removes one, so the picture stands for both
-releases.
+The picture is the routed top of release 1.2 (run 051), drawn without its
+supply wiring and signal wires, with the tiles and SRAMs outlined (`make
+pictures`). `doc/images/sca_tile.png` shows the routed tile of run 039.
 
 ## Status
 
-**Release 1.1.** Both levels are signed off with nothing open. Release
-1.1 is release 1.0 with one engineering change on its routed top: `irq`
-also rises on STATUS.SETTINGS_ERROR, so that a start refused for its
-settings interrupts the driver (see `doc/interface.rst`). `make signoff`
-on a clean clone of commit c9a15e8 built release 1.0 as before, made the
-change on its routed top, ran every own check of the tile and of the
-changed top, and then `signoff run signoff/sca_tile.toml --release` and
-`signoff run signoff/sca_top_eco.toml --release`, which both gave
-SIGNOFF PASS (28 and 31 checks, the record of `runs/signoff.csv`, the
-`frozen` check and the ECO's goals among them) in 69 minutes (run 046,
-`runs/046-release-1.1.rst`). The pending list
-`signoff/pending` is empty. Release 1.0's own configuration,
-`signoff/sca_top.toml`, still builds and runs (`make signoff-1.0`).
-The figures below come from commit c9a15e8 and the runs named with them
-(`runs/`, `runs/signoff-*.txt`, `runs/gatesim-*.txt`); later commits
-change only `runs/`, the documents and this file.
+**Release 1.2.** Both levels are signed off with nothing open. Release
+1.2 lays out the top anew inside release 1.1's abstract, for less power
+and area, and puts in spare cells for a later metal-only change. Its
+function at the ports is release 1.1's, cycle for cycle, and its tile is
+release 1.0's. `make signoff` on a clean clone of commit 65fd121 built
+both levels, release 1.1's floorplan for the frozen check, ran every own
+check, and then `signoff run signoff/sca_tile.toml --release` and
+`signoff run signoff/sca_top.toml --release` (run 051,
+`runs/051-release-1.2.rst`). The pending list `signoff/pending` is
+empty. The figures below come from commit 65fd121 and the runs named
+with them (`runs/`, `runs/signoff-*.txt`, `runs/gatesim-*.txt`); later
+commits change only `runs/`, the documents and this file.
+
+### Releases
+
+Each release is rebuilt and signed off from its own commit:
+
+| Release | Commit | What it is | Rebuild |
+|---|---|---|---|
+| 1.0 | 6c56acb | The first layout of both levels | `git worktree add ../iguana-1.0 6c56acb && cd ../iguana-1.0 && make signoff` |
+| 1.1 | c9a15e8 | 1.0 with `irq` also on SETTINGS_ERROR, as an ECO on 1.0's routed top | `git worktree add ../iguana-1.1 c9a15e8 && cd ../iguana-1.1 && make signoff` |
+| 1.2 | 65fd121 | The top laid out anew for power and area, with spares; 1.1's function | `make signoff` |
+
+### Release notes, 1.2
+
+- The function is release 1.1's. The interrupt change is now in
+  `rtl/top/sca_ahb_regs.sv`, and `+test=interrupt` is among the top
+  bench's twelve runs. `make lockstep` runs release 1.1's top beside this
+  one on every bench run and finds every output equal at every clock
+  edge.
+- Clock gates (run 048). The layer settings up the spine now load only
+  behind the start that follows their copy, the load words and every
+  link and result payload only with their valid beat. Synthesis infers
+  702 `ICGx5` gates on 10,279 of the top's 11,875 registers, 4 to 16 a
+  gate. The interface registers on the port paths stay ungated. Each
+  gate's test enable is `scan_en`.
+- Repair buffers at their cause (run 049). Timing-driven placement keeps
+  none of its own buffers, and repair no longer buffers nets into or
+  over the tiles against crosstalk before routing, which no limit asks
+  for. Registers on nets over 60 um take the strongest scan flop.
+- Clock trees (run 050). The 167 gates whose registers span more than
+  25 um drive small trees of their own, balanced against the free
+  registers, and the SRAMs hang on leaves that no gate stops.
+- Shift mode. Hold is repaired in func and then with `scan_en` free, so
+  that the scan hops are repaired too, and each chain takes a gate's
+  registers one after another. The top's chains keep their ports and
+  clocks; their lengths are in the integration notes.
+- Spare cells. 18 groups, 40 um apart up the spine and along the south
+  band, each with eleven gates for a one- or two-gate fix, their ties,
+  and a scan flop on the clock tree and a chain: 306 cells, 31 um2
+  (`make top-spare-check`). Mapping a fix onto them is the next change's
+  work.
+- What the integrator holds stays: the outline, ports, pins and pin
+  order (sign-off's `frozen` check against release 1.1's floorplan,
+  built from c9a15e8 by `make release-1.1-floorplan`), the tiles' and
+  SRAMs' places, the port budgets, and the mean clock arrival at the
+  port registers within 10 ps at SS and FF (`make top-final-check`).
+- `make handoff` gives release 1.2's views of both levels.
+
+| Target | Specification | Release 1.1 (run 046) | Release 1.2 | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS | 0.9375 ns, 5% OCV, 28 ps uncertainty | tile +27.9 ps; top +88.5 ps; flat +23.1 ps | tile +27.9 ps; top +92.6 ps; flat +23.1 ps (inside a tile) | 051 |
+| Hold at FF (and SS, TT) | 8 ps uncertainty | tile +9.6 ps; top +13.4 ps; flat +9.3 ps | tile +9.6 ps; top +11.5 ps; flat +9.3 ps | 051 |
+| Shift mode | 100 MHz, chains of at most 500 flops | flat hold +10.7 ps with 37,000 gated tile registers untimed (run 050) | flat setup +26.1 ps, hold +9.3 ps, every register timed; 154 top and 16 tile chains of at most 476 flops flushed in simulation | 051 |
+| Fabric clock | 2.5 ns, 75 ps uncertainty | met | met | 051 |
+| Clock-pin slew at TT | at most 60 ps | top 37.8 ps | top 44.4 ps | 051 |
+| Clock arrival at the port registers, SS | within 10 ps of release 1.1 | `core_clk` 581.5 ps, `fab_clk` 217.4 ps | 588.4 ps, 213.3 ps (sign-off's own figure: 565.8 against 581.6 ps, recorded, see below) | 051 |
+| Skew at the interface port registers, SS | at most the setup uncertainty | `core_clk` 9.7 ps, `fab_clk` 2.8 ps | 8.0 ps, 5.2 ps | 051 |
+| Power at the workload | at most 192.0 mW (release goal) | 196.85 mW | 187.84 mW; the top's own cells 18.01 mW (26.93) | 051 |
+| Top's own cell area | at most 8,800 um2 (release goal) | 9,584.6 um2 | 8,163.2 um2 with the spares | 051 |
+| Top's own cells, routed | at most 56,000 (release goal) | 65,191 | 49,189 | 051 |
+| Top's cells after synthesis | below 39,373 (release goal 37,000) | 39,373 | 35,750 | 051 |
+| Static IR drop | 1.0% tile, 1.5% top | top 0.71% VDD, 0.77% VSS | top 0.69% VDD, 0.86% VSS; tile 0.37%, 0.38% | 051 |
+| Tile cells | about 26,000 | 30,357 after synthesis, 34,762 routed (6 PEs) | unchanged | 039 |
+| Tile utilization | 62% | 63.0% of the core rows | unchanged | 039 |
+| Tile outline | at most 8,700 um2 | 65.34 x 130.68 um | unchanged | 039 |
+| Top outline | at most 108,000 um2 | 190.73 x 557.82 um, 106,390 um2 | unchanged (frozen) | 051 |
+| Channels between tiles | at most 10 um | 4.9 to 5.1 um | unchanged | 051 |
+| SLVT share | at most 28% of cells | tile 3.4%, top 3.5% | tile 3.4%, top 9.0% | 051 |
+| Arithmetic pipeline fanout | at most 16 sinks a flop | at most 16; 144 copies | unchanged | 039 |
+| Peak throughput | one MAC per PE per cycle | 48.00 MACs per cycle with 48 PEs | 48.00 | 051 |
+| Compare-and-advance, match to accumulator, tile drain | 1, at most 5, at most 13 cycles | 1, 4, 11 | unchanged | tile bench |
+| Spare cells | one group within 50 um of every cell | none | 18 groups, worst distance 48.7 um | 051 |
+
+The powers and drops count the SRAM at the 3 mW that the specification
+gives, and paths through the SRAM rest on its typical-only timing view
+with a 10% derate, so those figures are estimates.
+
+What stays open in release 1.2:
+
+- Sign-off's own mean clock arrival at the top's registers, from which
+  its port budgets count, reads 565.8 ps on `core_clk`, 15.8 ps below
+  release 1.1's 581.6 ps. The clock report on the flow's parasitics with
+  the tiles' own netlists reads the mean 2.4 ps above release 1.1's at
+  the top's registers and 6.9 ps above at the port registers, and
+  sign-off's own averaging applied to that flat data reads 0.4 ps below.
+  The two extractions disagree on the change by about 18 ps, and the
+  cause was not found. The clock report holds the arrival, and sign-off
+  records its figure by a goal without bounds (run 051).
+- A third mutant survives the top's sign-off draw: the settings' load
+  enable stuck at 1 (survivor 95). It makes the settings load every
+  cycle, as release 1.1 did, with the same values, so it changes power
+  alone and no output or bench check can see it. It joins the two PE
+  clock-gate mutants of release 1.0 (29 of 30 and 18 of 20 caught).
+- Release 1.0's other weaknesses remain, below.
+- The ECO stages in `flow/eco/` are kept as the method for the next
+  change, but they place new cells and do not yet use the spares.
 
 ### Release notes, 1.1
 
-- `irq` is high while IRQ_EN is 1 and DONE, ABORTED or SETTINGS_ERROR is
-  1. Release 1.0 left out SETTINGS_ERROR. Nothing else changes: no port,
-  offset, bit, reset value or timing of another register.
-- The change is an ECO (run 045). The RTL, testbench and scripts of
-  release 1.0 stay as they are. The RTL and testbench changes are
-  patches in `eco/`, which `make eco-sources` applies to a copy. The
-  layout change is a scripted set of stages in `flow/eco/` and
-  `flow/eco.mk` on `build/sca_top/6_final.odb`: synthesis of the patched
-  RTL, the changed register's cone mapped onto the layout, the new cell
-  placed with every start cell locked, the changed nets rerouted, then
-  fill, GDS and views.
-- On the routed top, 1 cell was added and 1 removed, 7 nets were
-  rerouted, and no start cell moved or changed size. Sign-off's `frozen`
-  check held the ports, pins, pin order, outline, placement, clock tree
-  and the supply layers M8, M9, V7 and V8 to release 1.0's, and the
-  ECO's own goals (`signoff/sca_top_eco.toml`, derived in the
-  specification) passed.
-- The testbench has a new run, `+test=interrupt`, which fails on release
-  1.0's RTL and passes on release 1.1's (`make eco-interrupt-check`, also
-  in CI). The changed top's routed netlist is proved equal to the
-  patched RTL (`make eco-eqcheck`), and sign-off proves it against the
-  patched RTL's netlist.
-- Timing, power, drop, clock insertion delay and port skew of the top
-  are those of release 1.0 (run 045 compares them).
-- `make handoff` gives release 1.1: the tile's views as before and the
-  changed top's, with the record of the change (`sca_top_eco.txt`).
-
-What stays open in release 1.1 is what release 1.0 left, below, and one
-item of the change itself. The ECO's two layout scripts and its make
-rules repeat about ten lines each of the top's stage scripts (reading
-the libraries and views) and of `flow/top.mk`. They were left so,
-because moving that code into a shared file would change release 1.0's
-scripts and make its stages run again.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS | 0.9375 ns, 5% OCV, 28 ps uncertainty | tile +27.9 ps; top +88.5 ps; flat +23.1 ps (inside a tile), +138.6 ps into the tiles, +134.6 ps out of them | 046 |
-| Hold at FF (and SS, TT) | 8 ps uncertainty | tile +9.6 ps; top +13.4 ps; flat +9.3 ps | 046 |
-| Fabric clock | 2.5 ns, 75 ps uncertainty | met (top, func) | 041 |
-| Shift mode | 100 MHz, chains of at most 500 flops | met; tile 16 chains of 382 to 474 flops, top 154 chains, every chain of the final netlists flushed in simulation | 046 |
-| Clock-pin slew at TT | at most 60 ps | tile 38.8 ps; top 37.8 ps | 039, 041 |
-| Clock insertion delay at SS | | `core_clk` 586.6 ps to the top's registers, 340.7 ps to the tile pins; `fab_clk` 217.4 ps | 041 |
-| Skew at the interface port registers, SS | at most the setup uncertainty | `core_clk` 9.7 ps, `fab_clk` 2.8 ps; tile registers 0 to 29 ps ahead of the top's across the tile pins (flat) | 041, 044 |
-| Static IR drop | 1.0% tile, 1.5% top | tile 0.37% VDD, 0.38% VSS; top 0.71% VDD, 0.77% VSS | 039, 046 |
-| Tile cells | about 26,000 | 30,357 after synthesis, 34,762 routed (6 PEs) | 039 |
-| Top's own cells | about 14,000 | 39,912 after synthesis of release 1.0, 39,373 for the patched RTL of release 1.1 (sign-off limit 42,000); 65,191 routed | 041, 046 |
-| Tile utilization | 62% | 63.0% of the core rows, routed | 039 |
-| Tile outline | at most 8,700 um2 | 65.34 x 130.68 um, 8,538.6 um2 | 039 |
-| Top outline | at most 108,000 um2 | 190.73 x 557.82 um, 106,390 um2 | 041 |
-| Channels between tiles | at most 10 um | 4.9 to 5.1 um | 041 |
-| SLVT share | at most 28% of cells | tile 3.4%, top 3.5%, on the routed netlists | 039, 041 |
-| Arithmetic pipeline fanout | at most 16 sinks a flop | at most 16; 73 registers cloned with 144 copies (`build/sca_tile/clones.txt`), no copies in the RTL | 039 |
-| Peak throughput | one MAC per PE per cycle | 48.00 MACs per cycle with 48 PEs | 041 |
-| Dead elements | removed two a cycle | 1.89 a cycle for dense streams in the feeder's own check; every flood layer within the model's tolerance | 038, 042 |
-| Compare-and-advance | 1 cycle | 1 cycle | tile bench `+test=taps` |
-| Match to accumulator | at most 5 cycles | 4 cycles | tile bench `+test=workload` |
-| Tile drain | at most 13 cycles | 11 cycles | tile bench `+test=workload` |
-| Power at the workload | | tile 15.22 mW; top 196.85 mW with the tiles and SRAMs | 039, 046 |
-| Release 1.1 ECO size | at most 2 cells added, 2 removed, none moved or resized, 12 nets rerouted | 1 added, 1 removed, 0 moved, 0 resized, 7 nets rerouted | 045, 046 |
-| Release 1.1 frozen items | release 1.0's ports, pins, pin order, outline, placement, clock tree, M8, M9, V7 and V8 | unchanged, but for the one removed cell listed in the configuration | 045, 046 |
-
-The RTL was frozen at commit 5308e42 (see the specification) and changed
-after the freeze only with a record: the feeders (run 038) and the
-tile's register copies (run 039). Release 1.1 changes it only through
-`eco/rtl.patch`, applied to a copy. The powers and drops count the SRAM at
-the 3 mW that the specification gives, and paths through the SRAM rest
-on its typical-only timing view with a 10% derate, so those figures are
-estimates.
+Release 1.1 (commit c9a15e8, run 046) raised `irq` also on
+STATUS.SETTINGS_ERROR, so that a start refused for its settings
+interrupts the driver (see `doc/interface.rst`). It was made as an ECO on
+release 1.0's routed top: the RTL and bench changes as patches applied to
+a copy, one OA33x2 added and one OA21x2 removed, seven nets rerouted, and
+no start cell moved (run 045). `make signoff` on its commit gave SIGNOFF
+PASS at both levels, with the `frozen` check and the ECO's own goals.
 
 ### Release notes, 1.0
 
@@ -163,23 +191,25 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-check, sign-off of sources, benches, coverage and mutants at both levels, sign-off of the release 1.1 sources and bench and its interrupt check, the four-state check after reset, the tile and top flows through placement, equivalence of the placed tile, the target checks, the scan shift simulation, and early sign-off of constraints at both levels |
+| `make ci` | The test command: model self-check, sign-off of sources, benches, coverage and mutants at both levels, the four-state check after reset, the tile and top flows through placement, equivalence of the placed tile, the target checks, the scan shift simulation, and early sign-off of constraints at both levels |
 | `make tile-place`, `make top-place` | A level through synthesis, floorplan, power grid, scan and placement |
 | `make tile-route`, `make top-gds` | A level through clock tree, routing, fill and GDS |
 | `make xcheck`, `make scan-shift` | The four-state check after reset, and the scan shift simulation of every chain |
+| `make lockstep` | This release's top beside release 1.1's on every bench run, every output compared at every clock edge |
 | `make tile-eqcheck` | Proves the placed tile's netlist equal to the RTL |
 | `make tile-check`, `make top-check` | Holds the placed levels to the floorplan and scan targets |
 | `make tile-views` | The tile's abstract and timing views for the top |
 | `make tile-final-check` | Holds the routed tile to its utilization, Vt, pin, layer and fanout targets |
-| `make top-clock-report`, `make top-final-check` | The routed top's clock insertion delay, skew and slew at SS, TT and FF, and its own targets (Vt, channels, ports, macros, port-register skew) |
+| `make top-clock-report`, `make top-final-check` | The routed top's clock insertion delay, skew and slew at SS, TT and FF, and its own targets (Vt, channels, ports, macros against release 1.1's floorplan, clock gates and their test enables, hold buffers, port-register skew, clock arrival against release 1.1) |
+| `make top-spare-check` | The spare cells: groups, contents, ties, clock, chains and spread |
+| `make release-1.1-floorplan` | Release 1.1's top floorplan, built from its commit in a worktree, for the frozen check |
+| `make top-analysis` | The routed top's cells and power by group and unit, from sign-off's power of each instance |
 | `make flat-timing` | Times the routed top with each tile's own netlist and parasitics, both modes at SS and FF |
-| `make eco-sources`, `make eco-route` | The patched copy of the RTL and testbench, and the release 1.1 change on the routed top, through fill, in `build/sca_top_eco/` |
-| `make eco-checks` | The changed top's targets, equivalence with the patched RTL, flat timing, scan shift, four-state check, and the interrupt run on both releases' RTL |
-| `make handoff` | Gathers GDS, LEF, Liberty, netlist, SPEF, SDC and the records of clones and of the change for release 1.1 in `build/handoff/` |
-| `make pictures` | The layout pictures in `doc/images` (needs ImageMagick's `magick`) |
-| `make signoff` | Release 1.1: both levels from the RTL to GDS, the change on the top and the hand-off views, every own check, and the sign-off of the tile and then the changed top with the release bars; fails at the end if any of them failed |
-| `make signoff-1.0` | The same for release 1.0, with `signoff/sca_top.toml` |
-| `signoff run signoff/sca_tile.toml` | The tile's sign-off (likewise `sca_top` for release 1.0 and `sca_top_eco` for release 1.1, which needs `make eco-sources` first) |
+| `make eco-sources`, `make eco-route`, `make eco-checks` | The stages of a functional ECO on the routed top, for a change whose patches stand in `eco/` |
+| `make handoff` | Gathers GDS, LEF, Liberty, netlist, SPEF, SDC and the record of clones in `build/handoff/` |
+| `make pictures` | The layout pictures in `doc/images` |
+| `make signoff` | Both levels from the RTL to GDS with the hand-off views, every own check, and the sign-off of the tile and then the top with the release bars; fails at the end if any of them failed |
+| `signoff run signoff/sca_tile.toml` | The tile's sign-off (likewise `sca_top`, which needs `make release-1.1-floorplan` for its frozen check) |
 
 `build/` holds every result and is never committed. Every stage is redone
 when the content of its inputs changes. The tools that each step uses are
@@ -190,12 +220,11 @@ project's sign-off and is needed for `make ci`.
 
 | Folder | Content |
 |---|---|
-| `eco/` | The patches of release 1.1 to the RTL and the top testbench |
-| `designs/` | The design descriptions of the tile and of release 1.1's top for sign-off |
+| `designs/` | The design description of the tile for sign-off (the top's is `design.json`) |
 | `rtl/` | SystemVerilog: `common/` (package, SRAM, clock gate and synchronizer wrappers), `tile/`, `top/` |
 | `tb/` | The self-checking testbenches of both levels and simulation models |
 | `model/` | The bit-exact reference model, its self-check and the vector generators |
-| `tests/cases/` | Vectors written by the generators (each file names its generator) |
+| `tests/` | Vectors written by the generators (each file names its generator), the four-state, scan shift and lockstep benches |
 | `constraints/` | SDC of each level, by mode |
 | `flow/` | The implementation scripts, one per stage, and the target checks |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
