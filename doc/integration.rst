@@ -180,23 +180,25 @@ the drop from the static analysis of sign-off.
      - 15.22 mW
      - 0.37% (2.6 mV)
      - 0.38% (2.6 mV)
-   * - ``sca_top`` (run 041), from the bumps, with its tiles and SRAMs
-     - 196.85 mW
-     - 0.71% (5.0 mV)
-     - 0.77% (5.4 mV)
+   * - ``sca_top`` (run 051), from the bumps, with its tiles and SRAMs
+     - 187.84 mW (196.85 mW in release 1.1)
+     - 0.69% (4.9 mV)
+     - 0.86% (6.0 mV)
    * - Both drops added
      -
-     - 1.08%
-     - 1.15%
+     - 1.06%
+     - 1.24%
 
 The drops are read from ``build/signoff/sca_tile/ir/`` and
 ``build/signoff/sca_top/ir/``. The top counts every tile at the power of
 the tile's own sign-off run and every SRAM at the specification's
 figure. The added drops are an upper bound, because the worst points of
 the two levels lie in different places. The top's worst point on both
-supplies is a leaf buffer of the clock tree on the spine at level 2, and
+supplies is a leaf buffer of the clock tree on the spine at level 1, and
 no longer the row of port buffers on the south edge, since every M5
-strap reaches the lowest rail there (run 040). The limits of each level
+strap reaches the lowest rail there (run 040). Of the top's own 18.0 mW,
+the clock network with its 702 gates takes 9.3 mW and the registers
+5.5 mW (run 051). The limits of each level
 are derived in Sizing in :doc:`specification`.
 
 Bump pattern

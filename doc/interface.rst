@@ -491,7 +491,8 @@ Release 1.0 raises ``irq`` on DONE and ABORTED alone. A start refused
 with SETTINGS_ERROR (TAPS still 0, for example after a fabric reset)
 then leaves ``irq`` low, and a driver that waits on it waits forever.
 Release 1.1 adds SETTINGS_ERROR to the sources, as an ECO on the routed
-top, and changes nothing else.
+top, and changes nothing else. Release 1.2 changes nothing at the ports
+or in the registers: its top is laid out anew with the same function.
 
 Writes while a layer runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
