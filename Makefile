@@ -73,7 +73,8 @@ handoff: tile-route tile-views tile-sdc top-gds top-views
 # fails at the end if any of them failed. The tile is judged first, because the
 # top's run takes the tile's verdict. The runs hold the release bars, so that
 # nothing may stand open.
-OWN_CHECKS = tile-final-check top-final-check top-spare-check xcheck flat-timing "scan-shift SCAN_STAGE=6_final" lockstep
+OWN_CHECKS = tile-final-check top-final-check top-spare-check xcheck flat-timing "scan-shift SCAN_STAGE=6_final" lockstep \
+	settings-watch
 SIGNOFF_FLAGS = --release
 signoff: handoff release-1.1-floorplan
 	@failed=""; \
@@ -119,3 +120,23 @@ lockstep:
 	echo "lockstep: every run passes with the ports equal to release 1.1's"
 
 .PHONY: lockstep
+
+# Watch of the settings' loads up the spine
+# The settings north of level 0 may change only behind the start that reaches
+# their level. The registers power up at random values, so that a load without
+# a start shows as a change, which a value that only repeats the level below
+# would hide at the ports.
+WATCH_BUILD = build/watch
+WATCH_RUNS = registers workload
+settings-watch:
+	mkdir -p $(WATCH_BUILD)
+	{ grep -v '_tb\.sv$$' tb/sca_top.f; echo tests/watch/sca_top_settings_watch.sv; echo tb/sca_top_tb.sv; } > $(WATCH_BUILD)/files.f
+	@failed=""; for run in $(WATCH_RUNS); do \
+		echo "settings watch: +test=$$run"; \
+		$(call run_sim,$(WATCH_BUILD)/files.f,sca_top_tb +test=$$run --two-state=random:1 --two-state-module sca_top,$(WATCH_BUILD)/$$run.log) > /dev/null; \
+		grep -h -E '^(BENCH|WATCH) ' $(WATCH_BUILD)/$$run.log; \
+		grep -q '^BENCH PASS' $(WATCH_BUILD)/$$run.log && grep -q '^WATCH PASS' $(WATCH_BUILD)/$$run.log || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "settings watch: failed:$$failed"; exit 1; fi
+
+.PHONY: settings-watch

@@ -161,6 +161,17 @@ the goals on sign-off's figure record it without bounds.
 A third mutant survives the top's draw, survivor 95: the condition that
 loads ``level_wstart`` stuck at 1. The register then loads every cycle
 from a level that holds the same value, as in release 1.1, so no value
-at any register or port differs and only the power changes. Only a
-white-box watch of the load enable could see it, and sign-off's bench
-rules keep such watches out of its build.
+at any port differs and only the power changes. ``make settings-watch``
+binds a watch to the top that fails when a level's settings change at
+an edge that its start pulse did not reach, and runs the bench with the
+top's registers powered up at random values, so that a load without a
+start shows. It passes on this RTL (``registers`` and ``workload``) and
+fails on a copy with survivor 95's change:
+
+.. code-block:: text
+
+   ERROR: tests/watch/sca_top_settings_watch.sv:47: WATCH level 2 settings changed at 1.00 ns without its start
+   BENCH PASS
+
+Sign-off's bench rules keep such white-box watches out of its draw, so
+the mutant stays a survivor there.

@@ -120,8 +120,12 @@ What stays open in release 1.2:
 - A third mutant survives the top's sign-off draw: the settings' load
   enable stuck at 1 (survivor 95). It makes the settings load every
   cycle, as release 1.1 did, with the same values, so it changes power
-  alone and no output or bench check can see it. It joins the two PE
-  clock-gate mutants of release 1.0 (29 of 30 and 18 of 20 caught).
+  alone and no output can show it. The project's settings watch (`make
+  settings-watch`, in `make signoff`) catches it in the project's
+  simulator, with the registers powered up at random values, but
+  sign-off's bench rules keep such white-box watches out of its draw, as
+  for the two PE clock-gate mutants of release 1.0 (29 of 30 and 18 of
+  20 caught).
 - Release 1.0's other weaknesses remain, below.
 - The ECO stages in `flow/eco/` are kept as the method for the next
   change, but they place new cells and do not yet use the spares.
@@ -196,6 +200,7 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 | `make tile-route`, `make top-gds` | A level through clock tree, routing, fill and GDS |
 | `make xcheck`, `make scan-shift` | The four-state check after reset, and the scan shift simulation of every chain |
 | `make lockstep` | This release's top beside release 1.1's on every bench run, every output compared at every clock edge |
+| `make settings-watch` | The top bench with a watch that the settings up the spine change only behind their start, from random power-up values |
 | `make tile-eqcheck` | Proves the placed tile's netlist equal to the RTL |
 | `make tile-check`, `make top-check` | Holds the placed levels to the floorplan and scan targets |
 | `make tile-views` | The tile's abstract and timing views for the top |
@@ -224,7 +229,7 @@ project's sign-off and is needed for `make ci`.
 | `rtl/` | SystemVerilog: `common/` (package, SRAM, clock gate and synchronizer wrappers), `tile/`, `top/` |
 | `tb/` | The self-checking testbenches of both levels and simulation models |
 | `model/` | The bit-exact reference model, its self-check and the vector generators |
-| `tests/` | Vectors written by the generators (each file names its generator), the four-state, scan shift and lockstep benches |
+| `tests/` | Vectors written by the generators (each file names its generator), the four-state, scan shift, lockstep and settings-watch benches |
 | `constraints/` | SDC of each level, by mode |
 | `flow/` | The implementation scripts, one per stage, and the target checks |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
