@@ -165,7 +165,7 @@ requirements and the plan (the specification's "Engineering changes").
      - If the settings moved one stage per START, drains north of level 0 would use the previous layer's settings.
      - serious
      - None needed. Each level loads on the start pulse delayed to that level (``level_cfg_start``), which reaches it in the cycle that the settings do. The specification now says so.
-     - ``make lockstep`` and the bench's layer sequences with changing settings (``+test=workload``, ``drift``, ``passes``).
+     - ``make lockstep``, ``make settings-watch`` and the bench's layer sequences with changing settings (``+test=workload``, ``drift``, ``passes``).
    * - D3
      - Gated registers arrive later than free ones, so a mean over every register moves, and the two references (586.6 and 581.6 ps) are different means.
      - serious

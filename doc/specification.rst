@@ -1107,7 +1107,9 @@ with the valid bit that travels beside them, and every link and result
 slice's payload with its own valid bit (``HOLD``). Only the values held
 between valid beats change, and no output shows them: ``make lockstep``
 runs release 1.1's top beside this one on every bench run and compares
-every output at every clock edge, four-state.
+every output at every clock edge, four-state. ``make settings-watch``
+checks from random power-up values that a level's settings change only
+behind its start pulse, which no port can show.
 
 Clock gates. The gate is ``ICGx5_ASAP7_75t_R``. Sixteen SDFH clock pins
 (0.45 fF each) and the wire of a placed group come to about 12 fF, where
