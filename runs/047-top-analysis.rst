@@ -1,5 +1,5 @@
 047 Where the top's power, area and cells go in release 1.1
-============================================================
+===========================================================
 
 Release 1.1's top carries 65,191 own cells against a plan of about
 14,000. Before any change for release 1.2, the routed top of run 046 was

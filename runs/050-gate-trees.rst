@@ -1,5 +1,5 @@
 050 Trees behind the clock gates, and the clock arrival at the ports
-===================================================================
+====================================================================
 
 Run 049's routed top (r3) failed sign-off's clock slew and the goals on
 the clock arrival at the port registers. Both came from the gates'

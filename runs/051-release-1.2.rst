@@ -1,5 +1,5 @@
 051 Release 1.2: make signoff from a clean checkout
-==================================================
+===================================================
 
 ``make signoff THREADS=8`` ran on a clean clone of commit 65fd121, with
 ``build/`` empty. It built the tile and the top from the RTL to GDS and
