@@ -1122,7 +1122,10 @@ leaf tree. The interface registers on the port paths (listed in
 ``TOP_UNGATED_REGISTERS``, found by tracing every port one stage deep)
 keep their muxes (C4). Synthesis ties the gate's test enable low, and the
 scan stage joins it to ``scan_en``, as the PE gates have it, so that every
-gate passes the clock in shift and every chain still shifts (C3).
+gate passes the clock in shift and every chain still shifts (C3). Each
+gate's enable is timed by the gate cell's own setup and hold checks at
+every corner, and the placer puts the gate among the registers that it
+clocks, since the gate's output net pulls them together.
 
 Shift mode. A chain hop from a free register into a gated one sees the
 gate's delay as skew. The flow now repairs hold in func with its 15 ps
