@@ -1124,8 +1124,9 @@ keep their muxes (C4). Synthesis ties the gate's test enable low, and the
 scan stage joins it to ``scan_en``, as the PE gates have it, so that every
 gate passes the clock in shift and every chain still shifts (C3). Each
 gate's enable is timed by the gate cell's own setup and hold checks at
-every corner, and the placer puts the gate among the registers that it
-clocks, since the gate's output net pulls them together.
+every corner. The placer puts each gate among the registers that it
+clocks, since its output net pulls them together: 535 of the 702 gates'
+groups span 25 um or less (run 050).
 
 Shift mode. A chain hop from a free register into a gated one sees the
 gate's delay as skew. The flow now repairs hold in func with its 15 ps
