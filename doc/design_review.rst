@@ -155,7 +155,7 @@ requirements and the plan (the specification's "Engineering changes").
      - The ECO stages place new cells and relay fill, so they can't use spares under frozen base layers.
      - minor
      - Release 1.2 places and checks the spares. Mapping a fix onto them is the next change's work.
-     - ``make top-spare-check``, seen to fail on edited inputs (run 050).
+     - ``make top-spare-check``, seen to fail on edited inputs (run 051).
    * - D1
      - The new enables change what the top holds between valid beats. Only a comparison with release 1.1 at the ports, cycle by cycle, would show that its function there is unchanged, and the bench checks results on valid beats alone.
      - serious
@@ -180,12 +180,12 @@ requirements and the plan (the specification's "Engineering changes").
      - A gate whose test enable the scan stage missed passes the chain shift only if its functional enable happens to be 1.
      - serious
      - The target check traces every gate's test enable to ``scan_en`` and counts the gates against synthesis, and the shift simulation's gate models ignore the functional enable.
-     - ``make top-final-check`` and ``make scan-shift SCAN_STAGE=6_final`` (runs 050 and 051).
+     - ``make top-final-check`` and ``make scan-shift SCAN_STAGE=6_final`` (run 051).
    * - D6
      - The reviewer doubted that the timer passes no edge through a gate whose test enable is held at 1.
      - minor
      - It was measured: with ``scan_en`` held at 1 on release 1.1's netlists, 37,000 of 62,011 register clock pins had no rising arrival in the timer, and none with the case on the scan flops' SE pins. Sign-off times them on its own.
-     - Flat timing in shift (run 050).
+     - Flat timing in shift (run 051).
    * - D7
      - Hold repair named modes but not corners.
      - minor

@@ -81,7 +81,7 @@ Each release is rebuilt and signed off from its own commit:
 |---|---|---|---|---|
 | Core clock, setup at SS | 0.9375 ns, 5% OCV, 28 ps uncertainty | tile +27.9 ps; top +88.5 ps; flat +23.1 ps | tile +27.9 ps; top +92.6 ps; flat +23.1 ps (inside a tile) | 051 |
 | Hold at FF (and SS, TT) | 8 ps uncertainty | tile +9.6 ps; top +13.4 ps; flat +9.3 ps | tile +9.6 ps; top +11.5 ps; flat +9.3 ps | 051 |
-| Shift mode | 100 MHz, chains of at most 500 flops | flat hold +10.7 ps with 37,000 gated tile registers untimed (run 050) | flat setup +26.1 ps, hold +9.3 ps, every register timed; 154 top and 16 tile chains of at most 476 flops flushed in simulation | 051 |
+| Shift mode | 100 MHz, chains of at most 500 flops | flat hold +10.7 ps with 37,000 gated tile registers untimed (run 051) | flat setup +26.1 ps, hold +9.3 ps, every register timed; 154 top and 16 tile chains of at most 476 flops flushed in simulation | 051 |
 | Fabric clock | 2.5 ns, 75 ps uncertainty | met | met | 051 |
 | Clock-pin slew at TT | at most 60 ps | top 37.8 ps | top 44.4 ps | 051 |
 | Clock arrival at the port registers, SS | within 10 ps of release 1.1 | `core_clk` 581.5 ps, `fab_clk` 217.4 ps | 588.4 ps, 213.3 ps (sign-off's own figure: 565.8 against 581.6 ps, recorded, see below) | 051 |
