@@ -1,14 +1,16 @@
 051 Release 1.2: make signoff from a clean checkout
 ===================================================
 
-``make signoff THREADS=8`` ran on a clean clone of commit 65fd121, with
+``make signoff THREADS=8`` ran on a clean clone of commit c19d119, with
 ``build/`` empty. It built the tile and the top from the RTL to GDS and
 their views, built release 1.1's top floorplan from commit c9a15e8 in a
 worktree of its own, ran every own check, and then signed off the tile
-and the top with the release bars. The run took 75 minutes and
-ended with exit 0. A CI dry run of the same commit (``.ci/run`` on a
-clean clone, empty ``HOME``, four jobs, beside this run) passed 13 of 13
-steps in 1,134 s.
+and the top with the release bars. The run took 75 minutes and ended
+with exit 0. The same run on commit 65fd121, which lacked only the
+settings watch, had passed in 75 minutes with the same figures. A CI dry
+run of 65fd121 (``.ci/run`` on a clean clone, empty ``HOME``, four jobs,
+beside that run) passed 13 of 13 steps in 1,134 s. The commits between
+them touch no CI step.
 
 Own checks
 ----------
@@ -22,6 +24,7 @@ Own checks
    make flat-timing             func_SS 23.1, func_FF 9.3, shift_SS 26.1, shift_FF 9.3 ps, every register clocked
    make scan-shift (6_final)    sca_tile: 16 passed, 0 failed; sca_top: 154 passed, 0 failed
    make lockstep                12 runs, every output equal to release 1.1's at every clock edge
+   make settings-watch          WATCH PASS on registers and workload
 
 The layout equals run 050's r4 in every figure above, so the flow
 repeats exactly from the RTL. Each new item of these checks was seen to

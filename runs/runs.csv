@@ -41,5 +41,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 048-clock-gates,2026-12-26,sca_top,route,-,-,-,0,0,9650.8,64824,702 inferred clock gates on 10279 registers and RTL enables; power 187.88 mW (was 196.85); ports equal to release 1.1 on every bench run; 5590 hold buffers
 049-repair-buffers,2026-12-26,sca_top,signoff,0.1064,0.0,0.0048,0,0,7948.6,48416,no crosstalk buffering before routing and no buffers kept from timing-driven placement; r3 fails clock slew behind gates and the clock arrival goals
 050-gate-trees,2026-12-26,sca_top,route,-,-,-,0,0,8163.2,49189,trees behind the 167 gates whose registers span over 25 um; SRAM clocks off gated leaves; port register arrival 588.4 and 213.3 ps at SS
-051-release-1.2,2026-12-26,sca_tile,signoff,0.0279,0.0,0.0096,0,0,5204.9,34762,release 1.2: make signoff on a clean clone of 65fd121 with the release bars; tile of release 1.0; SIGNOFF PASS
+051-release-1.2,2026-12-26,sca_tile,signoff,0.0279,0.0,0.0096,0,0,5204.9,34762,release 1.2: make signoff on a clean clone of c19d119 with the release bars; tile of release 1.0; SIGNOFF PASS
 051-release-1.2,2026-12-26,sca_top,signoff,0.0926,0.0,0.0115,0,0,8163.2,49189,release 1.2: new top inside release 1.1's abstract; SIGNOFF PASS 31 checks with frozen and goals; power 187.84 mW; every own check passed; 75 minutes

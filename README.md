@@ -22,12 +22,12 @@ pictures`). `doc/images/sca_tile.png` shows the routed tile of run 039.
 1.2 lays out the top anew inside release 1.1's abstract, for less power
 and area, and puts in spare cells for a later metal-only change. Its
 function at the ports is release 1.1's, cycle for cycle, and its tile is
-release 1.0's. `make signoff` on a clean clone of commit 65fd121 built
+release 1.0's. `make signoff` on a clean clone of commit c19d119 built
 both levels, release 1.1's floorplan for the frozen check, ran every own
 check, and then `signoff run signoff/sca_tile.toml --release` and
 `signoff run signoff/sca_top.toml --release` (run 051,
 `runs/051-release-1.2.rst`). The pending list `signoff/pending` is
-empty. The figures below come from commit 65fd121 and the runs named
+empty. The figures below come from commit c19d119 and the runs named
 with them (`runs/`, `runs/signoff-*.txt`, `runs/gatesim-*.txt`); later
 commits change only `runs/`, the documents and this file.
 
@@ -39,7 +39,7 @@ Each release is rebuilt and signed off from its own commit:
 |---|---|---|---|
 | 1.0 | 6c56acb | The first layout of both levels | `git worktree add ../iguana-1.0 6c56acb && cd ../iguana-1.0 && make signoff` |
 | 1.1 | c9a15e8 | 1.0 with `irq` also on SETTINGS_ERROR, as an ECO on 1.0's routed top | `git worktree add ../iguana-1.1 c9a15e8 && cd ../iguana-1.1 && make signoff` |
-| 1.2 | 65fd121 | The top laid out anew for power and area, with spares; 1.1's function | `make signoff` |
+| 1.2 | c19d119 | The top laid out anew for power and area, with spares; 1.1's function | `make signoff` |
 
 ### Release notes, 1.2
 
