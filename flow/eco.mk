@@ -50,17 +50,52 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/sig/synth | $(ECO_BUILD)/files.f $(TOP_TILE_L
 		SYNTH_SDC=$(abspath $(TOP_SDC)) SYNTH_SDC_DIR=/opt/signoff SCA_MODE=func \
 		SYNTH_LIBS="$(LIB_SS) $(abspath $(TOP_TILE_LIB)) $(TOP_SRAM_LIB)" \
 		SYNTH_LEFS="$(TECH_LEF) $(SC_LEFS) $(abspath $(TOP_TILE_LEF)) $(TOP_SRAM_LEF)" \
-		SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+		SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=$(TOP_CLOCK_GATE) \
+		SYNTH_CLOCK_GATE_MIN_BITS=$(TOP_CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_MAX_BITS=$(TOP_CLOCK_GATE_MAX_BITS) \
+		SYNTH_CLOCK_GATE_EXCEPT="$(TOP_UNGATED_REGISTERS)" \
 		SYNTH_OUT=$(abspath $@).tmp SYNTH_REPORTS=$(abspath $(ECO_BUILD))/synth; \
 		$(call run_synth,$(ECO_BUILD)/synth/synth.log)
 	@mv $@.tmp $@
 
 .PHONY: eco-synth
 
+# Start database
+# The change starts from release 1.2's routed top, built from its own commit in
+# a worktree, so that no script change of a later release moves it. Its tile
+# must equal this checkout's byte for byte, since sign-off takes this checkout's
+# tile views.
+ECO_BASE_COMMIT = c19d119
+ECO_BASE_TREE = build/release-1.2
+ECO_BASE = $(ECO_BASE_TREE)/build/sca_top
+ECO_START = $(ECO_BASE)/6_final.odb
+ECO_TILE_FILES = 6_final.def 6_final.v views/sca_tile.lef views/sca_tile_SS.lib views/sca_tile_FF.lib
+
+eco-base: $(ECO_BUILD)/base.ok
+
+$(ECO_START):
+	@echo "release 1.2: routed top from $(ECO_BASE_COMMIT)"
+	@test -d $(ECO_BASE_TREE) || git worktree add --detach $(ECO_BASE_TREE) $(ECO_BASE_COMMIT)
+	@test "$$(git -C $(ECO_BASE_TREE) rev-parse --short=7 HEAD)" = $(ECO_BASE_COMMIT)
+	@$(MAKE) -C $(ECO_BASE_TREE) --no-print-directory build/sca_top/6_final.odb THREADS=$(THREADS)
+
+$(ECO_BUILD)/base.ok: $(ECO_START) $(addprefix $(TILE_BUILD)/,$(ECO_TILE_FILES))
+	@mkdir -p $(@D)
+	@for file in $(ECO_TILE_FILES); do cmp $(ECO_BASE_TREE)/build/sca_tile/$$file $(TILE_BUILD)/$$file || exit 1; done
+	@echo "eco: release 1.2's tile equals this checkout's"
+	@touch $@
+
+.PHONY: eco-base
+
 # Stages on the routed top
-ECO_START = $(TOP_BUILD)/6_final.odb
-ECO_REGISTERS ?=
+# The spares mode rewires the routed top's spare gates and changes metal alone.
+# The cells mode copies the new cone as new cells and places them.
+ECO_REGISTERS ?= u_regs.irq
+ECO_MODE ?= spares
+ECO_SPARE_GATES ?= 2
+export ECO_MIN_ROUTING_LAYER ?= $(TOP_MIN_ROUTING_LAYER)
+export ECO_MAX_ROUTING_LAYER ?= $(TOP_MAX_ROUTING_LAYER)
 ECO_FLOW_ENV = export RESULTS=$(ECO_BUILD) TOP=$(TOP_TOP) SDC=$(TOP_SDC) SCA_MODE=func;
+ECO_PLACE_SCRIPT = $(if $(filter spares,$(ECO_MODE)),flow/eco/rewire.tcl,flow/eco/patch.tcl)
 
 define eco_signature
 $(ECO_BUILD)/sig/$(1): FORCE
@@ -69,31 +104,33 @@ $(ECO_BUILD)/sig/$(1): FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco $(1): inputs changed"; fi
 endef
 
-$(eval $(call eco_signature,synth,$(ECO_RTL) $(TOP_SDC) $(TOP_TILE_LIB) tools/synth.tcl,$(TOOL_VERSIONS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
+$(eval $(call eco_signature,synth,$(ECO_RTL) $(TOP_SDC) $(TOP_TILE_LIB) tools/synth.tcl,$(TOOL_VERSIONS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(TOP_CLOCK_GATE) \
+	$(TOP_CLOCK_GATE_MIN_BITS) $(TOP_CLOCK_GATE_MAX_BITS) $(TOP_UNGATED_REGISTERS)))
 $(ECO_BUILD)/sig/synth: | $(ECO_BUILD)/files.f
-$(eval $(call eco_signature,patch,flow/eco/cone_patch.py,$(ECO_REGISTERS)))
-$(eval $(call eco_signature,place,flow/eco/patch.tcl flow/common/read_design.tcl flow/common/corners.tcl,$(TOP_SETTINGS_TEXT) $(TOP_ROUTING_ADJUSTMENT) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER)))
-$(eval $(call eco_signature,route,flow/eco/route.tcl,$(TOOL_VERSIONS) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER)))
+$(eval $(call eco_signature,patch,flow/eco/cone_patch.py flow/eco/spare_map.py,$(ECO_REGISTERS) $(ECO_MODE) $(ECO_SPARE_GATES)))
+$(eval $(call eco_signature,place,$(ECO_PLACE_SCRIPT) flow/common/read_design.tcl flow/common/corners.tcl,$(TOP_SETTINGS_TEXT) $(TOP_ROUTING_ADJUSTMENT) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) $(ECO_MIN_ROUTING_LAYER) $(ECO_MAX_ROUTING_LAYER)))
+$(eval $(call eco_signature,route,flow/eco/route.tcl,$(TOOL_VERSIONS) $(ECO_MIN_ROUTING_LAYER) $(ECO_MAX_ROUTING_LAYER)))
 .PHONY: eco-patch eco-place eco-route eco-gds eco-views
 
-# Cone patch from the two netlists
+# Patch from the two netlists
 eco-patch: $(ECO_BUILD)/patch.tcl
 
-$(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/synth.v $(ECO_BUILD)/sig/patch | $(ECO_START)
-	@echo "eco: cone patch"
+$(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/synth.v $(ECO_BUILD)/sig/patch $(ECO_BUILD)/base.ok
+	@echo "eco: patch, $(ECO_MODE) mode"
 	@test -n "$(ECO_REGISTERS)" || { echo "eco: no changed register is named in ECO_REGISTERS"; exit 1; }
-	@python3 flow/eco/cone_patch.py --reference $(ECO_BUILD)/synth.v --netlist $(TOP_BUILD)/6_final.v \
+	@python3 $(if $(filter spares,$(ECO_MODE)),flow/eco/spare_map.py --def $(ECO_BASE)/6_final.def \
+		--gates $(ECO_SPARE_GATES),flow/eco/cone_patch.py) --reference $(ECO_BUILD)/synth.v --netlist $(ECO_BASE)/6_final.v \
 		--lib "$(LIB_SS) $(abspath $(TOP_TILE_LIB)) $(TOP_SRAM_LIB)" $(addprefix --register ,$(ECO_REGISTERS)) \
 		--tcl $@.tmp --report $(ECO_BUILD)/patch.txt
 	@mv $@.tmp $@
 
-# New cells placed and globally routed
+# Patch applied and globally routed
 eco-place: $(ECO_BUILD)/5_1_grt.odb
 
 $(ECO_BUILD)/5_1_grt.odb: $(ECO_BUILD)/patch.tcl $(ECO_START) $(ECO_BUILD)/sig/place
-	@echo "eco: patch and placement"
+	@echo "eco: patch and global routes"
 	@$(ECO_FLOW_ENV) export ECO_START=$(ECO_START) ECO_PATCH_TCL=$(ECO_BUILD)/patch.tcl; \
-		$(call run_pnr,flow/eco/patch.tcl,$(ECO_BUILD)/5_1_grt.log)
+		$(call run_pnr,$(ECO_PLACE_SCRIPT),$(ECO_BUILD)/5_1_grt.log)
 
 # Detailed routing, fill and the final reports
 eco-route: $(ECO_BUILD)/6_final.odb
@@ -102,9 +139,9 @@ $(ECO_BUILD)/5_2_route.odb: $(ECO_BUILD)/5_1_grt.odb $(ECO_BUILD)/sig/route
 	@echo "eco: routing"
 	@$(ECO_FLOW_ENV) $(call run_pnr,flow/eco/route.tcl,$(ECO_BUILD)/5_2_route.log)
 
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_2_route.odb $(TOP_BUILD)/sig/finish
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_2_route.odb
 	@echo "eco: fill and final checks"
-	@cp $(TOP_BUILD)/scan_chains.txt $(TOP_BUILD)/3_place.settings $(ECO_BUILD)/
+	@cp $(ECO_BASE)/scan_chains.txt $(ECO_BASE)/3_place.settings $(ECO_BUILD)/
 	@$(ECO_FLOW_ENV) $(call run_pnr,flow/top/finish.tcl,$(ECO_BUILD)/6_final.log)
 
 # GDS of the changed top, on the macros' library of the release
@@ -138,7 +175,7 @@ $(ECO_VIEWS_DIR)/$(TOP_TOP)_%.sdc: $(ECO_VIEW_INPUTS)
 	@mkdir -p $(@D)
 	@$(ECO_FLOW_ENV) export VIEW=sdc SCA_MODE=$*; $(call run_pnr,flow/top/views.tcl,$(ECO_VIEWS_DIR)/sdc_$*.log)
 
-.PHONY: eco-flat-timing eco-clock-report eco-final-check eco-scan-shift eco-xcheck eco-checks
+.PHONY: eco-flat-timing eco-clock-report eco-final-check eco-spare-check eco-scan-shift eco-xcheck eco-checks
 
 # Flat timing of the changed top with its tiles, one session for each mode and corner
 ECO_FLAT_DIR = $(ECO_BUILD)/flat
@@ -171,10 +208,24 @@ $(ECO_CLOCK_DIR)/%.txt: $(ECO_TIMING_INPUTS) flow/top/clock_report.tcl
 		grep -E '^(clock:|Error)' $(ECO_CLOCK_DIR)/$*.log; \
 		grep -q '^clock: $* done' $(ECO_CLOCK_DIR)/$*.log || { rm -f $@; exit 1; }
 
-eco-final-check: $(ECO_BUILD)/6_final.odb $(foreach corner,$(TOP_CLOCK_CORNERS),$(ECO_CLOCK_DIR)/$(corner).txt)
+eco-final-check: $(ECO_BUILD)/6_final.odb $(foreach corner,$(TOP_CLOCK_CORNERS),$(ECO_CLOCK_DIR)/$(corner).txt) \
+	$(RELEASE_1_1_DEF)
 	@echo "eco: target check, routed"
 	@python3 flow/check_top_targets.py --stage final --def $(ECO_BUILD)/6_final.def --netlist $(ECO_BUILD)/6_final.v \
-		--clocks $(ECO_CLOCK_DIR) --settings $(ECO_BUILD)/3_place.settings --lef $(TOP_TILE_LEF) --lef $(TOP_SRAM_LEF)
+		--clocks $(ECO_CLOCK_DIR) --settings $(ECO_BUILD)/3_place.settings --lef $(TOP_TILE_LEF) --lef $(TOP_SRAM_LEF) \
+		--reference $(RELEASE_1_1_DEF) --gates $$(awk '$$1 == "clock_gates" {print $$2}' $(ECO_BUILD)/synth/synth_summary.txt) \
+		--hold-buffers $(TOP_HOLD_BUFFER_LIMIT)
+
+# Spare cells of the changed top
+# The used spares must be wired as the patch records, and every other one must
+# stay tied and dont_touch.
+eco-spare-check: $(ECO_BUILD)/6_final.odb
+	@echo "eco: spare cells"
+	@python3 flow/check_spares.py --def $(ECO_BUILD)/6_final.def --netlist $(ECO_BUILD)/6_final.v \
+		--chains $(ECO_BUILD)/scan_chains.txt --pitch $(TOP_SPARE_PITCH) --reach $(TOP_SPARE_REACH) \
+		--south-band $(TOP_SOUTH_BAND) --gates "$(TOP_SPARE_GATES)" --tie $(TOP_SPARE_TIE) --flop $(TOP_SPARE_FLOP) \
+		--tie-pins $(TOP_SPARE_TIE_PINS) $(foreach lef,$(SC_LEFS),--lef $(lef)) \
+		$(if $(filter spares,$(ECO_MODE)),--used $(ECO_BUILD)/patch.txt --dont-touch $(ECO_BUILD)/eco_spares.txt)
 
 # Scan shift of the changed top's final netlist with the routed tiles
 eco-scan-shift: $(ECO_BUILD)/6_final.odb
@@ -192,8 +243,26 @@ eco-xcheck: $(ECO_SOURCES)/stamp
 	$(call run_sim,$(XCHECK_BUILD)/eco.f,sca_top_xcheck,$(XCHECK_BUILD)/eco.log)
 	grep -q 'XCHECK PASS sca_top' $(XCHECK_BUILD)/eco.log
 
+# The change's directed run must fail on the present release's RTL and pass on
+# the patched RTL. ECO_RUN names it.
+ECO_RUN ?= ignored
+ECO_BASE_RELEASE ?= 1.2
+eco-run-check: $(ECO_SOURCES)/stamp
+	rm -rf $(ECO_BUILD)/run
+	mkdir -p $(ECO_BUILD)/run
+	sed -E 's#^$(ECO_SOURCES)/rtl/#rtl/#' $(ECO_SOURCES)/sca_top.f > $(ECO_BUILD)/run/release.f
+	-$(call run_sim,$(ECO_BUILD)/run/release.f,sca_top_tb +test=$(ECO_RUN),$(ECO_BUILD)/run/release.log)
+	grep -q 'BENCH FAIL' $(ECO_BUILD)/run/release.log
+	! grep -q 'BENCH PASS' $(ECO_BUILD)/run/release.log
+	$(call run_sim,$(ECO_SOURCES)/sca_top.f,sca_top_tb +test=$(ECO_RUN),$(ECO_BUILD)/run/patched.log)
+	grep -q 'BENCH PASS' $(ECO_BUILD)/run/patched.log
+	! grep -q 'BENCH FAIL' $(ECO_BUILD)/run/patched.log
+	@echo "eco: the run $(ECO_RUN) fails on release $(ECO_BASE_RELEASE)'s RTL and passes on the patched RTL"
+
+.PHONY: eco-run-check
+
 # Own checks of the changed top
-eco-checks: eco-final-check eco-eqcheck eco-flat-timing eco-scan-shift eco-xcheck
+eco-checks: eco-final-check eco-spare-check eco-eqcheck eco-flat-timing eco-scan-shift eco-xcheck eco-run-check
 
 # Equivalence of the changed top's routed netlist with the patched RTL
 # The tiles and SRAMs are compared at their pins, as black boxes.
