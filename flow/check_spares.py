@@ -274,6 +274,31 @@ def read_chains(path):
     return counts
 
 
+def read_used(path):
+    used = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:1] != ["used"]:
+                continue
+            pins = dict(word.split("=", 1) for word in words[3:])
+            used[words[1]] = (words[2], pins)
+    return used
+
+
+def read_held(path):
+    held = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) != 4 or words[2] != "dont_touch" or words[3] not in ("0", "1"):
+                raise Unreadable(f"stray line {line.strip()[:40]!r}")
+            held[words[0]] = words[3] == "1"
+    if not held:
+        raise Unreadable("no spare cell listed")
+    return held
+
+
 def core_area(layout, library):
     """Bound the rows, in database units, as the placer's core area is."""
     box = None
@@ -344,6 +369,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[],
                         help="cell LEF, repeated; the ASAP7 R, L and SL LEFs by default")
     parser.add_argument("--macros", default=" ".join(MACROS), help="masters of the macros")
+    parser.add_argument("--used", help="record of an ECO on the spares, whose used gates are rewired")
+    parser.add_argument("--dont-touch", help="dont_touch flag of each spare cell, from the ECO's database")
     args = parser.parse_args()
     gates = args.gates.split()
     macros = set(args.macros.split())
@@ -354,6 +381,9 @@ def main():
     layout = load(f"DEF {args.def_file}", read_def, args.def_file, cells)
     netlist = load(f"netlist {args.netlist}", read_netlist, args.netlist)
     chains = load(f"scan chains {args.chains}", read_chains, args.chains)
+    used = load(f"ECO record {args.used}", read_used, args.used) if args.used else {}
+    held = load(f"dont_touch list {args.dont_touch}", read_held, args.dont_touch) if args.dont_touch else None
+    used_names = set() if isinstance(used, Unreadable) else set(used)
     check = Check()
     print("spares: checking", flush=True)
 
@@ -459,7 +489,8 @@ def main():
         for group in groups.values():
             for kind, (name, master, *_) in group.items():
                 if kind.isdigit():
-                    pins += [(name, pin) for pin in library.pins(master, "INPUT")]
+                    pins += [(name, pin) for pin in library.pins(master, "INPUT")
+                             if name not in used_names or used[name][1].get(pin) == "tie"]
                 elif kind == "flop":
                     pins.append((name, "D"))
         if not pins:
@@ -490,13 +521,68 @@ def main():
     def test_outputs():
         need(layout, library)
         outputs = [(name, pin) for group in groups.values() for kind, (name, master, *_) in group.items()
-                   if kind.isdigit() for pin in library.pins(master, "OUTPUT")]
+                   if kind.isdigit() and name not in used_names for pin in library.pins(master, "OUTPUT")]
         if not outputs:
             raise Unreadable("no spare gate outputs found")
         driven = [f"{name}/{pin}" for name, pin in outputs if (name, pin) in layout.pin_net]
-        return not driven, (f"{len(outputs)} spare gate outputs open"
+        return not driven, (f"{len(outputs)} unused spare gate outputs open"
                             + (f", {len(driven)} connected: {shown(driven)}" if driven else ""))
     check.item("outputs", test_outputs)
+
+    # Compare the used spares with the ECO's record
+    def test_used():
+        if not args.used:
+            return True, "no ECO record given, so every spare gate counts as unused"
+        need(layout, used)
+        if not used:
+            raise Unreadable("no used spare in the ECO record")
+        wrong = []
+        for name, (master, pins) in sorted(used.items()):
+            cell = layout.components.get(name)
+            if cell is None:
+                wrong.append(f"{name} not in the DEF")
+                continue
+            if cell[0] != master:
+                wrong.append(f"{name} is {cell[0]}")
+            for pin, net in pins.items():
+                have = layout.pin_net.get((name, pin))
+                if net == "tie":
+                    if tied((name, pin)) is None:
+                        wrong.append(f"{name}/{pin} off its tie")
+                elif have != net:
+                    wrong.append(f"{name}/{pin} on {have}, recorded {net}")
+        rewired = sorted(name for name, master, *_ in spares if SPARE.match(name).group(2).isdigit()
+                         and any(tied((name, pin)) is None for pin in library.pins(master, "INPUT")))
+        extra = [name for name in rewired if name not in used]
+        wrong += [f"{name} rewired but not recorded" for name in extra]
+        return not wrong, (f"{len(used)} used spare gate{'s' if len(used) != 1 else ''} wired as the ECO records "
+                           f"({shown(used)}), {len(rewired)} rewired in the DEF"
+                           + (f", {len(wrong)} faults: {shown(wrong)}" if wrong else ""))
+    check.item("used", test_used)
+
+    # Hold every unused spare dont_touch
+    def test_held():
+        if held is None:
+            return True, "no dont_touch list given"
+        need(layout, held, used)
+        wrong = []
+        count = 0
+        for index, group in groups.items():
+            for kind, (name, *_) in group.items():
+                if kind == "flop_tie":
+                    continue
+                if name not in held:
+                    wrong.append(f"{name} not listed")
+                elif name in used_names:
+                    if held[name]:
+                        wrong.append(f"{name} used but dont_touch")
+                elif not held[name]:
+                    wrong.append(f"{name} unused and free")
+                else:
+                    count += 1
+        return not wrong, (f"{count} unused spare gates, ties and flops dont_touch, {len(used_names)} used and free"
+                           + (f", {len(wrong)} faults: {shown(wrong)}" if wrong else ""))
+    check.item("dont touch", test_held)
 
     # Trace the flop clocks back to the port
     def trace(flop):
