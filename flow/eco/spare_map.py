@@ -245,10 +245,10 @@ def main():
                 if len(chosen) != len(mapping):
                     continue
                 cost = 0.0
-                for name, (master, pins) in zip(chosen, mapping):
+                for position, (name, (master, pins)) in enumerate(zip(chosen, mapping)):
                     x, y = location(name)
                     ends = [net_point(net) for net in pins.values() if net not in (LOW, "first")]
-                    ends.append(register_point if (master, pins) is mapping[-1] else location(chosen[-1]))
+                    ends.append(register_point if position == len(mapping) - 1 else location(chosen[-1]))
                     cost += sum(abs(x - end_x) + abs(y - end_y) for end_x, end_y in ends)
                 if best is None or cost < best[0]:
                     best = (cost, chosen, mapping)
