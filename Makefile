@@ -50,8 +50,9 @@ xcheck-%:
 # Hand-off views
 # The constraints in the package must stand alone, so one that reads another
 # file stops the target.
+# The top is release 1.3's, the ECO on release 1.2's routed top.
 HANDOFF = build/handoff
-handoff: tile-route tile-views tile-sdc top-gds top-views
+handoff: tile-route tile-views tile-sdc eco-gds eco-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/sca_tile $(HANDOFF)/sca_top
 	cp $(TILE_BUILD)/6_final.gds $(HANDOFF)/sca_tile/sca_tile.gds
@@ -59,28 +60,28 @@ handoff: tile-route tile-views tile-sdc top-gds top-views
 	cp $(TILE_BUILD)/6_final.spef $(HANDOFF)/sca_tile/sca_tile.spef
 	cp $(TILE_BUILD)/clones.txt $(HANDOFF)/sca_tile/sca_tile_clones.txt
 	cp $(TILE_BUILD)/views/*.lef $(TILE_BUILD)/views/*.lib $(TILE_BUILD)/views/*.sdc $(HANDOFF)/sca_tile/
-	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/sca_top/sca_top.gds
-	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/sca_top/sca_top.v
-	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/sca_top/sca_top.spef
-	cp $(TOP_VIEWS_DIR)/*.lef $(TOP_VIEWS_DIR)/*.lib $(TOP_VIEWS_DIR)/*.sdc $(HANDOFF)/sca_top/
+	cp $(ECO_BUILD)/6_final.gds $(HANDOFF)/sca_top/sca_top.gds
+	cp $(ECO_BUILD)/6_final.v $(HANDOFF)/sca_top/sca_top.v
+	cp $(ECO_BUILD)/6_final.spef $(HANDOFF)/sca_top/sca_top.spef
+	cp $(ECO_VIEWS_DIR)/*.lef $(ECO_VIEWS_DIR)/*.lib $(ECO_VIEWS_DIR)/*.sdc $(HANDOFF)/sca_top/
 	! grep -H -E '^[[:space:]]*(source|read_[a-z]+|include)[[:space:]]' $(HANDOFF)/*/*.sdc
 	ls -l $(HANDOFF)/sca_tile $(HANDOFF)/sca_top
 
 .PHONY: handoff
 
 # Whole sign-off, from the RTL to GDS
-# Every own check of both levels is made, and both sign-off runs, and the target
-# fails at the end if any of them failed. The tile is judged first, because the
-# top's run takes the tile's verdict. The runs hold the release bars, so that
-# nothing may stand open.
-OWN_CHECKS = tile-final-check top-final-check top-spare-check xcheck flat-timing "scan-shift SCAN_STAGE=6_final" lockstep \
-	settings-watch
+# Every own check of the tile and of the changed top is made, and both sign-off
+# runs, and the target fails at the end if any of them failed. The tile is
+# judged first, because the top's run takes the tile's verdict. The runs hold
+# the release bars, so that nothing may stand open.
+OWN_CHECKS = tile-final-check eco-final-check eco-spare-check xcheck eco-xcheck eco-flat-timing eco-scan-shift \
+	eco-eqcheck eco-run-check "scan-shift-tile SCAN_STAGE=6_final" lockstep settings-watch
 SIGNOFF_FLAGS = --release
 signoff: handoff release-1.1-floorplan
 	@failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	signoff run signoff/sca_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sca_tile"; \
-	signoff run signoff/sca_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sca_top"; \
+	signoff run signoff/sca_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sca_top_eco"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every own check passed and both runs ended"
 
