@@ -423,7 +423,8 @@ aborted layer leaves them unchanged.
    * - 3
      - IRQ_EN
      - RW
-     - Drive ``irq`` from DONE, ABORTED and SETTINGS_ERROR
+     - Drive ``irq`` from DONE, ABORTED, SETTINGS_ERROR and
+       WRITE_IGNORED
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -480,8 +481,8 @@ aborted layer leaves them unchanged.
 A fabric reset sets every register to zero, except LOAD_ERROR and
 CORE_RESET, which follow the core side.
 
-``irq`` is high while IRQ_EN is 1 and DONE, ABORTED or SETTINGS_ERROR is
-1. It rises at the same ``fab_clk`` edge as the bit that sets it, and
+``irq`` is high while IRQ_EN is 1 and DONE, ABORTED, SETTINGS_ERROR or
+WRITE_IGNORED is 1. It rises at the same ``fab_clk`` edge as the bit that sets it, and
 falls at the edge that clears the last of them (a write of 1 to its W1C
 bit) or that clears IRQ_EN. A START refused with an ERROR response
 because CORE_RESET is 1 changes no register, so ``irq`` does not change
@@ -493,6 +494,30 @@ then leaves ``irq`` low, and a driver that waits on it waits forever.
 Release 1.1 adds SETTINGS_ERROR to the sources, as an ECO on the routed
 top, and changes nothing else. Release 1.2 changes nothing at the ports
 or in the registers: its top is laid out anew with the same function.
+
+Releases up to 1.2 do not raise ``irq`` on WRITE_IGNORED. A START
+written while a layer runs, or in the very cycle in which DONE is set,
+is ignored, and a driver that takes the interrupt for DONE and clears
+it then waits for a layer that never started. Release 1.3 adds
+WRITE_IGNORED to the sources, as a metal-only ECO on release 1.2's
+routed top, and changes nothing else at the ports or in the registers.
+Note that a CTRL write while BUSY whose ACCUMULATE or RELU differs from
+the running layer's sets WRITE_IGNORED, so from release 1.3 such a write
+raises ``irq`` while the layer runs (see `Driving the interrupt`_).
+
+Driving the interrupt
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3, keep to these rules so that the handler is not
+entered again while a layer runs:
+
+- Write CTRL while BUSY is 1 as read-modify-write, so that ACCUMULATE
+  and RELU keep the running layer's values and only IRQ_EN changes.
+- In the handler, read STATUS and clear every source that is set,
+  WRITE_IGNORED included, with one W1C write.
+- Write START again only once BUSY reads 0. A START written while BUSY
+  is 1 sets WRITE_IGNORED again and raises ``irq`` again until the
+  layer ends.
 
 Writes while a layer runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -533,16 +558,18 @@ follows from the RTL and that no bench run forces.
      - Outcome
      - Test
    * - START written while BUSY
-     - Ignored, WRITE_IGNORED set. The write's IRQ_EN is taken.
-     - Top ``+test=registers``
+     - Ignored, WRITE_IGNORED set. The write's IRQ_EN is taken. From
+       release 1.3 ``irq`` rises if IRQ_EN is 1.
+     - Top ``+test=registers``, ``+test=ignored`` (release 1.3)
    * - Settings or CTRL written in the transfer right after a START
      - The write meets BUSY and is ignored as above.
      - Top ``+test=registers``
    * - START or settings written in the ``fab_clk`` cycle in which DONE is
        set
      - The write still meets BUSY and is ignored, with WRITE_IGNORED set,
-       while DONE is set. Write START again.
-     - None
+       while DONE is set. From release 1.3 ``irq`` stays high after DONE
+       is cleared, until WRITE_IGNORED is cleared too. Write START again.
+     - Top ``+test=ignored`` (release 1.3) for START. Settings: none.
    * - STATUS read whose address phase ends at the edge that sets DONE
      - The read returns BUSY 0 and DONE 1, and the counters are already
        loaded. A read never sees BUSY and DONE both 1, so every counter
