@@ -32,7 +32,16 @@ pictures: tile-route top-route
 		MACRO_LEFS="$(TOP_SRAM_LEF) $(TOP_TILE_LEF)" \
 		openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl
 
-.PHONY: pictures
+# Release 1.3's change, around the used spare, with the changed nets' wires alone
+ECO_PICTURE_AREA = 82 108 102 134
+eco-picture: $(ECO_BUILD)/6_final.odb
+	mkdir -p $(PICTURE_DIR)
+	$(PICTURE_ENV) PICTURE_DEF=$(ECO_BUILD)/6_final.def PICTURE_PNG=$(PICTURE_DIR)/sca_top_eco.png \
+		PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_NETS="$$(cat $(ECO_BUILD)/eco_nets.txt)" \
+		MACRO_LEFS="$(TOP_SRAM_LEF) $(TOP_TILE_LEF)" \
+		openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl
+
+.PHONY: pictures eco-picture
 
 # Unknown control outputs after reset, four-state
 XCHECK_BUILD = build/xcheck

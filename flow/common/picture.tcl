@@ -24,15 +24,31 @@ foreach control $hidden {
     lappend options -display_option [list $control false]
 }
 
+# Keep the wires of the named nets alone
+if {[info exists ::env(PICTURE_NETS)]} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getName] ni $::env(PICTURE_NETS) && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
 # Draw at twice the width, then shrink to 16 colours
 # A cell smaller than a pixel is not drawn, and the shrink averages the cells
-# of the top into grey. Full colour made the tile's picture 1 MB.
+# of the top into grey. Full colour made the tile's picture 1 MB. PICTURE_AREA
+# gives a window in microns instead of the die.
 set width $::env(PICTURE_WIDTH)
 set block [ord::get_db_block]
+set units [$block getDefUnits]
 set die [$block getDieArea]
-set scale [expr {double([$die dx]) / (2 * $width) / [$block getDefUnits]}]
+set area [list [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}] \
+    [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]]
+if {[info exists ::env(PICTURE_AREA)]} {
+    set area $::env(PICTURE_AREA)
+}
+set scale [expr {double([lindex $area 2] - [lindex $area 0]) / (2 * $width)}]
 close [file tempfile drawing .png]
-save_image -resolution $scale {*}$options $drawing
+save_image -area $area -resolution $scale {*}$options $drawing
 exec magick $drawing -resize ${width}x -colors 16 PNG8:$::env(PICTURE_PNG)
 file delete $drawing
 puts "flow: picture $::env(PICTURE_PNG), [file size $::env(PICTURE_PNG)] bytes"
