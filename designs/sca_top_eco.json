@@ -68,8 +68,7 @@
       "+test=stress +seed=2",
       "+test=resets",
       "+test=registers",
-      "+test=interrupt",
-      "+test=ignored"
+      "+test=interrupt"
     ]
   },
   "spec": "doc/specification.rst",

@@ -33,7 +33,7 @@
    task automatic check_irq(input longint at_edge, input logic sampled, input logic [31:0] status,
                             input string what);
      logic expected;
-@@ -1372,6 +1372,247 @@
+@@ -1372,6 +1372,265 @@
      run_layer(0, 1'b0);
    endtask
  
@@ -278,13 +278,33 @@
 +    run_layer(0, 1'b0);
 +  endtask
 +
++  // Interrupt checks, then the WRITE_IGNORED checks
++  // A fabric reset between the two clears CTRL and STATUS, so test_ignored starts with
++  // IRQ_EN 0, no source set and irq low, as it does after startup.
++  task automatic test_interrupt_sources();
++    test_interrupt();
++
++    // Return the fabric side to its state after startup
++    fab_reset_pulse(1'b0);
++    irq_enable = 1'b0;
++    repeat (40) @(posedge core_clk);
++    expect_registers_reset("before the WRITE_IGNORED checks");
++    if (irq !== 1'b0) fail("irq high before the WRITE_IGNORED checks");
++    pe_clocks_stopped = 1'b1;
++    $display("interrupt: fabric reset at fab_clk edge %0d, WRITE_IGNORED checks follow", fab_edge);
++
++    test_ignored();
++  endtask
++
    // Watchdog
    initial begin
      #2ms;
-@@ -1403,6 +1644,7 @@
+@@ -1402,7 +1661,8 @@
+       "stress": test_stress();
        "resets": test_resets();
        "registers": test_registers();
-       "interrupt": test_interrupt();
+-      "interrupt": test_interrupt();
++      "interrupt": test_interrupt_sources();
 +      "ignored": test_ignored();
        default: fail($sformatf("unknown test %s", test_name));
      endcase

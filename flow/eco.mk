@@ -243,21 +243,28 @@ eco-xcheck: $(ECO_SOURCES)/stamp
 	$(call run_sim,$(XCHECK_BUILD)/eco.f,sca_top_xcheck,$(XCHECK_BUILD)/eco.log)
 	grep -q 'XCHECK PASS sca_top' $(XCHECK_BUILD)/eco.log
 
-# The change's directed run must fail on the present release's RTL and pass on
-# the patched RTL. ECO_RUN names it.
-ECO_RUN ?= ignored
+# The change's directed runs must fail on the present release's RTL and pass on
+# the patched RTL. ECO_RUNS names them. The bench allows twelve runs, so the
+# interrupt run carries the new checks too and the new run stands alone.
+ECO_RUNS ?= ignored interrupt
 ECO_BASE_RELEASE ?= 1.2
 eco-run-check: $(ECO_SOURCES)/stamp
 	rm -rf $(ECO_BUILD)/run
 	mkdir -p $(ECO_BUILD)/run
 	sed -E 's#^$(ECO_SOURCES)/rtl/#rtl/#' $(ECO_SOURCES)/sca_top.f > $(ECO_BUILD)/run/release.f
-	-$(call run_sim,$(ECO_BUILD)/run/release.f,sca_top_tb +test=$(ECO_RUN),$(ECO_BUILD)/run/release.log)
-	grep -q 'BENCH FAIL' $(ECO_BUILD)/run/release.log
-	! grep -q 'BENCH PASS' $(ECO_BUILD)/run/release.log
-	$(call run_sim,$(ECO_SOURCES)/sca_top.f,sca_top_tb +test=$(ECO_RUN),$(ECO_BUILD)/run/patched.log)
-	grep -q 'BENCH PASS' $(ECO_BUILD)/run/patched.log
-	! grep -q 'BENCH FAIL' $(ECO_BUILD)/run/patched.log
-	@echo "eco: the run $(ECO_RUN) fails on release $(ECO_BASE_RELEASE)'s RTL and passes on the patched RTL"
+	@for run in $(ECO_RUNS); do \
+		echo "eco: +test=$$run on release $(ECO_BASE_RELEASE)'s RTL"; \
+		$(call run_sim,$(ECO_BUILD)/run/release.f,sca_top_tb +test=$$run,$(ECO_BUILD)/run/release_$$run.log) > /dev/null; \
+		grep -h '^BENCH' $(ECO_BUILD)/run/release_$$run.log; \
+		grep -q 'BENCH FAIL' $(ECO_BUILD)/run/release_$$run.log || exit 1; \
+		! grep -q 'BENCH PASS' $(ECO_BUILD)/run/release_$$run.log || exit 1; \
+		echo "eco: +test=$$run on the patched RTL"; \
+		$(call run_sim,$(ECO_SOURCES)/sca_top.f,sca_top_tb +test=$$run,$(ECO_BUILD)/run/patched_$$run.log) > /dev/null; \
+		grep -h '^BENCH' $(ECO_BUILD)/run/patched_$$run.log; \
+		grep -q 'BENCH PASS' $(ECO_BUILD)/run/patched_$$run.log || exit 1; \
+		! grep -q 'BENCH FAIL' $(ECO_BUILD)/run/patched_$$run.log || exit 1; \
+	done
+	@echo "eco: $(ECO_RUNS) fail on release $(ECO_BASE_RELEASE)'s RTL and pass on the patched RTL"
 
 .PHONY: eco-run-check
 
