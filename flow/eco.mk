@@ -108,8 +108,9 @@ $(eval $(call eco_signature,synth,$(ECO_RTL) $(TOP_SDC) $(TOP_TILE_LIB) tools/sy
 	$(TOP_CLOCK_GATE_MIN_BITS) $(TOP_CLOCK_GATE_MAX_BITS) $(TOP_UNGATED_REGISTERS)))
 $(ECO_BUILD)/sig/synth: | $(ECO_BUILD)/files.f
 $(eval $(call eco_signature,patch,flow/eco/cone_patch.py flow/eco/spare_map.py,$(ECO_REGISTERS) $(ECO_MODE) $(ECO_SPARE_GATES)))
-$(eval $(call eco_signature,place,$(ECO_PLACE_SCRIPT) flow/common/read_design.tcl flow/common/corners.tcl,$(TOP_SETTINGS_TEXT) $(TOP_ROUTING_ADJUSTMENT) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) $(ECO_MIN_ROUTING_LAYER) $(ECO_MAX_ROUTING_LAYER)))
-$(eval $(call eco_signature,route,flow/eco/route.tcl,$(TOOL_VERSIONS) $(ECO_MIN_ROUTING_LAYER) $(ECO_MAX_ROUTING_LAYER)))
+$(eval $(call eco_signature,place,$(ECO_PLACE_SCRIPT) flow/eco/read_top.tcl flow/common/read_design.tcl flow/common/corners.tcl,$(TOP_SETTINGS_TEXT) $(TOP_ROUTING_ADJUSTMENT) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) $(ECO_MIN_ROUTING_LAYER) $(ECO_MAX_ROUTING_LAYER)))
+$(eval $(call eco_signature,route,flow/eco/route.tcl flow/eco/read_top.tcl,$(TOOL_VERSIONS) $(ECO_MIN_ROUTING_LAYER) $(ECO_MAX_ROUTING_LAYER)))
+$(eval $(call eco_signature,finish,flow/top/finish.tcl flow/common/read_design.tcl flow/common/corners.tcl,$(TOOL_VERSIONS) $(TOP_FILL_CELLS)))
 .PHONY: eco-patch eco-place eco-route eco-gds eco-views
 
 # Patch from the two netlists
@@ -139,7 +140,7 @@ $(ECO_BUILD)/5_2_route.odb: $(ECO_BUILD)/5_1_grt.odb $(ECO_BUILD)/sig/route
 	@echo "eco: routing"
 	@$(ECO_FLOW_ENV) $(call run_pnr,flow/eco/route.tcl,$(ECO_BUILD)/5_2_route.log)
 
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_2_route.odb
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_2_route.odb $(ECO_BUILD)/sig/finish
 	@echo "eco: fill and final checks"
 	@cp $(ECO_BASE)/scan_chains.txt $(ECO_BASE)/3_place.settings $(ECO_BUILD)/
 	@$(ECO_FLOW_ENV) $(call run_pnr,flow/top/finish.tcl,$(ECO_BUILD)/6_final.log)

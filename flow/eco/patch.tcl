@@ -1,14 +1,6 @@
 # Top ECO: new cone, placement and global routes
 
-source flow/common/read_design.tcl
-source flow/common/corners.tcl
-read_corner_libraries
-read_liberty -corner ss $::env(TOP_TILE_LIB)
-read_liberty -corner ff $::env(TOP_TILE_FAST_LIB)
-read_liberty -corner ss $::env(TOP_SRAM_LIB)
-read_liberty -corner ff $::env(TOP_SRAM_LIB)
-read_lef $::env(TOP_TILE_LEF)
-read_lef $::env(TOP_SRAM_LEF)
+source flow/eco/read_top.tcl
 read_db $::env(ECO_START)
 source $::env(RC_TCL)
 set_wire_rc -clock -layer $::env(TOP_CLOCK_WIRE_LAYER)

@@ -1,14 +1,6 @@
 # Top ECO: detailed routing of the changed nets
 
-source flow/common/read_design.tcl
-source flow/common/corners.tcl
-read_corner_libraries
-read_liberty -corner ss $::env(TOP_TILE_LIB)
-read_liberty -corner ff $::env(TOP_TILE_FAST_LIB)
-read_liberty -corner ss $::env(TOP_SRAM_LIB)
-read_liberty -corner ff $::env(TOP_SRAM_LIB)
-read_lef $::env(TOP_TILE_LEF)
-read_lef $::env(TOP_SRAM_LEF)
+source flow/eco/read_top.tcl
 read_db $::env(RESULTS)/5_1_grt.odb
 set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
     -clock $::env(TOP_MIN_CLOCK_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
