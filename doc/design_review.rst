@@ -11,6 +11,8 @@ the signed-off layouts of run 036. C1 to C5 come from a review of the
 plan of release 1.2 before it was handed on, and D1 to D15 from a
 second review of that plan, by a reviewer who was given only the
 requirements and the plan (the specification's "Engineering changes").
+E1 to E6 come from a review of the plan of release 1.3, by one reviewer
+with no part in it, before it was handed on.
 
 .. list-table::
    :header-rows: 1
@@ -225,12 +227,42 @@ requirements and the plan (the specification's "Engineering changes").
      - A later ECO's frozen reference built from the working checkout moves with it.
      - note
      - The specification asks for the reference to be built from release 1.2's commit in a worktree of its own, as for release 1.1.
-     - None until a next change.
+     - ``make eco-base`` builds release 1.2's top from c19d119 and checks its tile against this checkout's (runs 053, 054).
    * - D15
      - 48 PE gates mean six PEs a tile, against eight in the plan.
      - note
      - None: ``PES_PER_TILE`` = 6 was set after the first synthesis (run 010) and is in the specification.
      - None.
+   * - E1
+     - Untying a spare's M1 pins redraws V1 and M2 at every pin, and the patch destroys each changed net's whole wire, so a ``[frozen]`` list of every layer outside a chosen range fails at the first pin.
+     - serious
+     - ``[frozen]`` holds only M8, M9, V7 and V8, with ``base_layers``. The router gets the design's layers, M2 to M7, and the route stage writes the layers that the changed nets use.
+     - Sign-off ``frozen`` with ``base_layers`` (run 054); ``eco_layers.txt``, M1 to M6 and V1 to V5 (run 053).
+   * - E2
+     - A CTRL write of IRQ_EN alone during a ReLU layer differs in RELU, so it sets WRITE_IGNORED and from release 1.3 raises ``irq`` mid-layer, and a handler that writes START again while BUSY is entered again until the layer ends.
+     - serious
+     - The interface asks the driver to write CTRL while BUSY as read-modify-write, to clear WRITE_IGNORED in its handler and to write START again only once BUSY reads 0, and the release note says so.
+     - Top ``+test=ignored`` and ``+test=interrupt``, the step that writes IRQ_EN alone during a ReLU layer and expects ``irq`` with BUSY at 1 (run 053).
+   * - E3
+     - Aligning the flow's extraction with sign-off's would move the mean arrival at the port registers by 15 to 18 ps and every port arc of the views, where the release promises that only the ``irq`` arc changes.
+     - serious
+     - The study is analysis only. Release 1.3's views come from release 1.2's stages unchanged, and a fix found in the flow is written up with its effect on the port arcs, for a later change.
+     - Run 052; the integration notes' list of changed views, and the views of both releases compared (run 053).
+   * - E4
+     - The spares are dont_touch, and the database refuses to connect such an instance.
+     - minor
+     - The rewire stage lifts dont_touch on the chosen spares alone and refuses any other change of it, and the spare check expects exactly those spares free.
+     - ``make eco-spare-check``, item ``dont touch``, seen to fail on an edited list (run 053).
+   * - E5
+     - The 65 ps of a fix on a spare at the reach assumed an x2 drive, and the groups' AO21x1 and AO22x1 give about 90 ps with the gate.
+     - minor
+     - The delay is derived again for the x1 gates: about 90 ps for the spare's stage and 120 to 150 ps with the source net's new load.
+     - The specification ("Spare cells"); sign-off's setup slack into ``u_regs.irq``, 505.6 to 425.5 ps at SS (run 053).
+   * - E6
+     - Release 1.2's CI took 1,134 s against 20 minutes, and the plan adds steps on a second top with no time figure.
+     - minor
+     - CI adds the changed top's sources, its lock, design and bench, and its new run on both RTLs, within 30 minutes.
+     - The CI dry run on a clean clone, timed (run 054).
 
 Every bench run named above passes in the sign-off's bench check at
 both levels, on the RTL and on the netlists (run 044).

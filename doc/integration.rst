@@ -8,34 +8,48 @@ derived in Sizing in :doc:`specification`, and its ports and registers
 are given in :doc:`interface`. Unless another run is named, the tile's
 figures on this page are those of run 039 and the top's those of run 041.
 
-This page describes release 1.2. Its tile is release 1.0's, unchanged,
-and its top is laid out anew inside release 1.1's abstract, with clock
-gates on its registers, far fewer repair buffers and 18 groups of spare
-cells (runs 047 to 051). Its function at the ports is release 1.1's,
-cycle for cycle (``make lockstep``). Figures on this page whose run is
-not named are those of run 051.
+This page describes release 1.3. Its tile is release 1.0's, unchanged,
+and its top is release 1.2's routed top with one metal-only change:
+``irq`` also follows WRITE_IGNORED (see :doc:`interface`), through one
+spare gate rewired in metal (runs 053 and 054). Release 1.2 laid the top
+out anew inside release 1.1's abstract, with clock gates on its
+registers, far fewer repair buffers and 18 groups of spare cells (runs
+047 to 051). Figures on this page whose run is not named are those of
+run 051, and release 1.3 keeps them unless the list below says
+otherwise.
 
-What stays as release 1.1 has it:
+What stays as release 1.2 has it:
 
 * The outline, ports, pin shapes, pin order and the places and
-  orientations of the tiles and SRAMs (sign-off's ``frozen`` check and
-  ``make top-final-check``).
-* The port budgets, the interface registers' being ungated, and the mean
-  clock arrival at the port registers that the budgets count from, within
-  10 ps at SS and FF (see `Clock insertion delay`_).
+  orientations of the tiles and SRAMs, so the LEF abstract and the
+  constraints of both modes are release 1.2's byte for byte (sign-off's
+  ``frozen`` check against release 1.2's routed top).
+* Every cell and its place, the clock tree and the scan chains with
+  their order and lengths (see `Scan`_).
+* The port budgets and the mean clock arrival at the port registers that
+  they count from (see `Clock insertion delay`_).
+* The supply grid, power and drop, within sign-off's rounding.
 * The tile's GDS, LEF, timing views and netlist.
 
 What changes in the views of the top:
 
-* The GDS, netlist and parasitics: a new layout, 49,189 own cells
-  against 65,191.
-* The timing views: the arcs follow the new trees. Every functional input
-  still has a port buffer. Its pin capacitance at SS is at most 2.45 fF
-  (3.46 fF in release 1.1), and no input's grew by more than 0.43 fF. The
-  scan inputs now have buffers too, at most 1.40 fF (12.7 fF).
-* The scan chains of the top keep their ports and clocks, with new
-  lengths and order (see `Scan`_).
-* The power and drop (see `Power and supply`_).
+* The GDS, on the signal layers M1 to M6 and vias V1 to V5 alone, at
+  five nets around the spare gate ``spare_7_7`` in the spine.
+* The netlist: the spare's inputs leave their tie for the next states of
+  IRQ_EN and WRITE_IGNORED and the old next state of ``irq``, and its
+  output drives ``irq``'s register.
+* The SPEF, on those five nets.
+* The timing views, by at most 0.23 ps. The setup and hold arcs of
+  ``ahb_hwdata[3]`` and ``ahb_hwdata[4]`` move most, since their paths
+  run through the rerouted next state of IRQ_EN. The ``irq`` output arc
+  keeps release 1.2's values, because the change lies ahead of ``irq``'s
+  register (run 053 compares both releases' views).
+
+Release 1.2 changed more against release 1.1: a new layout with 49,189
+own cells against 65,191, new arcs in the timing views (every functional
+input still has a port buffer, at most 2.45 fF at SS), scan buffers on
+the scan inputs (at most 1.40 fF), and new lengths and order of the top's
+chains.
 
 Hand-off views
 --------------
@@ -70,7 +84,7 @@ Hand-off views
 The source constraints are ``constraints/sca_top.sdc`` and
 ``constraints/sca_tile.sdc``, with ``SCA_MODE`` set to ``func`` or
 ``shift``. The scan chain lists are not in the hand-off folders. The flow
-writes them to ``build/sca_top/scan_chains.txt`` (the top's own chains)
+writes them to ``build/sca_top_eco/scan_chains.txt`` (the top's own chains, release 1.2's)
 and ``build/sca_tile/scan_chains_final.txt`` (each tile's chains with the
 register clones).
 

@@ -922,6 +922,9 @@ commit, as the README gives.
      - New layout of the top inside 1.1's abstract
      - Power and area recovery of the top, and spare cells. The function
        is 1.1's.
+   * - 1.3
+     - Metal-only ECO on 1.2's routed top
+     - ``irq`` also follows WRITE_IGNORED, through one spare gate.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -1141,9 +1144,19 @@ enable is held at 1, and fails on any register without a clock.
 
 Spare cells. A metal-only fix reconnects an existing net through a spare
 gate, so its wire runs to the spare and back. At the reach of 50 um that
-is up to 100 um of M4 or M5 (0.02 kOhm and 0.18 fF a micron), about 45 ps
-at SS behind an x2 drive, and with the gate about 65 ps, within the
-top's setup slack (88.5 ps in release 1.1). The groups stand 40 um apart
+is up to 100 um of M4 or M5 (0.02 kOhm and 0.18 fF a micron). Release
+1.2 counted about 45 ps at SS for the wire behind an x2 drive, and about
+65 ps with the gate. The groups' AO21x1 and AO22x1 are x1, and
+release 1.3 derives the delay again for them. At SS the AO21x1's rise
+delay grows by 6.4 ps a femtofarad, so 50 um of wire and one input pin
+(9.6 fF) give about 85 ps from the gate and 5 ps from the wire: about
+90 ps for the spare's own stage. The source net carries the same 9.6 fF
+more, about 30 ps behind an x2 driver and 60 ps behind an x1. A fix on
+an x1 spare at the reach therefore costs 120 to 150 ps on the paths that
+it joins, more than the top's worst setup slack (92.6 ps in release
+1.2). Such a fix suits the ``fab_clk`` paths, which have hundreds of
+picoseconds, and a ``core_clk`` path needs a nearer group or an x2 gate
+(NAND2x2, NOR2x2, AND2x2, OR2x2, OA21x2). The groups stand 40 um apart
 up the spine's centre line and along the south band, so that no cell of
 the spine (50 um wide, with 5 um gaps) is more than 25 + 5 + 20 = 50 um
 from one: 13 up the spine and 5 along the band. A group holds the gates
@@ -1203,19 +1216,136 @@ and the gates to synthesis's count. Every locked limit, both modes at SS
 and FF, flat timing in both modes, clock slew and drop stay as in release
 1.1, and the tile's figures stay within its record.
 
+Release 1.3
+~~~~~~~~~~~
+
+Releases up to 1.2 raise ``irq`` on DONE, ABORTED and SETTINGS_ERROR. A
+START or a setting written while BUSY only sets WRITE_IGNORED, and that
+includes a START written in the very ``fab_clk`` cycle in which DONE is
+set. A driver that takes the interrupt for DONE and clears it then waits
+for a layer that never started. Release 1.3 adds WRITE_IGNORED to the
+sources of ``irq``, as ``doc/interface.rst`` gives it::
+
+   irq_next = IRQ_EN_next & (DONE_next | ABORTED_next | SETTINGS_ERROR_next | WRITE_IGNORED_next)
+
+Nothing else changes at the ports or in the registers. The change is
+made on release 1.2's routed top in metal alone, by rewiring spare
+gates.
+
+What stays as release 1.2 has it:
+
+* The tile, byte for byte, within its sign-off record.
+* The top's base layers: the same cells in the same places, none added,
+  removed, moved or resized, with the fill. The clock tree, the scan
+  chains with their order and lengths, the ports, pins, pin order and
+  outline, and the supply grid on M8 and M9 with V7 and V8.
+* The RTL and testbench under ``rtl/`` and ``tb/``, which are release
+  1.2's. The change stands in ``eco/rtl.patch`` and ``eco/tb.patch``,
+  applied to a copy (``make eco-sources``).
+* The views, reports and port budgets of release 1.2's stages, apart
+  from the ``irq`` arc.
+
+Spare mapping
+^^^^^^^^^^^^^
+
+The procedure below is ``make eco-route`` with ``ECO_MODE=spares`` (the
+default). It serves any change whose new cone fits a few gates.
+
+1. Build release 1.2's routed top from its own commit in a worktree
+   (``make eco-base``), and check that its tile equals this checkout's
+   byte for byte, since sign-off takes this checkout's tile views.
+2. Synthesize the patched RTL with release 1.2's settings, clock gating
+   included (``make eco-synth``).
+3. Simulate both netlists on random values at the registers, macros and
+   ports (1,024 patterns, the same at each register of the same name),
+   and cut the new next state of each register in ``ECO_REGISTERS``
+   where its nets match a net of the layout. Add the layout's data nets
+   of the registers that the new cone reads, and the register's old next
+   state. Clock gating means that a register's next state need not
+   exist as a net, so these data nets are offered as found, and a net
+   counts only by its signature.
+4. Search the fewest spare gates (``ECO_SPARE_GATES``, at most two) over
+   those nets and the tie, one gate first, and keep each gate whose
+   output matches the new next state. Among the matches, take the group
+   whose free spares lie nearest to the pins that they join.
+5. On release 1.2's database, lift dont_touch on the chosen spares
+   alone, move their inputs from the tie to the nets, give the output a
+   new net and move the register's data pin onto it
+   (``flow/eco/rewire.tcl``). The stage refuses a cell added, removed,
+   moved or resized, an open input, a second driver and a change of any
+   other cell's dont_touch. The fill stays.
+6. Clear the wires of the changed nets and route them alone, with the
+   design's layers (M2 to M7) given to the router. Every pin that
+   changes redraws V1 and M2, so ``[frozen]`` holds only the layers above
+   the signal range (M8, M9, V7 and V8), and the record lists the layers
+   that the new wires use (``eco_layers.txt``).
+7. Prove and check the result: sign-off's ``equiv`` and ``rtl`` against
+   the patched RTL, ``make eco-eqcheck``, flat timing in both modes,
+   the scan chains shifted on the final netlist, the four-state check,
+   the spare check with the ECO's record and the top's target check.
+
+The search is by simulation, and only the proofs of step 7 show the
+mapping right. A change that needs more than two gates, a new register
+or a register with a reset takes the cell mode (``ECO_MODE=cells``),
+which copies the new cone as new cells and places them, and is no longer
+metal-only.
+
+For release 1.3 the search found ``u_regs.irq``'s new next state as one
+gate, AO21 with A1 on the next state of IRQ_EN, A2 on that of
+WRITE_IGNORED and B on the old next state. The nearest is spare_7_7, in
+the group on the spine 77.8 um from the four pins that it joins
+(run 053).
+
+Release 1.3 targets
+^^^^^^^^^^^^^^^^^^^
+
+The specification's targets stand as they are. These goals in
+``signoff/sca_top_eco.toml`` are release 1.3's own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``,
+       ``cells_resized``
+     - at most 0
+     - a metal-only change
+   * - ``nets_rerouted``
+     - at most 8
+     - the register's old data net, the new output net, three source
+       nets and at most three tie nets for a three-input gate
+   * - ``power_mw``
+     - at most 192.0
+     - release 1.2's bound
+   * - ``setup_slack_*_SS_ns``, ``setup_slack_*_FF_ns``, both modes
+     - release 1.2's less 5 ps
+     - a changed net's new wire (at most 9.6 fF) on the worst path
+       behind an x2 driver
+   * - ``hold_slack_*_SS_ns``, ``hold_slack_*_FF_ns``, both modes
+     - release 1.2's less 2 ps
+     - a rerouted wire that comes out shorter than before
+   * - ``clock_arrival_core_clk_func_SS_ns``,
+       ``clock_arrival_fab_clk_func_SS_ns``
+     - recorded
+     - the clock tree does not change (run 052 studies the figure)
+
+The changed path itself, into ``u_regs.irq``, has hundreds of
+picoseconds on ``fab_clk``, so the 120 to 150 ps of a fix at the reach
+(Spare cells) are spent there, not on the worst path.
+
 A later change
 ~~~~~~~~~~~~~~
 
-Make a later functional change as an ECO on release 1.2's routed top,
-with the stages in ``flow/eco/`` and ``flow/eco.mk``. Write its RTL and
+Make a later functional change as an ECO on the latest routed top, with
+the stages in ``flow/eco/`` and ``flow/eco.mk``. Write its RTL and
 testbench changes as patches in ``eco/``, with a directed run that fails
-on the RTL before the change, name the changed registers in
-``ECO_REGISTERS``, derive its bounds here, and give it a configuration
-of its own with a ``[frozen]`` table against release 1.2's routed top,
-built from release 1.2's commit in a worktree of its own, as
-``make release-1.1-floorplan`` does for release 1.1, so that a later
-script change can't move the reference with the design.
-These stages place new cells and route them, so they do not yet use the
-spares under frozen base layers. A change that adds or removes
-registers, touches the clock trees or needs timing repair is no longer a
-small cone copy.
+on the RTL before the change (``ECO_RUN``), name the changed registers
+in ``ECO_REGISTERS``, and build the start from its release's commit in
+a worktree of its own (``ECO_BASE_COMMIT``), so that a later script
+change can't move it. Follow the spare mapping above, derive the
+bounds here, and give the change a configuration of its own with a
+``[frozen]`` table against the start's routed DEF. Release 1.3 used one
+of the 198 spare gates, and 17 groups are whole.
