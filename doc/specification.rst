@@ -1342,7 +1342,7 @@ A later change
 Make a later functional change as an ECO on the latest routed top, with
 the stages in ``flow/eco/`` and ``flow/eco.mk``. Write its RTL and
 testbench changes as patches in ``eco/``, with a directed run that fails
-on the RTL before the change (``ECO_RUN``), name the changed registers
+on the RTL before the change (``ECO_RUNS``), name the changed registers
 in ``ECO_REGISTERS``, and build the start from its release's commit in
 a worktree of its own (``ECO_BASE_COMMIT``), so that a later script
 change can't move it. Follow the spare mapping above, derive the

@@ -29,3 +29,20 @@ sca_top,setup_slack_ns,0.092635
 sca_top,synth_cells,35750
 sca_top,timed_endpoints,61814
 sca_top,wire_length_um,1.0168e+06
+sca_top_eco,bench_cycles,1398
+sca_top_eco,bench_pe_count,48
+sca_top_eco,bench_peak_macs_per_cycle,48
+sca_top_eco,cell_area_um2,8163.24
+sca_top_eco,core_area_um2,106392
+sca_top_eco,die_area_um2,106392
+sca_top_eco,excepted_endpoints,1820
+sca_top_eco,exceptions,8
+sca_top_eco,hold_slack_ns,0.011527
+sca_top_eco,max_delays_ns,13.4375
+sca_top_eco,peak_macs_per_pe,1
+sca_top_eco,period_ns,0.9375
+sca_top_eco,power_mw,187.838
+sca_top_eco,setup_slack_ns,0.092635
+sca_top_eco,synth_cells,35892
+sca_top_eco,timed_endpoints,61814
+sca_top_eco,wire_length_um,1.01688e+06
