@@ -560,7 +560,8 @@ follows from the RTL and that no bench run forces.
    * - START written while BUSY
      - Ignored, WRITE_IGNORED set. The write's IRQ_EN is taken. From
        release 1.3 ``irq`` rises if IRQ_EN is 1.
-     - Top ``+test=registers``, ``+test=ignored`` (release 1.3)
+     - Top ``+test=registers``, and from release 1.3 ``+test=ignored``
+       and ``+test=interrupt``
    * - Settings or CTRL written in the transfer right after a START
      - The write meets BUSY and is ignored as above.
      - Top ``+test=registers``
@@ -569,7 +570,8 @@ follows from the RTL and that no bench run forces.
      - The write still meets BUSY and is ignored, with WRITE_IGNORED set,
        while DONE is set. From release 1.3 ``irq`` stays high after DONE
        is cleared, until WRITE_IGNORED is cleared too. Write START again.
-     - Top ``+test=ignored`` (release 1.3) for START. Settings: none.
+     - From release 1.3, top ``+test=ignored`` and ``+test=interrupt``
+       for START. Settings: none.
    * - STATUS read whose address phase ends at the edge that sets DONE
      - The read returns BUSY 0 and DONE 1, and the counters are already
        loaded. A read never sees BUSY and DONE both 1, so every counter
