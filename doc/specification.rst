@@ -977,8 +977,11 @@ What stays as release 1.1 has it:
   on release 1.2's top it reads 565.8 ps on ``core_clk``, 15.8 ps below
   release 1.1's 581.6 ps, where the clock report reads 2.4 ps above and
   sign-off's own helper on the flow's parasitics and the tiles' netlists
-  0.4 ps below (run 051). The two extractions disagree on the change,
-  and the cause was not found.
+  0.4 ps below (run 051). Run 052 traced the difference to the two
+  extractions of the trunk's long runs: sign-off's hangs each straight
+  run's coupling capacitance on one end of it, the flow's spreads it
+  along the wire, and on the same wires the two agree at every
+  register.
 * The testbench, release 1.1's, with its white-box watch of the 48 PE
   clock gates (every ``sca_clkgate``). The top's new clock gates are
   therefore inferred by synthesis, not written as ``sca_clkgate``, and
