@@ -1245,8 +1245,9 @@ What stays as release 1.2 has it:
 * The RTL and testbench under ``rtl/`` and ``tb/``, which are release
   1.2's. The change stands in ``eco/rtl.patch`` and ``eco/tb.patch``,
   applied to a copy (``make eco-sources``).
-* The views, reports and port budgets of release 1.2's stages, apart
-  from the ``irq`` arc.
+* The port budgets, and the views and reports of release 1.2's stages,
+  written from the changed database. Only arcs whose paths cross the
+  changed nets may move (at most 0.23 ps in run 053).
 
 Spare mapping
 ^^^^^^^^^^^^^
