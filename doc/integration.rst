@@ -39,7 +39,9 @@ What changes in the views of the top:
   IRQ_EN and WRITE_IGNORED and the old next state of ``irq``, and its
   output drives ``irq``'s register.
 * The SPEF, on those five nets.
-* The timing views, by at most 0.23 ps. The setup and hold arcs of
+* The timing views, by at most 0.23 ps (but for the TT table of
+  ``scan_en`` to ``scan_out[78]``, which the writer sampled at other
+  input slews, within 1.4 ps). The setup and hold arcs of
   ``ahb_hwdata[3]`` and ``ahb_hwdata[4]`` move most, since their paths
   run through the rerouted next state of IRQ_EN. The ``irq`` output arc
   keeps release 1.2's values, because the change lies ahead of ``irq``'s

@@ -45,3 +45,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 051-release-1.2,2026-12-26,sca_top,signoff,0.0926,0.0,0.0115,0,0,8163.2,49189,release 1.2: new top inside release 1.1's abstract; SIGNOFF PASS 31 checks with frozen and goals; power 187.84 mW; every own check passed; 75 minutes
 052-clock-arrival,2026-12-26,sca_top,analysis,-,-,-,-,-,-,-,clock arrival of releases 1.1 and 1.2 on both extractions; the flow and sign-off agree on the same wires; sign-off's extraction lumps a long run's coupling on one end (+31.6 and +16.2 ps at the mean)
 053-eco-spares,2026-12-26,sca_top_eco,signoff,0.0926,0.0,0.0115,0,0,8163.2,49189,irq also on WRITE_IGNORED through spare_7_7 (AO21x1) in metal alone; no cell added removed moved or resized; 5 nets rerouted on M1 to M6; SIGNOFF PASS 30 checks
+054-release-1.3,2026-12-26,sca_tile,signoff,0.0279,0.0,0.0096,0,0,5204.9,34762,release 1.3: make signoff on a clean clone of 5360ab9 with the release bars; tile of release 1.0; SIGNOFF PASS
+054-release-1.3,2026-12-26,sca_top_eco,signoff,0.0926,0.0,0.0115,0,0,8163.2,49189,release 1.3: irq on WRITE_IGNORED through one spare in metal alone on release 1.2's top from c19d119; SIGNOFF PASS 31 checks with frozen and goals; every own check passed; 82 minutes; CI 16 of 16 in 1258 s
