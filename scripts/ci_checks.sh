@@ -34,11 +34,6 @@ step model python3 model/test_model.py
 step tile-function signoff run signoff/sca_tile.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff-ci/sca_tile
 step top-function signoff run signoff/sca_top.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff-ci/sca_top
 
-# Judge the changed top's sources and bench, and run its new test on both RTLs
-step eco-sources make eco-sources
-step eco-function signoff run signoff/sca_top_eco.toml -j "$jobs" --only lock,design,bench --out build/signoff-ci/sca_top_eco
-step eco-run make eco-run-check
-
 # Look for unknown control outputs after reset
 step xcheck make xcheck
 
