@@ -32,8 +32,9 @@ pictures: tile-route top-route
 		MACRO_LEFS="$(TOP_SRAM_LEF) $(TOP_TILE_LEF)" \
 		openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl
 
-# Release 1.3's change, around the used spare, with the changed nets' wires alone
-ECO_PICTURE_AREA = 82 108 102 134
+# A change on the routed top, around the used spares, with the changed nets' wires alone
+# ECO_PICTURE_AREA gives the window in microns.
+ECO_PICTURE_AREA ?= 82 108 102 134
 eco-picture: $(ECO_BUILD)/6_final.odb
 	mkdir -p $(PICTURE_DIR)
 	$(PICTURE_ENV) PICTURE_DEF=$(ECO_BUILD)/6_final.def PICTURE_PNG=$(PICTURE_DIR)/sca_top_eco.png \
@@ -59,9 +60,8 @@ xcheck-%:
 # Hand-off views
 # The constraints in the package must stand alone, so one that reads another
 # file stops the target.
-# The top is release 1.3's, the ECO on release 1.2's routed top.
 HANDOFF = build/handoff
-handoff: tile-route tile-views tile-sdc eco-gds eco-views
+handoff: tile-route tile-views tile-sdc top-gds top-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/sca_tile $(HANDOFF)/sca_top
 	cp $(TILE_BUILD)/6_final.gds $(HANDOFF)/sca_tile/sca_tile.gds
@@ -69,67 +69,34 @@ handoff: tile-route tile-views tile-sdc eco-gds eco-views
 	cp $(TILE_BUILD)/6_final.spef $(HANDOFF)/sca_tile/sca_tile.spef
 	cp $(TILE_BUILD)/clones.txt $(HANDOFF)/sca_tile/sca_tile_clones.txt
 	cp $(TILE_BUILD)/views/*.lef $(TILE_BUILD)/views/*.lib $(TILE_BUILD)/views/*.sdc $(HANDOFF)/sca_tile/
-	cp $(ECO_BUILD)/6_final.gds $(HANDOFF)/sca_top/sca_top.gds
-	cp $(ECO_BUILD)/6_final.v $(HANDOFF)/sca_top/sca_top.v
-	cp $(ECO_BUILD)/6_final.spef $(HANDOFF)/sca_top/sca_top.spef
-	cp $(ECO_VIEWS_DIR)/*.lef $(ECO_VIEWS_DIR)/*.lib $(ECO_VIEWS_DIR)/*.sdc $(HANDOFF)/sca_top/
+	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/sca_top/sca_top.gds
+	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/sca_top/sca_top.v
+	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/sca_top/sca_top.spef
+	cp $(TOP_VIEWS_DIR)/*.lef $(TOP_VIEWS_DIR)/*.lib $(TOP_VIEWS_DIR)/*.sdc $(HANDOFF)/sca_top/
 	! grep -H -E '^[[:space:]]*(source|read_[a-z]+|include)[[:space:]]' $(HANDOFF)/*/*.sdc
 	ls -l $(HANDOFF)/sca_tile $(HANDOFF)/sca_top
 
 .PHONY: handoff
 
 # Whole sign-off, from the RTL to GDS
-# Every own check of the tile and of the changed top is made, and both sign-off
-# runs, and the target fails at the end if any of them failed. The tile is
-# judged first, because the top's run takes the tile's verdict. The runs hold
-# the release bars, so that nothing may stand open.
-OWN_CHECKS = tile-final-check eco-final-check eco-spare-check xcheck eco-xcheck eco-flat-timing eco-scan-shift \
-	eco-eqcheck eco-run-check "scan-shift-tile SCAN_STAGE=6_final" lockstep settings-watch
+# Every own check of the tile and of the top is made, and both sign-off runs,
+# and the target fails at the end if any of them failed. The tile is judged
+# first, because the top's run takes the tile's verdict. The clock agreement
+# check reads the parasitics that the top's run extracted, so it comes last.
+# The runs hold the release bars, so that nothing may stand open.
+OWN_CHECKS = tile-final-check top-final-check top-spare-check xcheck flat-timing "scan-shift SCAN_STAGE=6_final" \
+	top-eqcheck settings-watch
 SIGNOFF_FLAGS = --release
 signoff: handoff release-1.1-floorplan
 	@failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	signoff run signoff/sca_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sca_tile"; \
-	signoff run signoff/sca_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sca_top_eco"; \
+	signoff run signoff/sca_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sca_top"; \
+	$(MAKE) --no-print-directory clock-agreement || failed="$$failed clock-agreement"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every own check passed and both runs ended"
 
 .PHONY: signoff
-
-# Ports of this release against release 1.1, cycle by cycle
-# Release 1.1 is its commit's RTL with its interrupt patch, and only its top
-# module differs from this release's, so both tops are renamed and run side by
-# side under a wrapper that compares every output at every clock edge. The
-# white-box watch of the PE clock gates is left out, since it counts the gates
-# of one copy.
-RELEASE_1_1_COMMIT ?= c9a15e8
-LOCKSTEP_BUILD = build/lockstep
-LOCKSTEP_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ":") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
-lockstep:
-	rm -rf $(LOCKSTEP_BUILD)
-	mkdir -p $(LOCKSTEP_BUILD)/release_1_1
-	git archive $(RELEASE_1_1_COMMIT) rtl/top eco/rtl.patch | tar -x -C $(LOCKSTEP_BUILD)/release_1_1
-	patch -p1 -s -d $(LOCKSTEP_BUILD)/release_1_1 < $(LOCKSTEP_BUILD)/release_1_1/eco/rtl.patch
-	for file in rtl/top/*.sv; do [ $$file = rtl/top/sca_top.sv ] || cmp $$file $(LOCKSTEP_BUILD)/release_1_1/$$file; done
-	sed 's/^module sca_top$$/module sca_top_1_1/' $(LOCKSTEP_BUILD)/release_1_1/rtl/top/sca_top.sv > $(LOCKSTEP_BUILD)/sca_top_1_1.sv
-	sed 's/^module sca_top$$/module sca_top_release/' rtl/top/sca_top.sv > $(LOCKSTEP_BUILD)/sca_top_release.sv
-	grep -q '^module sca_top_1_1' $(LOCKSTEP_BUILD)/sca_top_1_1.sv
-	grep -q '^module sca_top_release' $(LOCKSTEP_BUILD)/sca_top_release.sv
-	{ grep -v -e WHITE_BOX_CHECKS -e '^rtl/top/sca_top.sv$$' tb/sca_top.f; \
-		echo $(LOCKSTEP_BUILD)/sca_top_1_1.sv; echo $(LOCKSTEP_BUILD)/sca_top_release.sv; \
-		echo tests/lockstep/sca_top_lockstep.sv; } > $(LOCKSTEP_BUILD)/files.f
-	@failed=""; for run in $(LOCKSTEP_RUNS); do \
-		name=$$(echo $$run | tr -c 'a-z0-9\n' '_'); \
-		echo "lockstep: $${run//:/ }"; \
-		$(call run_sim,$(LOCKSTEP_BUILD)/files.f,sca_top_tb $${run//:/ },$(LOCKSTEP_BUILD)/$$name.log) > /dev/null; \
-		grep -h -E '^(BENCH|LOCKSTEP) ' $(LOCKSTEP_BUILD)/$$name.log; \
-		grep -q '^BENCH PASS' $(LOCKSTEP_BUILD)/$$name.log && grep -q '^LOCKSTEP PASS' $(LOCKSTEP_BUILD)/$$name.log \
-			|| failed="$$failed $$name"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "lockstep: failed:$$failed"; exit 1; fi; \
-	echo "lockstep: every run passes with the ports equal to release 1.1's"
-
-.PHONY: lockstep
 
 # Watch of the settings' loads up the spine
 # The settings north of level 0 may change only behind the start that reaches

@@ -1,7 +1,9 @@
 # Functional ECO on the routed top
 # A change is made by putting its RTL and testbench patches in eco/ and naming
 # the registers whose next state it changes in ECO_REGISTERS. The stages then
-# run on the routed top of the present release.
+# run on the routed top of the present release, which this checkout builds in
+# TOP_BUILD. No change is open: eco/ holds no patch, and the stages refuse to
+# start without one. Release 1.3's change is rebuilt from its own commit.
 
 ECO_BUILD ?= build/sca_top_eco
 ECO_SOURCES = $(ECO_BUILD)/src
@@ -18,6 +20,7 @@ $(ECO_BUILD)/sig/sources: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco sources: inputs changed"; fi
 
 $(ECO_SOURCES)/stamp: $(ECO_BUILD)/sig/sources
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/, so no change is open"; exit 1; }
 	@echo "eco: patched sources"
 	@rm -rf $(ECO_SOURCES)
 	@mkdir -p $(ECO_SOURCES)
@@ -60,28 +63,16 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/sig/synth | $(ECO_BUILD)/files.f $(TOP_TILE_L
 .PHONY: eco-synth
 
 # Start database
-# The change starts from release 1.2's routed top, built from its own commit in
-# a worktree, so that no script change of a later release moves it. Its tile
-# must equal this checkout's byte for byte, since sign-off takes this checkout's
-# tile views.
-ECO_BASE_COMMIT = c19d119
-ECO_BASE_TREE = build/release-1.2
-ECO_BASE = $(ECO_BASE_TREE)/build/sca_top
+# The change starts from the present release's routed top, built by this
+# checkout's own flow, so that the tile and the views that sign-off takes are
+# the ones that the top was laid out on.
+ECO_BASE = $(TOP_BUILD)
 ECO_START = $(ECO_BASE)/6_final.odb
-ECO_TILE_FILES = 6_final.def 6_final.v views/sca_tile.lef views/sca_tile_SS.lib views/sca_tile_FF.lib
 
 eco-base: $(ECO_BUILD)/base.ok
 
-$(ECO_START):
-	@echo "release 1.2: routed top from $(ECO_BASE_COMMIT)"
-	@test -d $(ECO_BASE_TREE) || git worktree add --detach $(ECO_BASE_TREE) $(ECO_BASE_COMMIT)
-	@test "$$(git -C $(ECO_BASE_TREE) rev-parse --short=7 HEAD)" = $(ECO_BASE_COMMIT)
-	@$(MAKE) -C $(ECO_BASE_TREE) --no-print-directory build/sca_top/6_final.odb THREADS=$(THREADS)
-
-$(ECO_BUILD)/base.ok: $(ECO_START) $(addprefix $(TILE_BUILD)/,$(ECO_TILE_FILES))
+$(ECO_BUILD)/base.ok: $(ECO_START)
 	@mkdir -p $(@D)
-	@for file in $(ECO_TILE_FILES); do cmp $(ECO_BASE_TREE)/build/sca_tile/$$file $(TILE_BUILD)/$$file || exit 1; done
-	@echo "eco: release 1.2's tile equals this checkout's"
 	@touch $@
 
 .PHONY: eco-base
@@ -89,7 +80,7 @@ $(ECO_BUILD)/base.ok: $(ECO_START) $(addprefix $(TILE_BUILD)/,$(ECO_TILE_FILES))
 # Stages on the routed top
 # The spares mode rewires the routed top's spare gates and changes metal alone.
 # The cells mode copies the new cone as new cells and places them.
-ECO_REGISTERS ?= u_regs.irq
+ECO_REGISTERS ?=
 ECO_MODE ?= spares
 ECO_SPARE_GATES ?= 2
 export ECO_MIN_ROUTING_LAYER ?= $(TOP_MIN_ROUTING_LAYER)
@@ -134,7 +125,7 @@ $(ECO_BUILD)/5_1_grt.odb: $(ECO_BUILD)/patch.tcl $(ECO_START) $(ECO_BUILD)/sig/p
 		$(call run_pnr,$(ECO_PLACE_SCRIPT),$(ECO_BUILD)/5_1_grt.log)
 
 # Detailed routing, fill and the final reports
-eco-route: $(ECO_BUILD)/6_final.odb
+eco-route: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.spef
 
 $(ECO_BUILD)/5_2_route.odb: $(ECO_BUILD)/5_1_grt.odb $(ECO_BUILD)/sig/route
 	@echo "eco: routing"
@@ -144,6 +135,13 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_2_route.odb $(ECO_BUILD)/sig/finish
 	@echo "eco: fill and final checks"
 	@cp $(ECO_BASE)/scan_chains.txt $(ECO_BASE)/3_place.settings $(ECO_BUILD)/
 	@$(ECO_FLOW_ENV) $(call run_pnr,flow/top/finish.tcl,$(ECO_BUILD)/6_final.log)
+
+# Extraction of the changed top with OpenROAD, and the timing on its wires
+$(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb flow/top/extract.tcl flow/top/final_timing.tcl
+	@echo "eco: extraction"
+	@$(ECO_FLOW_ENV) openroad -exit -no_splash -threads $(THREADS) flow/top/extract.tcl > $(ECO_BUILD)/6_extract.log 2>&1; \
+		grep -E '^(extract:|\[ERROR|Error)' $(ECO_BUILD)/6_extract.log; grep -q '^extract: done' $(ECO_BUILD)/6_extract.log
+	@$(ECO_FLOW_ENV) $(call run_pnr,flow/top/final_timing.tcl,$(ECO_BUILD)/6_timing.log)
 
 # GDS of the changed top, on the macros' library of the release
 eco-gds: $(ECO_BUILD)/6_final.gds
@@ -156,7 +154,7 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb $(TOP_BUILD)/macros.gds
 
 # Abstract, timing views and constraints of the changed top
 ECO_VIEWS_DIR = $(ECO_BUILD)/views
-ECO_VIEW_INPUTS = $(ECO_BUILD)/6_final.odb flow/top/views.tcl $(TOP_SDC)
+ECO_VIEW_INPUTS = $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.spef flow/top/views.tcl $(TOP_SDC)
 eco-views: $(ECO_VIEWS_DIR)/$(TOP_TOP).lef $(foreach corner,SS TT FF,$(ECO_VIEWS_DIR)/$(TOP_TOP)_$(corner).lib) \
 	$(foreach mode,func shift,$(ECO_VIEWS_DIR)/$(TOP_TOP)_$(mode).sdc)
 
@@ -182,7 +180,7 @@ $(ECO_VIEWS_DIR)/$(TOP_TOP)_%.sdc: $(ECO_VIEW_INPUTS)
 ECO_FLAT_DIR = $(ECO_BUILD)/flat
 ECO_TIMING_ENV = $(ECO_FLOW_ENV) export TILE_NETLIST=$(TILE_BUILD)/6_final.v TILE_SPEF=$(TILE_BUILD)/6_final.spef \
 	TOP_NETLIST=$(ECO_BUILD)/6_final.v TOP_SPEF=$(ECO_BUILD)/6_final.spef;
-ECO_TIMING_INPUTS = $(ECO_BUILD)/6_final.odb $(TILE_BUILD)/6_final.odb $(TOP_SDC)
+ECO_TIMING_INPUTS = $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.spef $(TILE_BUILD)/6_final.odb $(TOP_SDC)
 
 eco-flat-timing: $(foreach run,$(FLAT_RUNS),$(ECO_FLAT_DIR)/$(run).txt)
 	@cat $^
@@ -245,11 +243,12 @@ eco-xcheck: $(ECO_SOURCES)/stamp
 	grep -q 'XCHECK PASS sca_top' $(XCHECK_BUILD)/eco.log
 
 # The change's directed runs must fail on the present release's RTL and pass on
-# the patched RTL. ECO_RUNS names them. The bench allows twelve runs, so the
-# interrupt run carries the new checks too and the new run stands alone.
-ECO_RUNS ?= ignored interrupt
-ECO_BASE_RELEASE ?= 1.2
+# the patched RTL. ECO_RUNS names them, and sign-off's bench allows twelve runs
+# in all.
+ECO_RUNS ?=
+ECO_BASE_RELEASE ?= 1.4
 eco-run-check: $(ECO_SOURCES)/stamp
+	@test -n "$(ECO_RUNS)" || { echo "eco: no directed run is named in ECO_RUNS"; exit 1; }
 	rm -rf $(ECO_BUILD)/run
 	mkdir -p $(ECO_BUILD)/run
 	sed -E 's#^$(ECO_SOURCES)/rtl/#rtl/#' $(ECO_SOURCES)/sca_top.f > $(ECO_BUILD)/run/release.f

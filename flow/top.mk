@@ -1,5 +1,7 @@
 # Top implementation flow
 
+comma := ,
+
 TOP_BUILD ?= build/sca_top
 TOP_TOP = sca_top
 TOP_SDC = constraints/sca_top.sdc
@@ -88,13 +90,20 @@ export TOP_CTS_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export TOP_CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_GATE_TREE_BUFFERS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
 export TOP_GATE_TREE_SPAN = 25
-export TOP_CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+# The trunk's buffers, layers, rule and longest run, derived in the specification
+export TOP_CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export TOP_TRUNK_LAYERS = M6-M7
+export TOP_TRUNK_RULE = CLOCK_TRUNK
+export TOP_TRUNK_SPACING = 0.288
+export TOP_TRUNK_MAX_RUN = 110
+TOP_TRUNK_WIDTH = 0.032
+export TOP_TRUNK_NET_PATTERN = ^(core|fab)_trunk_.*_net
 export TOP_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export TOP_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export TOP_CTS_MAX_SLEW = 70
 export TOP_CTS_MAX_SKEW = 25
 # Hold keeps 15 ps. With 5 ps a scan input met hold at FF by 0.2 ps at sign-off.
-export TOP_SETUP_MARGIN = 0
+export TOP_SETUP_MARGIN = 70
 export TOP_HOLD_MARGIN = 15
 export TOP_SHIFT_HOLD_MARGIN ?= 10
 export TOP_SLEW_MARGIN = 10
@@ -140,19 +149,22 @@ $(eval $(call top_signature,synth,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_TEXT)))
 $(eval $(call top_signature,floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_SETTINGS_TEXT)))
 $(eval $(call top_signature,place,$(TOP_PLACE_INPUTS),$(TOP_SETTINGS_TEXT)))
 
-TOP_CTS_INPUTS = $(TOP_SDC) $(TOP_TILE_FAST_LIB) flow/top/cts.tcl flow/top/hold.tcl flow/top/spares.tcl flow/common/read_design.tcl \
+TOP_CTS_INPUTS = $(TOP_SDC) $(TOP_TILE_FAST_LIB) flow/top/cts.tcl flow/top/trunk.tcl flow/top/hold.tcl flow/top/spares.tcl flow/common/read_design.tcl \
 	flow/common/corners.tcl flow/common/scan_stitch.tcl
 TOP_CTS_TEXT = $(TOOL_VERSIONS) $(TOP_PNR_CTS_ARGS) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_CTS_BUFFERS) \
-	$(TOP_CTS_ROOT_BUFFER) $(TOP_GATE_TREE_BUFFERS) $(TOP_GATE_TREE_SPAN) $(TOP_CLOCK_TRUNK_BUFFER) $(TOP_SRAM_CLOCK_BUFFER) $(TOP_PORT_BUFFER) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_DONT_USE) \
+	$(TOP_CTS_ROOT_BUFFER) $(TOP_GATE_TREE_BUFFERS) $(TOP_GATE_TREE_SPAN) $(TOP_CLOCK_TRUNK_BUFFER) $(TOP_TRUNK_LAYERS) \
+	$(TOP_TRUNK_RULE) $(TOP_TRUNK_SPACING) $(TOP_TRUNK_MAX_RUN) $(TOP_TRUNK_NET_PATTERN) $(TOP_SRAM_CLOCK_BUFFER) $(TOP_PORT_BUFFER) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_DONT_USE) \
 	$(TOP_PNR_PORT_SETTINGS) $(TOP_PNR_REPAIR_SETTINGS)
-TOP_ROUTE_INPUTS = $(TOP_SDC) $(TOP_TILE_LEF) flow/top/route.tcl flow/top/hold.tcl flow/common/read_design.tcl flow/common/corners.tcl
+TOP_ROUTE_INPUTS = $(TOP_SDC) $(TOP_TILE_LEF) flow/top/route.tcl flow/top/trunk.tcl flow/top/hold.tcl flow/common/read_design.tcl flow/common/corners.tcl
 TOP_ROUTE_TEXT = $(TOOL_VERSIONS) $(TOP_SLEW_MARGIN) $(TOP_PNR_REPAIR_SETTINGS) $(TOP_PNR_PORT_SETTINGS) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_PIN_LAYER) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTING_ADJUSTMENT) \
-	$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER)
-TOP_FINISH_INPUTS = $(TOP_SDC) flow/top/finish.tcl flow/common/read_design.tcl flow/common/corners.tcl
+	$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) \
+	$(TOP_TRUNK_LAYERS) $(TOP_TRUNK_NET_PATTERN)
+TOP_FINISH_INPUTS = $(TOP_SDC) flow/top/finish.tcl flow/top/trunk_wires.py flow/common/read_design.tcl flow/common/corners.tcl
 TOP_GDS_INPUTS = flow/common/gds_merge.py $(KLAYOUT_TECH) $(TOP_SRAM_LEF) $(TOP_TILE_GDS)
 $(eval $(call top_signature,cts,$(TOP_CTS_INPUTS),$(TOP_CTS_TEXT)))
 $(eval $(call top_signature,route,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_TEXT)))
-$(eval $(call top_signature,finish,$(TOP_FINISH_INPUTS),$(TOOL_VERSIONS) $(TOP_FILL_CELLS) $(TOP_RCX_RULES)))
+$(eval $(call top_signature,finish,$(TOP_FINISH_INPUTS),$(TOOL_VERSIONS) $(TOP_FILL_CELLS)))
+$(eval $(call top_signature,extract,flow/top/extract.tcl flow/top/final_timing.tcl $(TOP_RCX_RULES) $(RC_TCL) $(TOP_SDC),$(OPENROAD_VERSION)))
 $(eval $(call top_signature,gds,$(TOP_GDS_INPUTS),$(SC_GDS)))
 
 $(TOP_BUILD)/sig/synth $(TOP_BUILD)/sig/floorplan: | $(TOP_TILE_LIB) $(TOP_TILE_LEF)
@@ -224,7 +236,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/sig/cts
 	@$(TOP_FLOW_ENV) $(call run_pnr,flow/top/cts.tcl,$(TOP_BUILD)/4_cts.log)
 
 # Routing, fill and final checks
-top-route: $(TOP_BUILD)/6_final.odb
+top-route: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/sig/route
 	@echo "top: routing"
@@ -233,6 +245,18 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/sig/route
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/sig/finish
 	@echo "top: fill and final checks"
 	@$(TOP_FLOW_ENV) $(call run_pnr,flow/top/finish.tcl,$(TOP_BUILD)/6_final.log)
+	@python3 flow/top/trunk_wires.py --def $(TOP_BUILD)/6_final.def --nets '$(TOP_TRUNK_NET_PATTERN)' \
+		--rule $(TOP_TRUNK_RULE) --layers $(subst -,$(comma),$(TOP_TRUNK_LAYERS)) --width $(TOP_TRUNK_WIDTH) \
+		--default-width 0.032 --out $(TOP_BUILD)/6_final_trunk.txt > /dev/null || { tail -n 20 $(TOP_BUILD)/6_final_trunk.txt; rm -f $@; exit 1; }
+	@tail -n 1 $(TOP_BUILD)/6_final_trunk.txt
+
+# Extraction with OpenROAD, and the timing on its wires
+$(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/sig/extract
+	@echo "top: extraction"
+	@$(TOP_FLOW_ENV) openroad -exit -no_splash -threads $(THREADS) flow/top/extract.tcl > $(TOP_BUILD)/6_extract.log 2>&1; \
+		grep -E '^(extract:|\[ERROR|Error)' $(TOP_BUILD)/6_extract.log; grep -q '^extract: done' $(TOP_BUILD)/6_extract.log
+	@$(TOP_FLOW_ENV) $(call run_pnr,flow/top/final_timing.tcl,$(TOP_BUILD)/6_timing.log)
+	@grep -q 'timing on the extracted wires' $(TOP_BUILD)/6_timing.log || { rm -f $@; exit 1; }
 
 # GDS of the routed top
 # The merge takes the cells, the tile and the SRAM from one library, because
@@ -272,7 +296,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/macros.gds
 TOP_VIEWS_DIR = $(TOP_BUILD)/views
 top-views: $(TOP_VIEWS_DIR)/$(TOP_TOP).lef $(foreach corner,SS TT FF,$(TOP_VIEWS_DIR)/$(TOP_TOP)_$(corner).lib) \
 	$(foreach mode,func shift,$(TOP_VIEWS_DIR)/$(TOP_TOP)_$(mode).sdc)
-TOP_VIEW_INPUTS = $(TOP_BUILD)/6_final.odb flow/top/views.tcl $(TOP_SDC)
+TOP_VIEW_INPUTS = $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef flow/top/views.tcl $(TOP_SDC)
 
 $(TOP_VIEWS_DIR)/$(TOP_TOP).lef: $(TOP_VIEW_INPUTS)
 	@echo "top: abstract"
@@ -395,3 +419,50 @@ top-analysis: $(TOP_BUILD)/6_final.odb
 		--lef $(TECH_LEF) $(foreach lef,$(SC_LEFS) $(TOP_SRAM_LEF) $(TOP_TILE_LEF),--lef $(lef)) --out $(ANALYSIS_OUT)
 
 .PHONY: top-analysis
+
+# Equivalence of the routed top's netlist with the RTL
+# The tiles and SRAMs are compared at their pins, as black boxes.
+top-eqcheck: $(TOP_BUILD)/equiv/passed
+
+$(TOP_BUILD)/equiv/passed: $(TOP_BUILD)/6_final.odb
+	@echo "top: equivalence"
+	@rm -f $@
+	@export EQ_TOP=$(TOP_TOP) EQ_FILELIST=$(abspath $(TOP_FILELIST)) EQ_NETLIST=$(abspath $(TOP_BUILD))/6_final.v \
+		EQ_STAGES=$(abspath $(TOP_BUILD))/synth/stages \
+		EQ_LIBS="$(LIB_SS) $(abspath $(TOP_TILE_LIB)) $(TOP_SRAM_LIB)" EQ_CLOCKS="core_clk fab_clk" \
+		EQ_SCAN_ENABLE=scan_en EQ_SCAN_OUT=scan_out; \
+		$(call run_equiv,$(abspath $(TOP_BUILD))/equiv)
+	@touch $@
+
+.PHONY: top-eqcheck
+
+# Clock agreement between the flow's extraction and sign-off's
+# Run after the top's sign-off run, whose parasitics it reads: one sta session
+# at SS on each SPEF, on the tile's timing view as sign-off times it, and a
+# comparison of the trunk nets' wire delay, the trunk's input slews and the mean
+# arrival of each clock. A missing SPEF stops its session, and the check fails.
+CLOCK_AGREE_DIR ?= $(TOP_BUILD)/agreement
+CLOCK_AGREE_FLOW_SPEF ?= $(TOP_BUILD)/6_final.spef
+CLOCK_AGREE_SIGNOFF_SPEF ?= build/signoff/sca_top/parasitics/$(CLOCK_AGREE_CORNER).spef
+CLOCK_AGREE_NETLIST ?= $(TOP_BUILD)/6_final.v
+TOP_TRUNK_NETS = core_clk core_trunk_*_net fab_clk fab_trunk_*_net
+CLOCK_AGREE_CORNER ?= SS
+CLOCK_AGREE_ENV = export SDC=$(TOP_SDC) SCA_MODE=func CORNER_LIBS="$(LIB_$(CLOCK_AGREE_CORNER))" \
+	AGREE_TILE_LIB=$(TOP_TILE_VIEWS)/sca_tile_$(CLOCK_AGREE_CORNER).lib \
+	TOP_NETLIST=$(CLOCK_AGREE_NETLIST) AGREE_TRUNK_NETS="$(TOP_TRUNK_NETS)";
+
+clock-agreement:
+	@echo "top: clock agreement between the flow's extraction and sign-off's"
+	@rm -rf $(CLOCK_AGREE_DIR)
+	@mkdir -p $(CLOCK_AGREE_DIR)/flow $(CLOCK_AGREE_DIR)/signoff
+	@$(CLOCK_AGREE_ENV) for side in flow signoff; do \
+		spef=$$([ $$side = flow ] && echo $(CLOCK_AGREE_FLOW_SPEF) || echo $(CLOCK_AGREE_SIGNOFF_SPEF)); \
+		AGREE_SPEF=$$spef AGREE_OUT=$(CLOCK_AGREE_DIR)/$$side \
+			sta -no_splash -exit -threads $(THREADS) flow/top/clock_agreement.tcl > $(CLOCK_AGREE_DIR)/$$side.log 2>&1; \
+		grep -E '^(agreement:|Error)' $(CLOCK_AGREE_DIR)/$$side.log; \
+		grep -q '^agreement: done' $(CLOCK_AGREE_DIR)/$$side.log || { echo "top: the session on $$spef did not end"; exit 1; }; \
+	done
+	@python3 flow/check_clock_agreement.py --flow $(CLOCK_AGREE_DIR)/flow --signoff $(CLOCK_AGREE_DIR)/signoff \
+		--corner $(CLOCK_AGREE_CORNER) --report $(CLOCK_AGREE_DIR)/report.txt
+
+.PHONY: clock-agreement

@@ -2,19 +2,24 @@
 include = ["signoff/sca_top.limits.toml", "signoff/sca_top.sources.toml"]
 design = "design.json"
 
+# The top's build folder, which a trial may name with -D top_build=DIR
+[vars]
+top_build = "build/sca_top"
+
 [files]
-synth = "build/sca_top/synth.v"
-def = "build/sca_top/6_final.def"
-gds = "build/sca_top/6_final.gds"
+synth = "$top_build/synth.v"
+def = "$top_build/6_final.def"
+gds = "$top_build/6_final.gds"
 
 # Release 1.1's abstract, which the integrator holds
-# The floorplan is built from release 1.1's commit (make release-1.1-floorplan).
+# The floorplan that releases 1.1 to 1.3 share is built from release 1.1's
+# commit (make release-1.1-floorplan).
 [frozen]
 start = "build/release-1.1/build/sca_top/2_1_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 is a new layout of the top inside release 1.1's abstract: the integrator's ports, pin shapes, pin order and outline stay"
+reason = "release 1.4 is a new layout of the top inside the abstract of releases 1.1 to 1.3: the integrator's ports, pin shapes, pin order and outline stay"
 
-# Release 1.2 targets, derived in the specification
+# Release 1.4 targets, derived in the specification
 [[goal]]
 figure = "power_mw"
 max = 192.0
@@ -36,16 +41,16 @@ max = 37000
 figure = "setup_slack_func_SS_ns"
 min = 0.065
 
-# Sign-off's own mean clock arrival, recorded only
-# The clock report holds the arrival that the port budgets count from (make
-# top-final-check). Sign-off's figure reads 15.8 ps earlier on core_clk than in
-# release 1.1 where the clock report reads 2.4 ps later, and the cause of the
-# difference between the two was not found, so it is recorded here, not held.
+# Sign-off's own mean clock arrival
+# core_clk no later than release 1.3's sign-off figure. fab_clk within 10 ps
+# of release 1.3's 0.20073 ns, since both extractions already agree on it.
 [[goal]]
 figure = "clock_arrival_core_clk_func_SS_ns"
+max = 0.5658
 
 [[goal]]
 figure = "clock_arrival_fab_clk_func_SS_ns"
+max = 0.2107
 
 [[mode]]
 name = "func"

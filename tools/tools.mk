@@ -22,6 +22,9 @@ export PNR_CTS_ARGS = -max_slew $(CTS_MAX_SLEW) -max_skew $(CTS_MAX_SKEW)
 EQUIV_SCRIPT = tools/eqcheck_job.py
 run_equiv = THREADS=$(THREADS) python3 $(EQUIV_SCRIPT) $(1)
 
+# OpenROAD's version, for the top's extraction
+OPENROAD_VERSION := $(shell openroad -version 2>&1 | head -n 1)
+
 # Versions, hashed with every stage's inputs
 TOOL_VERSIONS := $(shell { $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; eqcheck --version; } 2>&1 | grep -v generated-by | tr -d "'")
 

@@ -111,9 +111,57 @@ proc clock_buffer {name master x y input} {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
-    $buffer setPlacementStatus PLACED
+    place_on_site $buffer [expr {round($x * $unit)}] [expr {round($y * $unit)}]
     return $net
+}
+
+# Put a trunk buffer on the legal site nearest its point, and hold it there
+# The buffer takes the row and site nearest (x, y). Where that spot overlaps a
+# cell that is already held (a tap cell, another trunk buffer or a macro), it
+# takes the next row up or down, so that the trunk stays on its line. It is
+# then FIRM, and legalization moves the other cells out of its way.
+proc place_on_site {inst x y} {
+    set block [ord::get_db_block]
+    set master [$inst getMaster]
+    set rows [$block getRows]
+    set best ""
+    foreach row $rows {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x + [$master getWidth] > [$box xMax]} {
+            continue
+        }
+        set distance [expr {abs([$box yMin] - $y)}]
+        lappend best [list $distance $row]
+    }
+    if {$best eq ""} {
+        error "cts: no row holds [$inst getName] at ($x, $y)"
+    }
+    foreach candidate [lsort -real -index 0 $best] {
+        set row [lindex $candidate 1]
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set sx [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
+        set sy [$box yMin]
+        set free 1
+        foreach other [$block getInsts] {
+            if {$other eq $inst || [$other getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} {
+                continue
+            }
+            set obox [$other getBBox]
+            if {$sx < [$obox xMax] && $sx + [$master getWidth] > [$obox xMin] &&
+                    $sy < [$obox yMax] && $sy + [$master getHeight] > [$obox yMin]} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            $inst setOrient [$row getOrient]
+            $inst setLocation $sx $sy
+            $inst setPlacementStatus FIRM
+            return
+        }
+    }
+    error "cts: no free site for [$inst getName] near ($x, $y)"
 }
 
 # Find the levels
@@ -133,12 +181,30 @@ if {[llength $level_y] != 4} {
     error "cts: tiles stand on [llength $level_y] levels, not 4"
 }
 
+# Lay a straight trunk run with repeaters
+# A run longer than TOP_TRUNK_MAX_RUN gets repeaters at equal steps, so that
+# no wire between two trunk buffers is longer. Returns the net that reaches the
+# run's end, where the caller puts the next buffer.
+proc trunk_run {name master x0 y0 x1 y1 input} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set steps [expr {max(1, int(ceil($length / $::env(TOP_TRUNK_MAX_RUN) - 1e-6)))}]
+    set net $input
+    for {set step 1} {$step < $steps} {incr step} {
+        set fraction [expr {double($step) / $steps}]
+        set net [clock_buffer ${name}_repeater_$step $master [expr {$x0 + ($x1 - $x0) * $fraction}] \
+            [expr {$y0 + ($y1 - $y0) * $fraction}] $net]
+    }
+    return $net
+}
+
 # Build the core clock trunk
 # The trunk runs from the core_clk port to the spine's centre line and up it to
 # a point midway between levels 1 and 2. From there two equal branches, each
 # with a buffer of its own, reach the points between levels 0 and 1 and between
 # 2 and 3, and each of those drives the taps of its two levels over equal wires.
-# Every tap is then six buffers and the same length of wire from the port.
+# Every tap is then the same number of buffers and the same length of wire from
+# the port. Runs longer than TOP_TRUNK_MAX_RUN get repeaters, which the
+# specification derives with the trunk's layers and rule.
 set trunk_master [[ord::get_db] findMaster $::env(TOP_CLOCK_TRUNK_BUFFER)]
 set core_net [$block findNet core_clk]
 set core_sinks [$core_net getITerms]
@@ -148,13 +214,19 @@ set south_y [expr {[lindex $level_y 0] / 2.0}]
 set centre_y [expr {([lindex $level_y 1] + [lindex $level_y 2]) / 2.0}]
 set lower_y [expr {([lindex $level_y 0] + [lindex $level_y 1]) / 2.0}]
 set upper_y [expr {([lindex $level_y 2] + [lindex $level_y 3]) / 2.0}]
+set mid_y [expr {($south_y + $centre_y) / 2.0}]
 set net [clock_buffer core_trunk_root $trunk_master $port_x 1.0 $core_net]
+set net [trunk_run core_trunk_south $trunk_master $port_x 1.0 $spine_x $south_y $net]
 set net [clock_buffer core_trunk_south $trunk_master $spine_x $south_y $net]
-set net [clock_buffer core_trunk_mid $trunk_master $spine_x [expr {($south_y + $centre_y) / 2.0}] $net]
+set net [trunk_run core_trunk_mid $trunk_master $spine_x $south_y $spine_x $mid_y $net]
+set net [clock_buffer core_trunk_mid $trunk_master $spine_x $mid_y $net]
+set net [trunk_run core_trunk_centre $trunk_master $spine_x $mid_y $spine_x $centre_y $net]
 set centre_lower [clock_buffer core_trunk_centre_lower $trunk_master $spine_x $centre_y $net]
 set centre_upper [clock_buffer core_trunk_centre_upper $trunk_master $spine_x $centre_y $net]
-set lower [clock_buffer core_trunk_lower $trunk_master $spine_x $lower_y $centre_lower]
-set upper [clock_buffer core_trunk_upper $trunk_master $spine_x $upper_y $centre_upper]
+set lower [trunk_run core_trunk_lower $trunk_master $spine_x $centre_y $spine_x $lower_y $centre_lower]
+set upper [trunk_run core_trunk_upper $trunk_master $spine_x $centre_y $spine_x $upper_y $centre_upper]
+set lower [clock_buffer core_trunk_lower $trunk_master $spine_x $lower_y $lower]
+set upper [clock_buffer core_trunk_upper $trunk_master $spine_x $upper_y $upper]
 set tap_nets {}
 foreach level {0 1 2 3} branch [list $lower $lower $upper $upper] {
     lappend tap_nets [clock_buffer core_tap_$level $trunk_master $spine_x [lindex $level_y $level] $branch]
@@ -198,14 +270,36 @@ foreach iterm $fab_sinks {
 set count [llength $fab_sinks]
 set fab_port [lindex [[$block findBTerm fab_clk] getBPins] 0]
 set fab_port_x [expr {([[$fab_port getBBox] xMin] + [[$fab_port getBBox] xMax]) / 2.0 / $unit}]
+set fab_x [expr {$sum_x / $count / $unit}]
+set fab_y [expr {$sum_y / $count / $unit}]
 set net [clock_buffer fab_trunk_root $trunk_master $fab_port_x 1.0 $fab_net]
-set fab_tap [clock_buffer fab_tap $trunk_master [expr {$sum_x / $count / $unit}] [expr {$sum_y / $count / $unit}] $net]
+set net [trunk_run fab_trunk $trunk_master $fab_port_x 1.0 $fab_x $fab_y $net]
+set fab_tap [clock_buffer fab_tap $trunk_master $fab_x $fab_y $net]
 foreach iterm $fab_sinks {
     $iterm disconnect
     $iterm connect $fab_tap
 }
 lappend tap_nets $fab_tap
 flow_note "fab_clk tap drives $count sinks"
+
+# Give the trunk its rule and layers
+# The trunk's nets run on TOP_TRUNK_LAYERS at the layers' own width, with
+# TOP_TRUNK_SPACING to any other wire, and repair keeps off them, so that they
+# stay as the specification derives them.
+source flow/top/trunk.tcl
+create_trunk_rule
+set trunk [trunk_nets]
+foreach net $trunk {
+    $net setNonDefaultRule [$block findNonDefaultRule $::env(TOP_TRUNK_RULE)]
+    set_dont_touch [get_nets [$net getName]]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set_dont_touch [get_cells [[$term getInst] getName]]
+        }
+    }
+}
+route_trunk_on_its_layers
+flow_note "[llength $trunk] trunk nets on rule $::env(TOP_TRUNK_RULE), layers $::env(TOP_TRUNK_LAYERS)"
 detailed_placement
 global_connect
 
@@ -363,7 +457,7 @@ eval $::env(TOP_PNR_REPAIR_SETTINGS)
 eval $::env(TOP_PNR_PORT_SETTINGS)
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN) {*}$::env(TOP_PNR_REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-repair_hold_both_modes $::env(TOP_HOLD_MARGIN) $::env(TOP_SHIFT_HOLD_MARGIN)
+repair_hold_both_modes $::env(TOP_HOLD_MARGIN) $::env(TOP_SHIFT_HOLD_MARGIN) $::env(TOP_SETUP_MARGIN)
 flow_note "timing repaired"
 
 # Legalize the new cells

@@ -117,24 +117,6 @@ puts $report [format "wire_length_um %.0f" $wire_length]
 puts $report "drc_markers $markers"
 close $report
 
-# Give M8 and M9 a resistance
-# The platform leaves both at zero, which stops any drop analysis on the bump
-# meshes. The values are those of the extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
-# Time the extracted top at both corners
-# The wires are read for each corner ahead of the constraints, so that the port
-# budgets count from the mean clock arrival of the routed trees.
-extract_parasitics -ext_model_file $::env(TOP_RCX_RULES)
-write_spef $::env(RESULTS)/6_final.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $::env(RESULTS)/6_final.spef
-}
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
-report_corners $summary a
 puts [exec cat $summary]
 
 if {$markers} {

@@ -98,6 +98,10 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Keep the trunk's nets to their own layers
+source flow/top/trunk.tcl
+flow_note "[route_trunk_on_its_layers] trunk nets routed on $::env(TOP_TRUNK_LAYERS)"
+
 # Route globally and refuse overflow
 set congestion $::env(RESULTS)/5_1_congestion.rpt
 file delete $congestion
@@ -120,7 +124,7 @@ eval $::env(TOP_PNR_PORT_SETTINGS)
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN) {*}$::env(TOP_PNR_REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-repair_hold_both_modes $::env(TOP_HOLD_MARGIN) $::env(TOP_SHIFT_HOLD_MARGIN)
+repair_hold_both_modes $::env(TOP_HOLD_MARGIN) $::env(TOP_SHIFT_HOLD_MARGIN) $::env(TOP_SETUP_MARGIN)
 
 # Legalize the repairs and update their routes
 global_route -start_incremental
