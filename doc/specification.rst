@@ -315,6 +315,180 @@ stays low.
 Bus masters on these resets must wait those two cycles, as their own
 synchronizers do.
 
+Clock trunk
+~~~~~~~~~~~
+
+From release 1.4 on, the top's two clocks reach their taps over a trunk
+derived here; the trees below the taps are built by the tree builder as
+before. The derivation's scripts are in ``flow/study/trunk``
+(``derive.py`` for the runs, repeaters and slews, ``trunk_sta.py`` for
+the planned path's timing in ``sta``), and its figures come from them as
+listed in run 055.
+
+Geometry. The four taps sit on the spine's centre line (x = 95.4 um) at
+the height of their level's tiles, y = 85.3, 221.1, 356.8 and 492.3 um.
+``core_clk`` enters at the south edge on the same line. Every tap is to
+be the same wire and the same buffers from the port, so the trunk runs up
+the line to the point between levels 1 and 2, splits into two branches
+that come back to the points between levels 0 and 1 and between 2 and 3,
+and each of those feeds its two taps. Each path is 491.6 um: 41.6 from
+the port buffer to the south point, 123.2 to the mid point, 123.2 to the
+centre, 135.8 to the branch point and 67.9 to the tap. ``fab_clk`` has a
+port buffer and one tap at the middle of its 480 registers in the south
+band, about 107 um away.
+
+Layers. The trunk runs on M7, the one vertical layer above the tiles'
+and SRAMs' obstructions, between the M7 supply straps (a 9.4 um gap in
+each 10.8 um pitch, with the centre line in it), and jogs on M6 only.
+The router's layer range for clock nets applies to every clock net, so
+the trunk's nets get M6 to M7 of their own (``set_net_routing`` in
+``flow/top/trunk.tcl``), and the trees keep M4 to M7.
+``flow/top/trunk_wires.py`` lists each trunk net's wire by layer and
+width after finishing (``6_final_trunk.txt``) and fails on wire off M6
+and M7 beyond 2 um of pin access or at another width.
+
+Width. M6 and M7 allow 0.032, 0.16, 0.288 um and wider. The platform's
+extraction rules describe M6 and M7 at 0.032 um alone, and OpenROAD's
+extraction, which sign-off uses, reads a wider wire at that width: in a
+routing trial with a 0.16 um rule (run 055), one 140 um trunk net read
+2,062 ohm and 22.4 fF in OpenROAD's extraction and 629 ohm and 34.9 fF in
+the router's. A wide rule would so leave the hand-off and sign-off apart
+by about 12 ps a net, and a 0.288 um rule also left tapers and five rule
+violations in the trial. The rule keeps the layers' own width, 0.032 um,
+where both extractions read 12.5 ohm/um within 1%.
+
+Spacing. The rules give M7 no coupling from 0.288 um on, so the rule
+keeps every other wire 0.288 um from the trunk on M6 and M7. A straight
+run then carries next to no coupling capacitance (0.00 to 0.35 fF a net in
+run 055, against 6 to 16 fF on release 1.3's trunk), so where an
+extraction puts it moves no trunk net's delay by more than
+R * Cc / 2 = 0.2 ps.
+
+Longest run. Per um, M7 has 12.51 ohm (RESOVER) and 0.1515 fF to ground
+(two edges of 7.58e-5 pF/um over M6 and under M8 with no neighbour within
+0.288 um); a via stack from M1 to M7 is 83.4 ohm (V1 to V6, one cut each,
+the platform's values); a BUFx16f in SLVT takes 2.34 fF. With a run's
+far-end slew taken as the driver's and 3.4 times the run's Elmore delay
+in quadrature (3.4 is the ratio on release 1.3's worst trunk net), a run
+of L um has an Elmore delay of about 0.00095 L^2 + 0.042 L + 0.4 ps, and
+70 ps at SS allows about 115 um. Runs over ``TOP_TRUNK_MAX_RUN`` = 110 um
+get repeaters at equal steps: the south, centre and branch legs are each
+split in two, and the fabric clock's 107 um run stays whole.
+
+Buffers. The trunk buffers, repeaters and taps are BUFx16f in SLVT
+(``TOP_CLOCK_TRUNK_BUFFER``), about 5 ps faster a stage at SS than the
+LVT flavour of release 1.3 (25.9 against 31.2 ps at a 30 ps slew and
+20 fF), which pays for part of the three repeaters. Each is put on the
+legal site nearest its point on the line and held there (FIRM), so that
+legalization moves other cells and not the trunk.
+
+.. list-table:: The planned ``core_clk`` path at SS (``derive.py``, hand model)
+   :header-rows: 1
+
+   * - Run
+     - um
+     - ohm
+     - Load, fF
+     - Buffer, ps
+     - Wire, ps
+     - Slew at its end, ps
+   * - Port buffer to south
+     - 41.6
+     - 521
+     - 8.6
+     - 20.3
+     - 3.8
+     - 18.6
+   * - South to mid, two runs
+     - 61.6
+     - 770
+     - 11.7
+     - 21.1, 22.6
+     - 6.6
+     - 27.5
+   * - Mid to centre, two runs
+     - 61.6
+     - 770
+     - 11.7, 14.0
+     - 22.7, 23.5
+     - 6.6, 6.8
+     - 29.0
+   * - Centre to branch, two runs
+     - 67.9
+     - 849
+     - 12.6
+     - 23.3, 23.6
+     - 7.6
+     - 30.9
+   * - Branch to the taps
+     - 67.9
+     - 849
+     - 25.2
+     - 27.7
+     - 8.7
+     - 38.9
+
+Expected arrival. ``trunk_sta.py`` times one planned path in ``sta``
+at SS and FF, with each run a ladder of ten segments of the values above
+and a via stack at each end, the constraints' port driver and derates,
+and the tap driving one tree root buffer (4.8 fF). Release 1.3's trees
+below the taps stay, so the expected arrival is release 1.3's on
+sign-off's extraction with its taps' output arrival replaced by the
+planned one. Release 1.3's figures are its sign-off run (middle) and
+run 052's clock report sessions on sign-off's extraction (late), and its
+taps' outputs come from ``flow/top/clock_agreement.tcl`` on its layout.
+
+.. list-table:: Expected mean arrival, ps (middle: mean of early and late over the top's registers, sign-off's figure; late: the clock report's measure)
+   :header-rows: 1
+
+   * - Corner, clock
+     - Tap output, release 1.3 / planned (middle)
+     - Top registers, middle
+     - Port registers, late
+     - Top registers, late
+   * - SS ``core_clk``
+     - 277.5 / 242.5
+     - 530.8
+     - 568.7
+     - 569.2
+   * - SS ``fab_clk``
+     - 71.4 / 61.0
+     - 190.3
+     - 203.2
+     - 204.5
+   * - FF ``core_clk``
+     - 194.9 / 171.0
+     - 337.7
+     - 362.0
+     - 361.5
+   * - FF ``fab_clk``
+     - 47.2 / 42.8
+     - 119.8
+     - 126.7
+     - 128.2
+
+These are release 1.4's reference arrivals, which the port budgets count
+from. ``make top-final-check`` holds the clock report's late means at SS
+and FF within 10 ps of them (``flow/check_top_targets.py``), and the
+integration notes give them to the integrator. The hand model above reads
+release 1.3's trunk 15 ps faster than ``sta`` does on its wires, so it
+sets the runs and not the arrival.
+
+Extraction. Both extractions use the platform's rules, but the router's
+own extraction reads about 20% less ground capacitance than OpenROAD's on
+the trunk's isolated M7 runs, which cross up to 350 M6 wires in 54 um of
+the spine (0.130 against 0.161 fF/um on the same run, run 055). On the
+planned trunk that alone kept the two 10 ps apart at the registers, so
+the flow takes the top's SPEF from OpenROAD's extraction with the
+platform's rules and cut resistances (``flow/top/extract.tcl``), and the
+hand-off SPEF, the views, the flat timing, the clock report and sign-off
+read the same wires. The tile keeps the router's extraction.
+
+Order of work. This derivation was written after the routing trials of
+run 055, which chose the width, the spacing and the extraction, and
+before the layout that is signed (run 056). The trials' arrivals were
+not used in it.
+
 RTL freeze
 ----------
 
@@ -575,9 +749,14 @@ The flow's settings are in ``flow/tile.mk`` and ``flow/top.mk``.
      - Reason
    * - Setup margin of repair
      - 0
-     - 0
+     - 70 ps
      - The constraints already hold 28 ps of setup uncertainty on
-       ``core_clk``, 75 ps on ``fab_clk`` and 5% OCV.
+       ``core_clk``, 75 ps on ``fab_clk`` and 5% OCV. The top aims at
+       70 ps from release 1.4 on, because its goal keeps 65 ps of setup
+       slack for a fix on the spare cells, and hold repair keeps the
+       same margin: with none, hold buffers on the stem of
+       ``m_axis_tready`` took its other loads to 41 ps at sign-off
+       (run 056).
    * - Hold margin of repair
      - 10 ps
      - 15 ps
@@ -925,6 +1104,12 @@ commit, as the README gives.
    * - 1.3
      - Metal-only ECO on 1.2's routed top
      - ``irq`` also follows WRITE_IGNORED, through one spare gate.
+   * - 1.4
+     - New layout of the top inside 1.1's abstract
+     - The clock trunk rebuilt (Clock trunk), and the top's SPEF taken
+       from OpenROAD's extraction, so that the views, the SPEF and
+       sign-off give the same clock. Release 1.3's change is in the
+       sources, and the function is release 1.3's.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -1340,16 +1525,97 @@ The changed path itself, into ``u_regs.irq``, has hundreds of
 picoseconds on ``fab_clk``, so the 120 to 150 ps of a fix at the reach
 (Spare cells) are spent there, not on the worst path.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 lays out the top again from the RTL, with the clock trunk of
+the Clock trunk section and the top's SPEF from OpenROAD's extraction.
+Release 1.3 made the two tools' clocks differ by 16.2 ps at the top's
+registers: sign-off's extraction hung the coupling of the trunk's long M4
+and M5 runs on one end of each run (run 052), and the trunk's inputs saw
+slews of up to 103 ps at SS on sign-off's wires. The new trunk's runs
+carry no coupling and are 68 um at most between buffers, and the hand-off
+is extracted as sign-off extracts, so the two agree.
+
+What stays:
+
+* The tile, byte for byte: its DEF, GDS, netlist and views are checked
+  against release 1.3's (run 056).
+* The top's abstract: ports, pin shapes, pin order and outline, held by
+  sign-off's ``frozen`` check against the floorplan that releases 1.1 to
+  1.3 share (``make release-1.1-floorplan``). The floorplan, power grid,
+  tile and SRAM places, spare groups, scan architecture, the ungated
+  interface registers and the inferred clock gates stay as designed.
+* The function: release 1.3's, cycle for cycle. ``rtl/`` and ``tb/``
+  hold release 1.2's sources with release 1.3's change, and the ECO
+  patches are gone. Sign-off's ``equiv`` and ``rtl`` prove the routed
+  netlist against them, and the comparison with release 1.1 on every bench
+  run (``make lockstep``) is retired.
+
+What changes at the interface: the clock arrival that the port budgets
+count from. The budgets themselves (420, 380 and 1,250 ps from the mean
+arrival) stay, but the arrival is release 1.4's, within 10 ps of the
+references of the Clock trunk section, and the integration notes give
+them with what an integrator must redo.
+
+Release 1.4 targets
+^^^^^^^^^^^^^^^^^^^
+
+The specification's targets stand as they are. These goals in
+``signoff/sca_top.toml`` are release 1.4's own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``clock_arrival_core_clk_func_SS_ns``
+     - at most 0.5658
+     - release 1.3's sign-off figure: the new trunk is to be no later
+   * - ``clock_arrival_fab_clk_func_SS_ns``
+     - at most 0.2107
+     - release 1.3's 0.20073 with 10 ps: both extractions already agree
+       on the fabric clock, and a new layout moved it by 2.8 ps
+   * - ``setup_slack_func_SS_ns``
+     - at least 0.065
+     - the slack that a fix on the spare cells may spend (Spare cells)
+   * - ``power_mw``
+     - at most 192.0
+     - release 1.2's bound
+   * - ``cell_area_um2``, ``placed_cells``, ``synth_cells``
+     - at most 8,800, 56,000, 37,000
+     - release 1.2's bounds
+
+Own checks of the release, in ``make signoff``:
+
+* ``make clock-agreement``, after the top's sign-off run: one ``sta``
+  session at SS on the flow's SPEF and one on the SPEF that the sign-off
+  run wrote (``build/signoff/sca_top/parasitics/SS.spef``), both on the
+  tile's view as sign-off times it. Each trunk net's wire delay, driver to
+  each load, within 0.5 ps between the two; every trunk and tap input
+  slew within 70 ps on both; and the mean middle arrival (the mean of
+  early and late, sign-off's measure) over the top's registers and over
+  the port registers within 3 ps for each clock, over the same registers
+  on both sides. A missing SPEF, an unread file or a net or register
+  found on one side only fails it. On release 1.3's layout it fails
+  16 items, among them 16.2 ps on ``core_clk`` (run 056).
+* ``make top-final-check``: the arrival band around the references
+  above, at SS and FF, with the rest of the top's targets.
+* The trunk wire listing of the finishing stage.
+
 A later change
 ~~~~~~~~~~~~~~
 
 Make a later functional change as an ECO on the latest routed top, with
 the stages in ``flow/eco/`` and ``flow/eco.mk``. Write its RTL and
 testbench changes as patches in ``eco/``, with a directed run that fails
-on the RTL before the change (``ECO_RUNS``), name the changed registers
-in ``ECO_REGISTERS``, and build the start from its release's commit in
-a worktree of its own (``ECO_BASE_COMMIT``), so that a later script
-change can't move it. Follow the spare mapping above, derive the
-bounds here, and give the change a configuration of its own with a
-``[frozen]`` table against the start's routed DEF. Release 1.3 used one
-of the 198 spare gates, and 17 groups are whole.
+on the RTL before the change (``ECO_RUNS``), and name the changed
+registers in ``ECO_REGISTERS``. The stages start from the routed top
+that this checkout builds (``TOP_BUILD``), so make the change on a
+checkout of the release's own commit, where no later script change can
+move the start. Follow the spare mapping above, derive the bounds here,
+and give the change a configuration of its own with a ``[frozen]`` table
+against the start's routed DEF. Release 1.4 is a new layout, so all
+198 spare gates and 18 groups are unused again.

@@ -38,11 +38,13 @@ EDGE_FLIPS = {"N": {}, "FN": {"W": "E", "E": "W"}, "FS": {"N": "S", "S": "N"},
 # budgets, which is held to one period.
 CORNERS = ["SS", "TT", "FF"]
 
-# Mean clock arrival at the port registers in release 1.1 (run 046), in ps.
-# The port budgets count from it, as sign-off's own mean over the same
-# registers does, and a later layout may move it by the tolerance.
-ARRIVAL_PS = {"SS": {"core_clk": 581.5, "fab_clk": 217.4}, "FF": {"core_clk": 367.6, "fab_clk": 133.2}}
-REGISTER_ARRIVAL_PS = {"SS": {"core_clk": 586.6, "fab_clk": 217.4}, "FF": {"core_clk": 368.8, "fab_clk": 133.2}}
+# Mean late clock arrival at the port registers and at the top's registers,
+# in ps, as the clock report measures them: release 1.4's reference arrivals,
+# derived in the specification's clock trunk section from the planned trunk
+# (flow/study/trunk) and release 1.3's trees. The port budgets count from the
+# mean arrival, and a layout may move it by the tolerance.
+ARRIVAL_PS = {"SS": {"core_clk": 568.7, "fab_clk": 203.2}, "FF": {"core_clk": 362.0, "fab_clk": 126.7}}
+REGISTER_ARRIVAL_PS = {"SS": {"core_clk": 569.2, "fab_clk": 204.5}, "FF": {"core_clk": 361.5, "fab_clk": 128.2}}
 ARRIVAL_TOLERANCE_PS = 10.0
 CLOCK_PERIOD_PS = {"core_clk": 937.5, "fab_clk": 2500.0}
 PORT_SKEW_LIMIT_PS = {"core_clk": 28.0, "fab_clk": 75.0}
@@ -506,7 +508,7 @@ def final_checks(check, args):
         check.expect(gated is not None and int(gated.group(1)) == 0,
                      f"{corner}: {gated.group(1) if gated else 'no count of'} interface port registers behind a clock gate")
 
-        # Arrival at the port registers against release 1.1
+        # Arrival at the port registers against the derived reference
         for clock, reference in ARRIVAL_PS.get(corner, {}).items():
             try:
                 count, low, mean, high, skew = read_row(rows, "all ports", clock)
@@ -515,7 +517,7 @@ def final_checks(check, args):
                 continue
             check.expect(abs(mean - reference) <= ARRIVAL_TOLERANCE_PS,
                          f"{corner} {clock}: mean arrival {mean:.1f} ps at {count} port registers, "
-                         f"release 1.1 {reference:.1f} +- {ARRIVAL_TOLERANCE_PS:.0f}")
+                         f"derived {reference:.1f} +- {ARRIVAL_TOLERANCE_PS:.0f}")
         for clock, reference in REGISTER_ARRIVAL_PS.get(corner, {}).items():
             words = tables.get("Insertion delay", {}).get(("top registers", clock))
             if not words or len(words) < 4:
@@ -524,7 +526,7 @@ def final_checks(check, args):
             count, mean = int(words[0]), float(words[2])
             check.expect(abs(mean - reference) <= ARRIVAL_TOLERANCE_PS,
                          f"{corner} {clock}: mean arrival {mean:.1f} ps at {count} top registers, "
-                         f"release 1.1 {reference:.1f} +- {ARRIVAL_TOLERANCE_PS:.0f}")
+                         f"derived {reference:.1f} +- {ARRIVAL_TOLERANCE_PS:.0f}")
 
 
 def read_row(rows, label, clock):
