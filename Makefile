@@ -20,15 +20,16 @@ ci:
 clean: tile-clean
 
 # Layout pictures of the routed levels
-# The top's signal wiring fills the spine, so its picture shows the cells, the
-# macros and the clock nets alone.
+# The top's signal wiring and clock trees fill the spine, so its picture shows
+# the cells, the macros and the clock trunk's wires alone.
 PICTURE_DIR ?= doc/images
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=480
 pictures: tile-route top-route
 	mkdir -p $(PICTURE_DIR)
 	$(PICTURE_ENV) PICTURE_DEF=$(TILE_BUILD)/6_final.def PICTURE_PNG=$(PICTURE_DIR)/sca_tile.png \
 		openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl
-	$(PICTURE_ENV) PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE_PNG=$(PICTURE_DIR)/sca_top.png PICTURE_HIDE=Nets/Signal \
+	$(PICTURE_ENV) PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE_PNG=$(PICTURE_DIR)/sca_top.png \
+		PICTURE_NETS="$$(awk '$$2 == "$(TOP_TRUNK_RULE)" {print $$1}' $(TOP_BUILD)/6_final_trunk.txt | sort -u)" \
 		MACRO_LEFS="$(TOP_SRAM_LEF) $(TOP_TILE_LEF)" \
 		openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl
 
@@ -84,7 +85,7 @@ handoff: tile-route tile-views tile-sdc top-gds top-views
 # first, because the top's run takes the tile's verdict. The clock agreement
 # check reads the parasitics that the top's run extracted, so it comes last.
 # The runs hold the release bars, so that nothing may stand open.
-OWN_CHECKS = tile-final-check top-final-check top-spare-check xcheck flat-timing "scan-shift SCAN_STAGE=6_final" \
+OWN_CHECKS = tile-final-check tile-release-check top-final-check top-spare-check xcheck flat-timing "scan-shift SCAN_STAGE=6_final" \
 	top-eqcheck settings-watch
 SIGNOFF_FLAGS = --release
 signoff: handoff release-1.1-floorplan

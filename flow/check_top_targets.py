@@ -50,18 +50,63 @@ CLOCK_PERIOD_PS = {"core_clk": 937.5, "fab_clk": 2500.0}
 PORT_SKEW_LIMIT_PS = {"core_clk": 28.0, "fab_clk": 75.0}
 
 
+# Missed targets that the project lists in signoff/pending under keys of its
+# own, PENDING_NAME:top-final-check:ITEM. Such an item is still judged and
+# printed, as OPEN with its row's reason; a listed item that passes fails the
+# check, since its row must then go.
+PENDING_NAME = "iguana"
+PENDING_CHECK = "top-final-check"
+
+
+def read_pending(path):
+    """Items of this check that the pending list names, with their reasons."""
+    items = {}
+    if not path or not os.path.exists(path):
+        return items
+    for number, line in enumerate(open(path), start=1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        key, _, reason = line.strip().partition(" ")
+        parts = key.split(":")
+        if len(parts) == 3 and parts[0] == PENDING_NAME and parts[1] == PENDING_CHECK:
+            if not reason.strip():
+                sys.exit(f"check_top_targets: {path} line {number} lists {key} with no reason")
+            items[parts[2]] = reason.strip()
+    return items
+
+
 class Check:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.pending = dict(pending or {})
+        self.seen = set()
 
-    def expect(self, condition, text):
+    def expect(self, condition, text, item=None):
+        if item is not None:
+            self.seen.add(item)
         if condition:
             self.passed += 1
             print(f"PASS {text}", flush=True)
+            if item in self.pending:
+                self.failed += 1
+                print(f"FAIL {PENDING_NAME}:{PENDING_CHECK}:{item} is listed in the pending list but passes; "
+                      f"remove its row", flush=True)
+        elif item in self.pending:
+            self.open += 1
+            print(f"OPEN {text} (pending: {self.pending[item]})", flush=True)
         else:
             self.failed += 1
             print(f"FAIL {text}", flush=True)
+
+    def finish(self):
+        for item in sorted(set(self.pending) - self.seen):
+            self.failed += 1
+            print(f"FAIL {PENDING_NAME}:{PENDING_CHECK}:{item} is listed in the pending list but judged by no item",
+                  flush=True)
+        print(f"{self.passed} passed, {self.open} open, {self.failed} failed", flush=True)
+        sys.exit(1 if self.failed else 0)
 
 
 def plain(name):
@@ -257,6 +302,7 @@ def main():
     parser.add_argument("--reference", help="DEF whose macro places and orientations must be kept")
     parser.add_argument("--gates", type=int, help="clock gates that synthesis inferred, for the final stage")
     parser.add_argument("--hold-buffers", type=int, help="most hold buffers, for the final stage")
+    parser.add_argument("--pending", help="the pending list, whose rows of this check's own items stay open")
     args = parser.parse_args()
     if args.stage == "placed" and not args.chains:
         parser.error("the placed stage needs --chains")
@@ -268,7 +314,7 @@ def main():
     print(f"check_top_targets: reading {args.def_file}", flush=True)
     box, pins, components, nets = read_def(args.def_file, with_nets=args.stage == "placed")
     macros = read_macros(args.lef)
-    check = Check()
+    check = Check(read_pending(args.pending) if args.stage == "final" else {})
     centre = (box[0] + box[2]) / 2
 
     # Ports on the south edge
@@ -368,8 +414,7 @@ def main():
     if args.stage == "final":
         final_checks(check, args)
         print("check_top_targets: chain links are left to the scan shift simulation of the final netlist", flush=True)
-        print(f"{check.passed} passed, {check.failed} failed", flush=True)
-        sys.exit(1 if check.failed else 0)
+        check.finish()
 
     chains = read_chains(args.chains)
 
@@ -430,8 +475,7 @@ def main():
                 broken.append(f"scan_out[{chain}]")
     check.expect(not broken, f"tile chains 0 to 127 pass through {broken[:3]}")
 
-    print(f"{check.passed} passed, {check.failed} failed", flush=True)
-    sys.exit(1 if check.failed else 0)
+    check.finish()
 
 
 def final_checks(check, args):
@@ -475,7 +519,7 @@ def final_checks(check, args):
         check.expect(len(enables) == args.gates and not loose,
                      f"{len(enables)} clock gates, {args.gates} from synthesis, every test enable on scan_en {loose[:3]}")
     if args.hold_buffers is not None:
-        check.expect(holds <= args.hold_buffers, f"{holds} hold buffers, at most {args.hold_buffers}")
+        check.expect(holds <= args.hold_buffers, f"{holds} hold buffers, at most {args.hold_buffers}", "hold_buffers")
 
     # Clocks at the port registers
     for corner in CORNERS:
@@ -517,7 +561,7 @@ def final_checks(check, args):
                 continue
             check.expect(abs(mean - reference) <= ARRIVAL_TOLERANCE_PS,
                          f"{corner} {clock}: mean arrival {mean:.1f} ps at {count} port registers, "
-                         f"derived {reference:.1f} +- {ARRIVAL_TOLERANCE_PS:.0f}")
+                         f"derived {reference:.1f} +- {ARRIVAL_TOLERANCE_PS:.0f}", f"{corner}_{clock}_port_arrival")
         for clock, reference in REGISTER_ARRIVAL_PS.get(corner, {}).items():
             words = tables.get("Insertion delay", {}).get(("top registers", clock))
             if not words or len(words) < 4:
@@ -526,7 +570,7 @@ def final_checks(check, args):
             count, mean = int(words[0]), float(words[2])
             check.expect(abs(mean - reference) <= ARRIVAL_TOLERANCE_PS,
                          f"{corner} {clock}: mean arrival {mean:.1f} ps at {count} top registers, "
-                         f"derived {reference:.1f} +- {ARRIVAL_TOLERANCE_PS:.0f}")
+                         f"derived {reference:.1f} +- {ARRIVAL_TOLERANCE_PS:.0f}", f"{corner}_{clock}_register_arrival")
 
 
 def read_row(rows, label, clock):

@@ -370,7 +370,7 @@ top-final-check: $(TOP_BUILD)/6_final.odb $(foreach corner,$(TOP_CLOCK_CORNERS),
 	@python3 flow/check_top_targets.py --stage final --def $(TOP_BUILD)/6_final.def --netlist $(TOP_BUILD)/6_final.v \
 		--clocks $(TOP_CLOCK_DIR) --settings $(TOP_BUILD)/3_place.settings --lef $(TOP_TILE_LEF) --lef $(TOP_SRAM_LEF) \
 		--reference $(RELEASE_1_1_DEF) --gates $$(awk '$$1 == "clock_gates" {print $$2}' $(TOP_BUILD)/synth/synth_summary.txt) \
-		--hold-buffers $(TOP_HOLD_BUFFER_LIMIT)
+		--hold-buffers $(TOP_HOLD_BUFFER_LIMIT) --pending signoff/pending
 
 # Hold buffers, derived in the specification
 TOP_HOLD_BUFFER_LIMIT = 3600
@@ -466,3 +466,28 @@ clock-agreement:
 		--corner $(CLOCK_AGREE_CORNER) --report $(CLOCK_AGREE_DIR)/report.txt
 
 .PHONY: clock-agreement
+
+# The tile against release 1.3's, byte for byte
+# Release 1.4 keeps release 1.3's tile. Its commit builds the tile in a worktree
+# of its own, and each file that the top and the hand-off take from the tile
+# must equal this checkout's. A GDS holds the time it was written, so GDS files
+# are compared record by record with the dates left out (flow/gds_same.py).
+RELEASE_1_3_COMMIT = 5360ab9
+RELEASE_1_3_TREE = build/release-1.3
+TILE_RELEASE_FILES = 6_final.def 6_final.gds 6_final.v 6_final.spef clones.txt views/sca_tile.lef \
+	views/sca_tile_SS.lib views/sca_tile_TT.lib views/sca_tile_FF.lib views/sca_tile_func.sdc views/sca_tile_shift.sdc
+
+tile-release-check: tile-route tile-views tile-sdc
+	@test -d $(RELEASE_1_3_TREE) || git worktree add --detach $(RELEASE_1_3_TREE) $(RELEASE_1_3_COMMIT)
+	@test "$$(git -C $(RELEASE_1_3_TREE) rev-parse --short=7 HEAD)" = $(RELEASE_1_3_COMMIT)
+	@echo "release 1.3: tile from $(RELEASE_1_3_COMMIT)"
+	@$(MAKE) -C $(RELEASE_1_3_TREE) --no-print-directory tile-route tile-views tile-sdc THREADS=$(THREADS) > $(RELEASE_1_3_TREE).log 2>&1 \
+		|| { tail -n 20 $(RELEASE_1_3_TREE).log; exit 1; }
+	@failed=0; for file in $(TILE_RELEASE_FILES); do \
+		if [ $${file##*.} = gds ]; then same="python3 flow/gds_same.py"; else same="cmp -s"; fi; \
+		if $$same $(RELEASE_1_3_TREE)/$(TILE_BUILD)/$$file $(TILE_BUILD)/$$file > /dev/null; then \
+			echo "tile: $$file equals release 1.3's$$([ $${file##*.} = gds ] && echo ', dates left out')"; \
+		else echo "tile: $$file differs from release 1.3's"; failed=1; fi; done; \
+	[ $$failed = 0 ] && echo "tile: release 1.3's, byte for byte"
+
+.PHONY: tile-release-check
