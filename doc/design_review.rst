@@ -12,7 +12,8 @@ plan of release 1.2 before it was handed on, and D1 to D15 from a
 second review of that plan, by a reviewer who was given only the
 requirements and the plan (the specification's "Engineering changes").
 E1 to E6 come from a review of the plan of release 1.3, by one reviewer
-with no part in it, before it was handed on.
+with no part in it, before it was handed on, and F1 to F7 from a review
+of the plan of release 1.4 in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +264,41 @@ with no part in it, before it was handed on.
      - minor
      - CI adds the changed top's sources, its lock, design and bench, and its new run on both RTLs, within 30 minutes.
      - The CI dry run on a clean clone, timed (run 054).
+   * - F1
+     - Sign-off's arrival figure is the middle of early and late, and the clock report gives late only; on the same wires the two differ by 39.4 ps on ``core_clk``, and 2 ps on each of five trunk nets in series cannot fit a 3 ps mean.
+     - serious
+     - The agreement check compares middle with middle over the same registers, each trunk net's wire delay within 0.5 ps, and the mean within 3 ps for each clock at SS.
+     - ``make clock-agreement``: fails 16 items on release 1.3's layout (16.2 ps at the top's registers, run 055) and passes on release 1.4's (runs 056, 057).
+   * - F2
+     - The agreement and slew figures were to come from a run record measured once, while a later change lays the trunk out again, and nothing checked slew on sign-off's wires.
+     - serious
+     - An own check in ``make signoff``, after the top's sign-off run, reads that run's SPEF and the flow's, and checks net delay, slew and the means on the layout being signed; a missing input fails it.
+     - ``make clock-agreement`` in ``make signoff`` (run 057); seen to fail on release 1.3's layout (run 055) and on a missing SPEF (run 056).
+   * - F3
+     - The target check held the arrival within 10 ps of release 1.1's, and a new trunk moves it by tens of picoseconds either way.
+     - serious
+     - The specification derives the expected arrivals (Clock trunk) and the check's band moves to them, as an interface change with new reference arrivals in the integration notes; sign-off's goal keeps ``core_clk`` no later than release 1.3's.
+     - ``make top-final-check`` at SS and FF and the goals (runs 056, 057). ``core_clk`` lands within 8 ps of the derivation at both corners; ``fab_clk`` lands 18 ps early at SS, outside the band, because the tree builder gave its tree one level less than release 1.3's (a listed miss).
+   * - F4
+     - Release 1.3 signed off at 0.20073 ns of ``fab_clk`` arrival, above the planned bound of 0.2007.
+     - serious
+     - The bound is release 1.3's figure with 10 ps, at most 0.2107.
+     - Sign-off ``goals`` on the release run (run 057).
+   * - F5
+     - After the fold, ``make lockstep``'s file guard prints that ``sca_ahb_regs.sv`` differs but exits 0, and both tops share the new file.
+     - minor
+     - Lockstep is retired: the lock holds release 1.3's RTL, and sign-off's ``equiv`` and ``rtl`` prove the netlist against it.
+     - Sign-off ``lock``, ``equiv`` and ``rtl`` (run 057).
+   * - F6
+     - M6 and M7 take only 0.032, 0.16, 0.288 um and wider, so a double-width rule is illegal, and the router's layer range applies to every clock net.
+     - minor
+     - The rule is derived over the legal widths, the trunk's nets get a layer range of their own, and a listing gives each trunk net's layers and widths.
+     - The routing trials of run 055 (0.16 and 0.288 um); ``flow/top/trunk_wires.py`` after finishing (``6_final_trunk.txt``); sign-off ``routing`` and ``drc`` (run 057).
+   * - F7
+     - Under the new lock, earlier releases' commits differ from the locked RTL and testbench, so their ``make signoff`` cannot reach SIGNOFF PASS here.
+     - minor
+     - The README says that earlier releases rebuild their layouts and views from their commits and that their verdicts stand in their run records.
+     - The README's release table.
 
 Every bench run named above passes in the sign-off's bench check at
 both levels, on the RTL and on the netlists (run 044).

@@ -8,50 +8,51 @@ derived in Sizing in :doc:`specification`, and its ports and registers
 are given in :doc:`interface`. Unless another run is named, the tile's
 figures on this page are those of run 039 and the top's those of run 041.
 
-This page describes release 1.3. Its tile is release 1.0's, unchanged,
-and its top is release 1.2's routed top with one metal-only change:
-``irq`` also follows WRITE_IGNORED (see :doc:`interface`), through one
-spare gate rewired in metal (runs 053 and 054). Release 1.2 laid the top
-out anew inside release 1.1's abstract, with clock gates on its
-registers, far fewer repair buffers and 18 groups of spare cells (runs
-047 to 051). Figures on this page whose run is not named are those of
-run 051, and release 1.3 keeps them unless the list below says
-otherwise.
+This page describes release 1.4. Its tile is release 1.0's, unchanged
+(byte for byte against release 1.3's, ``make tile-release-check``). Its
+top is a new layout inside release 1.1's abstract, with release 1.3's
+function, a clock trunk rebuilt on M7 (Clock trunk in
+:doc:`specification`) and a SPEF extracted as sign-off extracts, so that
+the views, the SPEF and sign-off give the same clock arrival (runs 055
+to 057). Figures on this page whose run is not named are those of run
+056, on the layout that run 057 signs.
 
-What stays as release 1.2 has it:
+What stays as releases 1.1 to 1.3 have it:
 
-* The outline, ports, pin shapes, pin order and the places and
-  orientations of the tiles and SRAMs, so the LEF abstract and the
-  constraints of both modes are release 1.2's byte for byte (sign-off's
-  ``frozen`` check against release 1.2's routed top).
-* Every cell and its place, the clock tree and the scan chains with
-  their order and lengths (see `Scan`_).
-* The port budgets and the mean clock arrival at the port registers that
-  they count from (see `Clock insertion delay`_).
-* The supply grid, power and drop, within sign-off's rounding.
-* The tile's GDS, LEF, timing views and netlist.
+* The outline, ports, pin shapes and pin order (sign-off's ``frozen``
+  check against release 1.1's floorplan), and the places and
+  orientations of the tiles and SRAMs, so the LEF abstract is release
+  1.3's.
+* The port budgets: 420 and 380 ps on the stream ports and 1,250 ps on
+  the AHB ports, from the mean clock arrival (see `Port budgets`_).
+* The supply grid and the bump pattern.
+* The tile's GDS, LEF, timing views, netlist and SPEF.
+* The function at the ports, cycle for cycle: ``irq`` follows DONE,
+  ABORTED, SETTINGS_ERROR and WRITE_IGNORED, as release 1.3's.
 
-What changes in the views of the top:
+What changes, and what you must redo:
 
-* The GDS, on the signal layers M1 to M6 and vias V1 to V5 alone, at
-  five nets around the spare gate ``spare_7_7`` in the spine.
-* The netlist: the spare's inputs leave their tie for the next states of
-  IRQ_EN and WRITE_IGNORED and the old next state of ``irq``, and its
-  output drives ``irq``'s register.
-* The SPEF, on those five nets.
-* The timing views, by at most 0.23 ps (but for the TT table of
-  ``scan_en`` to ``scan_out[78]``, which the writer sampled at other
-  input slews, within 1.4 ps). The setup and hold arcs of
-  ``ahb_hwdata[3]`` and ``ahb_hwdata[4]`` move most, since their paths
-  run through the rerouted next state of IRQ_EN. The ``irq`` output arc
-  keeps release 1.2's values, because the change lies ahead of ``irq``'s
-  register (run 053 compares both releases' views).
-
-Release 1.2 changed more against release 1.1: a new layout with 49,189
-own cells against 65,191, new arcs in the timing views (every functional
-input still has a port buffer, at most 2.45 fF at SS), scan buffers on
-the scan inputs (at most 1.40 fF), and new lengths and order of the top's
-chains.
+* The clock arrival that the budgets count from. ``core_clk`` reaches the
+  block's registers about 15 ps earlier at SS than release 1.3's hand-off
+  said, and ``fab_clk`` about 28 ps earlier (see `Clock insertion
+  delay`_ for the new reference arrivals). Move the launch and capture
+  clocks of your paths to and from the block by the new figures, or time
+  the block again from its new timing views.
+* The timing views: every arc moves with the new arrival and the new
+  layout's paths. At SS, against release 1.3's views and on the mean
+  over each table, the ``s_axis`` data setup arcs move by +23 to +28 ps
+  and their hold arcs by -20 to -27 ps, the ``m_axis_tdata`` output arcs
+  by -44 to -57 ps, and the AHB write data arcs by +26 to +28 ps (setup)
+  and -25 to -31 ps (hold). Single scan and AHB data bits whose paths
+  changed move by up to about 200 ps either way. Run 056 splits the shift
+  between the extraction and the new trunk and layout.
+* The SPEF: a new layout, extracted with OpenROAD's extraction and the
+  platform's rules, as sign-off extracts it. The tile's SPEF is release
+  1.3's.
+* The GDS and netlist of the top: a new layout, with 49,640 of its own
+  cells against release 1.3's 49,189.
+* The scan chains of the top: the same ports and lengths in a new
+  order of flops (see `Scan`_).
 
 Hand-off views
 --------------
@@ -86,14 +87,16 @@ Hand-off views
 The source constraints are ``constraints/sca_top.sdc`` and
 ``constraints/sca_tile.sdc``, with ``SCA_MODE`` set to ``func`` or
 ``shift``. The scan chain lists are not in the hand-off folders. The flow
-writes them to ``build/sca_top_eco/scan_chains.txt`` (the top's own chains, release 1.2's)
+writes them to ``build/sca_top/scan_chains.txt`` (the top's own chains)
 and ``build/sca_tile/scan_chains_final.txt`` (each tile's chains with the
 register clones).
 
 Sign-off extracts one parasitic corner, from the kit's single extraction
 rule set (``rcx_patterns.rules``), and times it at SS, TT and FF. The
-hand-off therefore carries one SPEF per level, extracted by the flow with
-the same rules, and no set of SPEF files by corner.
+hand-off therefore carries one SPEF per level and no set of SPEF files
+by corner. The top's is extracted by OpenROAD with those rules and the
+platform's cut resistances, as sign-off extracts it; the tile's by the
+router's own extraction with the same rules.
 
 Estimates and the SRAM
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -337,32 +340,73 @@ same time as the block's, or take the difference from the budget. The
 timing views carry these delays in their arcs.
 
 ``core_clk`` enters one buffer at its port and runs up the spine's
-centre line as a trunk of buffers and equal wires, built from the
-floorplan (run 041). At the middle of each level a tap on the centre line
-drives the tree of that level, which reaches both tiles' clock pins, the
-spine's registers and both SRAMs. The south band hangs on level 0's tap.
-Every tap lies six BUFx16f and the same length of wire from the port,
-so the four levels see about the same delay. ``fab_clk`` has one buffer
-at its port and one tap at the middle of its registers. Inside each
-tile, the tile's own tree runs from its clock pin to its registers. In
-the top, 702 clock gates (``ICGx5``) each drive 4 to 16 registers that
-load on one enable, and the 167 whose registers lie more than 25 um
-apart drive a small tree of their own. The trees below the taps are
-balanced against the gated ones. The interface registers on the port
-paths have no gate.
+centre line on M7 as a trunk of BUFx16f buffers (SLVT) and equal runs,
+none longer than 68 um between two buffers (Clock trunk in
+:doc:`specification`). At the middle of each level a tap on the centre
+line drives the tree of that level, which reaches both tiles' clock pins,
+the spine's registers and both SRAMs. The south band hangs on level 0's
+tap. Every tap lies behind eight BUFx16f and 491.6 um of wire from the port, so
+the four levels see about the same delay. ``fab_clk`` has one buffer at
+its port and one tap at the middle of its registers, 107 um away. Inside
+each tile, the tile's own tree runs from its clock pin to its registers.
+In the top, 702 clock gates (``ICGx5``) each drive 4 to 16 registers that
+load on one enable, and those whose registers lie more than 25 um apart
+drive a small tree of their own. The trees below the taps are balanced
+against the gated ones. The interface registers on the port paths have
+no gate.
 
 The table gives the late arrival of each clock edge, from the clock port
 to each group of sinks, with the sign-off derates, in ``func``, at SS,
-TT and FF. It comes from ``make top-clock-report`` on the routed top of
-run 051, timed flat with each tile's own netlist and parasitics
-(``build/sca_top/clock/``). The port register rows give the arrival at
-the registers that the ports reach in one stage. The port budgets count
-from the mean over them (see `Port budgets`_), which release 1.2 holds
-within 10 ps of release 1.1's: 581.5, 445.2 and 367.6 ps on
-``core_clk`` at SS, TT and FF, and 217.4, 163.7 and 133.2 ps on
-``fab_clk``. The interface rows leave out the scan ports, which carry
-nothing in ``func``. The top registers now include those behind gates,
-which arrive later by the gate's delay.
+TT and FF. It comes from ``make top-clock-report`` on the routed top
+(``build/sca_top/clock/``), timed flat with each tile's own netlist and
+parasitics and the top's SPEF of the hand-off. The port register rows
+give the arrival at the registers that the ports reach in one stage. The
+port budgets count from the mean over them (see `Port budgets`_).
+
+Release 1.4's reference arrivals are those that the specification
+derives from the planned trunk (Clock trunk), and ``make
+top-final-check`` holds the layout's means within 10 ps of them at SS and
+FF:
+
+.. list-table:: Reference mean arrival (ps, late), derived, and release 1.4's layout
+   :header-rows: 1
+
+   * - Clock, registers
+     - SS derived
+     - SS layout
+     - FF derived
+     - FF layout
+   * - ``core_clk``, port registers
+     - 568.7
+     - 573.5
+     - 362.0
+     - 365.3
+   * - ``core_clk``, top registers
+     - 569.2
+     - 574.8
+     - 361.5
+     - 369.0
+   * - ``fab_clk``, port registers
+     - 203.2
+     - 184.9, outside the band
+     - 126.7
+     - 116.9
+   * - ``fab_clk``, top registers
+     - 204.5
+     - 186.5, outside the band
+     - 128.2
+     - 118.6
+
+``fab_clk`` reaches its registers 18 ps earlier at SS than derived: the
+trunk to its tap came within 1 ps of the plan, but the tree builder gave
+the tree below the tap one level less than release 1.3's, which the
+derivation assumed. Count from the layout's figures, which the timing
+views also carry. Sign-off's own mean (the middle of early and late over
+the top's registers) is 536.0 ps on ``core_clk`` and 172.8 ps on
+``fab_clk`` at SS, against release 1.3's 565.8 and 200.7 ps; the
+hand-off SPEF and sign-off now read the same figure (``make
+clock-agreement``), where release 1.3's hand-off read 16.2 ps less on
+``core_clk`` than its sign-off.
 
 .. list-table:: Clock insertion delay (ps), min / mean / max
    :header-rows: 1
@@ -374,45 +418,45 @@ which arrive later by the gate's delay.
      - TT
      - FF
    * - ``core_clk``, port registers (interface and scan)
-     - 382
-     - 557.0 / 588.4 / 606.9
-     - 428.3 / 449.9 / 462.4
-     - 354.3 / 370.7 / 381.2
+     - 381
+     - 547.2 / 573.5 / 609.2
+     - 421.0 / 438.3 / 463.3
+     - 352.6 / 365.3 / 384.4
    * - ``core_clk``, interface port registers
      - 231
-     - 593.5 / 598.1 / 601.4
-     - 450.7 / 456.1 / 459.1
-     - 369.3 / 374.7 / 377.5
+     - 575.8 / 579.3 / 588.8
+     - 438.1 / 441.1 / 447.2
+     - 363.8 / 366.2 / 369.9
    * - ``core_clk``, top registers
      - 11,413
-     - 560.6 / 589.0 / 613.9
-     - 428.7 / 449.6 / 473.9
-     - 353.3 / 370.3 / 397.8
+     - 541.1 / 574.8 / 613.1
+     - 417.5 / 441.1 / 472.6
+     - 349.7 / 369.0 / 400.2
    * - ``core_clk``, tile clock pins
      - 8
-     - 336.8 / 343.4 / 347.9
-     - 268.9 / 273.4 / 276.5
-     - 230.2 / 233.7 / 236.0
+     - 329.7 / 334.2 / 341.0
+     - 263.5 / 267.0 / 271.4
+     - 229.9 / 232.8 / 236.0
    * - ``core_clk``, tile registers
      - 50,128
-     - 555.4 / 573.0 / 584.1
-     - 426.2 / 440.9 / 452.4
-     - 352.6 / 365.7 / 378.1
+     - 551.3 / 564.8 / 579.0
+     - 422.8 / 435.0 / 448.0
+     - 353.4 / 365.1 / 378.5
    * - ``core_clk``, SRAM clock pins
      - 8
-     - 587.8 / 602.8 / 609.4
-     - 445.5 / 458.3 / 464.1
-     - 364.7 / 375.7 / 381.0
+     - 561.8 / 575.1 / 589.3
+     - 432.0 / 439.9 / 447.5
+     - 360.9 / 366.4 / 370.0
    * - ``fab_clk``, port registers (all interface)
      - 372
-     - 211.0 / 213.3 / 216.2
-     - 157.7 / 160.3 / 162.5
-     - 127.1 / 129.8 / 132.1
+     - 180.9 / 184.9 / 186.7
+     - 137.1 / 141.0 / 143.1
+     - 112.9 / 116.9 / 119.1
    * - ``fab_clk``, all its registers
      - 480
-     - 211.0 / 214.4 / 220.3
-     - 157.7 / 161.5 / 169.1
-     - 127.1 / 131.3 / 140.7
+     - 180.5 / 186.5 / 199.9
+     - 137.1 / 142.5 / 154.9
+     - 112.9 / 118.6 / 131.3
 
 Running a layer
 ---------------
@@ -478,7 +522,7 @@ driven.
      - as driven
 
 The lengths are those of the chain lists of the tile of run 039 and the
-top of run 051 (see `Hand-off views`_), and the polarity follows from
+top of run 056, the same as release 1.2's (see `Hand-off views`_), and the polarity follows from
 the length. In release 1.1 the top's chains 128 to 146 held 475 flops
 and 147 to 151 held 474. Release 1.2 adds the 18 spare flops to them,
 and orders each chain by clock gate: a gate's flops follow one another,

@@ -485,9 +485,10 @@ hand-off SPEF, the views, the flat timing, the clock report and sign-off
 read the same wires. The tile keeps the router's extraction.
 
 Order of work. This derivation was written after the routing trials of
-run 055, which chose the width, the spacing and the extraction, and
-before the layout that is signed (run 056). The trials' arrivals were
-not used in it.
+run 055, which chose the width, the spacing and the extraction, and its
+figures were computed before the layouts of run 056 were measured; it
+was committed before the layout that run 057 signs was built. The
+trials' arrivals were not used in it.
 
 RTL freeze
 ----------
@@ -1540,7 +1541,7 @@ is extracted as sign-off extracts, so the two agree.
 What stays:
 
 * The tile, byte for byte: its DEF, GDS, netlist and views are checked
-  against release 1.3's (run 056).
+  against release 1.3's (runs 056 and 057).
 * The top's abstract: ports, pin shapes, pin order and outline, held by
   sign-off's ``frozen`` check against the floorplan that releases 1.1 to
   1.3 share (``make release-1.1-floorplan``). The floorplan, power grid,
@@ -1600,10 +1601,22 @@ Own checks of the release, in ``make signoff``:
   the port registers within 3 ps for each clock, over the same registers
   on both sides. A missing SPEF, an unread file or a net or register
   found on one side only fails it. On release 1.3's layout it fails
-  16 items, among them 16.2 ps on ``core_clk`` (run 056).
+  16 items, among them 16.2 ps on ``core_clk`` (run 055).
 * ``make top-final-check``: the arrival band around the references
   above, at SS and FF, with the rest of the top's targets.
 * The trunk wire listing of the finishing stage.
+
+Two of the target check's items stay missed on release 1.4's layout
+(run 056). ``fab_clk`` arrives 18 ps before its reference at SS (within
+10 ps at FF): the trunk to its tap lands within 1 ps of the plan, but the
+tree builder gave the tree below the tap three levels where release
+1.3's had four, and the derivation took release 1.3's trees as staying.
+Leaving the tap to legalization gave five levels and 21 ps late, and a
+repeater on its run 20 ps more. And the hold buffers number 3,679
+against the bound of 3,600 set in release 1.2 (3,214 then): nearly all
+are on scan inputs between gated and free registers, and new layouts of
+the same netlist gave 3,640 to 3,917, release 1.3's own scripts the
+most.
 
 A later change
 ~~~~~~~~~~~~~~

@@ -10,40 +10,145 @@ of four tiles, with an AHB-Lite control port and two AXI4-Stream ports on
 its south edge. The tile (`sca_tile`) is hardened once and placed eight
 times in the top (`sca_top`).
 
-![The routed top: eight tiles in two rows around the spine of SRAMs, feeders and register slices](doc/images/sca_top.png)
+![The routed top: eight tiles in two rows around the spine of SRAMs, with the clock trunk up the spine's centre line](doc/images/sca_top.png)
 
-The picture is the routed top of release 1.2 (run 051), drawn without its
-supply wiring and signal wires, with the tiles and SRAMs outlined (`make
-pictures`). Release 1.3 changes five of its nets around one spare gate,
-which `doc/images/sca_top_eco.png` shows (`make eco-picture`).
-`doc/images/sca_tile.png` shows the routed tile of run 039.
+The picture is the routed top of release 1.4 (runs 056 and 057), drawn
+with its cells, the tiles and SRAMs outlined, and the clock trunk's wires
+alone: the thin line up the spine's centre (`make pictures`).
+`doc/images/sca_tile.png` shows the routed tile of run 039, and
+`doc/images/sca_top_eco.png` release 1.3's change around its spare gate.
 
 ## Status
 
-**Release 1.3.** Both levels are signed off with nothing open. Release
-1.3 raises `irq` also on STATUS.WRITE_IGNORED, as a metal-only ECO on
-release 1.2's routed top: one spare AO21x1 is rewired, and every cell,
-the clock tree, the scan chains and the abstract stay as release 1.2
-has them. `make signoff` on a clean clone of commit 5360ab9 built
-the tile, release 1.2's top from its commit c19d119 in a worktree, and
-the ECO, ran every own check on the changed top, and then `signoff run
-signoff/sca_tile.toml --release` and `signoff run
-signoff/sca_top_eco.toml --release` (run 054,
-`runs/054-release-1.3.rst`). The pending list `signoff/pending` is
-empty. The figures below come from commit 5360ab9 and the runs
-named with them (`runs/`, `runs/signoff-*.txt`, `runs/gatesim-*.txt`);
-later commits change only `runs/`, the documents and this file.
+**Release 1.4.** STATUS_LINE
 
 ### Releases
 
-Each release is rebuilt and signed off from its own commit:
+Each release's layouts and views rebuild from its own commit with `make
+handoff`, and its sign-off verdict stands in its run record. The lock
+now holds release 1.3's RTL and testbench, so a release before 1.3
+differs from it, and its `make signoff` no longer reaches SIGNOFF PASS
+here; its record is the run named.
 
-| Release | Commit | What it is | Rebuild |
-|---|---|---|---|
-| 1.0 | 6c56acb | The first layout of both levels | `git worktree add ../iguana-1.0 6c56acb && cd ../iguana-1.0 && make signoff` |
-| 1.1 | c9a15e8 | 1.0 with `irq` also on SETTINGS_ERROR, as an ECO on 1.0's routed top | `git worktree add ../iguana-1.1 c9a15e8 && cd ../iguana-1.1 && make signoff` |
-| 1.2 | c19d119 | The top laid out anew for power and area, with spares; 1.1's function | `git worktree add ../iguana-1.2 c19d119 && cd ../iguana-1.2 && make signoff` |
-| 1.3 | 5360ab9 | 1.2 with `irq` also on WRITE_IGNORED, on one spare gate in metal alone | `make signoff` |
+| Release | Commit | What it is | Verdict | Rebuild of layouts and views |
+|---|---|---|---|---|
+| 1.0 | 6c56acb | The first layout of both levels | run 044 | `git worktree add ../iguana-1.0 6c56acb && cd ../iguana-1.0 && make handoff` |
+| 1.1 | c9a15e8 | 1.0 with `irq` also on SETTINGS_ERROR, as an ECO on 1.0's routed top | run 046 | `git worktree add ../iguana-1.1 c9a15e8 && cd ../iguana-1.1 && make handoff` |
+| 1.2 | c19d119 | The top laid out anew for power and area, with spares; 1.1's function | run 051 | `git worktree add ../iguana-1.2 c19d119 && cd ../iguana-1.2 && make handoff` |
+| 1.3 | 5360ab9 | 1.2 with `irq` also on WRITE_IGNORED, on one spare gate in metal alone | run 054 | `git worktree add ../iguana-1.3 5360ab9 && cd ../iguana-1.3 && make handoff` |
+| 1.4 | RELEASE_COMMIT | The top laid out anew with a rebuilt clock trunk and its SPEF extracted as sign-off extracts; 1.3's function | run 057 | `make handoff` (and `make signoff`) |
+
+### Release notes, 1.4
+
+- The change (`doc/specification.rst`, Clock trunk and Release 1.4).
+  Release 1.3's hand-off and its sign-off read `core_clk` 16.2 ps apart
+  at the top's registers, and the trunk's inputs saw slews of up to
+  103 ps at SS on sign-off's wires. The trunk now runs on M7 at the
+  layer's own width, with no other wire within 0.288 um on M6 and M7, a
+  layer range of its own (M6 to M7) and repeaters on runs over 110 um,
+  so that no wire between two trunk buffers is over 68 um. Its buffers
+  are BUFx16f in SLVT, held on their sites on the spine's centre line.
+  `flow/top/trunk_wires.py` lists each trunk net's wire by layer and
+  width after finishing and fails on wire off the rule.
+- The extraction. A wide rule was tried first: the platform's
+  extraction rules give M6 and M7 at 0.032 um alone, and sign-off's
+  extraction read a 0.16 um trunk net at five times the resistance that
+  the router's did (run 055). On the layer's own width the trunk's runs
+  carry no coupling, but the router's extraction still read about 20%
+  less ground capacitance on them than sign-off's, which kept the two
+  about 10 ps apart at the registers. The top's SPEF is therefore
+  extracted by OpenROAD with the platform's rules and cut resistances
+  (`flow/top/extract.tcl`), as sign-off extracts it. The views, the flat
+  timing, the clock report and the hand-off read it.
+- The agreement (`make clock-agreement`, in `make signoff` after the
+  top's sign-off run). On the layout that is signed, every trunk net's
+  wire delay and both clocks' mean arrivals (middle of early and late)
+  are equal on the hand-off SPEF and sign-off's, and the trunk's input
+  slews are 16 to 46 ps at SS. The check fails 16 items on release 1.3's
+  layout (16.2 ps) and stops on a missing SPEF (runs 055, 056).
+- The arrival. Sign-off's mean arrival fell to 536.0 ps on `core_clk`
+  (release 1.3: 565.8 ps, goal at most 565.8) and to 172.8 ps on
+  `fab_clk` (200.7 ps, goal at most 210.7). The reference arrivals that
+  the port budgets count from are those that the specification derives
+  for the new trunk, and the integration notes give them with what an
+  integrator must redo. `core_clk` lands within 8 ps of them at SS and
+  FF. `fab_clk` lands 18 ps early at SS (a listed miss, below).
+- Timing. Repair now aims at 70 ps of setup slack, and hold repair keeps
+  it, because with no margin hold buffers on the stem of
+  `m_axis_tready` took the top to +41.1 ps at sign-off, under the goal's
+  65 ps (run 056).
+- Sources. `rtl/` and `tb/` hold release 1.3's change, as the lock does,
+  and `eco/rtl.patch`, `eco/tb.patch`, `signoff/sca_top_eco.toml` and
+  the ECO steps left CI, `make signoff` and `make handoff`. The ECO
+  stages and the spare mapping stay for a later change (specification, A
+  later change). `make lockstep` is retired: sign-off's `equiv` and
+  `rtl` prove the netlist against the locked RTL.
+- The tile is release 1.3's, byte for byte (`make tile-release-check`
+  builds release 1.3's tile from its commit and compares the DEF, GDS
+  with its dates left out, netlist, SPEF, clones and views).
+
+| Target | Specification | Release 1.3 (run 054) | Release 1.4 | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS | 0.9375 ns, 5% OCV, 28 ps uncertainty; top at least 65 ps (release goal) | tile +27.9 ps; top +92.6 ps; flat +23.1 ps | tile +27.9 ps; top +112.8 ps; flat +23.1 ps | 057 |
+| Hold at FF (and SS, TT) | 8 ps uncertainty | tile +9.6 ps; top +11.5 ps; flat +9.3 ps | tile +9.6 ps; top +11.0 ps; flat +9.3 ps | 057 |
+| Shift mode | 100 MHz, chains of at most 500 flops | flat setup +3,562.6 ps, hold +9.3 ps; 154 top chains flushed | flat setup +3,545.6 ps, hold +9.3 ps; 154 top chains flushed | 057 |
+| Clock arrival, sign-off's own mean (middle), SS | `core_clk` no later than 1.3's, `fab_clk` within 10 ps of it (release goals) | `core_clk` 565.8 ps, `fab_clk` 200.7 ps | `core_clk` 536.0 ps, `fab_clk` 172.8 ps | 057 |
+| Hand-off against sign-off, mean arrival | within 3 ps; each trunk net within 0.5 ps (release) | `core_clk` +16.2 ps, `fab_clk` +1.2 ps; trunk nets up to +6.7 ps | 0.0 ps on both clocks and every trunk net | 057 |
+| Trunk and tap input slew at SS | at most 70 ps on both extractions (release) | up to 103.3 ps on sign-off's wires | 16 to 46 ps | 057 |
+| Clock arrival at the port registers (clock report, late) | within 10 ps of the derived reference at SS and FF (release) | `core_clk` 588.4 ps, `fab_clk` 213.3 ps at SS | `core_clk` 573.5 ps (derived 568.7), `fab_clk` 184.9 ps (derived 203.2, missed) at SS; 365.3 (362.0) and 116.9 (126.7) at FF | 056 |
+| Clock-pin slew at TT | at most 60 ps | top 44.4 ps | top 47.6 ps | 057 |
+| Power at the workload | at most 192.0 mW (release goal) | 187.84 mW | 187.70 mW | 057 |
+| Top's own cell area, routed cells | at most 8,800 um2 and 56,000 (release goals) | 8,163.2 um2, 49,189 | 8,178.1 um2, 49,640 | 057 |
+| Hold buffers in the top | at most 3,600 (target check) | 3,214 | 3,679, missed | 056 |
+| Static IR drop | 1.0% tile, 1.5% top | top 0.69% VDD, 0.86% VSS; tile 0.37%, 0.38% | top 0.87% VDD, 0.97% VSS; tile 0.37%, 0.38% | 057 |
+| Tile | about 26,000 cells, 62%, at most 8,700 um2 | 30,357 cells after synthesis, 63.0% of the core rows, 65.34 x 130.68 um | release 1.3's, byte for byte | 057 |
+| Top outline | at most 108,000 um2 | 190.73 x 557.82 um | unchanged (frozen) | 057 |
+| SLVT share | at most 28% of cells | tile 3.4%, top 9.0% | tile 3.4%, top 9.1% | 057 |
+| Peak throughput | one MAC per PE per cycle | 48.00 MACs per cycle with 48 PEs | 48.00 | 057 |
+| Spare cells | one group within 50 um of every cell | 17 groups whole, one AO21x1 used in group 7 | 18 groups whole, worst distance 48.6 um | 057 |
+
+The powers and drops count the SRAM at the 3 mW that the specification
+gives, and paths through the SRAM rest on its typical-only timing view
+with a 10% derate, so those figures are estimates.
+
+What stays open in release 1.4 (`signoff/pending` lists the first two
+under the project's own keys, and `make top-final-check` prints them as
+open):
+
+- `fab_clk` reaches its registers 18 ps before its derived reference at
+  SS (184.9 against 203.2 ps at the port registers), outside the target
+  check's 10 ps band, and 9.8 ps before it at FF. The trunk to the
+  fabric tap lands within 1 ps of the plan; the tree builder gave the
+  tree below the tap three levels where release 1.3's had four, and the
+  derivation took release 1.3's trees as staying. Two other layouts gave
+  five levels (21 ps late) and a repeater on the fabric run 20 ps more
+  (runs 055, 056). The integration notes give the layout's figures.
+- The top has 3,679 hold buffers against the target check's 3,600, set
+  in release 1.2 from its 3,214. Nearly all are on scan inputs between
+  gated and free registers, and layouts of the same netlist gave 3,640
+  to 3,917, release 1.3's own scripts the most (run 056).
+- The hand-off SPEF and sign-off agree because both now come from
+  OpenROAD's extraction. The router's own extraction, which the flow
+  still uses within its stages, reads about 20% less ground capacitance
+  on the trunk's isolated M7 runs, 10 ps at the registers (run 055).
+  Which of the two is nearer silicon was not judged.
+- The bench forces the START that meets DONE but not a setting written
+  in that edge. The locked bench's fabric reset task checks `irq` at the
+  reset's third edge before that edge's update, so it would fail a
+  correct design whose `irq` is high when the reset comes. No run
+  reaches that case (run 053).
+- The spare search is by simulation (run 053). A fix on an x1 spare at
+  the reach costs 120 to 150 ps (specification, Spare cells), which the
+  top's worst setup slack of 112.8 ps does not hold, so a `core_clk` fix
+  needs a nearer group or an x2 gate.
+- Three mutants survive the top's sign-off draw: the two PE clock-gate
+  mutants of release 1.0 and the settings' load enable stuck at 1
+  (survivor 95) of release 1.2. Each changes power alone, and the
+  project's white-box watches catch them in its own simulator (`make
+  settings-watch` for survivor 95), but sign-off's bench rules keep
+  such watches out of its draw.
+- Release 1.0's other weaknesses remain, below.
+
 
 ### Release notes, 1.3
 
@@ -118,37 +223,6 @@ Each release is rebuilt and signed off from its own commit:
 The powers and drops count the SRAM at the 3 mW that the specification
 gives, and paths through the SRAM rest on its typical-only timing view
 with a 10% derate, so those figures are estimates.
-
-What stays open in release 1.3:
-
-- Sign-off's own mean clock arrival still differs from the flow's, on
-  `core_clk` by 16 to 34 ps, because the two extract the trunk's long
-  runs differently (run 052). The clock report on the flow's extraction
-  holds the arrival that the port budgets count from, and sign-off's
-  figure is recorded by goals without bounds. Which extraction the
-  integrator's 10 ps band is held on must be chosen before the flow
-  moves to sign-off's.
-- The bench forces the START that meets DONE but not a setting written
-  in that edge. The locked bench's fabric reset task checks `irq` at the
-  reset's third edge before that edge's update, so it would fail a
-  correct design whose `irq` is high when the reset comes. No run
-  reaches that case, and the new task samples after each edge instead
-  (run 053).
-- The spare search is by simulation, and the proofs of the routed
-  netlist (`make eco-eqcheck`, sign-off's `equiv` and `rtl`) show the
-  mapping right. A change that needs more than two gates, a register or
-  a reset takes the cell mode (`ECO_MODE=cells`), which is not
-  metal-only.
-- A fix on an x1 spare at the reach costs 120 to 150 ps (specification,
-  Spare cells), more than the top's worst setup slack, so a `core_clk`
-  fix needs a nearer group or an x2 gate.
-- Three mutants survive the top's sign-off draw: the two PE clock-gate
-  mutants of release 1.0 and the settings' load enable stuck at 1
-  (survivor 95) of release 1.2. Each changes power alone, and the
-  project's white-box watches catch them in its own simulator (`make
-  settings-watch` for survivor 95), but sign-off's bench rules keep
-  such watches out of its draw.
-- Release 1.0's other weaknesses remain, below.
 
 ### Release notes, 1.2
 
@@ -226,30 +300,31 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-check, sign-off of sources, benches, coverage and mutants at both levels, the changed top's sources, bench and new runs on both RTLs, the four-state check after reset, the tile and top flows through placement, equivalence of the placed tile, the target checks, the scan shift simulation, and early sign-off of constraints at both levels |
+| `make ci` | The test command: model self-check, sign-off of sources, benches, coverage and mutants at both levels, the four-state check after reset, the tile and top flows through placement, equivalence of the placed tile, the target checks, the scan shift simulation, and early sign-off of constraints at both levels |
 | `make tile-place`, `make top-place` | A level through synthesis, floorplan, power grid, scan and placement |
-| `make tile-route`, `make top-gds` | A level through clock tree, routing, fill and GDS |
+| `make tile-route`, `make top-gds` | A level through clock tree, routing, fill and GDS; the top's SPEF comes from OpenROAD's extraction, and its finishing lists the clock trunk's wires (`6_final_trunk.txt`) |
 | `make xcheck`, `make scan-shift` | The four-state check after reset, and the scan shift simulation of every chain |
-| `make lockstep` | This release's top beside release 1.1's on every bench run, every output compared at every clock edge |
 | `make settings-watch` | The top bench with a watch that the settings up the spine change only behind their start, from random power-up values |
 | `make tile-eqcheck` | Proves the placed tile's netlist equal to the RTL |
 | `make tile-check`, `make top-check` | Holds the placed levels to the floorplan and scan targets |
 | `make tile-views` | The tile's abstract and timing views for the top |
 | `make tile-final-check` | Holds the routed tile to its utilization, Vt, pin, layer and fanout targets |
-| `make top-clock-report`, `make top-final-check` | The routed top's clock insertion delay, skew and slew at SS, TT and FF, and its own targets (Vt, channels, ports, macros against release 1.1's floorplan, clock gates and their test enables, hold buffers, port-register skew, clock arrival against release 1.1) |
+| `make top-clock-report`, `make top-final-check` | The routed top's clock insertion delay, skew and slew at SS, TT and FF, and its own targets (Vt, channels, ports, macros against release 1.1's floorplan, clock gates and their test enables, hold buffers, port-register skew, clock arrival against the derived references) |
+| `make clock-agreement` | After the top's sign-off run: each trunk net's wire delay, the trunk's input slews and both clocks' mean arrival on the hand-off SPEF and on sign-off's |
+| `make top-eqcheck` | Proves the routed top's netlist equal to the RTL |
+| `make tile-release-check` | Builds release 1.3's tile from its commit in a worktree and compares this checkout's tile with it, file by file |
 | `make top-spare-check` | The spare cells: groups, contents, ties, clock, chains and spread |
 | `make release-1.1-floorplan` | Release 1.1's top floorplan, built from its commit in a worktree, for the frozen check |
 | `make top-analysis` | The routed top's cells and power by group and unit, from sign-off's power of each instance |
 | `make flat-timing` | Times the routed top with each tile's own netlist and parasitics, both modes at SS and FF |
-| `make eco-base` | Release 1.2's routed top, built from its commit in a worktree, with its tile checked against this checkout's |
-| `make eco-sources`, `make eco-route` | The patched copy of the RTL and bench, and the ECO on release 1.2's routed top: synthesis, spare search, rewiring and routing of the changed nets (`ECO_MODE=cells` places new cells instead) |
-| `make eco-run-check` | The new bench runs on release 1.2's RTL (must fail) and on the patched RTL (must pass) |
+| `make eco-sources`, `make eco-route` | For a later change: the patched copy of the RTL and bench (patches in `eco/`, none now), and the ECO on this checkout's routed top: synthesis, spare search, rewiring and routing of the changed nets (`ECO_MODE=cells` places new cells instead) |
+| `make eco-run-check` | A change's new bench runs (`ECO_RUNS`) on this release's RTL (must fail) and on the patched RTL (must pass) |
 | `make eco-checks` | The changed top's own checks: target check, spare check against the ECO's record, equivalence with the patched RTL, flat timing, scan shift, four-state check and the new runs |
 | `make eco-picture` | The picture of the change around the used spare |
-| `make handoff` | Gathers release 1.3's GDS, LEF, Liberty, netlist, SPEF, SDC and the record of clones in `build/handoff/` |
+| `make handoff` | Gathers release 1.4's GDS, LEF, Liberty, netlist, SPEF, SDC and the record of clones in `build/handoff/` |
 | `make pictures` | The layout pictures in `doc/images` |
-| `make signoff` | The tile, release 1.2's top and the ECO from the RTL to GDS with the hand-off views, every own check, and the sign-off of the tile and then the changed top with the release bars; fails at the end if any of them failed |
-| `signoff run signoff/sca_tile.toml` | The tile's sign-off (likewise `sca_top_eco`, release 1.3's top, which needs `make eco-base` for its frozen check, and `sca_top`, release 1.2's layout built from this checkout, which needs `make release-1.1-floorplan`) |
+| `make signoff` | Both levels from the RTL to GDS with the hand-off views, every own check, the sign-off of the tile and then the top with the release bars, and the clock agreement on the top's sign-off parasitics; fails at the end if any of them failed |
+| `signoff run signoff/sca_tile.toml` | The tile's sign-off (likewise `sca_top`, which needs `make release-1.1-floorplan` for its frozen check; `-D top_build=DIR` names another build of the top) |
 
 `build/` holds every result and is never committed. Every stage is redone
 when the content of its inputs changes. The tools that each step uses are
@@ -260,14 +335,13 @@ project's sign-off and is needed for `make ci`.
 
 | Folder | Content |
 |---|---|
-| `designs/` | The design descriptions of the tile and of release 1.3's top for sign-off (release 1.2's top is `design.json`) |
-| `eco/` | Release 1.3's change: the RTL and bench patches, applied to a copy |
+| `designs/` | The tile's design description for sign-off (the top's is `design.json`) |
 | `rtl/` | SystemVerilog: `common/` (package, SRAM, clock gate and synchronizer wrappers), `tile/`, `top/` |
 | `tb/` | The self-checking testbenches of both levels and simulation models |
 | `model/` | The bit-exact reference model, its self-check and the vector generators |
-| `tests/` | Vectors written by the generators (each file names its generator), the four-state, scan shift, lockstep and settings-watch benches |
+| `tests/` | Vectors written by the generators (each file names its generator), the four-state, scan shift and settings-watch benches |
 | `constraints/` | SDC of each level, by mode |
-| `flow/` | The implementation scripts, one per stage, the target checks, the ECO stages (`flow/eco/`) and the clock arrival study of run 052 (`flow/study/`) |
+| `flow/` | The implementation scripts, one per stage, the target checks, the clock agreement check, the ECO stages (`flow/eco/`), the clock arrival study of run 052 and the trunk derivation of run 055 (`flow/study/`) |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
 | `signoff/` | Sign-off configurations and the locked limits |
 | `doc/` | Specification, interface, integration notes, design review |
