@@ -58,3 +58,10 @@ export TOP_PNR_PORT_SETTINGS = set_opt_config -keep_port_buffers 1
 # It leaves the nets of ports under case analysis alone, and scan_en reached a
 # tile's pin with a 295 ps edge against its 288 ps limit.
 export TOP_PNR_REPAIR_DESIGN_ARGS = -case_ports
+
+# Layer range of the top's clock trunk nets, as laypnr's own command
+# OpenROAD's set_routing_layers gives one range to every clock net, and the
+# trunk runs on M6 and M7 while the trees keep M4 to M7. laypnr's
+# set_net_routing gives named nets a range of their own, which its global and
+# detailed routers keep to outside the ways into pins.
+export TOP_PNR_NET_LAYERS = set_net_routing -layers
