@@ -25,9 +25,9 @@ proc create_trunk_rule {} {
 
 # Keep the trunk's nets to their layers in global and detailed routing
 # The router's layer range for clock nets applies to every clock net, so the
-# trunk's range is set on its own nets.
+# trunk's range is set on its own nets, with the tool layer's command.
 proc route_trunk_on_its_layers {} {
     set names [lmap net [trunk_nets] {$net getName}]
-    set_net_routing -layers $::env(TOP_TRUNK_LAYERS) $names
+    {*}$::env(TOP_PNR_NET_LAYERS) $::env(TOP_TRUNK_LAYERS) $names
     return [llength $names]
 }
