@@ -341,8 +341,8 @@ Layers. The trunk runs on M7, the one vertical layer above the tiles'
 and SRAMs' obstructions, between the M7 supply straps (a 9.4 um gap in
 each 10.8 um pitch, with the centre line in it), and jogs on M6 only.
 The router's layer range for clock nets applies to every clock net, so
-the trunk's nets get M6 to M7 of their own (``set_net_routing`` in
-``flow/top/trunk.tcl``), and the trees keep M4 to M7.
+the trunk's nets get M6 to M7 of their own through the router's per-net
+layer range (``flow/top/trunk.tcl``), and the trees keep M4 to M7.
 ``flow/top/trunk_wires.py`` lists each trunk net's wire by layer and
 width after finishing (``6_final_trunk.txt``) and fails on wire off M6
 and M7 beyond 2 um of pin access or at another width.
@@ -372,7 +372,8 @@ far-end slew taken as the driver's and 3.4 times the run's Elmore delay
 in quadrature (3.4 is the ratio on release 1.3's worst trunk net), a run
 of L um has an Elmore delay of about 0.00095 L^2 + 0.042 L + 0.4 ps, and
 70 ps at SS allows about 115 um. Runs over ``TOP_TRUNK_MAX_RUN`` = 110 um
-get repeaters at equal steps: the south, centre and branch legs are each
+get repeaters at equal steps: the legs from the south point to the mid
+point, from there to the centre and from the centre to the branch points are each
 split in two, and the fabric clock's 107 um run stays whole.
 
 Buffers. The trunk buffers, repeaters and taps are BUFx16f in SLVT
@@ -438,34 +439,43 @@ planned one. Release 1.3's figures are its sign-off run (middle) and
 run 052's clock report sessions on sign-off's extraction (late), and its
 taps' outputs come from ``flow/top/clock_agreement.tcl`` on its layout.
 
-.. list-table:: Expected mean arrival, ps (middle: mean of early and late over the top's registers, sign-off's figure; late: the clock report's measure)
+.. list-table:: Expected mean arrival, ps (middle: mean of early and late, sign-off's measure, over the top's registers and over the port registers that are top registers; late: the clock report's measure)
    :header-rows: 1
 
    * - Corner, clock
      - Tap output, release 1.3 / planned (middle)
      - Top registers, middle
+     - Port registers, middle
      - Port registers, late
      - Top registers, late
    * - SS ``core_clk``
      - 277.5 / 242.5
      - 530.8
+     - 540.4
      - 568.7
      - 569.2
    * - SS ``fab_clk``
      - 71.4 / 61.0
      - 190.3
+     - 189.2
      - 203.2
      - 204.5
    * - FF ``core_clk``
      - 194.9 / 171.0
      - 337.7
+     - 342.7
      - 362.0
      - 361.5
    * - FF ``fab_clk``
      - 47.2 / 42.8
      - 119.8
+     - 118.4
      - 126.7
      - 128.2
+
+The port registers' middle column was added after run 056, from the
+same script and inputs as the rest (``derive.py`` printed it from then
+on); the other columns are as committed before the signed layout.
 
 These are release 1.4's reference arrivals, which the port budgets count
 from. ``make top-final-check`` holds the clock report's late means at SS

@@ -10,8 +10,8 @@ specification's Clock trunk section gives. Every layout here is a trial
 on the placement of the folded sources (release 1.3's RTL) and none is
 signed. The trials' arrivals were not used in the derivation.
 
-Tools and set-up: laypnr 0.25.0 for the flow (8 threads unless named),
-OpenROAD 26Q2 for the extraction as sign-off runs it (``signoff run
+Tools and set-up: the router of ``tools/`` for the flow (8 threads
+unless named), OpenROAD 26Q2 for the extraction as sign-off runs it (``signoff run
 ... --only parasitics`` on a copy of ``signoff/sca_top.toml`` naming the
 trial's DEF), OpenSTA for the agreement sessions
 (``flow/top/clock_agreement.tcl``), and ``flow/study/arrival/spef_nets.py``
@@ -22,7 +22,7 @@ Width on M6 and M7
 
 ``build/trial/trial.tcl`` (scratch) took the CTS database of a layout
 with release 1.3's trunk, gave the trunk's eight nets a non-default rule
-on M6 and M7 and the layer range M6 to M7 (``set_net_routing``), and
+on M6 and M7 and the layer range M6 to M7 of their own, and
 routed globally and in detail.
 
 .. list-table::
@@ -91,9 +91,8 @@ of it against the router's, both on OpenSTA with the tile's view:
   straps. The rules give 2 x 7.58e-5 pF/um for M7 over M6 and under M8
   with no neighbour within 0.288 um, 0.152 fF/um, near OpenROAD's figure,
   and 2 x 6.54e-5 pF/um under M8 alone, 0.131 fF/um, the router's.
-* The router's older extraction engines (``set_extraction_version``
-  e6c046fa, 164eeb49 and 79f63564) read 8.24 fF on the same net against
-  its present engine's 8.39 and OpenROAD's 10.20.
+* The router's three older extraction engines read 8.24 fF on the same
+  net against its present engine's 8.39 and OpenROAD's 10.20.
 * Over 1,578 signal nets of the same layout with 85% or more of their
   wire on one layer, OpenROAD reads 6 to 7% less total capacitance than
   the router on M3 to M6 and 2% more on M7 (medians). The difference is

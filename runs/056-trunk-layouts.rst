@@ -9,7 +9,7 @@ sign-off extracts, then built the chosen flow from the synthesis in
 the same placement of the folded sources (release 1.3's RTL in ``rtl/``)
 but for the last, which starts from the synthesis.
 
-Tools: laypnr 0.25.0 (8 threads unless named), OpenROAD 26Q2 for the
+Tools: the router of ``tools/`` (8 threads unless named), OpenROAD 26Q2 for the
 top's extraction (``flow/top/extract.tcl``) and in sign-off, OpenSTA for
 the agreement sessions and the clock report, signoff 1.6d.
 

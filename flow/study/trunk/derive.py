@@ -219,7 +219,7 @@ def expected(sta_table, reference):
     print("\nExpected mean arrival, ps (release 1.3 on sign-off's extraction, its taps' outputs replaced by "
           "the planned ones)")
     print(f"{'corner':6} {'clock':9} {'1.3 tap out mid/late':>21} {'new tap out mid/late':>21} "
-          f"{'registers middle':>17} {'ports late':>11} {'registers late':>15}")
+          f"{'registers middle':>17} {'ports middle':>13} {'ports late':>11} {'registers late':>15}")
     for corner in ("SS", "FF"):
         folder = os.path.join(reference, corner, "signoff")
         taps = read_tsv(os.path.join(folder, "taps.tsv"))
@@ -234,9 +234,13 @@ def expected(sta_table, reference):
             new_mid = (new_early + new_late) / 2
             picked = [r for r in registers if r["clock"] == clock]
             middle = sum((float(r["early"]) + float(r["late"])) / 2 for r in picked) / len(picked)
+            ports = {row["pin"] for row in read_tsv(os.path.join(folder, "port_registers.tsv"))}
+            port_picked = [r for r in picked if r["pin"] in ports]
+            port_middle = sum((float(r["early"]) + float(r["late"])) / 2 for r in port_picked) / len(port_picked)
             reference_late = RELEASE_1_3[corner][clock]
             print(f"{corner:6} {clock:9} {old_mid:10.1f} {old_late:10.1f} {new_mid:10.1f} {new_late:10.1f} "
-                  f"{middle - old_mid + new_mid:17.1f} {reference_late['ports_late'] - old_late + new_late:11.1f} "
+                  f"{middle - old_mid + new_mid:17.1f} {port_middle - old_mid + new_mid:13.1f} "
+                  f"{reference_late['ports_late'] - old_late + new_late:11.1f} "
                   f"{reference_late['registers_late'] - old_late + new_late:15.1f}")
 
 
