@@ -8,8 +8,9 @@ derived in Sizing in :doc:`specification`, and its ports and registers
 are given in :doc:`interface`. Unless another run is named, the tile's
 figures on this page are those of run 039 and the top's those of run 041.
 
-This page describes release 1.4. Its tile is release 1.0's, unchanged
-(byte for byte against release 1.3's, ``make tile-release-check``). Its
+This page describes release 1.4. Its tile is the one that every release
+since 1.0 has kept (byte for byte against release 1.3's, ``make
+tile-release-check``). Its
 top is a new layout inside release 1.1's abstract, with release 1.3's
 function, a clock trunk rebuilt on M7 (Clock trunk in
 :doc:`specification`) and a SPEF extracted as sign-off extracts, so that
@@ -199,25 +200,26 @@ the drop from the static analysis of sign-off.
      - 15.22 mW
      - 0.37% (2.6 mV)
      - 0.38% (2.6 mV)
-   * - ``sca_top`` (run 051), from the bumps, with its tiles and SRAMs
-     - 187.84 mW (196.85 mW in release 1.1)
-     - 0.69% (4.9 mV)
-     - 0.86% (6.0 mV)
+   * - ``sca_top`` (run 056), from the bumps, with its tiles and SRAMs
+     - 187.70 mW (187.84 mW in release 1.3)
+     - 0.87% (6.1 mV)
+     - 0.97% (6.8 mV)
    * - Both drops added
      -
-     - 1.06%
      - 1.24%
+     - 1.35%
 
 The drops are read from ``build/signoff/sca_tile/ir/`` and
 ``build/signoff/sca_top/ir/``. The top counts every tile at the power of
 the tile's own sign-off run and every SRAM at the specification's
 figure. The added drops are an upper bound, because the worst points of
 the two levels lie in different places. The top's worst point on both
-supplies is a leaf buffer of the clock tree on the spine at level 1, and
-no longer the row of port buffers on the south edge, since every M5
-strap reaches the lowest rail there (run 040). Of the top's own 18.0 mW,
-the clock network with its 702 gates takes 9.3 mW and the registers
-5.5 mW (run 051). The limits of each level
+supplies is the root buffer of a clock gate's tree (``clkbuf_0__13752_``)
+in the spine between levels 1 and 2, 6 um east of the clock trunk, and no
+longer the row of port buffers on the south edge, since every M5 strap
+reaches the lowest rail there (run 040). Of the top's own 17.9 mW, the
+clock network with its 702 gates takes 9.2 mW and the registers 5.4 mW
+(run 056). The limits of each level
 are derived in Sizing in :doc:`specification`.
 
 Bump pattern
@@ -401,7 +403,11 @@ FF:
 trunk to its tap came within 1 ps of the plan, but the tree builder gave
 the tree below the tap one level less than release 1.3's, which the
 derivation assumed. Count from the layout's figures, which the timing
-views also carry. Sign-off's own mean (the middle of early and late over
+views also carry. These port registers are the clock report's: the 231
+interface registers, 24 top registers on scan ports and the 128
+registers inside the tiles that the tiles' scan ports reach. The
+agreement check and sign-off's own mean take the 253 of them that are top
+registers. Sign-off's own mean (the middle of early and late over
 the top's registers) is 536.0 ps on ``core_clk`` and 172.8 ps on
 ``fab_clk`` at SS, against release 1.3's 565.8 and 200.7 ps; the
 hand-off SPEF and sign-off now read the same figure (``make

@@ -352,7 +352,7 @@ extraction rules describe M6 and M7 at 0.032 um alone, and OpenROAD's
 extraction, which sign-off uses, reads a wider wire at that width: in a
 routing trial with a 0.16 um rule (run 055), one 140 um trunk net read
 2,062 ohm and 22.4 fF in OpenROAD's extraction and 629 ohm and 34.9 fF in
-the router's. A wide rule would so leave the hand-off and sign-off apart
+the router's. A wide rule would therefore leave the hand-off and sign-off apart
 by about 12 ps a net, and a 0.288 um rule also left tapers and five rule
 violations in the trial. The rule keeps the layers' own width, 0.032 um,
 where both extractions read 12.5 ohm/um within 1%.
@@ -369,7 +369,9 @@ Longest run. Per um, M7 has 12.51 ohm (RESOVER) and 0.1515 fF to ground
 0.288 um); a via stack from M1 to M7 is 83.4 ohm (V1 to V6, one cut each,
 the platform's values); a BUFx16f in SLVT takes 2.34 fF. With a run's
 far-end slew taken as the driver's and 3.4 times the run's Elmore delay
-in quadrature (3.4 is the ratio on release 1.3's worst trunk net), a run
+in quadrature (3.4 is the ratio on release 1.3's worst trunk net, 103.3 ps
+of slew over 30.5 ps of Elmore delay on sign-off's wires, runs 052 and
+055), a run
 of L um has an Elmore delay of about 0.00095 L^2 + 0.042 L + 0.4 ps, and
 70 ps at SS allows about 115 um. Runs over ``TOP_TRUNK_MAX_RUN`` = 110 um
 get repeaters at equal steps: the legs from the south point to the mid
@@ -379,7 +381,8 @@ split in two, and the fabric clock's 107 um run stays whole.
 Buffers. The trunk buffers, repeaters and taps are BUFx16f in SLVT
 (``TOP_CLOCK_TRUNK_BUFFER``), about 5 ps faster a stage at SS than the
 LVT flavour of release 1.3 (25.9 against 31.2 ps at a 30 ps slew and
-20 fF), which pays for part of the three repeaters. Each is put on the
+20 fF in the kit's NLDM tables), which pays for part of the three
+repeaters. Each is put on the
 legal site nearest its point on the line and held there (FIRM), so that
 legalization moves other cells and not the trunk.
 
@@ -481,12 +484,13 @@ These are release 1.4's reference arrivals, which the port budgets count
 from. ``make top-final-check`` holds the clock report's late means at SS
 and FF within 10 ps of them (``flow/check_top_targets.py``), and the
 integration notes give them to the integrator. The hand model above reads
-release 1.3's trunk 15 ps faster than ``sta`` does on its wires, so it
-sets the runs and not the arrival.
+release 1.3's trunk about 30 ps slower than ``sta`` does on its wires
+(302.3 against 272.1 ps from the root's input to the taps' output at SS),
+so it sets the runs and not the arrival.
 
 Extraction. Both extractions use the platform's rules, but the router's
 own extraction reads about 20% less ground capacitance than OpenROAD's on
-the trunk's isolated M7 runs, which cross up to 350 M6 wires in 54 um of
+the trunk's isolated M7 runs, which cross 351 M6 wires in 54 um of
 the spine (0.130 against 0.161 fF/um on the same run, run 055). On the
 planned trunk that alone kept the two 10 ps apart at the registers, so
 the flow takes the top's SPEF from OpenROAD's extraction with the
@@ -1545,7 +1549,8 @@ Release 1.3 made the two tools' clocks differ by 16.2 ps at the top's
 registers: sign-off's extraction hung the coupling of the trunk's long M4
 and M5 runs on one end of each run (run 052), and the trunk's inputs saw
 slews of up to 103 ps at SS on sign-off's wires. The new trunk's runs
-carry no coupling and are 68 um at most between buffers, and the hand-off
+carry no coupling, those of ``core_clk`` are 68 um at most between
+buffers, and the hand-off
 is extracted as sign-off extracts, so the two agree.
 
 What stays:
@@ -1588,7 +1593,7 @@ The specification's targets stand as they are. These goals in
    * - ``clock_arrival_fab_clk_func_SS_ns``
      - at most 0.2107
      - release 1.3's 0.20073 with 10 ps: both extractions already agree
-       on the fabric clock, and a new layout moved it by 2.8 ps
+       on the fabric clock, and a new layout moved it by 2.8 ps (run 052)
    * - ``setup_slack_func_SS_ns``
      - at least 0.065
      - the slack that a fix on the spare cells may spend (Spare cells)
@@ -1616,17 +1621,18 @@ Own checks of the release, in ``make signoff``:
   above, at SS and FF, with the rest of the top's targets.
 * The trunk wire listing of the finishing stage.
 
-Two of the target check's items stay missed on release 1.4's layout
-(run 056). ``fab_clk`` arrives 18 ps before its reference at SS (within
-10 ps at FF): the trunk to its tap lands within 1 ps of the plan, but the
-tree builder gave the tree below the tap three levels where release
-1.3's had four, and the derivation took release 1.3's trees as staying.
-Leaving the tap to legalization gave five levels and 21 ps late, and a
-repeater on its run 20 ps more. And the hold buffers number 3,679
-against the bound of 3,600 set in release 1.2 (3,214 then): nearly all
-are on scan inputs between gated and free registers, and new layouts of
-the same netlist gave 3,640 to 3,917, release 1.3's own scripts the
-most.
+Two of the target check's targets stay missed on release 1.4's layout,
+as three items (run 056). ``fab_clk`` arrives 18 ps before its reference
+at SS, over the port registers and over the top registers, and within
+10 ps of it at FF. The trunk to its tap lands within 1 ps of the plan,
+but the tree builder gave the tree below the tap three levels where
+release 1.3's had four, and the derivation took release 1.3's trees as
+staying. With the tap left to legalization the tree had five levels and
+``fab_clk`` arrived 21 ps late of the reference. The hold buffers number
+3,679 against the bound of 3,600 set in release 1.2, which had 3,214.
+Nearly all are on scan inputs between gated and free registers, and new
+layouts of the same netlist gave 3,640 to 3,917, the most with release
+1.3's scripts.
 
 A later change
 ~~~~~~~~~~~~~~

@@ -63,16 +63,20 @@ OpenROAD's resistance is that of a 0.032 um wire of the same length
 (12.5 ohm/um and the via stacks: 41.5 um of ``core_trunk_root_net`` read
 704 ohm, against 686 ohm for 0.032 um), and its capacitance that of a
 narrow wire too: the rules give M6 and M7 at 0.032 um alone. A wide rule
-would so part the hand-off from sign-off by about 12 ps a net. The rule
+would therefore part the hand-off from sign-off by about 12 ps a net. The rule
 keeps the layers' own width.
 
 Spacing, repeaters and the two extraction engines
 -------------------------------------------------
 
-Trial t1 built the trunk of the derivation by query in the flow's clock
-tree stage (``flow/top/cts.tcl``, ``flow/top/trunk.tcl``): M7 at 0.032
-um, a spacing of 0.288 um on M6 and M7, repeaters on runs over 70 um, and
-BUFx16f in SLVT, on the same placement. It routed clean (``make
+Trial t1 built a trunk by query in the flow's clock tree stage
+(``flow/top/cts.tcl``, ``flow/top/trunk.tcl``): M7 at 0.032 um, a spacing
+of 0.288 um on M6 and M7, repeaters on runs over 70 um, and BUFx16f in
+SLVT, on the same placement. Its ``core_clk`` runs are those of the
+derivation's 110 um, and its fabric run has a repeater that the
+derivation's does not. On sign-off's extraction its ``fab_clk`` arrived
+at 221.3 ps (middle, the top's registers), 31 ps later than the derived
+190.3 ps, with the tap left to legalization. It routed clean (``make
 top-route``, ``trunk wires: 13 nets, 0 faults``). Sign-off's extraction
 of it against the router's, both on OpenSTA with the tile's view:
 

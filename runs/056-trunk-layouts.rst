@@ -48,9 +48,10 @@ The layouts
    * - t4
      - t3 with the fabric clock's tap left to legalization instead of
        held on its site
-     - ``fab_clk`` 209.9 ps, 0.8 ps inside its goal: the tree builder gave
-       the tree below the tap five levels (release 1.3's had four and
-       t3's three). Not kept.
+     - ``fab_clk`` 209.9 ps (middle), 0.8 ps inside its goal, and 225.5
+       ps late over the top registers, 21.0 ps over the derived 204.5 ps:
+       the tree builder gave the tree below the tap five levels (release
+       1.3's had four and t3's three). Not kept.
    * - t5
      - t3 with hold repair keeping no setup margin when ``scan_en`` is
        free
@@ -67,8 +68,8 @@ The layouts
    * - final
      - t3's flow from the synthesis in ``build/sca_top`` (``make
        top-route THREADS=8``)
-     - Equal to t3 byte for byte (DEF and netlist); its SPEF differs in
-       its date line alone.
+     - Equal to t3 byte for byte (``cmp`` of the DEF and the netlist);
+       its SPEF differs in its date line alone.
 
 The hold buffers are mostly on scan inputs: 3,401 of t3's 3,679 were
 inserted in shift-mode repair (1,718 at the clock tree stage and 1,683
@@ -176,7 +177,7 @@ took 129.3 ps (middle) from the tap's output to the registers, this one
 tree five levels and a ``fab_clk`` arrival 21 ps late of the band, and a
 repeater on the fabric run (run 055, t1) 20 ps later still; the tree
 builder chooses the levels, and the trunk does not set them. The miss
-stays open.
+stays open, as two items of the target check.
 
 The port arcs
 -------------
@@ -307,7 +308,7 @@ Own checks on the final layout
 ------------------------------
 
 Each run on the final layout (``make ... THREADS=4``), all passing but
-the two listed items of the target check:
+the three listed items of the target check:
 
 - ``make top-final-check``: 50 items pass and three stay open under
   their rows in ``signoff/pending`` (the hold buffers, and ``fab_clk``'s
@@ -328,9 +329,18 @@ the two listed items of the target check:
   20, its date). ``flow/gds_same.py`` fails on the top's GDS against the
   tile's and on a file that is no GDS.
 
+The clock report at SS gives the sinks' slews up to 66.0 ps, against the
+tree's aim of 70 ps, and the tree cells' input slews up to 138.8 ps at
+``clkbuf_0__13559_/A``, as in release 1.3 (137.4 ps at the same pin).
+Sign-off's clock slew at TT is 47.6 ps, against its limit of 60 ps.
+
 Not checked
 -----------
 
 - The views were compared at SS only.
+- The trunk rule's spacing of 0.288 um was checked by no tool: sign-off's
+  routing check holds the rule's nets to the LEF's spacing. The trunk
+  nets' extracted coupling of 0.00 to 0.35 fF shows no neighbour close
+  along their runs.
 - The fabric tree's levels were not steered; which layout gives release
   1.3's four levels was not searched.
