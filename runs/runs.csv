@@ -49,3 +49,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 054-release-1.3,2026-12-26,sca_top_eco,signoff,0.0926,0.0,0.0115,0,0,8163.2,49189,release 1.3: irq on WRITE_IGNORED through one spare in metal alone on release 1.2's top from c19d119; SIGNOFF PASS 31 checks with frozen and goals; every own check passed; 82 minutes; CI 16 of 16 in 1258 s
 055-trunk-derivation,2026-12-26,sca_top,route,-,-,-,0,-,-,-,trials of the trunk's rule: 0.16 um read at five times the resistance by OpenROAD's extraction; 0.288 um left 5 violations; at the layer's width and 0.288 um spacing no coupling but 20% more ground capacitance in OpenROAD's extraction (+10.4 ps); derivation of the trunk and its expected arrivals; clock agreement fails 16 items on release 1.3
 056-trunk-layouts,2026-12-26,sca_top,signoff,0.1128,0.0,0.0110,0,0,8178.1,49640,release 1.4 layouts: trunk held on its sites and SPEF from OpenROAD's extraction (agreement 55 of 55 at 0.0 ps); setup margin 70 ps (+41.1 to +112.8 ps); SIGNOFF PASS 30 checks with --record; power 187.70 mW; fab_clk 18 ps early of its derived band at SS and 3679 hold buffers listed open
+057-release-1.4,2026-12-26,sca_tile,signoff,0.0279,0.0,0.0096,0,0,5204.9,34762,release 1.4: make signoff on a clean clone of 5386369 with the release bars; the tile of release 1.3 byte for byte; SIGNOFF PASS
+057-release-1.4,2026-12-26,sca_top,signoff,0.1128,0.0,0.0110,0,0,8178.1,49640,release 1.4: new top with the rebuilt clock trunk and OpenROAD's extraction; SIGNOFF PASS 31 checks with frozen and goals; clock agreement 55 of 55; three target items open in signoff/pending; 84 minutes; CI 13 of 13 in 1246 s

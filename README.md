@@ -20,7 +20,23 @@ alone: the thin line up the spine's centre (`make pictures`).
 
 ## Status
 
-**Release 1.4.** STATUS_LINE
+**Release 1.4.** The top is laid out anew inside release 1.1's abstract
+with a rebuilt clock trunk, and its SPEF is extracted as sign-off
+extracts it, so that the hand-off and sign-off give the same clock
+arrival. The tile and the function are release 1.3's. `make signoff` on
+a clean clone of commit 5386369 built both levels and ran the project's
+checks, then `signoff run signoff/sca_tile.toml --release`, `signoff run
+signoff/sca_top.toml --release` and the clock agreement on the top's
+sign-off parasitics (run 057, `runs/057-release-1.4.rst`). Both runs
+gave SIGNOFF PASS (28 and 31 checks, the top's with `frozen`, the goals
+and `record`), the agreement passed 55 of 55 items, and the run ended
+with exit 0 in 84 minutes. A CI dry run of the same commit passed 13 of
+13 steps in 1,246 s.
+Two targets of the project's target check stay missed, as three items
+listed in `signoff/pending` under the project's own keys (below). The
+figures come from commit 5386369 and the runs named with them (`runs/`,
+`runs/signoff-*.txt`, `runs/gatesim-*.txt`). Later commits change only
+`runs/`, the documents, this file and the wording of the reasons in `signoff/pending`.
 
 ### Releases
 
@@ -36,7 +52,7 @@ here; its record is the run named.
 | 1.1 | c9a15e8 | 1.0 with `irq` also on SETTINGS_ERROR, as an ECO on 1.0's routed top | run 046 | `git worktree add ../iguana-1.1 c9a15e8 && cd ../iguana-1.1 && make handoff` |
 | 1.2 | c19d119 | The top laid out anew for power and area, with spares; 1.1's function | run 051 | `git worktree add ../iguana-1.2 c19d119 && cd ../iguana-1.2 && make handoff` |
 | 1.3 | 5360ab9 | 1.2 with `irq` also on WRITE_IGNORED, on one spare gate in metal alone | run 054 | `git worktree add ../iguana-1.3 5360ab9 && cd ../iguana-1.3 && make handoff` |
-| 1.4 | RELEASE_COMMIT | The top laid out anew with a rebuilt clock trunk and its SPEF extracted as sign-off extracts; 1.3's function | run 057 | `make handoff` (and `make signoff`) |
+| 1.4 | 5386369 | The top laid out anew with a rebuilt clock trunk and its SPEF extracted as sign-off extracts; 1.3's function | run 057 | `make handoff` (and `make signoff`) |
 
 ### Release notes, 1.4
 
@@ -46,7 +62,8 @@ here; its record is the run named.
   103 ps at SS on sign-off's wires. The trunk now runs on M7 at the
   layer's own width, with no other wire within 0.288 um on M6 and M7, a
   layer range of its own (M6 to M7) and repeaters on runs over 110 um,
-  so that no wire between two trunk buffers is over 68 um. Its buffers
+  so that no `core_clk` wire between two trunk buffers is over 68 um
+  (`fab_clk`'s single run is 107 um). Its buffers
   are BUFx16f in SLVT, held on their sites on the spine's centre line.
   `flow/top/trunk_wires.py` lists each trunk net's wire by layer and
   width after finishing and fails on wire off the rule.
@@ -91,7 +108,7 @@ here; its record is the run named.
 |---|---|---|---|---|
 | Core clock, setup at SS | 0.9375 ns, 5% OCV, 28 ps uncertainty; top at least 65 ps (release goal) | tile +27.9 ps; top +92.6 ps; flat +23.1 ps | tile +27.9 ps; top +112.8 ps; flat +23.1 ps | 057 |
 | Hold at FF (and SS, TT) | 8 ps uncertainty | tile +9.6 ps; top +11.5 ps; flat +9.3 ps | tile +9.6 ps; top +11.0 ps; flat +9.3 ps | 057 |
-| Shift mode | 100 MHz, chains of at most 500 flops | flat setup +3,562.6 ps, hold +9.3 ps; 154 top chains flushed | flat setup +3,545.6 ps, hold +9.3 ps; 154 top chains flushed | 057 |
+| Shift mode | 100 MHz, chains of at most 500 flops | top setup +3,562.6 ps; flat hold +9.3 ps; 154 top chains flushed | top setup +3,552.2 ps; flat hold +9.3 ps; 154 top chains flushed | 057 |
 | Clock arrival, sign-off's own mean (middle), SS | `core_clk` no later than 1.3's, `fab_clk` within 10 ps of it (release goals) | `core_clk` 565.8 ps, `fab_clk` 200.7 ps | `core_clk` 536.0 ps, `fab_clk` 172.8 ps | 057 |
 | Hand-off against sign-off, mean arrival | within 3 ps; each trunk net within 0.5 ps (release) | `core_clk` +16.2 ps, `fab_clk` +1.2 ps; trunk nets up to +6.7 ps | 0.0 ps on both clocks and every trunk net | 057 |
 | Trunk and tap input slew at SS | at most 70 ps on both extractions (release) | up to 103.3 ps on sign-off's wires | 16 to 46 ps | 057 |
@@ -112,17 +129,19 @@ gives, and paths through the SRAM rest on its typical-only timing view
 with a 10% derate, so those figures are estimates.
 
 What stays open in release 1.4 (`signoff/pending` lists the first two
-under the project's own keys, and `make top-final-check` prints them as
-open):
+as three items of the target check under the project's own keys, and
+`make top-final-check` prints them as open):
 
 - `fab_clk` reaches its registers 18 ps before its derived reference at
   SS (184.9 against 203.2 ps at the port registers), outside the target
   check's 10 ps band, and 9.8 ps before it at FF. The trunk to the
   fabric tap lands within 1 ps of the plan; the tree builder gave the
   tree below the tap three levels where release 1.3's had four, and the
-  derivation took release 1.3's trees as staying. Two other layouts gave
-  five levels (21 ps late) and a repeater on the fabric run 20 ps more
-  (runs 055, 056). The integration notes give the layout's figures.
+  derivation took release 1.3's trees as staying. With the tap left to
+  legalization the tree had five levels and `fab_clk` arrived 21 ps late
+  of the reference (run 056). With a repeater on the fabric run as well
+  it arrived 31 ps late of the derived middle (run 055). The integration
+  notes give the layout's figures.
 - The top has 3,679 hold buffers against the target check's 3,600, set
   in release 1.2 from its 3,214. Nearly all are on scan inputs between
   gated and free registers, and layouts of the same netlist gave 3,640
