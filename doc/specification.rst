@@ -1634,6 +1634,123 @@ Nearly all are on scan inputs between gated and free registers, and new
 layouts of the same netlist gave 3,640 to 3,917, the most with release
 1.3's scripts.
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 lays out the top again with the same RTL, synthesis netlist,
+tile, abstract, trunk and reference arrivals as release 1.4, to cut the
+hold buffers at their cause and to bring ``fab_clk`` onto its reference
+arrival.
+
+Cause. Run 058 classed each of release 1.4's 3,679 hold buffers by the
+repair that made it and by the hop that it sits on
+(``make top-hold-classes``, ``flow/top/hold_classes.tcl``), and timed
+every end behind them on sign-off's extraction at FF and SS. Every
+buffer came from the repair in func or from setup repair. The shift
+pass (``scan_en`` free) added 103, because the kit's SDFH cells check
+hold on SI in either mode. Scan hops hold 620 buffers (17%), and no
+class of hop more than 7%.
+
+.. list-table:: Release 1.4's hold buffers by the pin that they feed (run 058)
+   :header-rows: 1
+   :widths: 34 10 10 46
+
+   * - Class
+     - Buffers
+     - Share
+     - On sign-off's wires at FF
+   * - D pin, through logic
+     - 1,403
+     - 38%
+     - 791 of 847 ends meet hold without their buffers
+   * - D pin, from an input port
+     - 833
+     - 23%
+     - all 128 ends need 56 ps on average
+   * - SRAM input pin
+     - 468
+     - 13%
+     - 145 of 320 ends meet hold without their buffers
+   * - D pin, from a tile output
+     - 240
+     - 7%
+     - all 93 ends meet hold by 15 ps or more without them
+   * - Scan hops (all classes)
+     - 620
+     - 17%
+     - 360 of 414 ends meet hold without their buffers
+   * - Ahead of logic gates, and D pins from registers
+     - 115
+     - 3%
+     - not timed one by one
+
+Two causes account for the count. The repair ran on the placement's and
+the global routes' estimates, which put the clock about 20% later than
+the extracted wires: a trunk repeater's stage reads 25.1 ps at FF on the
+global routes against 17.6 ps extracted, and one scan hop's launch and
+capture arrivals read 431.5 and 471.4 ps against 375.0 and 389.5 ps. The
+skew between branches and the 5% OCV derate on their unshared part grow
+with it, so the repair aimed at requirements that the routed top does not
+have, and ends reach sign-off with 30 to 90 ps of hold slack at FF. The
+input ports' paths need their delay: the budget's minimum input delay of
+0 counts from the mean arrival, the capturing registers sit 44 ps later
+at FF, and the derate takes about 34 ps on a clock path that shares
+nothing with the reference. The smallest buffer gives 13 ps at FF, so
+each port took five or six.
+
+Fix. Hold is repaired once, after detailed routing, on OpenROAD's
+extraction of the routed top (``flow/top/hold_eco.tcl``): the repair in
+func and the pass with ``scan_en`` free, with 5 ps of margin, the new
+cells legalized with every other cell held, and only the changed nets
+routed again. The placement and global-route stages repair setup alone.
+The kit's delay cells ``HB1xp67`` to ``HB4xp67`` (RVT, 13.7 to 36.1 ps
+at FF into a flop's pin, 0.058 to 0.102 um2) are freed for this repair
+alone. The expected count comes from run 058's ends: each end needs the
+margin less its slack without buffers, at FF and SS, in cells of the
+delay given (``flow/study/hold/derive.py``).
+
+.. list-table:: Expected hold cells on sign-off's wires (run 058's ends)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Repair
+     - 15 ps margin
+     - 5 ps margin
+     - Ends needing
+   * - Smallest buffer (BUFx2) alone
+     - 2,164
+     - 1,153
+     - 546 at 5 ps
+   * - With HB4xp67
+     - 1,341
+     - 687
+     -
+
+Release 1.5 aims at about 690 cells. A new layout moves the ends, and the
+hold buffers of one netlist varied by 8% between release 1.4's layouts,
+so the target check's bound is 900 (30% over the derived count). The
+saving is about 2,990 cells and, at 0.073 and 0.102 um2 for the buffers
+against at most 0.102 um2 for a delay cell, about 230 um2 of cell area.
+
+Scan. Scan hops hold no class over 10%, and most of their buffers are
+the estimate's, so the chains keep the order that placement stitches,
+and nothing stitches them again after the tree.
+
+Fabric clock. The tree builder gave ``fab_clk``'s registers three levels
+below the tap, where the references count four, and the clock came 18 ps
+before its reference at SS. A held stage of the trunk's buffer
+(``BUFx16f_ASAP7_75t_SL``, ``fab_tap_stage``) now follows the tap, and
+the tree is built below it. Timed in ``sta`` with the kit's Liberty, the
+stage adds 10.9 ps at FF and 18.2 ps at SS into 2 fF (11.4 and 19.1 ps
+late, with the 5% derate). From release 1.4's 184.9 and 116.9 ps at the
+port registers, ``fab_clk`` is expected at 204.0 ps at SS and 128.3 ps at
+FF, against references of 203.2 and 126.7 ps, and at 205.6 and 130.0 ps
+over the top registers (references 204.5 and 128.2). ``core_clk``'s trunk
+and trees stay as they are, so its means are expected to stay within a
+few picoseconds of release 1.4's, whose late side already sits 4.8 ps
+over the reference at the port registers at SS and 7.5 ps over at the
+top registers at FF.
+
 A later change
 ~~~~~~~~~~~~~~
 

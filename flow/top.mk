@@ -102,11 +102,16 @@ export TOP_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export TOP_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export TOP_CTS_MAX_SLEW = 70
 export TOP_CTS_MAX_SKEW = 25
-# Hold keeps 15 ps. With 5 ps a scan input met hold at FF by 0.2 ps at sign-off.
 export TOP_SETUP_MARGIN = 70
-export TOP_HOLD_MARGIN = 15
-export TOP_SHIFT_HOLD_MARGIN ?= 10
 export TOP_SLEW_MARGIN = 10
+
+# Hold repair on the routed top
+# Hold is repaired once, on sign-off's extraction of the routed top, so the
+# margin covers only the wires of the nets that the repair changes. The kit's
+# delay cells are freed for it alone.
+export TOP_HOLD_MARGIN = 5
+export TOP_SHIFT_HOLD_MARGIN = 5
+export TOP_HOLD_CELLS = */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R
 
 # Routing and finishing
 # Global routing holds no capacity back. The gcells on the SRAMs' pin edges,
@@ -149,20 +154,27 @@ $(eval $(call top_signature,synth,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_TEXT)))
 $(eval $(call top_signature,floorplan,$(TOP_FLOORPLAN_INPUTS),$(TOP_SETTINGS_TEXT)))
 $(eval $(call top_signature,place,$(TOP_PLACE_INPUTS),$(TOP_SETTINGS_TEXT)))
 
-TOP_CTS_INPUTS = $(TOP_SDC) $(TOP_TILE_FAST_LIB) flow/top/cts.tcl flow/top/trunk.tcl flow/top/hold.tcl flow/top/spares.tcl flow/common/read_design.tcl \
+TOP_CTS_INPUTS = $(TOP_SDC) $(TOP_TILE_FAST_LIB) flow/top/cts.tcl flow/top/trunk.tcl flow/top/spares.tcl flow/common/read_design.tcl \
 	flow/common/corners.tcl flow/common/scan_stitch.tcl
 TOP_CTS_TEXT = $(TOOL_VERSIONS) $(TOP_PNR_CTS_ARGS) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_CTS_BUFFERS) \
 	$(TOP_CTS_ROOT_BUFFER) $(TOP_GATE_TREE_BUFFERS) $(TOP_GATE_TREE_SPAN) $(TOP_CLOCK_TRUNK_BUFFER) $(TOP_TRUNK_LAYERS) \
-	$(TOP_TRUNK_RULE) $(TOP_TRUNK_SPACING) $(TOP_TRUNK_MAX_RUN) $(TOP_TRUNK_NET_PATTERN) $(TOP_PNR_NET_LAYERS) $(TOP_SRAM_CLOCK_BUFFER) $(TOP_PORT_BUFFER) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_DONT_USE) \
+	$(TOP_TRUNK_RULE) $(TOP_TRUNK_SPACING) $(TOP_TRUNK_MAX_RUN) $(TOP_TRUNK_NET_PATTERN) $(TOP_PNR_NET_LAYERS) $(TOP_SRAM_CLOCK_BUFFER) $(TOP_PORT_BUFFER) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_SETUP_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_DONT_USE) \
 	$(TOP_PNR_PORT_SETTINGS) $(TOP_PNR_REPAIR_SETTINGS)
-TOP_ROUTE_INPUTS = $(TOP_SDC) $(TOP_TILE_LEF) flow/top/route.tcl flow/top/trunk.tcl flow/top/hold.tcl flow/common/read_design.tcl flow/common/corners.tcl
+TOP_ROUTE_INPUTS = $(TOP_SDC) $(TOP_TILE_LEF) flow/top/route.tcl flow/top/trunk.tcl flow/common/read_design.tcl flow/common/corners.tcl
 TOP_ROUTE_TEXT = $(TOOL_VERSIONS) $(TOP_SLEW_MARGIN) $(TOP_PNR_REPAIR_SETTINGS) $(TOP_PNR_PORT_SETTINGS) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_PIN_LAYER) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTING_ADJUSTMENT) \
-	$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) \
+	$(TOP_SETUP_MARGIN) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) \
 	$(TOP_TRUNK_LAYERS) $(TOP_TRUNK_NET_PATTERN) $(TOP_PNR_NET_LAYERS)
+TOP_HOLD_INPUTS = $(TOP_SDC) flow/top/hold_eco.tcl flow/top/hold.tcl flow/top/trunk.tcl flow/common/read_design.tcl \
+	flow/common/corners.tcl
+TOP_HOLD_TEXT = $(TOOL_VERSIONS) $(TOP_HOLD_MARGIN) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_HOLD_CELLS) $(TOP_SETUP_MARGIN) \
+	$(TOP_DONT_USE) $(TOP_PNR_REPAIR_SETTINGS) $(TOP_PNR_PORT_SETTINGS) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) \
+	$(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_ROUTING_ADJUSTMENT) $(TOP_TRUNK_LAYERS) $(TOP_TRUNK_NET_PATTERN) \
+	$(TOP_PNR_NET_LAYERS)
 TOP_FINISH_INPUTS = $(TOP_SDC) flow/top/finish.tcl flow/top/trunk_wires.py flow/common/read_design.tcl flow/common/corners.tcl
 TOP_GDS_INPUTS = flow/common/gds_merge.py $(KLAYOUT_TECH) $(TOP_SRAM_LEF) $(TOP_TILE_GDS)
 $(eval $(call top_signature,cts,$(TOP_CTS_INPUTS),$(TOP_CTS_TEXT)))
 $(eval $(call top_signature,route,$(TOP_ROUTE_INPUTS),$(TOP_ROUTE_TEXT)))
+$(eval $(call top_signature,hold,$(TOP_HOLD_INPUTS),$(TOP_HOLD_TEXT)))
 $(eval $(call top_signature,finish,$(TOP_FINISH_INPUTS),$(TOOL_VERSIONS) $(TOP_FILL_CELLS)))
 $(eval $(call top_signature,extract,flow/top/extract.tcl flow/top/final_timing.tcl $(TOP_RCX_RULES) $(RC_TCL) $(TOP_SDC),$(OPENROAD_VERSION)))
 $(eval $(call top_signature,gds,$(TOP_GDS_INPUTS),$(SC_GDS)))
@@ -242,7 +254,18 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/sig/route
 	@echo "top: routing"
 	@$(TOP_FLOW_ENV) $(call run_pnr,flow/top/route.tcl,$(TOP_BUILD)/5_route.log)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/sig/finish
+# Hold repair on sign-off's extraction of the routed top
+$(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/sig/extract
+	@echo "top: extraction of the routed top"
+	@$(TOP_FLOW_ENV) export EXTRACT_STAGE=5_2_route; openroad -exit -no_splash -threads $(THREADS) flow/top/extract.tcl \
+		> $(TOP_BUILD)/5_2_extract.log 2>&1; \
+		grep -E '^(extract:|\[ERROR|Error)' $(TOP_BUILD)/5_2_extract.log; grep -q '^extract: done' $(TOP_BUILD)/5_2_extract.log
+
+$(TOP_BUILD)/5_3_hold.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route.spef $(TOP_BUILD)/sig/hold
+	@echo "top: hold repair"
+	@$(TOP_FLOW_ENV) $(call run_pnr,flow/top/hold_eco.tcl,$(TOP_BUILD)/5_3_hold.log)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_hold.odb $(TOP_BUILD)/sig/finish
 	@echo "top: fill and final checks"
 	@$(TOP_FLOW_ENV) $(call run_pnr,flow/top/finish.tcl,$(TOP_BUILD)/6_final.log)
 	@python3 flow/top/trunk_wires.py --def $(TOP_BUILD)/6_final.def --nets '$(TOP_TRUNK_NET_PATTERN)' \
@@ -363,6 +386,20 @@ $(TOP_CLOCK_DIR)/%.txt: $(TOP_CLOCK_INPUTS) | $(TOP_BUILD)/6_final.odb $(TILE_BU
 		sta -no_splash -exit -threads $(THREADS) flow/top/clock_report.tcl > $(TOP_CLOCK_DIR)/$*.log 2>&1; \
 		grep -E '^(clock:|Error)' $(TOP_CLOCK_DIR)/$*.log; \
 		grep -q '^clock: $* done' $(TOP_CLOCK_DIR)/$*.log || { rm -f $@; exit 1; }
+
+# Hold buffers by hop and by the mode whose repair made them
+# HOLD_STAGE names the saved stage (5_1_grt or 6_final). Samples are timed at
+# HOLD_CORNER on that stage's wires.
+HOLD_STAGE ?= 6_final
+HOLD_CORNER ?= FF
+HOLD_CLASSES = $(TOP_BUILD)/hold_classes_$(HOLD_STAGE)_$(HOLD_CORNER)
+top-hold-classes:
+	@echo "top: hold buffers by class, $(HOLD_STAGE) at $(HOLD_CORNER)"
+	@$(TOP_FLOW_ENV) export HOLD_STAGE=$(HOLD_STAGE) HOLD_CORNER=$(HOLD_CORNER) HOLD_OUT=$(HOLD_CLASSES).txt; \
+		$(call run_pnr,flow/top/hold_classes.tcl,$(HOLD_CLASSES).log)
+	@sed -n '1,/^$$/p' $(HOLD_CLASSES).txt
+
+.PHONY: top-hold-classes
 
 top-final-check: $(TOP_BUILD)/6_final.odb $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP_CLOCK_DIR)/$(corner).txt) \
 	$(RELEASE_1_1_DEF)

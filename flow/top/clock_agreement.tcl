@@ -100,7 +100,7 @@ if {!$nets} {
 # Arrival at the taps' outputs, where the trees below them start
 set file [open $out/taps.tsv w]
 puts $file "pin\tearly\tlate\tslew"
-foreach pin [get_pins -quiet {core_tap_*/Y fab_tap/Y}] {
+foreach pin [get_pins -quiet {core_tap_*/Y fab_tap/Y fab_tap_stage/Y}] {
     puts $file [join [list [get_full_name $pin] [get_property $pin arrival_min_rise] \
         [get_property $pin arrival_max_rise] [get_property $pin slew_max]] \t]
 }

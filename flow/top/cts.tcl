@@ -2,7 +2,6 @@
 
 source flow/common/read_design.tcl
 source flow/common/corners.tcl
-source flow/top/hold.tcl
 source flow/common/scan_stitch.tcl
 read_corner_libraries
 read_liberty -corner ss $::env(TOP_TILE_LIB)
@@ -275,12 +274,19 @@ set fab_y [expr {$sum_y / $count / $unit}]
 set net [clock_buffer fab_trunk_root $trunk_master $fab_port_x 1.0 $fab_net]
 set net [trunk_run fab_trunk $trunk_master $fab_port_x 1.0 $fab_x $fab_y $net]
 set fab_tap [clock_buffer fab_tap $trunk_master $fab_x $fab_y $net]
+
+# Add a delay stage after the fabric clock's tap
+# The tree builder gave fab_clk's 390 registers three levels below the tap,
+# where the reference arrivals count four, and the clock came 18 ps early at
+# SS. A held stage of the trunk's buffer beside the tap puts that level in by
+# design, and the tree is built below it.
+set fab_tree [clock_buffer fab_tap_stage $trunk_master $fab_x $fab_y $fab_tap]
 foreach iterm $fab_sinks {
     $iterm disconnect
-    $iterm connect $fab_tap
+    $iterm connect $fab_tree
 }
-lappend tap_nets $fab_tap
-flow_note "fab_clk tap drives $count sinks"
+lappend tap_nets $fab_tree
+flow_note "fab_clk tap stage drives $count sinks"
 
 # Give the trunk its rule and layers
 # The trunk's nets run on TOP_TRUNK_LAYERS at the layers' own width, with
@@ -451,13 +457,15 @@ foreach scene {ss ff} {
 }
 close $file
 
-# Repair slew and load, then setup and hold
-# The tool layer may add settings of its own that keep the port buffers.
+# Repair slew and load, then setup
+# Hold waits for the routed wires (hold_eco.tcl). Repaired here on the
+# placement's estimate, which puts the clock about 20% later than the
+# extracted wires do, hold took three times the buffers that the routed top
+# needs. The tool layer may add settings of its own that keep the port buffers.
 eval $::env(TOP_PNR_REPAIR_SETTINGS)
 eval $::env(TOP_PNR_PORT_SETTINGS)
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN) {*}$::env(TOP_PNR_REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-repair_hold_both_modes $::env(TOP_HOLD_MARGIN) $::env(TOP_SHIFT_HOLD_MARGIN) $::env(TOP_SETUP_MARGIN)
 flow_note "timing repaired"
 
 # Legalize the new cells

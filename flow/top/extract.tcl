@@ -10,7 +10,8 @@
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEFS) $::env(TOP_SRAM_LEF) $::env(TOP_TILE_LEF)] {
     read_lef $lef
 }
-read_def $::env(RESULTS)/6_final.def
+set stage [expr {[info exists ::env(EXTRACT_STAGE)] ? $::env(EXTRACT_STAGE) : "6_final"}]
+read_def $::env(RESULTS)/$stage.def
 
 # Cut resistances from the platform, in ohms
 # setRC.tcl gives each via's resistance in kohms for the placement estimates;
@@ -34,6 +35,6 @@ puts "extract: $cuts cut resistances from $::env(RC_TCL)"
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(TOP_RCX_RULES)
-write_spef $::env(RESULTS)/6_final.spef.tmp
-file rename -force $::env(RESULTS)/6_final.spef.tmp $::env(RESULTS)/6_final.spef
+write_spef $::env(RESULTS)/$stage.spef.tmp
+file rename -force $::env(RESULTS)/$stage.spef.tmp $::env(RESULTS)/$stage.spef
 puts "extract: done"

@@ -9,7 +9,7 @@ read_liberty -corner ss $::env(TOP_SRAM_LIB)
 read_liberty -corner ff $::env(TOP_SRAM_LIB)
 read_lef $::env(TOP_TILE_LEF)
 read_lef $::env(TOP_SRAM_LEF)
-read_db $::env(RESULTS)/5_2_route.odb
+read_db $::env(RESULTS)/5_3_hold.odb
 set block [ord::get_db_block]
 
 # Fill the rows

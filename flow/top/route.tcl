@@ -2,7 +2,6 @@
 
 source flow/common/read_design.tcl
 source flow/common/corners.tcl
-source flow/top/hold.tcl
 read_corner_libraries
 read_liberty -corner ss $::env(TOP_TILE_LIB)
 read_liberty -corner ff $::env(TOP_TILE_FAST_LIB)
@@ -124,7 +123,6 @@ eval $::env(TOP_PNR_PORT_SETTINGS)
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(TOP_SLEW_MARGIN) {*}$::env(TOP_PNR_REPAIR_DESIGN_ARGS)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-repair_hold_both_modes $::env(TOP_HOLD_MARGIN) $::env(TOP_SHIFT_HOLD_MARGIN) $::env(TOP_SETUP_MARGIN)
 
 # Legalize the repairs and update their routes
 global_route -start_incremental
@@ -145,3 +143,4 @@ detailed_route -output_drc $::env(RESULTS)/5_2_route_drc.rpt \
 flow_note "detailed route done"
 
 save_stage 5_2_route
+write_def $::env(RESULTS)/5_2_route.def
