@@ -65,3 +65,14 @@ export TOP_PNR_REPAIR_DESIGN_ARGS = -case_ports
 # set_net_routing gives named nets a range of their own, which its global and
 # detailed routers keep to outside the ways into pins.
 export TOP_PNR_NET_LAYERS = set_net_routing -layers
+
+# Hold repair of the router that pads no end that already meets the margin
+# By default its hold repair keeps slack in hand at every end near the margin.
+# On release 1.4's routed top that put 30 to 40 ps past the 5 ps margin at
+# most repaired ends, with 2,663 cells where the ends needed about 700.
+export TOP_PNR_HOLD_ARGS = -hold_missed_only
+
+# Detailed routing of the router that routes named nets first
+# They give way last and keep clear of their neighbours. The clock trunk's
+# nets are routed so, and then routed again where they lost their rule.
+export TOP_PNR_ROUTE_FIRST = -first_nets
