@@ -60,19 +60,22 @@ xcheck-%:
 
 # Hand-off views
 # The constraints in the package must stand alone, so one that reads another
-# file stops the target.
+# file stops the target. The scan chains are those traced from each level's
+# routed netlist.
 HANDOFF = build/handoff
-handoff: tile-route tile-views tile-sdc top-gds top-views
+handoff: tile-route tile-views tile-sdc top-gds top-views $(TILE_BUILD)/scan_chains_traced.txt $(TOP_BUILD)/scan_chains_traced.txt
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/sca_tile $(HANDOFF)/sca_top
 	cp $(TILE_BUILD)/6_final.gds $(HANDOFF)/sca_tile/sca_tile.gds
 	cp $(TILE_BUILD)/6_final.v $(HANDOFF)/sca_tile/sca_tile.v
 	cp $(TILE_BUILD)/6_final.spef $(HANDOFF)/sca_tile/sca_tile.spef
 	cp $(TILE_BUILD)/clones.txt $(HANDOFF)/sca_tile/sca_tile_clones.txt
+	cp $(TILE_BUILD)/scan_chains_traced.txt $(HANDOFF)/sca_tile/sca_tile_chains.txt
 	cp $(TILE_BUILD)/views/*.lef $(TILE_BUILD)/views/*.lib $(TILE_BUILD)/views/*.sdc $(HANDOFF)/sca_tile/
 	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/sca_top/sca_top.gds
 	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/sca_top/sca_top.v
 	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/sca_top/sca_top.spef
+	cp $(TOP_BUILD)/scan_chains_traced.txt $(HANDOFF)/sca_top/sca_top_chains.txt
 	cp $(TOP_VIEWS_DIR)/*.lef $(TOP_VIEWS_DIR)/*.lib $(TOP_VIEWS_DIR)/*.sdc $(HANDOFF)/sca_top/
 	! grep -H -E '^[[:space:]]*(source|read_[a-z]+|include)[[:space:]]' $(HANDOFF)/*/*.sdc
 	ls -l $(HANDOFF)/sca_tile $(HANDOFF)/sca_top
@@ -85,8 +88,8 @@ handoff: tile-route tile-views tile-sdc top-gds top-views
 # first, because the top's run takes the tile's verdict. The clock agreement
 # check reads the parasitics that the top's run extracted, so it comes last.
 # The runs hold the release bars, so that nothing may stand open.
-OWN_CHECKS = tile-final-check tile-release-check top-final-check top-spare-check xcheck flat-timing "scan-shift SCAN_STAGE=6_final" \
-	top-eqcheck settings-watch
+OWN_CHECKS = tile-final-check tile-release-check top-final-check top-spare-check top-trunk-spacing xcheck flat-timing \
+	"scan-shift SCAN_STAGE=6_final" scan-trace-faults top-eqcheck settings-watch
 SIGNOFF_FLAGS = --release
 signoff: handoff release-1.1-floorplan
 	@failed=""; \

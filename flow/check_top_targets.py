@@ -8,6 +8,7 @@ import re
 import sys
 
 from check_targets import netlist_cells
+from scan_trace import NetlistError, read_netlist
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 EDGE_TOLERANCE_UM = 1.0
@@ -216,8 +217,10 @@ def read_chains(path):
             current = int(words[1])
             chains[current] = {"in": words[2], "out": words[3], "clock": words[words.index("clock") + 1],
                                "flops": []}
-        else:
+        elif current is not None and line[0].isspace() and len(line.split()) == 2:
             chains[current]["flops"].append(plain(line.split()[0]))
+        else:
+            sys.exit(f"check_top_targets: {path}: cannot read '{line.strip()[:60]}'")
     return chains
 
 
@@ -293,7 +296,7 @@ def clock_root(nets, pin_net, components, flop):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--chains")
+    parser.add_argument("--chains", required=True, help="scan chain list, the placement's or the traced one")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--stage", choices=["placed", "final"], default="placed")
@@ -304,8 +307,6 @@ def main():
     parser.add_argument("--hold-buffers", type=int, help="most hold buffers, for the final stage")
     parser.add_argument("--pending", help="the pending list, whose rows of this check's own items stay open")
     args = parser.parse_args()
-    if args.stage == "placed" and not args.chains:
-        parser.error("the placed stage needs --chains")
     if args.stage == "final" and not (args.netlist and args.clocks):
         parser.error("the final stage needs --netlist and --clocks")
 
@@ -411,18 +412,26 @@ def main():
                      and pins_face == ("E" if want_side == "west" else "W"),
                      f"SRAM {name} in the spine at level {level}, {side}, {sram['orient']}, pins on its {pins_face} edge")
 
+    # Nets of the chains, from the DEF or the routed netlist
     if args.stage == "final":
         final_checks(check, args)
-        print("check_top_targets: chain links are left to the scan shift simulation of the final netlist", flush=True)
-        check.finish()
-
+        print(f"check_top_targets: reading {args.netlist} for the chains", flush=True)
+        try:
+            netlist = read_netlist(args.netlist)
+        except (NetlistError, OSError) as error:
+            sys.exit(f"check_top_targets: cannot read {args.netlist}: {error}")
+        nets = netlist.nets
+        pin_net = netlist.pins
+        components = {name: {"master": master} for name, master in netlist.masters.items()}
+    else:
+        pin_net = {}
+        for net, pairs in nets.items():
+            for pair in pairs:
+                pin_net[pair] = net
+    print(f"check_top_targets: reading {args.chains}", flush=True)
     chains = read_chains(args.chains)
 
     # Chains by clock and length
-    pin_net = {}
-    for net, pairs in nets.items():
-        for pair in pairs:
-            pin_net[pair] = net
     first = int(settings["TOP_FIRST_CHAIN"])
     core = int(settings["TOP_CORE_CHAINS"])
     fab = int(settings["TOP_FAB_CHAINS"])

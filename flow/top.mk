@@ -97,7 +97,10 @@ export TOP_TRUNK_RULE = CLOCK_TRUNK
 export TOP_TRUNK_SPACING = 0.288
 export TOP_TRUNK_MAX_RUN = 110
 TOP_TRUNK_WIDTH = 0.032
+export TOP_TRUNK_ROUTE_ROUNDS = 3
 export TOP_TRUNK_NET_PATTERN = ^(core|fab)_trunk_.*_net
+# Buffer levels from the fabric clock's tap to its free registers, the delay stage included
+export TOP_FAB_TREE_LEVELS = 4
 export TOP_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export TOP_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export TOP_CTS_MAX_SLEW = 70
@@ -112,6 +115,13 @@ export TOP_SLEW_MARGIN = 10
 export TOP_HOLD_MARGIN = 5
 export TOP_SHIFT_HOLD_MARGIN = 5
 export TOP_HOLD_CELLS = */HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R
+
+# Trunk spacing check, in the routing stage and at sign-off
+# It measures the trunk's own rule, which sign-off's routing check does not.
+# The port nets carry no rule and are listed apart.
+TOP_TRUNK_PORT_NETS = core_clk,fab_clk
+export TOP_TRUNK_SPACING_ARGS = --lef $(TECH_LEF) $(foreach lef,$(SC_LEFS) $(TOP_TILE_LEF) $(TOP_SRAM_LEF),--lef $(lef)) \
+	--rule $(TOP_TRUNK_RULE) --spacing $(TOP_TRUNK_SPACING) --layers $(TOP_TRUNK_LAYERS) --port-nets $(TOP_TRUNK_PORT_NETS)
 
 # Routing and finishing
 # Global routing holds no capacity back. The gcells on the SRAMs' pin edges,
@@ -158,15 +168,15 @@ TOP_CTS_INPUTS = $(TOP_SDC) $(TOP_TILE_FAST_LIB) flow/top/cts.tcl flow/top/trunk
 	flow/common/corners.tcl flow/common/scan_stitch.tcl
 TOP_CTS_TEXT = $(TOOL_VERSIONS) $(TOP_PNR_CTS_ARGS) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_CTS_BUFFERS) \
 	$(TOP_CTS_ROOT_BUFFER) $(TOP_GATE_TREE_BUFFERS) $(TOP_GATE_TREE_SPAN) $(TOP_CLOCK_TRUNK_BUFFER) $(TOP_TRUNK_LAYERS) \
-	$(TOP_TRUNK_RULE) $(TOP_TRUNK_SPACING) $(TOP_TRUNK_MAX_RUN) $(TOP_TRUNK_NET_PATTERN) $(TOP_PNR_NET_LAYERS) $(TOP_SRAM_CLOCK_BUFFER) $(TOP_PORT_BUFFER) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_SETUP_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_DONT_USE) \
+	$(TOP_TRUNK_RULE) $(TOP_TRUNK_SPACING) $(TOP_TRUNK_MAX_RUN) $(TOP_TRUNK_NET_PATTERN) $(TOP_PNR_NET_LAYERS) $(TOP_FAB_TREE_LEVELS) $(TOP_SRAM_CLOCK_BUFFER) $(TOP_PORT_BUFFER) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_SETUP_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_DONT_USE) \
 	$(TOP_PNR_PORT_SETTINGS) $(TOP_PNR_REPAIR_SETTINGS)
-TOP_ROUTE_INPUTS = $(TOP_SDC) $(TOP_TILE_LEF) flow/top/route.tcl flow/top/trunk.tcl flow/common/read_design.tcl flow/common/corners.tcl
+TOP_ROUTE_INPUTS = $(TOP_SDC) $(TOP_TILE_LEF) flow/top/route.tcl flow/top/trunk.tcl flow/top/trunk_spacing.py flow/common/read_design.tcl flow/common/corners.tcl
 TOP_ROUTE_TEXT = $(TOOL_VERSIONS) $(TOP_SLEW_MARGIN) $(TOP_PNR_REPAIR_SETTINGS) $(TOP_PNR_PORT_SETTINGS) $(TOP_PNR_REPAIR_DESIGN_ARGS) $(TOP_PIN_LAYER) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTING_ADJUSTMENT) \
 	$(TOP_SETUP_MARGIN) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) \
-	$(TOP_TRUNK_LAYERS) $(TOP_TRUNK_NET_PATTERN) $(TOP_PNR_NET_LAYERS)
+	$(TOP_TRUNK_LAYERS) $(TOP_TRUNK_NET_PATTERN) $(TOP_PNR_NET_LAYERS) $(TOP_PNR_ROUTE_FIRST) $(TOP_TRUNK_ROUTE_ROUNDS) $(TOP_TRUNK_SPACING_ARGS)
 TOP_HOLD_INPUTS = $(TOP_SDC) flow/top/hold_eco.tcl flow/top/hold.tcl flow/top/trunk.tcl flow/common/read_design.tcl \
 	flow/common/corners.tcl
-TOP_HOLD_TEXT = $(TOOL_VERSIONS) $(TOP_HOLD_MARGIN) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_HOLD_CELLS) $(TOP_SETUP_MARGIN) \
+TOP_HOLD_TEXT = $(TOOL_VERSIONS) $(TOP_HOLD_MARGIN) $(TOP_SHIFT_HOLD_MARGIN) $(TOP_HOLD_CELLS) $(TOP_PNR_HOLD_ARGS) $(TOP_SETUP_MARGIN) \
 	$(TOP_DONT_USE) $(TOP_PNR_REPAIR_SETTINGS) $(TOP_PNR_PORT_SETTINGS) $(TOP_CLOCK_WIRE_LAYER) $(TOP_MIN_CLOCK_LAYER) \
 	$(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_ROUTING_ADJUSTMENT) $(TOP_TRUNK_LAYERS) $(TOP_TRUNK_NET_PATTERN) \
 	$(TOP_PNR_NET_LAYERS)
@@ -401,28 +411,46 @@ top-hold-classes:
 
 .PHONY: top-hold-classes
 
+TOP_FINAL_CHECK_ARGS = --stage final --def $(TOP_BUILD)/6_final.def --netlist $(TOP_BUILD)/6_final.v \
+	--clocks $(TOP_CLOCK_DIR) --settings $(TOP_BUILD)/3_place.settings --lef $(TOP_TILE_LEF) --lef $(TOP_SRAM_LEF) \
+	--reference $(RELEASE_1_1_DEF) --gates $$(awk '$$1 == "clock_gates" {print $$2}' $(TOP_BUILD)/synth/synth_summary.txt) \
+	--hold-buffers $(TOP_HOLD_BUFFER_LIMIT) --pending signoff/pending
 top-final-check: $(TOP_BUILD)/6_final.odb $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP_CLOCK_DIR)/$(corner).txt) \
-	$(RELEASE_1_1_DEF)
+	$(RELEASE_1_1_DEF) $(TOP_BUILD)/scan_chains_traced.txt
 	@echo "top: target check, routed"
-	@python3 flow/check_top_targets.py --stage final --def $(TOP_BUILD)/6_final.def --netlist $(TOP_BUILD)/6_final.v \
-		--clocks $(TOP_CLOCK_DIR) --settings $(TOP_BUILD)/3_place.settings --lef $(TOP_TILE_LEF) --lef $(TOP_SRAM_LEF) \
-		--reference $(RELEASE_1_1_DEF) --gates $$(awk '$$1 == "clock_gates" {print $$2}' $(TOP_BUILD)/synth/synth_summary.txt) \
-		--hold-buffers $(TOP_HOLD_BUFFER_LIMIT) --pending signoff/pending
+	@python3 flow/check_top_targets.py $(TOP_FINAL_CHECK_ARGS) --chains $(TOP_BUILD)/scan_chains_traced.txt
 
 # Hold buffers, derived in the specification
-TOP_HOLD_BUFFER_LIMIT = 3600
+TOP_HOLD_BUFFER_LIMIT = 900
+
+# Scan chains of the routed top, traced from its netlist
+# The list holds the top's own chains. The tiles' chains only pass through the
+# top and are traced in the tile's netlist, so the list names them in comments.
+# The netlist is taken as it stands, so that no layout stage is started here.
+TOP_TRACE_LIBS = $(LIB_SS) $(TOP_TILE_LIB) $(TOP_SRAM_LIB)
+$(TOP_BUILD)/scan_chains_traced.txt: $(TOP_BUILD)/6_final.v flow/scan_trace.py
+	@echo "top: scan chains traced from the routed netlist"
+	@python3 flow/scan_trace.py --netlist $< --libs "$(TOP_TRACE_LIBS)" --out $@
 
 # Spare cells of the routed top
 # The reach is the distance that the specification derives for a fix on the spares.
 TOP_SPARE_REACH = 50
-top-spare-check: $(TOP_BUILD)/6_final.odb
+top-spare-check: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/scan_chains_traced.txt
 	@echo "top: spare cells"
 	@python3 flow/check_spares.py --def $(TOP_BUILD)/6_final.def --netlist $(TOP_BUILD)/6_final.v \
-		--chains $(TOP_BUILD)/scan_chains.txt --pitch $(TOP_SPARE_PITCH) --reach $(TOP_SPARE_REACH) \
+		--chains $(TOP_BUILD)/scan_chains_traced.txt --pitch $(TOP_SPARE_PITCH) --reach $(TOP_SPARE_REACH) \
 		--south-band $(TOP_SOUTH_BAND) --gates "$(TOP_SPARE_GATES)" --tie $(TOP_SPARE_TIE) --flop $(TOP_SPARE_FLOP) \
 		--tie-pins $(TOP_SPARE_TIE_PINS) $(foreach lef,$(SC_LEFS),--lef $(lef))
 
-.PHONY: top-clock-report top-final-check top-spare-check
+# Trunk spacing of the routed top
+top-trunk-spacing: $(TOP_BUILD)/6_final.odb flow/top/trunk_spacing.py
+	@echo "top: trunk spacing"
+	@python3 flow/top/trunk_spacing.py --def $(TOP_BUILD)/6_final.def --nets '$(TOP_TRUNK_NET_PATTERN)' \
+		$(TOP_TRUNK_SPACING_ARGS) --out $(TOP_BUILD)/6_final_trunk_spacing.txt > $(TOP_BUILD)/6_trunk_spacing.log \
+		|| { grep '^FAIL' $(TOP_BUILD)/6_trunk_spacing.log | head -n 10; tail -n 1 $(TOP_BUILD)/6_trunk_spacing.log; exit 1; }
+	@tail -n 1 $(TOP_BUILD)/6_final_trunk_spacing.txt
+
+.PHONY: top-clock-report top-final-check top-spare-check top-trunk-spacing
 
 # Release 1.1's floorplan for the frozen check
 # The integrator holds release 1.1's ports, pins, pin order and outline. Its

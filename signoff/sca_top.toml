@@ -17,20 +17,20 @@ gds = "$top_build/6_final.gds"
 [frozen]
 start = "build/release-1.1/build/sca_top/2_1_floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 is a new layout of the top inside the abstract of releases 1.1 to 1.3: the integrator's ports, pin shapes, pin order and outline stay"
+reason = "releases 1.4 and 1.5 are new layouts of the top inside the abstract of releases 1.1 to 1.3: the integrator's ports, pin shapes, pin order and outline stay"
 
-# Release 1.4 targets, derived in the specification
+# Release 1.5 targets, derived in the specification
 [[goal]]
 figure = "power_mw"
-max = 192.0
+max = 187.7
 
 [[goal]]
 figure = "cell_area_um2"
-max = 8800
+max = 8030
 
 [[goal]]
 figure = "placed_cells"
-max = 56000
+max = 47120
 
 [[goal]]
 figure = "synth_cells"
@@ -42,11 +42,11 @@ figure = "setup_slack_func_SS_ns"
 min = 0.065
 
 # Sign-off's own mean clock arrival
-# core_clk no later than release 1.3's sign-off figure. fab_clk within 10 ps
-# of release 1.3's 0.20073 ns, since both extractions already agree on it.
+# core_clk within 10 ps of release 1.4's figure. fab_clk within release 1.4's
+# bound, which the reference arrival meets.
 [[goal]]
 figure = "clock_arrival_core_clk_func_SS_ns"
-max = 0.5658
+max = 0.5460
 
 [[goal]]
 figure = "clock_arrival_fab_clk_func_SS_ns"

@@ -274,19 +274,12 @@ set fab_y [expr {$sum_y / $count / $unit}]
 set net [clock_buffer fab_trunk_root $trunk_master $fab_port_x 1.0 $fab_net]
 set net [trunk_run fab_trunk $trunk_master $fab_port_x 1.0 $fab_x $fab_y $net]
 set fab_tap [clock_buffer fab_tap $trunk_master $fab_x $fab_y $net]
-
-# Add a delay stage after the fabric clock's tap
-# The tree builder gave fab_clk's 390 registers three levels below the tap,
-# where the reference arrivals count four, and the clock came 18 ps early at
-# SS. A held stage of the trunk's buffer beside the tap puts that level in by
-# design, and the tree is built below it.
-set fab_tree [clock_buffer fab_tap_stage $trunk_master $fab_x $fab_y $fab_tap]
 foreach iterm $fab_sinks {
     $iterm disconnect
-    $iterm connect $fab_tree
+    $iterm connect $fab_tap
 }
-lappend tap_nets $fab_tree
-flow_note "fab_clk tap stage drives $count sinks"
+lappend tap_nets $fab_tap
+flow_note "fab_clk tap drives $count sinks"
 
 # Give the trunk its rule and layers
 # The trunk's nets run on TOP_TRUNK_LAYERS at the layers' own width, with
@@ -349,6 +342,62 @@ clock_tree_synthesis -buf_list $::env(TOP_CTS_BUFFERS) -root_buf $::env(TOP_CTS_
     -clk_nets [lmap net $tap_nets {$net getName}] {*}$::env(TOP_PNR_CTS_ARGS)
 hold_spare_flops 1
 flow_note "leaf trees built"
+
+# Put a delay stage between the fabric clock's tap and its tree
+# The tree builder gives fab_clk's registers TOP_FAB_TREE_LEVELS - 1 levels of
+# buffers below the tap, where the reference arrivals count one more, and the
+# clock came 18 ps early at SS in release 1.4. A stage of the trunk's buffer,
+# held beside the tap, adds that level once the tree stands: put in ahead of
+# the build, it gave a tree one level deeper and the clock 14 ps late. The
+# levels are counted, so that a tree of another depth stops the stage.
+set stage [odb::dbInst_create $block $trunk_master fab_tap_stage]
+set stage_net [odb::dbNet_create $block fab_tap_stage_net]
+$stage_net setSigType CLOCK
+foreach term [$fab_tap getITerms] {
+    if {![$term isOutputSignal]} {
+        $term disconnect
+        $term connect $stage_net
+    }
+}
+[$stage findITerm A] connect $fab_tap
+[$stage findITerm Y] connect $stage_net
+place_on_site $stage [expr {round($fab_x * $unit)}] [expr {round($fab_y * $unit)}]
+set_dont_touch [get_cells fab_tap_stage]
+set depths [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set levels 0
+    set gated 0
+    while {$net ne "NULL" && $net ne $fab_tap && $levels < 64} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set gated 1
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            incr levels
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    if {$net eq $fab_tap && !$gated} {
+        dict incr depths $levels
+    }
+}
+flow_note "fab_clk registers by buffer levels below the tap: $depths"
+if {[dict keys $depths] ne $::env(TOP_FAB_TREE_LEVELS)} {
+    error "cts: fab_clk's free registers stand [dict keys $depths] levels below the tap, not $::env(TOP_FAB_TREE_LEVELS)"
+}
+
 
 # Tell whether a clock buffer lies behind a clock gate
 proc behind_gate {buffer} {

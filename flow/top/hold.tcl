@@ -34,7 +34,8 @@ proc list_new_hold_buffers {stream before mode stage call} {
 # flop to the next with no logic between, so they get a margin of their own,
 # and the case analysis of func is put back after the repair. Hold repair
 # keeps the setup margin that setup repair aims for, so that a hold buffer on
-# a port's input stem does not take the setup slack of its other loads. Each
+# a port's input stem does not take the setup slack of its other loads. The
+# tool layer may add options of its own (TOP_PNR_HOLD_ARGS). Each
 # repair's buffers are listed in hold_modes_STAGE.txt. Setup repair, which
 # comes first, also mends hold where it can, and its buffers are listed too.
 proc repair_hold_both_modes {stage func_margin shift_margin {setup_margin 0}} {
@@ -49,11 +50,11 @@ proc repair_hold_both_modes {stage func_margin shift_margin {setup_margin 0}} {
     set stream [open $::env(RESULTS)/hold_modes_$stage.txt w]
     list_new_hold_buffers $stream $earlier func $stage setup
     set before [hold_buffer_names]
-    repair_timing -hold -hold_margin $func_margin -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $func_margin -setup_margin $setup_margin {*}$::env(TOP_PNR_HOLD_ARGS)
     list_new_hold_buffers $stream $before func $stage hold
     set before [hold_buffer_names]
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $shift_margin -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $shift_margin -setup_margin $setup_margin {*}$::env(TOP_PNR_HOLD_ARGS)
     set_case_analysis 0 [get_ports scan_en]
     list_new_hold_buffers $stream $before shift $stage hold
     close $stream

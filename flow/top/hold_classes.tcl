@@ -47,7 +47,7 @@ proc clock_source {iterm} {
     set path {}
     for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
         set name [$net getName]
-        if {$tap eq "" && [regexp {^(core_tap_\d+|fab_tap)(?:_stage)?_net$} $name -> found]} {
+        if {$tap eq "" && [regexp {^(core_tap_\d+|fab_tap)_net$} $name -> found]} {
             set tap $found
         }
         if {[llength [$net getBTerms]]} {

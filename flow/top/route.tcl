@@ -137,10 +137,50 @@ estimate_parasitics -global_routing
 report_corners $::env(RESULTS)/5_1_grt_report.txt
 save_stage 5_1_grt
 
-# Route in detail
+# Route in detail, the trunk's nets first
+set trunk_names [lmap net [trunk_nets] {$net getName}]
 detailed_route -output_drc $::env(RESULTS)/5_2_route_drc.rpt \
-    -bottom_routing_layer $::env(TOP_MIN_ROUTING_LAYER) -top_routing_layer $::env(TOP_MAX_ROUTING_LAYER)
+    -bottom_routing_layer $::env(TOP_MIN_ROUTING_LAYER) -top_routing_layer $::env(TOP_MAX_ROUTING_LAYER) \
+    {*}$::env(TOP_PNR_ROUTE_FIRST) $trunk_names
 flow_note "detailed route done"
+
+# Route the trunk again where another wire came within its spacing
+# Where the router finds no room for the trunk's rule it writes the wire at
+# the layer's own spacing, and in the spine that happened over 80 to 140 um of
+# some layouts. The trunk spacing check finds the places; the trunk nets there
+# and the nets beside them lose their wires and are routed again, the trunk
+# first, for up to TOP_TRUNK_ROUTE_ROUNDS rounds.
+for {set round 1} {1} {incr round} {
+    write_def $::env(RESULTS)/5_2_route.def
+    set failed [catch {exec python3 flow/top/trunk_spacing.py --def $::env(RESULTS)/5_2_route.def \
+        --nets $::env(TOP_TRUNK_NET_PATTERN) {*}$::env(TOP_TRUNK_SPACING_ARGS) \
+        --out $::env(RESULTS)/5_2_trunk_spacing.txt} text]
+    if {!$failed} {
+        flow_note "trunk spacing held"
+        break
+    }
+    set offenders [dict create]
+    foreach {line trunk other} [regexp -all -inline -line {^FAIL (\S+) \S+ on M\d: \S+ um to (\S+) \(} $text] {
+        dict set offenders $trunk 1
+        dict set offenders $other 1
+    }
+    if {![dict size $offenders] || $round > $::env(TOP_TRUNK_ROUTE_ROUNDS)} {
+        puts $text
+        error "route: the trunk spacing check fails after [expr {$round - 1}] rounds of routing again"
+    }
+    set cleared 0
+    foreach name [dict keys $offenders] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    flow_note "trunk spacing round $round: $cleared nets routed again"
+    detailed_route -output_drc $::env(RESULTS)/5_2_route_drc.rpt \
+        -bottom_routing_layer $::env(TOP_MIN_ROUTING_LAYER) -top_routing_layer $::env(TOP_MAX_ROUTING_LAYER) \
+        {*}$::env(TOP_PNR_ROUTE_FIRST) $trunk_names
+}
 
 save_stage 5_2_route
 write_def $::env(RESULTS)/5_2_route.def
