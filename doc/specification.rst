@@ -1678,7 +1678,7 @@ class of hop more than 7%.
    * - Scan hops (all classes)
      - 620
      - 17%
-     - 360 of 414 ends meet hold without their buffers
+     - 360 of 409 ends meet hold without their buffers
    * - Ahead of logic gates, and D pins from registers
      - 115
      - 3%
