@@ -12,8 +12,9 @@ plan of release 1.2 before it was handed on, and D1 to D15 from a
 second review of that plan, by a reviewer who was given only the
 requirements and the plan (the specification's "Engineering changes").
 E1 to E6 come from a review of the plan of release 1.3, by one reviewer
-with no part in it, before it was handed on, and F1 to F7 from a review
-of the plan of release 1.4 in the same way.
+with no part in it, before it was handed on, F1 to F7 from a review
+of the plan of release 1.4 in the same way, and G1 to G5 from a review of
+the plan of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -299,6 +300,31 @@ of the plan of release 1.4 in the same way.
      - minor
      - The README says that earlier releases rebuild their layouts and views from their commits and that their verdicts stand in their run records.
      - The README's release table.
+   * - G1
+     - Every reader of the chains (the scan-shift check at the final stage, the spare check, the hand-off) took the list that placement wrote, and the final target check left chain items to the scan-shift simulation, which checks only length and polarity. A stitch that kept the lengths would pass with a wrong list.
+     - serious
+     - ``flow/scan_trace.py`` traces each chain in the routed netlist from its ``scan_in`` through SI and QN to its ``scan_out``, and fails on a break, a fork, a loop, a shared flop or a scan flop on no chain. The scan-shift check at ``SCAN_STAGE=6_final``, the spare check, ``make top-final-check`` and ``make handoff`` read the traced lists. The target check holds on them the placed stage's chain items: one clock, at most 500 flops, no synchronizer's first stage at an end, every scan flop once, each link as listed.
+     - ``make top-final-check`` seen to fail on a list with two flops swapped, and ``make scan-trace-faults`` in ``make signoff`` (run 059); the scan shift of every chain on the final netlists (run 061).
+   * - G2
+     - A second stitch after the clock tree with today's procedure would leave the spare flops held, bypass release 1.2's ``scan_en`` gates and port buffers, write each chain twice into an appended list, and strand the tree stage's hold buffers on hops that no longer exist.
+     - serious
+     - No chain is stitched again. Run 058 found the scan hops holding 620 of release 1.4's 3,679 hold buffers, no class of hop over 7%, and 360 of their 409 ends meeting hold on sign-off's wires without them; the count came from the repair's estimates and from the input ports. Hold is now repaired once, on the routed top's extraction, with no hold repair before it. The tile's own lists were found to hold each chain twice from the appended list; the hand-off takes the traced lists.
+     - Hold counts by class (runs 058, 059); the four-state check, the scan shift and the spare check on the final netlist (run 061).
+   * - G3
+     - Release 1.4's notes told integrators to count ``fab_clk`` from the layout's 184.9 ps (SS) and 116.9 ps (FF). Landing on the 203.2 ps reference moves ``fab_clk`` and every AHB and ``irq`` arc, so "the integrator redoes nothing" would hide an interface change.
+     - serious
+     - The integration notes give ``fab_clk``'s move and the move of every ``fab_clk`` arc against release 1.4's views at SS and FF, and the derivation carries each fix's effect on the ``core_clk`` means.
+     - The target check's band at SS and FF on the release run, and the views compared with release 1.4's (run 061).
+   * - G4
+     - The hold-buffer bound of 1,200 was fixed before the cause was measured and the fix derived.
+     - minor
+     - The bound is the derived count with a stated margin: 687 cells from run 058's ends on sign-off's wires, 900 with 30% for layout-to-layout spread, below 1,200.
+     - ``make top-final-check`` on the release run (run 061).
+   * - G5
+     - Calling the trunk spacing check a stand-in for part of sign-off's routing check reads as a copy of a sign-off check.
+     - minor
+     - It is described as a check of the design's own rule, the trunk's 0.288 um spacing, which sign-off does not measure.
+     - ``make top-trunk-spacing``, seen to fail on release 1.4's DEF and on an edited copy (run 059).
 
 Every bench run named above passes in the sign-off's bench check at
 both levels, on the RTL and on the netlists (run 044).

@@ -84,20 +84,30 @@ Hand-off views
        pipelines that drove more sinks than the fan-out limit, with each
        copy, its sinks and its starting place (see Register clones in
        :doc:`specification`)
+   * - Scan chains
+     - ``sca_top_chains.txt`` and ``sca_tile_chains.txt``, traced from
+       each level's routed netlist (see `Scan`_)
 
 The source constraints are ``constraints/sca_top.sdc`` and
 ``constraints/sca_tile.sdc``, with ``SCA_MODE`` set to ``func`` or
-``shift``. The scan chain lists are not in the hand-off folders. The flow
-writes them to ``build/sca_top/scan_chains.txt`` (the top's own chains)
-and ``build/sca_tile/scan_chains_final.txt`` (each tile's chains with the
-register clones).
+``shift``.
 
 Sign-off extracts one parasitic corner, from the kit's single extraction
 rule set (``rcx_patterns.rules``), and times it at SS, TT and FF. The
 hand-off therefore carries one SPEF per level and no set of SPEF files
 by corner. The top's is extracted by OpenROAD with those rules and the
-platform's cut resistances, as sign-off extracts it; the tile's by the
-router's own extraction with the same rules.
+platform's cut resistances, as sign-off extracts it. The tile's comes
+from the router's own extraction with the same rules, as in release 1.3.
+Run 060 extracted the tile both ways: OpenROAD reads 8.8% less
+capacitance over the tile (-9.2% on the median signal net, -12.4% on the
+clock nets) and 2% more resistance. On the tile's views that moves the
+port arcs by less than 1 ps on average at every corner, and by at most
+14.3 ps on one pin (the setup of ``w_data[151]`` at SS, 5.6 ps at FF).
+Where the hand-off views are the optimistic side, the largest moves are
+that setup (+14.3 ps at SS), the hold of ``scan_in[6]`` (+6.8 ps at SS)
+and the early clock-to-output of ``scan_out[0]`` (9.9 ps earlier at SS,
+3.6 ps at FF). The tile alone keeps positive slack both ways (setup at SS
+17.8 against 22.7 ps, hold at FF 9.3 against 9.6 ps).
 
 Estimates and the SRAM
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -349,13 +359,14 @@ line drives the tree of that level, which reaches both tiles' clock pins,
 the spine's registers and both SRAMs. The south band hangs on level 0's
 tap. Every tap lies behind eight BUFx16f and 491.6 um of wire from the port, so
 the four levels see about the same delay. ``fab_clk`` has one buffer at
-its port and one tap at the middle of its registers, 107 um away. Inside
-each tile, the tile's own tree runs from its clock pin to its registers.
-In the top, 702 clock gates (``ICGx5``) each drive 4 to 16 registers that
-load on one enable, and those whose registers lie more than 25 um apart
-drive a small tree of their own. The trees below the taps are balanced
-against the gated ones. The interface registers on the port paths have
-no gate.
+its port and one tap at the middle of its registers, 107 um away, and
+from release 1.5 on a held delay stage of the same buffer between the tap
+and its tree. Inside each tile, the tile's own tree runs from its clock
+pin to its registers. In the top, 702 clock gates (``ICGx5``) each drive
+4 to 16 registers that load on one enable, and those whose registers lie
+more than 25 um apart drive a small tree of their own. The trees below
+the taps are balanced against the gated ones. The interface registers on
+the port paths have no gate.
 
 The table gives the late arrival of each clock edge, from the clock port
 to each group of sinks, with the sign-off derates, in ``func``, at SS,
@@ -365,54 +376,66 @@ parasitics and the top's SPEF of the hand-off. The port register rows
 give the arrival at the registers that the ports reach in one stage. The
 port budgets count from the mean over them (see `Port budgets`_).
 
-Release 1.4's reference arrivals are those that the specification
-derives from the planned trunk (Clock trunk), and ``make
+The reference arrivals are those that the specification derives from
+the planned trunk (Clock trunk), the same as release 1.4's, and ``make
 top-final-check`` holds the layout's means within 10 ps of them at SS and
 FF:
 
-.. list-table:: Reference mean arrival (ps, late), derived, and release 1.4's layout
+.. list-table:: Reference mean arrival (ps, late), derived, and the layouts of releases 1.4 and 1.5
    :header-rows: 1
 
    * - Clock, registers
      - SS derived
-     - SS layout
+     - SS 1.4
+     - SS 1.5
      - FF derived
-     - FF layout
+     - FF 1.4
+     - FF 1.5
    * - ``core_clk``, port registers
      - 568.7
      - 573.5
+     - 572.0
      - 362.0
      - 365.3
+     - 364.0
    * - ``core_clk``, top registers
      - 569.2
      - 574.8
+     - 574.9
      - 361.5
      - 369.0
+     - 368.8
    * - ``fab_clk``, port registers
      - 203.2
-     - 184.9, outside the band
+     - 184.9
+     - 202.5
      - 126.7
      - 116.9
+     - 128.8
    * - ``fab_clk``, top registers
      - 204.5
-     - 186.5, outside the band
+     - 186.5
+     - 204.3
      - 128.2
      - 118.6
+     - 130.6
 
-``fab_clk`` reaches its registers 18 ps earlier at SS than derived: the
-trunk to its tap came within 1 ps of the plan, but the tree builder gave
-the tree below the tap one level less than release 1.3's, which the
-derivation assumed. Count from the layout's figures, which the timing
-views also carry. These port registers are the clock report's: the 231
+Release 1.4's ``fab_clk`` came 18 ps early at SS, outside the band,
+because the tree builder gave the tree below its tap one level less than
+the derivation assumed. Release 1.5's delay stage puts that level in, so
+``fab_clk`` now reaches its port registers 17.6 ps later at SS and
+11.9 ps later at FF than in release 1.4. If you counted ``fab_clk`` from
+release 1.4's layout figures, as its notes told you to, move your AHB and
+``irq`` timing by these amounts, or take the new views (see `Changes
+against release 1.4's views`_). ``core_clk`` stays within 1.5 ps of
+release 1.4's means. These port registers are the clock report's: the 231
 interface registers, 24 top registers on scan ports and the 128
 registers inside the tiles that the tiles' scan ports reach. The
 agreement check and sign-off's own mean take the 253 of them that are top
-registers. Sign-off's own mean (the middle of early and late over
-the top's registers) is 536.0 ps on ``core_clk`` and 172.8 ps on
-``fab_clk`` at SS, against release 1.3's 565.8 and 200.7 ps; the
-hand-off SPEF and sign-off now read the same figure (``make
-clock-agreement``), where release 1.3's hand-off read 16.2 ps less on
-``core_clk`` than its sign-off.
+registers. Sign-off's own mean (the middle of early and late over the
+top's registers) is given with the release run in the README, and the
+hand-off SPEF and sign-off read the same figure (``make
+clock-agreement``).
 
 .. list-table:: Clock insertion delay (ps), min / mean / max
    :header-rows: 1
@@ -425,44 +448,140 @@ clock-agreement``), where release 1.3's hand-off read 16.2 ps less on
      - FF
    * - ``core_clk``, port registers (interface and scan)
      - 381
-     - 547.2 / 573.5 / 609.2
-     - 421.0 / 438.3 / 463.3
-     - 352.6 / 365.3 / 384.4
+     - 547.9 / 572.0 / 605.5
+     - 421.0 / 437.0 / 460.4
+     - 352.2 / 364.0 / 384.6
    * - ``core_clk``, interface port registers
      - 231
-     - 575.8 / 579.3 / 588.8
-     - 438.1 / 441.1 / 447.2
-     - 363.8 / 366.2 / 369.9
+     - 573.8 / 576.9 / 586.4
+     - 436.2 / 439.1 / 445.3
+     - 361.5 / 364.5 / 368.2
    * - ``core_clk``, top registers
      - 11,413
-     - 541.1 / 574.8 / 613.1
-     - 417.5 / 441.1 / 472.6
-     - 349.7 / 369.0 / 400.2
+     - 543.3 / 574.9 / 610.4
+     - 417.7 / 441.1 / 473.1
+     - 349.6 / 368.8 / 401.3
    * - ``core_clk``, tile clock pins
      - 8
-     - 329.7 / 334.2 / 341.0
-     - 263.5 / 267.0 / 271.4
-     - 229.9 / 232.8 / 236.0
+     - 329.8 / 334.2 / 340.0
+     - 263.2 / 266.6 / 270.3
+     - 229.3 / 232.2 / 234.8
    * - ``core_clk``, tile registers
      - 50,128
-     - 551.3 / 564.8 / 579.0
-     - 422.8 / 435.0 / 448.0
-     - 353.4 / 365.1 / 378.5
+     - 551.4 / 564.6 / 578.1
+     - 422.4 / 434.6 / 446.9
+     - 352.8 / 364.4 / 377.3
    * - ``core_clk``, SRAM clock pins
      - 8
-     - 561.8 / 575.1 / 589.3
-     - 432.0 / 439.9 / 447.5
-     - 360.9 / 366.4 / 370.0
+     - 564.7 / 575.5 / 587.0
+     - 432.9 / 440.2 / 445.7
+     - 359.8 / 366.6 / 370.4
    * - ``fab_clk``, port registers (all interface)
      - 372
-     - 180.9 / 184.9 / 186.7
-     - 137.1 / 141.0 / 143.1
-     - 112.9 / 116.9 / 119.1
+     - 200.2 / 202.5 / 205.1
+     - 152.2 / 154.8 / 156.4
+     - 126.0 / 128.8 / 130.6
    * - ``fab_clk``, all its registers
      - 480
-     - 180.5 / 186.5 / 199.9
-     - 137.1 / 142.5 / 154.9
-     - 112.9 / 118.6 / 131.3
+     - 198.3 / 204.3 / 218.6
+     - 152.2 / 156.5 / 169.7
+     - 126.0 / 130.6 / 144.0
+
+Changes against release 1.4's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is a new layout of the top with the same ports, pins and
+budgets. Its hold is repaired on sign-off's wires with delay cells and no
+padding, so its input ports carry less delay than release 1.4's, and
+``fab_clk`` arrives later. The table compares the views of the two
+layouts (``flow/study/arrival/view_arcs.py``), as the change of each arc,
+mean and range over the ports and both edges, in ps. A positive setup or
+hold change asks more of your side of the port; a positive
+clock-to-output change delivers later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 18 12 18
+
+   * - Ports, arc
+     - SS mean
+     - SS range
+     - FF mean
+     - FF range
+   * - AHB inputs (``ahb_haddr``, ``hwdata``, ``hsize``, ``htrans``, ``hsel``, ``hready``, ``hwrite``), hold
+     - +17.2
+     - -54.7 to +37.6
+     - +11.5
+     - -13.5 to +24.5
+   * - AHB inputs, setup
+     - -14.3
+     - -47.8 to +65.5
+     - -9.6
+     - -30.6 to +17.4
+   * - ``ahb_hrdata``, ``hreadyout``, ``hresp``, clock to output
+     - +16.0
+     - -9.9 to +32.7
+     - +11.1
+     - +0.5 to +18.7
+   * - ``irq``, clock to output
+     - +30.9
+     - +29.4 to +32.5
+     - +18.6
+     - +17.0 to +20.1
+   * - ``s_axis`` inputs, hold
+     - +53.9
+     - +7.0 to +85.2
+     - +26.5
+     - +2.5 to +39.7
+   * - ``s_axis`` inputs, setup
+     - -60.4
+     - -106.8 to -4.9
+     - -29.9
+     - -45.9 to -2.4
+   * - ``s_axis_tready``, clock to output
+     - -12.3
+     - -14.2 to -10.4
+     - -2.6
+     - -4.6 to -0.7
+   * - ``m_axis_tready``, hold
+     - +57.1
+     - +53.4 to +60.9
+     - +28.1
+     - +25.9 to +30.3
+   * - ``m_axis_tready``, setup
+     - -31.8
+     - -39.9 to -23.6
+     - -17.0
+     - -18.3 to -15.7
+   * - ``m_axis`` outputs, clock to output
+     - -4.4
+     - -81.6 to +41.6
+     - -2.8
+     - -33.7 to +13.5
+   * - ``scan_in``, hold
+     - +2.7
+     - -88.8 to +133.3
+     - -0.5
+     - -46.5 to +46.9
+   * - ``scan_in``, setup
+     - -3.6
+     - -136.2 to +91.7
+     - +0.1
+     - -52.7 to +59.9
+   * - ``scan_out``, clock to output
+     - +0.0
+     - -164.4 to +163.1
+     - -1.4
+     - -68.3 to +56.4
+
+The input ports' hold arcs grow because release 1.4's repair padded each
+of them with five or six buffers beyond what the budget asks; release
+1.5's meets the budget's minimum input delay of 0 from the mean arrival
+with 5 ps to spare, as sign-off checks it. If you drive these inputs
+within the budget, nothing changes for you; if you relied on release
+1.4's views, take the new ones. The scan ports' arcs move by up to
+164 ps either way at SS, within the half period that shift gives them.
+The views' comparison arc by arc at SS and FF is in run 061.
 
 Running a layer
 ---------------
@@ -528,8 +647,8 @@ driven.
      - as driven
 
 The lengths are those of the chain lists of the tile of run 039 and the
-top of run 056, the same as release 1.2's (see `Hand-off views`_), and the polarity follows from
-the length. In release 1.1 the top's chains 128 to 146 held 475 flops
+top of runs 056 and 061, the same as release 1.2's, and the polarity
+follows from the length. In release 1.1 the top's chains 128 to 146 held 475 flops
 and 147 to 151 held 474. Release 1.2 adds the 18 spare flops to them,
 and orders each chain by clock gate: a gate's flops follow one another,
 so that a chain enters each gate's group once. The chains keep their
@@ -537,6 +656,37 @@ ports and clocks. ``make scan-shift SCAN_STAGE=6_final`` shifts every
 chain of both final netlists in simulation. The longer chains of the
 tile are those on which the clock tree stage put register clones, so
 their lengths change whenever the clones do.
+
+Chain lists. Build your test patterns from ``sca_top_chains.txt`` and
+``sca_tile_chains.txt`` of the hand-off. ``flow/scan_trace.py`` writes
+them by tracing each chain in the routed netlist, from its ``scan_in``
+through each flop's SI and QN to its ``scan_out``, and the scan shift
+check, the spare check and the target check read the same lists.
+Release 1.5's chains are release 1.4's, flop for flop: its placement and
+stitch are unchanged, and the two traced lists are equal. Lines that
+begin with ``#`` are comments; at the top they also name the tile that
+carries chains 0 to 127 as its own chains 0 to 15, which
+``sca_tile_chains.txt`` lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Line
+     - Fields
+   * - ``chain``
+     - index, scan-in port, scan-out port, ``length`` L, ``clock`` C,
+       ``inverters`` (inverter cells on the links), ``inverted_links``
+       (the links with an odd number of them, each given by the flops
+       ahead of it, or ``none``), ``polarity`` (``inverting`` or
+       ``noninverting``, ``scan_out`` against ``scan_in``)
+   * - a flop, indented
+     - instance name and cell, in shift order from ``scan_in``
+
+The flop k places from ``scan_in`` (counting from 0) holds the bit
+driven on ``scan_in`` inverted k times, and once more for each inverted
+link at or before position k. Every link of both levels has an even
+number of inverters, so ``inverted_links`` is ``none`` on every chain.
 
 What ``scan_en`` does:
 

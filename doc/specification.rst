@@ -323,7 +323,9 @@ derived here; the trees below the taps are built by the tree builder as
 before. The derivation's scripts are in ``flow/study/trunk``
 (``derive.py`` for the runs, repeaters and slews, ``trunk_sta.py`` for
 the planned path's timing in ``sta``), and its figures come from them as
-listed in run 055.
+listed in run 055. Release 1.5 keeps this trunk, adds a delay stage
+between the fabric clock's tap and its tree, routes the trunk's nets
+first and checks their spacing on the routed layout (Release 1.5).
 
 Geometry. The four taps sit on the spine's centre line (x = 95.4 um) at
 the height of their level's tiles, y = 85.3, 221.1, 356.8 and 492.3 um.
@@ -774,11 +776,14 @@ The flow's settings are in ``flow/tile.mk`` and ``flow/top.mk``.
        (run 056).
    * - Hold margin of repair
      - 10 ps
-     - 15 ps
+     - 5 ps
      - Both add to the 8 ps of hold uncertainty. Flat timing reads hold
-       inside a tile 4 to 6 ps worse than the tile alone (run 016). With
-       5 ps at the top, a scan input met hold at FF by 0.2 ps at sign-off
-       (run 022).
+       inside a tile 4 to 6 ps worse than the tile alone (run 016). From
+       release 1.5 on the top repairs hold once, on OpenROAD's extraction
+       of the routed top, so its margin covers only the wires of the nets
+       that the repair changes; on the placement's estimate 5 ps had left
+       a scan input 0.2 ps from failing (run 022), and 15 ps took three
+       times the buffers needed (run 058).
    * - Slack target of placement
      - -47 ps
      - -47 ps
@@ -1739,8 +1744,8 @@ and nothing stitches them again after the tree.
 Fabric clock. The tree builder gave ``fab_clk``'s registers three levels
 below the tap, where the references count four, and the clock came 18 ps
 before its reference at SS. A held stage of the trunk's buffer
-(``BUFx16f_ASAP7_75t_SL``, ``fab_tap_stage``) now follows the tap, and
-the tree is built below it. Timed in ``sta`` with the kit's Liberty, the
+(``BUFx16f_ASAP7_75t_SL``, ``fab_tap_stage``) now stands between the tap
+and the tree. Timed in ``sta`` with the kit's Liberty, the
 stage adds 10.9 ps at FF and 18.2 ps at SS into 2 fF (11.4 and 19.1 ps
 late, with the 5% derate). From release 1.4's 184.9 and 116.9 ps at the
 port registers, ``fab_clk`` is expected at 204.0 ps at SS and 128.3 ps at
@@ -1750,6 +1755,81 @@ and trees stay as they are, so its means are expected to stay within a
 few picoseconds of release 1.4's, whose late side already sits 4.8 ps
 over the reference at the port registers at SS and 7.5 ps over at the
 top registers at FF.
+
+What the layouts showed (run 059). The figures above were committed
+before the first layout of the change, and three parts of the flow were
+settled on the layouts that followed:
+
+* The router's hold repair keeps slack in hand at every end near the
+  margin unless told not to. With it, the first layout took 2,289 cells
+  and left the repaired ends 30 to 40 ps past the margin. Without it
+  (the tool layer's ``TOP_PNR_HOLD_ARGS``) the same repair takes about
+  650. Setup repair on the estimates still puts in about 170 hold cells
+  before routing, most of them at SRAM inputs.
+* The tree builder answers small changes upstream with another tree for
+  ``fab_clk``, and for taps 0 and 1 of ``core_clk``: a stage put in ahead
+  of the build gave a tree one level deeper (``fab_clk`` 14 ps late), a
+  fabric tree laid by hand took ``fab_clk`` out of the builder's call and
+  moved ``core_clk``'s port registers 20 to 32 ps early, and moving the
+  trunk's buffers by 3 um gave another fabric tree. The stage therefore
+  goes in once the builder has built every tree from release 1.4's
+  inputs, and the clock tree stage counts the buffer levels from the tap
+  to the free registers of ``fab_clk`` (``TOP_FAB_TREE_LEVELS`` = 4) and
+  stops on another count.
+* The trunk folds back on itself, so its nets run together in the spine
+  (the lower branch beside the rising run, the taps' stems beside the
+  branches), and there the router wrote the rule as a taper at the
+  layer's own spacing. Release 1.4's layout has 88 such pairs, found by
+  the trunk spacing check that this release adds. The trunk's nets are
+  now routed first, and where the check fails on the routed DEF they and
+  the nets beside them are routed again, for up to
+  ``TOP_TRUNK_ROUTE_ROUNDS`` = 3 rounds.
+
+Release 1.5 targets
+^^^^^^^^^^^^^^^^^^^
+
+The specification's targets stand as they are. These goals in
+``signoff/sca_top.toml`` are release 1.5's own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``power_mw``
+     - at most 187.7
+     - release 1.4's figure; the saved cells are hold cells of little
+       activity, so no tighter bound is derived
+   * - ``cell_area_um2``
+     - at most 8,030
+     - release 1.4's 8,178.1 less the derived 230 um2, with 1% for the
+       layout's spread
+   * - ``placed_cells``
+     - at most 47,120
+     - release 1.4's 49,640 less 3,679 hold buffers plus the derived 690
+       cells, with 1%
+   * - ``synth_cells``
+     - at most 37,000
+     - release 1.2's bound; the synthesis is unchanged
+   * - ``setup_slack_func_SS_ns``
+     - at least 0.065
+     - the slack that a fix on the spare cells may spend
+   * - ``clock_arrival_core_clk_func_SS_ns``
+     - at most 0.5460
+     - release 1.4's 0.5360 with 10 ps
+   * - ``clock_arrival_fab_clk_func_SS_ns``
+     - at most 0.2107
+     - release 1.4's bound; the reference arrival's middle mean is about
+       0.192 ns
+
+``make top-final-check`` holds at most 900 hold cells (Release 1.5, from
+run 058's ends) and the arrival band of 10 ps around the reference
+arrivals at SS and FF, and its chain items on the lists traced from the
+routed netlist. ``make top-trunk-spacing`` holds every other shape on M6
+and M7 at least 0.288 um from the trunk's, which is the design's own
+rule and which sign-off's routing check does not measure.
 
 A later change
 ~~~~~~~~~~~~~~
