@@ -31,15 +31,15 @@ Trials
        ``scan_en`` free), 1,761 of them HB1xp67. On sign-off's wires the
        repaired ends sit 30 to 40 ps past the margin.
    * - (session)
-     - t15a's repair alone on its routed start, with and without
-       ``-hold_missed_only``
+     - t15a's repair alone on its routed start, with and without the
+       router's option that pads no end already meeting the margin
      - 2,663 cells by default, 789 without padding. By default the
        repair keeps slack in hand at every end near the margin: one
        ``level_astart`` D pin that missed by 20.3 ps took an HB4 and two
        HB1 to +47.8 ps. The option is the tool layer's
        ``TOP_PNR_HOLD_ARGS``.
    * - t15b
-     - t15a with ``-hold_missed_only``
+     - t15a with hold repair that pads no end (``TOP_PNR_HOLD_ARGS``)
      - 657 hold cells. ``fab_clk`` 217.3 ps at SS and 137.0 ps at FF at
        the port registers, 14.1 and 10.3 ps late of the references: the
        tree builder gave the tree below the stage four levels, one more
@@ -48,7 +48,7 @@ Trials
        ``core_trunk_centre_repeater_1_net``, between y = 241 and 254 um.
    * - t15c
      - t15b with the fabric clock's tree laid by hand, and the trunk's
-       nets routed first (``-first_nets``)
+       nets routed first (``TOP_PNR_ROUTE_FIRST``)
      - The trunk spacing check fails 276 pairs: routed first with
        timing, the nets still gave up the rule where they meet.
    * - t15d
@@ -58,8 +58,8 @@ Trials
        and gated registers up to 325.9 ps, since the gates hung on the
        leaves. ``core_clk`` 549.1 ps at SS at the port registers, 19.6 ps
        early: with ``fab_clk`` out of the tree builder's call, the trees
-       of taps 0 and 1 came out 40 ps shorter (CTS-0901: 289.6 against
-       331.8 ps on tap 0).
+       of taps 0 and 1 came out 40 ps shorter (the tree builder's report:
+       289.6 against 331.8 ps of latency on tap 0).
    * - t15e
      - Tree builder as in release 1.4, the stage put in once the tree
        stands, rising run 3 um west
@@ -74,9 +74,9 @@ Trials
        and spacing fails 166 pairs: the router does not keep the nets to
        the lines of their buffers.
    * - (session)
-     - t15f's global routes routed in detail with ``-first_nets``, with
+     - t15f's global routes routed in detail with the trunk first, with
        and without timing
-     - Clean with timing, 121 pairs with ``-no_timing``.
+     - Clean with timing, 121 pairs without.
    * - t15h
      - t15f with the trunk routed first and routed again where the
        spacing check fails (``flow/top/route.tcl``)
