@@ -15,20 +15,20 @@ sca_tile,wire_length_um,207580
 sca_top,bench_cycles,1398
 sca_top,bench_pe_count,48
 sca_top,bench_peak_macs_per_cycle,48
-sca_top,cell_area_um2,8178.08
+sca_top,cell_area_um2,7919.58
 sca_top,core_area_um2,106392
 sca_top,die_area_um2,106392
 sca_top,excepted_endpoints,1820
 sca_top,exceptions,8
-sca_top,hold_slack_ns,0.011038
+sca_top,hold_slack_ns,0.005566
 sca_top,max_delays_ns,13.4375
 sca_top,peak_macs_per_pe,1
 sca_top,period_ns,0.9375
-sca_top,power_mw,187.701
-sca_top,setup_slack_ns,0.112812
+sca_top,power_mw,187.532
+sca_top,setup_slack_ns,0.106429
 sca_top,synth_cells,35892
 sca_top,timed_endpoints,61814
-sca_top,wire_length_um,1.01764e+06
+sca_top,wire_length_um,1.01426e+06
 sca_top_eco,bench_cycles,1398
 sca_top_eco,bench_pe_count,48
 sca_top_eco,bench_peak_macs_per_cycle,48
