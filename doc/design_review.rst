@@ -308,7 +308,7 @@ the plan of release 1.5.
    * - G2
      - A second stitch after the clock tree with today's procedure would leave the spare flops held, bypass release 1.2's ``scan_en`` gates and port buffers, write each chain twice into an appended list, and strand the tree stage's hold buffers on hops that no longer exist.
      - serious
-     - No chain is stitched again. Run 058 found the scan hops holding 620 of release 1.4's 3,679 hold buffers, no class of hop over 7%, and 360 of their 409 ends meeting hold on sign-off's wires without them; the count came from the repair's estimates and from the input ports. Hold is now repaired once, on the routed top's extraction, with no hold repair before it. The tile's own lists were found to hold each chain twice from the appended list; the hand-off takes the traced lists.
+     - No chain is stitched again. Run 058 found the scan hops holding 620 of release 1.4's 3,679 hold buffers, no class of hop over 7%, and 360 of their 409 ends meeting hold on sign-off's wires without them; the count came from the repair's estimates and from the input ports. Hold is now repaired once, on the routed top's extraction, with no hold repair before it, and every reader of the chains takes the traced lists (G1).
      - Hold counts by class (runs 058, 059); the four-state check, the scan shift and the spare check on the final netlist (run 061).
    * - G3
      - Release 1.4's notes told integrators to count ``fab_clk`` from the layout's 184.9 ps (SS) and 116.9 ps (FF). Landing on the 203.2 ps reference moves ``fab_clk`` and every AHB and ``irq`` arc, so "the integrator redoes nothing" would hide an interface change.

@@ -12,7 +12,7 @@ times in the top (`sca_top`).
 
 ![The routed top: eight tiles in two rows around the spine of SRAMs, with the clock trunk up the spine's centre line](doc/images/sca_top.png)
 
-The picture is the routed top of release 1.4 (runs 056 and 057), drawn
+The picture is the routed top of release 1.5 (runs 059 and 061), drawn
 with its cells, the tiles and SRAMs outlined, and the clock trunk's wires
 alone: the thin line up the spine's centre (`make pictures`).
 `doc/images/sca_tile.png` shows the routed tile of run 039, and
@@ -20,23 +20,20 @@ alone: the thin line up the spine's centre (`make pictures`).
 
 ## Status
 
-**Release 1.4.** The top is laid out anew inside release 1.1's abstract
-with a rebuilt clock trunk, and its SPEF is extracted as sign-off
-extracts it, so that the hand-off and sign-off give the same clock
-arrival. The tile and the function are release 1.3's. `make signoff` on
-a clean clone of commit 5386369 built both levels and ran the project's
-checks, then `signoff run signoff/sca_tile.toml --release`, `signoff run
-signoff/sca_top.toml --release` and the clock agreement on the top's
-sign-off parasitics (run 057, `runs/057-release-1.4.rst`). Both runs
-gave SIGNOFF PASS (28 and 31 checks, the top's with `frozen`, the goals
-and `record`), the agreement passed 55 of 55 items, and the run ended
-with exit 0 in 84 minutes. A CI dry run of the same commit passed 13 of
-13 steps in 1,246 s.
-Two targets of the project's target check stay missed, as three items
-listed in `signoff/pending` under the project's own keys (below). The
-figures come from commit 5386369 and the runs named with them (`runs/`,
-`runs/signoff-*.txt`, `runs/gatesim-*.txt`). Later commits change only
-`runs/`, the documents, this file and the wording of the reasons in `signoff/pending`.
+**Release 1.5.** The top is laid out anew inside release 1.1's abstract
+with the same RTL, synthesis, tile, clock trunk and reference arrivals as
+release 1.4. Its hold is repaired once, on sign-off's extraction of the
+routed top, which cut the hold cells from 3,679 to 635, and a delay stage
+after the fabric clock's tree brings `fab_clk` onto its reference
+arrival. `make signoff` on a clean clone of commit ae43625 built both
+levels and ran the project's checks, then `signoff run
+signoff/sca_tile.toml --release`, `signoff run signoff/sca_top.toml
+--release` and the clock agreement on the top's sign-off parasitics (run
+061, `runs/061-release-1.5.rst`). RELEASE_RESULT
+No item of the project's target check stands open, and `signoff/pending`
+is empty. The figures come from commit ae43625 and the runs named with
+them (`runs/`, `runs/signoff-*.txt`, `runs/gatesim-*.txt`). Later commits
+change only `runs/`, the documents and this file.
 
 ### Releases
 
@@ -52,7 +49,92 @@ here; its record is the run named.
 | 1.1 | c9a15e8 | 1.0 with `irq` also on SETTINGS_ERROR, as an ECO on 1.0's routed top | run 046 | `git worktree add ../iguana-1.1 c9a15e8 && cd ../iguana-1.1 && make handoff` |
 | 1.2 | c19d119 | The top laid out anew for power and area, with spares; 1.1's function | run 051 | `git worktree add ../iguana-1.2 c19d119 && cd ../iguana-1.2 && make handoff` |
 | 1.3 | 5360ab9 | 1.2 with `irq` also on WRITE_IGNORED, on one spare gate in metal alone | run 054 | `git worktree add ../iguana-1.3 5360ab9 && cd ../iguana-1.3 && make handoff` |
-| 1.4 | 5386369 | The top laid out anew with a rebuilt clock trunk and its SPEF extracted as sign-off extracts; 1.3's function | run 057 | `make handoff` (and `make signoff`) |
+| 1.4 | 5386369 | The top laid out anew with a rebuilt clock trunk and its SPEF extracted as sign-off extracts; 1.3's function | run 057 | `git worktree add ../iguana-1.4 5386369 && cd ../iguana-1.4 && make handoff` |
+| 1.5 | ae43625 | The top laid out anew with hold repaired on the routed top's extraction and a delay stage on `fab_clk`; 1.3's function | run 061 | `make handoff` (and `make signoff`) |
+
+### Release notes, 1.5
+
+- The cause (run 058). Release 1.4's 3,679 hold buffers came from the
+  repair in func (3,401), setup repair (175) and the pass with
+  `scan_en` free (103). Run 056 had read the log's order as 3,401 from
+  the shift pass; the kit's SDFH cells check hold on SI in either mode,
+  so the func repair already timed the scan hops. By the pin that they
+  feed, 38% sat on D pins behind logic, 23% on the input ports' D pins,
+  13% on SRAM inputs and 17% on scan hops, no class of hop over 7%. On
+  sign-off's wires 1,403 of the 1,812 ends behind them meet hold without
+  any buffer: the repair ran on the placement's and global routes'
+  estimates, which put the clock about 20% later than the extracted
+  wires, and the skews and the derate grew with it. The input ports need
+  their delay, since the budget's minimum input delay of 0 counts from a
+  register near the mean arrival that shares no clock path with them.
+- Hold (specification, Release 1.5). Hold is repaired once, after
+  detailed routing, on OpenROAD's extraction of the routed top
+  (`flow/top/hold_eco.tcl`), with 5 ps of margin, the kit's delay cells
+  HB1 to HB4 freed for it, the new cells legalized with every other cell
+  held, and only the changed nets routed again. The router's hold repair
+  pads every end near the margin unless told not to, which took 2,663
+  cells where about 700 were needed; the tool layer turns that off. The
+  derivation gave about 690 cells, and the target check's bound is 900.
+- `fab_clk`. The tree builder gave its registers three buffer levels
+  below the tap, where the references count four. A held stage of the
+  trunk's buffer now stands between the tap and the tree, put in once the
+  builder has built every tree from release 1.4's inputs, and the clock
+  tree stage counts the levels (4) and stops on another count. Other
+  ways moved the builder's trees for `fab_clk` and for `core_clk`'s taps 0
+  and 1 by 14 to 36 ps (run 059).
+- Trunk spacing. `make top-trunk-spacing` holds every other shape on M6
+  and M7 at least 0.288 um from the trunk, the design's own rule, which
+  sign-off's routing check does not measure (it holds the rule's nets to
+  the LEF's spacing). Release 1.4's layout fails it in 88 places where
+  the router wrote the rule as a taper. The trunk's nets are now routed
+  first, and where the check fails on the routed DEF they and the nets
+  beside them are routed again, for up to three rounds.
+- Scan chains. `flow/scan_trace.py` traces every chain in the routed
+  netlist from `scan_in` through SI and QN to `scan_out`; the scan shift
+  check, the spare check, the target check's chain items and the
+  hand-off (`sca_top_chains.txt`, `sca_tile_chains.txt`) read the traced
+  lists. Release 1.5's chains are release 1.4's, flop for flop: nothing
+  is stitched again, since the scan hops were not the cause.
+- The tile is release 1.3's, byte for byte, with the router's
+  extraction. Run 060 measured it against OpenROAD's: 8.8% less
+  capacitance, view arcs within 1 ps on average and 14.3 ps at most; the
+  integration notes give the figures.
+- The interface. `fab_clk` reaches its port registers 17.6 ps later at
+  SS and 11.9 ps later at FF than in release 1.4, and the input ports'
+  hold arcs grow by about 54 ps at SS now that they carry no padding; the
+  integration notes give every group's change against release 1.4's
+  views.
+
+| Target | Specification | Release 1.4 (run 057) | Release 1.5 | Run |
+|---|---|---|---|---|
+TARGET_ROWS
+
+The powers and drops count the SRAM at the 3 mW that the specification
+gives, and paths through the SRAM rest on its typical-only timing view
+with a 10% derate, so those figures are estimates.
+
+What stays open in release 1.5:
+
+- Setup repair on the placement's estimate still puts in about 170 hold
+  cells before routing, 122 of them at SRAM inputs, whose ends reach
+  sign-off about 30 ps past the margin (run 059). The hold repair on the
+  extraction cannot take them back.
+- The top's hold slack at FF is +5.6 ps on sign-off's wires, the 5 ps
+  margin of the repair and little more.
+- The delay stage on `fab_clk` relies on the tree builder giving the
+  tree that it gave release 1.4 from the same inputs. The clock tree
+  stage stops if the levels change, but the arrival then needs a new
+  derivation.
+- The trunk keeps its rule only because it is routed again where the
+  spacing check fails; the router alone wrote it as a taper at 80 to
+  140 um of wire in some layouts (run 059).
+- The router's own extraction, still used within the flow's stages and
+  for the tile's SPEF, differs from OpenROAD's (runs 055, 060). Which is
+  nearer silicon was not judged.
+- Carried over from release 1.4: the bench items of release 1.3, the
+  spare search by simulation, an x1 spare fix costing more than the worst
+  setup slack, the three mutant survivors (14, 91 and 95), and release
+  1.0's weaknesses (below).
 
 ### Release notes, 1.4
 
@@ -333,6 +415,9 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 | `make top-eqcheck` | Proves the routed top's netlist equal to the RTL |
 | `make tile-release-check` | Builds release 1.3's tile from its commit in a worktree and compares this checkout's tile with it, file by file |
 | `make top-spare-check` | The spare cells: groups, contents, ties, clock, chains and spread |
+| `make top-trunk-spacing` | The clock trunk's own spacing rule on the routed top: every other shape on M6 and M7 at least 0.288 um from the trunk |
+| `make top-hold-classes` | The routed top's hold cells by the repair that made them and the pin that they feed, with their ends timed (`HOLD_CORNER`, `HOLD_STAGE`) |
+| `make scan-trace-faults` | Faults that the scan chain trace and the target check must catch, on copies of both routed netlists |
 | `make release-1.1-floorplan` | Release 1.1's top floorplan, built from its commit in a worktree, for the frozen check |
 | `make top-analysis` | The routed top's cells and power by group and unit, from sign-off's power of each instance |
 | `make flat-timing` | Times the routed top with each tile's own netlist and parasitics, both modes at SS and FF |
@@ -340,7 +425,7 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 | `make eco-run-check` | A change's new bench runs (`ECO_RUNS`) on this release's RTL (must fail) and on the patched RTL (must pass) |
 | `make eco-checks` | The changed top's own checks: target check, spare check against the ECO's record, equivalence with the patched RTL, flat timing, scan shift, four-state check and the new runs |
 | `make eco-picture` | The picture of the change around the used spare |
-| `make handoff` | Gathers release 1.4's GDS, LEF, Liberty, netlist, SPEF, SDC and the record of clones in `build/handoff/` |
+| `make handoff` | Gathers release 1.5's GDS, LEF, Liberty, netlist, SPEF, SDC, scan chain lists and the record of clones in `build/handoff/` |
 | `make pictures` | The layout pictures in `doc/images` |
 | `make signoff` | Both levels from the RTL to GDS with the hand-off views, every own check, the sign-off of the tile and then the top with the release bars, and the clock agreement on the top's sign-off parasitics; fails at the end if any of them failed |
 | `signoff run signoff/sca_tile.toml` | The tile's sign-off (likewise `sca_top`, which needs `make release-1.1-floorplan` for its frozen check; `-D top_build=DIR` names another build of the top) |
@@ -360,7 +445,7 @@ project's sign-off and is needed for `make ci`.
 | `model/` | The bit-exact reference model, its self-check and the vector generators |
 | `tests/` | Vectors written by the generators (each file names its generator), the four-state, scan shift and settings-watch benches |
 | `constraints/` | SDC of each level, by mode |
-| `flow/` | The implementation scripts, one per stage, the target checks, the clock agreement check, the ECO stages (`flow/eco/`), the clock arrival study of run 052 and the trunk derivation of run 055 (`flow/study/`) |
+| `flow/` | The implementation scripts, one per stage, the target checks, the clock agreement check, the ECO stages (`flow/eco/`), the clock arrival study of run 052, the trunk derivation of run 055, the hold derivation of run 058 and the tile's extraction study of run 060 (`flow/study/`) |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
 | `signoff/` | Sign-off configurations and the locked limits |
 | `doc/` | Specification, interface, integration notes, design review |
