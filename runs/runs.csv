@@ -54,3 +54,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 058-hold-cause,2026-12-26,sca_top,signoff,-,-,-,-,-,-,-,release 1.4's 3679 hold buffers classed: 3401 from the repair in func and 103 with scan_en free; D pins through logic 38% and input ports 23% the largest classes and scan hops 17%; 1403 of 1812 ends meet hold on sign-off's wires without their buffers; the estimate read the clock 20% late
 059-hold-layouts,2026-12-26,sca_top,signoff,0.1064,0.0,0.0056,0,0,7919.6,46542,release 1.5 trials t15a to t15j: hold on the routed top's extraction without padding (635 cells); fab_clk stage after the tree (202.5 ps at SS against 203.2); trunk routed first and again where its spacing fails (clean); sign-off on t15j all checks passed but record before --record
 060-tile-extraction,2026-12-26,sca_tile,signoff,0.0227,0.0,0.0096,-,-,-,-,the tile extracted by OpenROAD against the router: 8.8% less capacitance and 2% more resistance; view arcs within 1 ps on average and 14.3 ps at most; tile slack positive both ways
+061-release-1.5,2026-12-26,sca_tile,signoff,0.0279,0.0,0.0096,0,0,5204.9,34762,release 1.5: make signoff on a clean clone of ae43625 with the release bars; the tile of release 1.3 byte for byte; SIGNOFF PASS
+061-release-1.5,2026-12-26,sca_top,signoff,0.1064,0.0,0.0056,0,0,7919.6,46542,release 1.5: hold repaired on the routed top's extraction (635 cells); fab_clk stage after the tree (202.5 ps at SS against 203.2); trunk spacing clean; SIGNOFF PASS 31 checks with frozen and goals; clock agreement 55 of 55; no item open; 88 minutes; CI 13 of 13 in 1224 s

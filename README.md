@@ -29,7 +29,11 @@ arrival. `make signoff` on a clean clone of commit ae43625 built both
 levels and ran the project's checks, then `signoff run
 signoff/sca_tile.toml --release`, `signoff run signoff/sca_top.toml
 --release` and the clock agreement on the top's sign-off parasitics (run
-061, `runs/061-release-1.5.rst`). RELEASE_RESULT
+061, `runs/061-release-1.5.rst`). Both runs gave SIGNOFF PASS (28 and
+31 checks, the top's with `frozen`, the goals and `record`), the
+agreement passed 55 of 55 items, and the run ended with exit 0 in 88
+minutes. A CI dry run of the same commit passed 13 of 13 steps in
+1,224 s.
 No item of the project's target check stands open, and `signoff/pending`
 is empty. The figures come from commit ae43625 and the runs named with
 them (`runs/`, `runs/signoff-*.txt`, `runs/gatesim-*.txt`). Later commits
@@ -107,7 +111,24 @@ here; its record is the run named.
 
 | Target | Specification | Release 1.4 (run 057) | Release 1.5 | Run |
 |---|---|---|---|---|
-TARGET_ROWS
+| Core clock, setup at SS | 0.9375 ns, 5% OCV, 28 ps uncertainty; top at least 65 ps (release goal) | tile +27.9 ps; top +112.8 ps; flat +23.1 ps | tile +27.9 ps; top +106.4 ps; flat +23.1 ps | 061 |
+| Hold at FF (and SS, TT) | 8 ps uncertainty | tile +9.6 ps; top +11.0 ps; flat +9.3 ps | tile +9.6 ps; top +5.6 ps; flat +5.6 ps | 061 |
+| Shift mode | 100 MHz, chains of at most 500 flops | top setup +3,552.2 ps; flat hold +9.3 ps; 154 top chains flushed | top setup +3,505.4 ps; flat hold +5.6 ps; 154 top chains flushed on the traced lists | 061 |
+| Hold cells in the top | designed: at most 900 (target check, derived 687) | 3,679, over release 1.4's bound of 3,600 | 635 (174 from setup repair, 461 from hold repair) | 061 |
+| Clock arrival at the port registers (clock report, late) | within 10 ps of the derived reference at SS and FF | `core_clk` 573.5 ps (568.7), `fab_clk` 184.9 ps (203.2, missed) at SS; 365.3 (362.0) and 116.9 (126.7) at FF | `core_clk` 572.0 ps, `fab_clk` 202.5 ps at SS; 364.0 and 128.8 ps at FF | 061 |
+| Clock arrival, sign-off's own mean (middle), SS | `core_clk` at most 546.0 ps, `fab_clk` at most 210.7 ps (release goals) | `core_clk` 536.0 ps, `fab_clk` 172.8 ps | `core_clk` 536.1 ps, `fab_clk` 189.5 ps | 061 |
+| Hand-off against sign-off, mean arrival | within 3 ps; each trunk net within 0.5 ps | 0.0 ps on both clocks and every trunk net | 0.0 ps on both clocks and every trunk net | 061 |
+| Trunk and tap input slew at SS | at most 70 ps on both extractions | 16 to 46 ps | at most 46.4 ps | 061 |
+| Trunk spacing (own rule) | no other shape within 0.288 um on M6 and M7 | 88 pairs (found by this release's check) | none | 061 |
+| Clock-pin slew at TT | at most 60 ps | top 47.6 ps | top 47.6 ps | 061 |
+| Power at the workload | at most 187.7 mW (release goal) | 187.70 mW | 187.53 mW | 061 |
+| Top's own cell area, placed cells | at most 8,030 um2 and 47,120 (release goals) | 8,178.1 um2, 49,640 | 7,919.6 um2, 46,542 | 061 |
+| Static IR drop | 1.0% tile, 1.5% top | top 0.87% VDD, 0.97% VSS; tile 0.37%, 0.38% | top 0.87% VDD, 0.94% VSS; tile 0.37%, 0.38% | 061 |
+| Tile | about 26,000 cells, 62%, at most 8,700 um2 | release 1.3's, byte for byte | release 1.3's, byte for byte | 061 |
+| Top outline | at most 108,000 um2 | 190.73 x 557.82 um | unchanged (frozen) | 061 |
+| SLVT share | at most 28% of cells | tile 3.4%, top 9.1% | tile 3.4%, top 9.1% | 061 |
+| Peak throughput | one MAC per PE per cycle | 48.00 MACs per cycle with 48 PEs | 48.00 | 061 |
+| Spare cells | one group within 50 um of every cell | 18 groups whole, worst distance 48.6 um | 18 groups whole, worst distance 48.6 um | 061 |
 
 The powers and drops count the SRAM at the 3 mW that the specification
 gives, and paths through the SRAM rest on its typical-only timing view
