@@ -93,6 +93,56 @@ Trials
        padding, the trunk routed first and again where its spacing fails
      - Kept. See below.
 
+Hold cells by class on the layouts that stayed on disk (``make
+top-hold-classes``; t15a's counts by repair are above, and t15c, t15d and
+t15i were not classed before their folders were cleared):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Input ports
+     - SRAM inputs
+     - D pins through logic
+     - Scan hops
+     - Ahead of logic gates, mixed
+     - All
+   * - Release 1.4
+     - 833
+     - 468
+     - 1,403
+     - 620
+     - 355 (tile outputs 240, others 115)
+     - 3,679
+   * - t15b
+     - 251
+     - 208
+     - 98
+     - 60
+     - 40
+     - 657
+   * - t15e
+     - 250
+     - 185
+     - 83
+     - 65
+     - 41
+     - 624
+   * - t15h
+     - 245
+     - 230
+     - 96
+     - 66
+     - 38
+     - 675
+   * - t15j
+     - 220
+     - 220
+     - 93
+     - 66
+     - 36
+     - 635
+
 The fabric clock took three attempts: a stage ahead of the build
 (t15b), a tree laid by hand (t15d, t15i), and the stage once the tree
 stands (t15e, t15j). The tree builder answers small changes upstream with
