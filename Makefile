@@ -6,6 +6,14 @@ SHELL = /bin/bash
 
 all: tile-place
 
+# Speed grade
+# GRADE=1200 takes every target below to the 1,200 MHz grade's levels, with
+# the settings of flow/grade_1200.mk.
+GRADE ?=
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
+
 include tools/tools.mk
 include flow/tile.mk
 -include flow/top.mk
@@ -62,7 +70,7 @@ xcheck-%:
 # The constraints in the package must stand alone, so one that reads another
 # file stops the target. The scan chains are those traced from each level's
 # routed netlist.
-HANDOFF = build/handoff
+HANDOFF ?= build/handoff
 handoff: tile-route tile-views tile-sdc top-gds top-views $(TILE_BUILD)/scan_chains_traced.txt $(TOP_BUILD)/scan_chains_traced.txt
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/sca_tile $(HANDOFF)/sca_top
@@ -82,6 +90,25 @@ handoff: tile-route tile-views tile-sdc top-gds top-views $(TILE_BUILD)/scan_cha
 
 .PHONY: handoff
 
+# Release 1.5's netlists and layouts, by digest
+# The 1,200 MHz grade shares the flow, so the 1,066 MHz levels' synthesis
+# netlists, final DEF and GDS are compared with the digest that release 1.5's
+# build wrote (make release-digest). GDS records are compared without dates.
+RELEASE_DIGEST = flow/release-1.5.sha256
+RELEASE_DIGEST_ARGS = --digest $(RELEASE_DIGEST) --tile-build $(TILE_BUILD) --top-build $(TOP_BUILD)
+release-digest: tile-route top-gds
+	python3 flow/release_digest.py write $(RELEASE_DIGEST_ARGS) --release "release 1.5"
+
+release-digest-check: tile-route top-gds
+	@python3 flow/release_digest.py check $(RELEASE_DIGEST_ARGS) --release "release 1.5"
+
+# The digest check on altered copies: a changed DEF, netlist and GDS must fail
+# it, and a GDS whose date alone changed must pass.
+release-digest-faults: tile-route top-gds
+	@python3 tests/digest/digest_faults.py $(RELEASE_DIGEST_ARGS) --build build/digest_faults
+
+.PHONY: release-digest release-digest-check release-digest-faults
+
 # Whole sign-off, from the RTL to GDS
 # Every own check of the tile and of the top is made, and both sign-off runs,
 # and the target fails at the end if any of them failed. The tile is judged
@@ -89,7 +116,7 @@ handoff: tile-route tile-views tile-sdc top-gds top-views $(TILE_BUILD)/scan_cha
 # check reads the parasitics that the top's run extracted, so it comes last.
 # The runs hold the release bars, so that nothing may stand open.
 OWN_CHECKS = tile-final-check tile-release-check top-final-check top-spare-check top-trunk-spacing xcheck flat-timing \
-	"scan-shift SCAN_STAGE=6_final" scan-trace-faults top-eqcheck settings-watch
+	"scan-shift SCAN_STAGE=6_final" scan-trace-faults top-eqcheck settings-watch release-digest-check release-digest-faults
 SIGNOFF_FLAGS = --release
 signoff: handoff release-1.1-floorplan
 	@failed=""; \
@@ -101,6 +128,27 @@ signoff: handoff release-1.1-floorplan
 	echo "signoff: every own check passed and both runs ended"
 
 .PHONY: signoff
+
+# The 1,200 MHz grade
+# Both levels are built and judged as far as they go, and the target fails at
+# the end if any step failed. The RTL-only checks (xcheck, settings-watch) and
+# release 1.1's floorplan concern the 1,066 MHz levels and are not repeated.
+GRADE_1200 = $(MAKE) --no-print-directory GRADE=1200
+OWN_CHECKS_1200 = tile-eqcheck tile-final-check top-eqcheck top-final-check top-spare-check top-trunk-spacing flat-timing \
+	"scan-shift SCAN_STAGE=6_final" scan-trace-faults
+build-1200:
+	$(GRADE_1200) tile-route tile-views tile-sdc top-gds top-views
+
+signoff-1200: build-1200
+	@failed=""; \
+	for check in $(OWN_CHECKS_1200); do $(GRADE_1200) $$check || failed="$$failed $$check"; done; \
+	signoff run signoff/sca_tile_1200.toml -j $(THREADS) || failed="$$failed sca_tile_1200"; \
+	signoff run signoff/sca_top_1200.toml -j $(THREADS) || failed="$$failed sca_top_1200"; \
+	$(GRADE_1200) clock-agreement || failed="$$failed clock-agreement"; \
+	if [ -n "$$failed" ]; then echo "signoff-1200: failed:$$failed"; exit 1; fi; \
+	echo "signoff-1200: every own check passed and both runs ended"
+
+.PHONY: build-1200 signoff-1200
 
 # Watch of the settings' loads up the spine
 # The settings north of level 0 may change only behind the start that reaches

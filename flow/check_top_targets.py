@@ -51,6 +51,25 @@ CLOCK_PERIOD_PS = {"core_clk": 937.5, "fab_clk": 2500.0}
 PORT_SKEW_LIMIT_PS = {"core_clk": 28.0, "fab_clk": 75.0}
 
 
+def read_targets(path):
+    """Clock targets of another speed grade, in place of the ones above."""
+    import tomllib
+    global ARRIVAL_PS, REGISTER_ARRIVAL_PS, ARRIVAL_TOLERANCE_PS, CLOCK_PERIOD_PS
+    targets = tomllib.load(open(path, "rb"))
+    try:
+        CLOCK_PERIOD_PS = {clock: float(value) for clock, value in targets["clock_period_ps"].items()}
+        ARRIVAL_PS = {corner: {clock: float(value) for clock, value in clocks.items()}
+                      for corner, clocks in targets["port_arrival_ps"].items()}
+        REGISTER_ARRIVAL_PS = {corner: {clock: float(value) for clock, value in clocks.items()}
+                               for corner, clocks in targets["register_arrival_ps"].items()}
+        ARRIVAL_TOLERANCE_PS = float(targets["arrival_tolerance_ps"])
+    except (KeyError, TypeError, ValueError) as error:
+        sys.exit(f"check_top_targets: {path} lacks or misstates {error}")
+    if set(CLOCK_PERIOD_PS) != set(PORT_SKEW_LIMIT_PS):
+        sys.exit(f"check_top_targets: {path} names clocks {sorted(CLOCK_PERIOD_PS)}")
+    print(f"check_top_targets: clock targets from {path}", flush=True)
+
+
 # Missed targets that the project lists in signoff/pending under keys of its
 # own, PENDING_NAME:top-final-check:ITEM. Such an item is still judged and
 # printed, as OPEN with its row's reason; a listed item that passes fails the
@@ -306,7 +325,10 @@ def main():
     parser.add_argument("--gates", type=int, help="clock gates that synthesis inferred, for the final stage")
     parser.add_argument("--hold-buffers", type=int, help="most hold buffers, for the final stage")
     parser.add_argument("--pending", help="the pending list, whose rows of this check's own items stay open")
+    parser.add_argument("--targets", help="clock periods and reference arrivals of another speed grade")
     args = parser.parse_args()
+    if args.targets:
+        read_targets(args.targets)
     if args.stage == "final" and not (args.netlist and args.clocks):
         parser.error("the final stage needs --netlist and --clocks")
 

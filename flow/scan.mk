@@ -1,6 +1,6 @@
 # Scan shift simulation
 
-SCAN_BUILD = build/scan
+SCAN_BUILD ?= build/scan
 SCAN_TIMEOUT ?= 900
 
 # The netlists of one stage (3_place or 6_final) are read as they stand, so

@@ -2,7 +2,7 @@
 
 TILE_BUILD ?= build/sca_tile
 TILE_TOP = sca_tile
-TILE_SDC = constraints/sca_tile.sdc
+TILE_SDC ?= constraints/sca_tile.sdc
 TILE_RTL = rtl/common/sca_pkg.sv rtl/common/sca_clkgate.sv $(sort $(wildcard rtl/tile/*.sv))
 TILE_FILELIST ?= $(TILE_BUILD)/files.f
 
@@ -52,7 +52,7 @@ export SCAN_SYNC_PATTERN = *.meta*
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.68
-export PLACE_WNS_TARGET = -47
+export PLACE_WNS_TARGET ?= -47
 
 # Register clones
 # No register of the PE's multiply-accumulate pipeline or of the drain's

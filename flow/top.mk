@@ -4,7 +4,7 @@ comma := ,
 
 TOP_BUILD ?= build/sca_top
 TOP_TOP = sca_top
-TOP_SDC = constraints/sca_top.sdc
+TOP_SDC ?= constraints/sca_top.sdc
 TOP_RTL = rtl/common/sca_pkg.sv $(filter-out rtl/common/sca_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
 	$(sort $(wildcard rtl/top/*.sv))
 TOP_FILELIST ?= $(TOP_BUILD)/files.f
@@ -80,7 +80,7 @@ export TOP_PLACE_DENSITY = 0.60
 export TOP_PLACE_KEEP_RESIZE ?= 0
 export TOP_LONG_NET = 60
 export TOP_LONG_NET_FLOP = SDFHx4
-export TOP_WNS_TARGET = -47
+export TOP_WNS_TARGET ?= -47
 
 # Clock tree
 export TOP_TILE_FAST_LIB = $(TOP_TILE_VIEWS)/sca_tile_FF.lib
@@ -105,7 +105,7 @@ export TOP_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 export TOP_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export TOP_CTS_MAX_SLEW = 70
 export TOP_CTS_MAX_SKEW = 25
-export TOP_SETUP_MARGIN = 70
+export TOP_SETUP_MARGIN ?= 70
 export TOP_SLEW_MARGIN = 10
 
 # Hold repair on the routed top
@@ -131,7 +131,7 @@ export TOP_ROUTING_ADJUSTMENT = 0
 export TOP_FILL_CELLS = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*
 export TOP_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 TOP_TILE_GDS = $(TILE_BUILD)/6_final.gds
-TOP_SOURCES = signoff/sca_top.sources.toml
+TOP_SOURCES ?= signoff/sca_top.sources.toml
 
 TOP_FLOW_ENV = export RESULTS=$(TOP_BUILD) TOP=$(TOP_TOP) SDC=$(TOP_SDC) SCA_MODE=func;
 
@@ -233,6 +233,11 @@ $(TOP_BUILD)/2_3_scan.odb: $(TOP_BUILD)/2_2_pdn.odb
 	@echo "top: scan flops"
 	@$(TOP_FLOW_ENV) $(call run_pnr,flow/top/scan.tcl,$(TOP_BUILD)/2_3_scan.log)
 
+# Floorplan as DEF, for the routed top's check of its macro places
+$(TOP_BUILD)/2_1_floorplan.def: $(TOP_BUILD)/2_1_floorplan.odb
+	@export STAGE_DB=$< STAGE_DEF=$@.tmp; $(call run_pnr,flow/common/write_def.tcl,$(TOP_BUILD)/2_1_write_def.log)
+	@mv $@.tmp $@
+
 # Placement with scan chains
 top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_report.txt
 
@@ -247,7 +252,7 @@ $(TOP_BUILD)/3_report.txt: $(TOP_BUILD)/3_place.odb
 # Own target check
 top-check: $(TOP_BUILD)/3_report.txt
 	@echo "top: target check"
-	@python3 flow/check_top_targets.py --def $(TOP_BUILD)/3_place.def --chains $(TOP_BUILD)/scan_chains.txt \
+	@python3 flow/check_top_targets.py $(TOP_TARGET_ARGS) --def $(TOP_BUILD)/3_place.def --chains $(TOP_BUILD)/scan_chains.txt \
 		--settings $(TOP_BUILD)/3_place.settings --lef $(TOP_TILE_LEF) --lef $(TOP_SRAM_LEF)
 
 # Clock trees with setup and hold repair
@@ -411,17 +416,21 @@ top-hold-classes:
 
 .PHONY: top-hold-classes
 
-TOP_FINAL_CHECK_ARGS = --stage final --def $(TOP_BUILD)/6_final.def --netlist $(TOP_BUILD)/6_final.v \
+# Floorplan whose macro places the routed top keeps, and sign-off's folder
+TOP_REFERENCE_DEF ?= $(RELEASE_1_1_DEF)
+TOP_SIGNOFF_OUT ?= build/signoff/sca_top
+
+TOP_FINAL_CHECK_ARGS = $(TOP_TARGET_ARGS) --stage final --def $(TOP_BUILD)/6_final.def --netlist $(TOP_BUILD)/6_final.v \
 	--clocks $(TOP_CLOCK_DIR) --settings $(TOP_BUILD)/3_place.settings --lef $(TOP_TILE_LEF) --lef $(TOP_SRAM_LEF) \
-	--reference $(RELEASE_1_1_DEF) --gates $$(awk '$$1 == "clock_gates" {print $$2}' $(TOP_BUILD)/synth/synth_summary.txt) \
+	--reference $(TOP_REFERENCE_DEF) --gates $$(awk '$$1 == "clock_gates" {print $$2}' $(TOP_BUILD)/synth/synth_summary.txt) \
 	--hold-buffers $(TOP_HOLD_BUFFER_LIMIT) --pending signoff/pending
 top-final-check: $(TOP_BUILD)/6_final.odb $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP_CLOCK_DIR)/$(corner).txt) \
-	$(RELEASE_1_1_DEF) $(TOP_BUILD)/scan_chains_traced.txt
+	$(TOP_REFERENCE_DEF) $(TOP_BUILD)/scan_chains_traced.txt
 	@echo "top: target check, routed"
 	@python3 flow/check_top_targets.py $(TOP_FINAL_CHECK_ARGS) --chains $(TOP_BUILD)/scan_chains_traced.txt
 
 # Hold buffers, derived in the specification
-TOP_HOLD_BUFFER_LIMIT = 900
+TOP_HOLD_BUFFER_LIMIT ?= 900
 
 # Scan chains of the routed top, traced from its netlist
 # The list holds the top's own chains. The tiles' chains only pass through the
@@ -476,7 +485,7 @@ $(RELEASE_1_1_DEF):
 # Cells and power of the routed top by group and unit
 # The power of each instance is sign-off's, at the workload, from its last run
 # of the top (ANALYSIS_POWER).
-ANALYSIS_POWER ?= build/signoff/sca_top/power/instances.tsv
+ANALYSIS_POWER ?= $(TOP_SIGNOFF_OUT)/power/instances.tsv
 ANALYSIS_OUT ?= build/analysis/sca_top.txt
 top-analysis: $(TOP_BUILD)/6_final.odb
 	@mkdir -p $(dir $(ANALYSIS_OUT))
@@ -508,7 +517,7 @@ $(TOP_BUILD)/equiv/passed: $(TOP_BUILD)/6_final.odb
 # arrival of each clock. A missing SPEF stops its session, and the check fails.
 CLOCK_AGREE_DIR ?= $(TOP_BUILD)/agreement
 CLOCK_AGREE_FLOW_SPEF ?= $(TOP_BUILD)/6_final.spef
-CLOCK_AGREE_SIGNOFF_SPEF ?= build/signoff/sca_top/parasitics/$(CLOCK_AGREE_CORNER).spef
+CLOCK_AGREE_SIGNOFF_SPEF ?= $(TOP_SIGNOFF_OUT)/parasitics/$(CLOCK_AGREE_CORNER).spef
 CLOCK_AGREE_NETLIST ?= $(TOP_BUILD)/6_final.v
 TOP_TRUNK_NETS = core_clk core_trunk_*_net fab_clk fab_trunk_*_net
 CLOCK_AGREE_CORNER ?= SS
