@@ -1,0 +1,36 @@
+# 1,200 MHz grade settings
+
+# Levels and constraints
+# The grade's levels are built in folders of their own from constraints of
+# their own, so that no stage of the 1,066 MHz levels sees a changed input.
+TILE_BUILD ?= build/sca_tile_1200
+TILE_SDC = constraints/sca_tile_1200.sdc
+TOP_BUILD ?= build/sca_top_1200
+TOP_SDC = constraints/sca_top_1200.sdc
+TOP_SOURCES = signoff/sca_top_1200.sources.toml
+FLAT_BUILD ?= build/flat_1200
+TOP_CLOCK_DIR ?= $(TOP_BUILD)/clock
+SCAN_BUILD = build/scan_1200
+SCAN_FAULTS_BUILD ?= build/scan_faults_1200
+TOP_SIGNOFF_OUT = build/signoff/sca_top_1200
+TILE_SIGNOFF_OUT = build/signoff/sca_tile_1200
+
+# Synthesis
+SYNTH_EFFORT = high
+SYNTH_LEAK_PRICE = 0.04
+
+# Placement
+# Timing-driven placement aims at 5% of the period.
+export PLACE_WNS_TARGET = -42
+export TOP_WNS_TARGET = -42
+
+# Top repair margin
+export TOP_SETUP_MARGIN = 70
+
+# Own target checks
+# The grade's floorplan is its own, so the routed top keeps the macro places of
+# its own floorplan.
+TOP_REFERENCE_DEF = $(TOP_BUILD)/2_1_floorplan.def
+TOP_TARGET_ARGS = --targets flow/top/targets_1200.toml
+TOP_HOLD_BUFFER_LIMIT = 900
+HANDOFF = build/handoff_1200
