@@ -1130,6 +1130,15 @@ commit, as the README gives.
        from OpenROAD's extraction, so that the views, the SPEF and
        sign-off give the same clock. Release 1.3's change is in the
        sources, and the function is release 1.3's.
+   * - 1.5
+     - New layout of the top inside 1.1's abstract
+     - Hold repaired once on the routed top's extraction, ``fab_clk``
+       back on its reference arrival, and the trunk's spacing held. The
+       function is release 1.3's.
+   * - 1.6 (1,200 MHz grade)
+     - New levels ``sca_tile_1200`` and ``sca_top_1200`` beside 1.5's
+     - The same RTL hardened at 0.8333 ns, with a new outline (The
+       1,200 MHz grade). Release 1.5's levels stay as they are.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -1830,6 +1839,289 @@ arrivals at SS and FF, and its chain items on the lists traced from the
 routed netlist. ``make top-trunk-spacing`` holds every other shape on M6
 and M7 at least 0.288 um from the trunk's, which is the design's own
 rule and which sign-off's routing check does not measure.
+
+The 1,200 MHz grade
+~~~~~~~~~~~~~~~~~~~
+
+The 1,200 MHz grade runs ``core_clk`` at 0.8333 ns in ``func`` (1,200.05
+MHz), the controller clock of LPDDR5X-9600, with the RTL and testbench of
+release 1.5 and every other target unchanged. Its levels are
+``sca_tile_1200`` and ``sca_top_1200``. Their RTL modules are still
+``sca_tile`` and ``sca_top``, so the top instantiates the grade's tile
+under the tile's own name. You build them with ``make GRADE=1200``
+followed by the usual target, or with ``make build-1200`` and
+``make signoff-1200``. ``flow/grade_1200.mk`` gives the grade its build
+folders (``build/sca_tile_1200``, ``build/sca_top_1200``), its constraints
+(``constraints/sca_tile_1200.sdc``, ``constraints/sca_top_1200.sdc``), its
+sources file for sign-off and its settings by stage. No input of a 1,066
+MHz stage changes, and ``make signoff`` compares release 1.5's synthesis
+netlists, final DEF and GDS with the digest in ``flow/release-1.5.sha256``.
+
+Release 1.5 at the new period. Run 062 timed release 1.5's routed
+netlists at 0.8333 ns on sign-off's extraction
+(``flow/study/grade_tile``, ``flow/study/grade_top``). The tile misses
+by 76.3 ps at SS, and every failing end is deep logic inside it. No port
+path of the tile and no path of the top fails, and flat timing fails only
+on the tiles' own ends.
+
+.. list-table:: Release 1.5's tile at 0.8333 ns, func, SS (run 062)
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Class
+     - Ends failing
+     - Worst, ps
+     - Worst path
+   * - Drain stage 4, product sum and FP32 rounding
+     - 20
+     - -76.3
+     - ``s3_high[1]`` to ``s4_exp[4]``, 23 cells
+   * - PE product and accumulator
+     - 95
+     - -73.8
+     - ``sum[0]`` to ``sum[39]``, 28 cells
+   * - Drain stage 3, FP32 scale multiply
+     - 38
+     - -65.3
+     - ``s2_sum_sig[12]`` to ``s3_high[31]``, 23 cells
+   * - PE compare-and-advance loop
+     - 46
+     - -45.1
+     - ``u_w_head.head[14]`` to ``u_a_head.count[4]``, 14 cells
+   * - Drain stage 1, magnitude and leading zeros
+     - 21
+     - -35.8
+     - ``read_sign`` to ``s1_lead[0]``, 16 cells
+   * - Activation buffer
+     - 3
+     - -27.0
+     - ``u_a_head.read_ptr[0]`` to ``u_abuf.free_ptr[4]``, 15 cells
+   * - Port paths
+     - 0
+     - +70.8
+     - ``w_valid[9]`` into its pin register
+
+Flat timing reads the same -76.3 ps with 1,784 failing ends, the tile's
+ends in eight copies, and the top alone keeps +2.2 ps (its +106.4 ps
+less the 104.2 ps cut), with the feeders' credit counters closest
+(``credit_count`` to ``credit_count``, 751 ps of cells), then the clock
+gates' enables (+28.2 ps) and the result stream's ``m_axis_tready``
+into the collector (+36.2 ps). Hold stays at +5.6 ps at FF, flat and in
+the top, and the tile keeps +9.6 ps.
+
+SLVT. Run 062 swapped the cells of the tile's failing cones to their
+SLVT twins on the same wires (the flavours share footprints) and timed
+again at SS:
+
+.. list-table:: SLVT on release 1.5's tile at 0.8333 ns, SS (run 062)
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Cells swapped
+     - WNS, ps
+     - Ends failing
+     - SLVT share
+     - Hold at FF, ps
+   * - None
+     - -76.3
+     - 223
+     - 3.4%
+     - +9.6
+   * - Worst path of each failing end (1,174)
+     - -31.1
+     - 25
+     - 6.8%
+     - -4.4
+   * - Every failing cone (2,492)
+     - -5.9
+     - 3
+     - 10.5%
+     - -4.3
+   * - The cones and the clock buffers (2,738)
+     - -5.0
+     - 3
+     - 11.3%
+     - -2.6
+
+The Vt alone recovers 70 of the 76 ps at 10.5% SLVT, well under the 28%
+limit, and the three ends left are the drain's FP32 scale multiply
+(``s2_sum_sig`` to ``s3_low``). The swapped launch flops speed up the
+scan hops behind them, which then miss hold by up to 4.4 ps at FF, so
+SLVT goes on logic before flops, and hold repair covers the hops. On the
+top, swapping the 459 cells of the cones under +65 ps took it from +2.2
+to +39.0 ps (9.1% to 10.1% SLVT), where ``m_axis_tready`` stops it.
+
+Synthesis. Synthesis at 0.8333 ns builds each level for the new period.
+The tile takes effort ``high`` (``SYNTH_EFFORT``) with the leakage price
+of 0.04 kept:
+
+.. list-table:: Tile synthesis at 0.8333 ns, by the synthesis estimate
+   :header-rows: 1
+   :widths: 34 14 14 12 26
+
+   * - Settings
+     - Cells
+     - Area, um2
+     - SLVT
+     - Estimated slack
+   * - Release 1.5 at 0.9375 ns (medium, 0.04)
+     - 30,357
+     - 4,457.3
+     - 4.8%
+     - +9 ps (+27.9 ps at sign-off)
+   * - medium, 0.04
+     - 32,007
+     - 4,541.1
+     - 7.7%
+     - +1 ps
+   * - high, 0.04 (the grade's)
+     - 29,019
+     - 4,376.6
+     - 3.7%
+     - +3 ps
+   * - high, 0.02
+     - 28,898
+     - 4,367.1
+     - 4.6%
+     - 0 ps
+
+Effort ``high`` builds the drain and the PE for the period with fewer
+cells than ``medium`` does. The top synthesizes at 0.8333 ns with its
+release settings and effort ``high`` to 35,353 cells (release 1.5:
+35,908), with an estimate of +1 ps. Placement then repairs by sizing, and
+SLVT goes on the cones that still fail (about 2,500 tile cells by run
+062, 10.5%). The expected result at placement is therefore within a few
+picoseconds of zero at SS for the tile, against a gate of 5% of the
+period (-42 ps).
+
+Top margin. The top keeps setup slack for a fix on the spare cells. A
+fix's delay is the spare's own (about 90 ps for an x1 gate at the
+50 um reach, Spare cells above), which does not shrink with the period,
+so the margin stays at release 1.5's 65 ps and the repair aims at 70 ps
+(``TOP_SETUP_MARGIN``). The top reaches it by synthesis at the new
+period (the feeders' credit counters and the clock gates' enables), by
+repair to 70 ps with SLVT and sizing on the feeders, the slices and the
+port registers, and by placement. ``m_axis_tready``'s path into the
+collector is a port path with 420 ps outside, so it has 385 ps inside
+after uncertainty against 489 ps at 0.9375 ns, and it needs about 30 ps
+of sizing there to reach the margin.
+
+Tile port budgets. The budgets stay 55% of the period outside
+(``input_pct`` and ``output_pct`` in ``signoff/sca_tile_1200.toml``):
+458.3 ps outside and 375.0 ps inside, 347.0 ps after uncertainty. Run
+062 measured both sides of the crossings on release 1.5 at 0.8333 ns.
+Outside, the flat paths from the top's registers into the tiles keep
++110.9 ps and those out of the tiles +70.4 ps (+215.1 and +174.6 ps at
+0.9375 ns). Inside, the tile's input paths keep at least +70.8 ps
+(``w_valid``) and its output paths +95.5 ps (``a_credit``). Both sides
+keep more than the 28 ps of uncertainty, so the share is not moved.
+
+Clock trees. Sign-off holds the registers on port paths within 5% of the
+period of the mean arrival, 41.7 ps at 0.8333 ns. On release 1.5 the
+tile's port registers lie within 7.2 ps of the mean at SS and 7.1 ps at
+FF, the top's interface port registers within 9.5 ps and 3.8 ps, and
+all the top's port registers, the scan ports' included, within 33.4 ps
+and 20.3 ps. The grade builds the trees with release 1.5's aims (70 ps
+slew, 25 ps skew), and placement aims at -42 ps, 5% of the period
+(``PLACE_WNS_TARGET``, ``TOP_WNS_TARGET``).
+
+Outline. The floorplan sizes the tile's core from its own cells at 62%.
+With 4,376.6 um2 of synthesized cells and 447 um2 of scan growth, the
+tile's die is expected at 64.80 x 129.60 um (8,398 um2, against 8,538.6
+um2 for release 1.5 and the limit of 9,400 um2), with release 1.5's
+aspect ratio of 2.0, pin edge and pin order. The top follows with two
+rows of four tiles, 5 um channels, the 50 um spine and the 20 um south
+band: 189.65 x 553.50 um (about 105,000 um2, limit 115,000 um2). The trunk
+is built by release 1.4's rules on the new height (M7 at the layer's
+width, 0.288 um to any other shape on M6 and M7, repeaters on runs over
+110 um, SLVT ``BUFx16f`` held on their sites). The height is 4.3 um less
+than release 1.5's, which takes under 1 ps off the trunk at SS, so the
+reference arrivals stay release 1.4's (``flow/top/targets_1200.toml``):
+568.7 and 362.0 ps for ``core_clk`` and 203.2 and 126.7 ps for
+``fab_clk`` at the port registers at SS and FF, 10 ps either way.
+
+Power and drop. Dynamic power grows with the clock by 12.5%, so the top's
+187.5 mW becomes about 211 mW, and the tile's 15.2 mW about 17.1 mW. The
+SLVT cells add leakage, which is 1.2 mW of the top's power at the
+sign-off corner. The drops grow with the current, from 0.38% to about
+0.43% in the tile (limit 1.0%) and from 0.94% to about 1.06% in the top
+(limit 1.5%).
+
+1,200 MHz grade targets
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The locked limits of ``sca_tile_1200`` and ``sca_top_1200`` differ from
+release 1.5's in the period, the die areas (at most 9,400 and 115,000
+um2) and the tile's synthesis bound (at most 52,000 cells). These goals
+are the grade's own, to be met at closure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 14 38
+
+   * - Level
+     - Figure
+     - Bound
+     - Derivation
+   * - Tile
+     - ``power_mw``
+     - at most 17.5
+     - release 1.5's 15.2 mW at 1,200/1,066.7, with 2% for SLVT and
+       the layout's spread
+   * - Tile
+     - ``cell_area_um2``
+     - at most 5,260
+     - release 1.5's 5,204.9 with 1%; the synthesized cells are 1.8%
+       smaller and the repair at the new period takes it back
+   * - Tile
+     - ``placed_cells``
+     - at most 35,100
+     - release 1.5's 34,762 with 1%
+   * - Tile
+     - ``synth_cells``
+     - at most 29,300
+     - the grade's synthesis, with 1%
+   * - Top
+     - ``power_mw``
+     - at most 213.0
+     - release 1.5's 187.5 mW at 1,200/1,066.7, with 1%
+   * - Top
+     - ``cell_area_um2``
+     - at most 8,110
+     - release 1.5's 7,919.6 with 2.5% for repair to 70 ps at the new
+       period
+   * - Top
+     - ``placed_cells``
+     - at most 47,600
+     - release 1.5's 46,542 with 2.5%
+   * - Top
+     - ``synth_cells``
+     - at most 37,000
+     - release 1.5's bound
+   * - Top
+     - ``setup_slack_func_SS_ns``
+     - at least 0.065
+     - the slack that a fix on the spare cells may spend (Top margin)
+   * - Top
+     - ``clock_arrival_core_clk_func_SS_ns``
+     - at most 0.5460
+     - release 1.5's bound; the trunk and references are unchanged
+   * - Top
+     - ``clock_arrival_fab_clk_func_SS_ns``
+     - at most 0.2107
+     - release 1.5's bound
+
+The own target checks run on the grade with release 1.5's bounds: at
+most 900 hold cells, the arrival band of 10 ps around the references,
+the chain items on the traced lists, the trunk's wires and spacing, and
+the clock agreement.
+
+Gate. If placed timing at SS of either level, or flat, is still worse
+than -42 ps with the synthesis, SLVT and sizing above, the RTL must
+change for the grade. Such a change keeps the ports and the cycle
+behaviour, goes into the one RTL that both grades share with the lock
+moved to it, and lays out the 1,066 MHz grade again as a release of its
+own inside release 1.5's abstract.
 
 A later change
 ~~~~~~~~~~~~~~

@@ -7,6 +7,23 @@ synth = "build/sca_tile_1200/1_synth.v"
 def = "build/sca_tile_1200/6_final.def"
 gds = "build/sca_tile_1200/6_final.gds"
 
+# Release 1.6 targets at 1,200 MHz, derived in the specification
+[[goal]]
+figure = "power_mw"
+max = 17.5
+
+[[goal]]
+figure = "cell_area_um2"
+max = 5260
+
+[[goal]]
+figure = "placed_cells"
+max = 35100
+
+[[goal]]
+figure = "synth_cells"
+max = 29300
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sca_tile_1200.sdc"]
