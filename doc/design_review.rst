@@ -13,8 +13,9 @@ second review of that plan, by a reviewer who was given only the
 requirements and the plan (the specification's "Engineering changes").
 E1 to E6 come from a review of the plan of release 1.3, by one reviewer
 with no part in it, before it was handed on, F1 to F7 from a review
-of the plan of release 1.4 in the same way, and G1 to G5 from a review of
-the plan of release 1.5.
+of the plan of release 1.4 in the same way, G1 to G5 from a review of
+the plan of release 1.5, and H1 to H7 from a review of the plan of the
+1,200 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +326,41 @@ the plan of release 1.5.
      - minor
      - It is described as a check of the design's own rule, the trunk's 0.288 um spacing, which sign-off does not measure.
      - ``make top-trunk-spacing``, seen to fail on release 1.4's DEF and on an edited copy (run 059).
+   * - H1
+     - The fallback of an RTL change could not be made while ``rtl/`` must equal the lock, and it would move release 1.5's levels. The gate came only after a full first pass, so a grade that the RTL can't reach would cost a whole pass to find.
+     - serious
+     - The SLVT gain is measured first, on release 1.5's routed tile with its failing cones swapped to SLVT and timed at 0.8333 ns on the same wires. An RTL change, if needed, goes into the one RTL of both grades with the lock moved to it, and the 1,066 MHz grade is laid out again inside release 1.5's abstract.
+     - The SLVT measurement (run 062: 70 of 76 ps at 10.5% SLVT); the first-pass record's decision (run 063).
+   * - H2
+     - The constraints, the target check's periods and arrivals and the placement targets are written for 0.9375 ns, and the stages hash them, so a period variable would rebuild release 1.5's levels with nothing to show them unchanged. The top's sources file was written from whichever top was built last.
+     - serious
+     - The grade has its own constraints, sources file, clock targets (``flow/top/targets_1200.toml``) and settings (``flow/grade_1200.mk``), and its own build folders. ``flow/release-1.5.sha256`` holds release 1.5's synthesis netlists, final DEF and GDS (GDS without dates), and ``make signoff`` compares them.
+     - ``make release-digest-check`` and ``make release-digest-faults`` (a changed DEF, netlist and GDS fail, a changed date passes) in ``make signoff``; ``sca_top``'s ``record`` and ``frozen`` on the release run (run 064).
+   * - H3
+     - The tile's port budgets were written as 0.5156 ns in its configuration while the constraints give 55% of the period, so a copied configuration would hold the grade's tile to the old figure.
+     - serious
+     - The grade's tile configuration gives the budgets as ``input_pct`` and ``output_pct`` of 55%, and the specification derives the share again from the crossing margins measured on release 1.5 at 0.8333 ns (+110.9 ps into the tiles, +70.4 ps out, +70.8 ps inside).
+     - Sign-off's ``sdc`` and ``slack`` at ``sca_tile_1200``; flat timing of the grade's top at SS (run 063).
+   * - H4
+     - The grade's limits carried no outline, and the tile's synthesis bound admitted three times the plan.
+     - serious
+     - The locked limits give die-area goals of 9,400 and 115,000 um2 and a synthesis ratio of 1.0 for the tile. The specification derives the expected outline, 64.80 x 129.60 um for the tile and 189.65 x 553.50 um for the top.
+     - Sign-off's ``goals`` and ``size`` at both levels of the grade (run 063).
+   * - H5
+     - The budget treated the top as closed. Its +106.4 ps came from repair aimed at 70 ps, and it is +2.2 ps at the new period, while flat timing, which binds, was left out of the gate.
+     - serious
+     - The specification derives the top's margin at the new period (65 ps, since a spare fix's delay does not shrink) and its levers: synthesis at 0.8333 ns, repair to 70 ps with SLVT and sizing, placement. Flat timing is part of the gate.
+     - Flat timing in ``func`` and ``shift`` at SS and FF in the first-pass record (run 063); the top's margin in the specification.
+   * - H6
+     - Sign-off's band for the port registers shrinks to 41.7 ps at the new period, so trees that pass today could fail it.
+     - minor
+     - Release 1.5's spread was measured first (7.2 ps in the tile, 33.4 ps over all the top's port registers at SS), the trees keep their 25 ps skew aim, and placement aims at -42 ps.
+     - Sign-off's ``clocks`` at both levels of the grade (run 063).
+   * - H7
+     - CI already took 1,224 s, and two more levels need their checks.
+     - minor
+     - CI adds ``lock``, ``design`` and ``bench`` for the grade's two configurations, and its time is measured on a clean clone.
+     - The CI dry run in run 064.
 
 Every bench run named above passes in the sign-off's bench check at
 both levels, on the RTL and on the netlists (run 044).

@@ -34,3 +34,8 @@ TOP_REFERENCE_DEF = $(TOP_BUILD)/2_1_floorplan.def
 TOP_TARGET_ARGS = --targets flow/top/targets_1200.toml
 TOP_HOLD_BUFFER_LIMIT = 900
 HANDOFF = build/handoff_1200
+
+# Fabric clock
+# The tree builder gives the grade's fab_clk registers the four levels that
+# the reference arrivals count, so no delay stage goes in.
+export TOP_FAB_STAGE = 0

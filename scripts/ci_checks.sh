@@ -34,6 +34,10 @@ step model python3 model/test_model.py
 step tile-function signoff run signoff/sca_tile.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff-ci/sca_tile
 step top-function signoff run signoff/sca_top.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/signoff-ci/sca_top
 
+# Judge the 1,200 MHz grade's configurations, sources and benches at its period
+step tile-1200-function signoff run signoff/sca_tile_1200.toml -j "$jobs" --only lock,design,bench --out build/signoff-ci/sca_tile_1200
+step top-1200-function signoff run signoff/sca_top_1200.toml -j "$jobs" --only lock,design,bench --out build/signoff-ci/sca_top_1200
+
 # Look for unknown control outputs after reset
 step xcheck make xcheck
 

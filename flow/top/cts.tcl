@@ -349,20 +349,23 @@ flow_note "leaf trees built"
 # clock came 18 ps early at SS in release 1.4. A stage of the trunk's buffer,
 # held beside the tap, adds that level once the tree stands: put in ahead of
 # the build, it gave a tree one level deeper and the clock 14 ps late. The
-# levels are counted, so that a tree of another depth stops the stage.
-set stage [odb::dbInst_create $block $trunk_master fab_tap_stage]
-set stage_net [odb::dbNet_create $block fab_tap_stage_net]
-$stage_net setSigType CLOCK
-foreach term [$fab_tap getITerms] {
-    if {![$term isOutputSignal]} {
-        $term disconnect
-        $term connect $stage_net
+# levels are counted, so that a tree of another depth stops the stage. With
+# TOP_FAB_STAGE at 0 no stage goes in, for a tree already deep enough.
+if {$::env(TOP_FAB_STAGE)} {
+    set stage [odb::dbInst_create $block $trunk_master fab_tap_stage]
+    set stage_net [odb::dbNet_create $block fab_tap_stage_net]
+    $stage_net setSigType CLOCK
+    foreach term [$fab_tap getITerms] {
+        if {![$term isOutputSignal]} {
+            $term disconnect
+            $term connect $stage_net
+        }
     }
+    [$stage findITerm A] connect $fab_tap
+    [$stage findITerm Y] connect $stage_net
+    place_on_site $stage [expr {round($fab_x * $unit)}] [expr {round($fab_y * $unit)}]
+    set_dont_touch [get_cells fab_tap_stage]
 }
-[$stage findITerm A] connect $fab_tap
-[$stage findITerm Y] connect $stage_net
-place_on_site $stage [expr {round($fab_x * $unit)}] [expr {round($fab_y * $unit)}]
-set_dont_touch [get_cells fab_tap_stage]
 set depths [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
