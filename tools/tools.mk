@@ -5,7 +5,9 @@ THREADS ?= 4
 # Synthesis
 SYNTH_TOOL = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
-SYNTH_EFFORT ?= medium
+# The 1,200 MHz grade synthesizes at high effort, which gave its tile 9% fewer
+# cells than medium at the same estimated slack.
+SYNTH_EFFORT ?= $(if $(filter 1200,$(GRADE)),high,medium)
 SYNTH_LEAK_PRICE ?= 0.04
 run_synth = SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	$(SYNTH_TOOL) $(SYNTH_SCRIPT) 2>&1 | tee $(1) | { grep --line-buffered -E '^(synth:|ERROR|Note: \[FLOW-040\])' || true; }
