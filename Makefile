@@ -31,12 +31,13 @@ clean: tile-clean
 # The top's signal wiring and clock trees fill the spine, so its picture shows
 # the cells, the macros and the clock trunk's wires alone.
 PICTURE_DIR ?= doc/images
+PICTURE_SUFFIX ?=
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=480
 pictures: tile-route top-route
 	mkdir -p $(PICTURE_DIR)
-	$(PICTURE_ENV) PICTURE_DEF=$(TILE_BUILD)/6_final.def PICTURE_PNG=$(PICTURE_DIR)/sca_tile.png \
+	$(PICTURE_ENV) PICTURE_DEF=$(TILE_BUILD)/6_final.def PICTURE_PNG=$(PICTURE_DIR)/sca_tile$(PICTURE_SUFFIX).png \
 		openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl
-	$(PICTURE_ENV) PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE_PNG=$(PICTURE_DIR)/sca_top.png \
+	$(PICTURE_ENV) PICTURE_DEF=$(TOP_BUILD)/6_final.def PICTURE_PNG=$(PICTURE_DIR)/sca_top$(PICTURE_SUFFIX).png \
 		PICTURE_NETS="$$(awk '$$2 == "$(TOP_TRUNK_RULE)" {print $$1}' $(TOP_BUILD)/6_final_trunk.txt | sort -u)" \
 		MACRO_LEFS="$(TOP_SRAM_LEF) $(TOP_TILE_LEF)" \
 		openroad -exit -no_splash -threads $(THREADS) flow/common/picture.tcl

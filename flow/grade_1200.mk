@@ -15,10 +15,6 @@ SCAN_FAULTS_BUILD ?= build/scan_faults_1200
 TOP_SIGNOFF_OUT = build/signoff/sca_top_1200
 TILE_SIGNOFF_OUT = build/signoff/sca_tile_1200
 
-# Synthesis
-SYNTH_EFFORT = high
-SYNTH_LEAK_PRICE = 0.04
-
 # Placement
 # Timing-driven placement aims at 5% of the period.
 export PLACE_WNS_TARGET = -42
@@ -39,3 +35,6 @@ HANDOFF = build/handoff_1200
 # The tree builder gives the grade's fab_clk registers the four levels that
 # the reference arrivals count, so no delay stage goes in.
 export TOP_FAB_STAGE = 0
+
+# Pictures
+PICTURE_SUFFIX = _1200

@@ -448,7 +448,10 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 | `make eco-picture` | The picture of the change around the used spare |
 | `make handoff` | Gathers release 1.5's GDS, LEF, Liberty, netlist, SPEF, SDC, scan chain lists and the record of clones in `build/handoff/` |
 | `make pictures` | The layout pictures in `doc/images` |
-| `make signoff` | Both levels from the RTL to GDS with the hand-off views, every own check, the sign-off of the tile and then the top with the release bars, and the clock agreement on the top's sign-off parasitics; fails at the end if any of them failed |
+| `make signoff` | Both levels from the RTL to GDS with the hand-off views, every own check, the digest check of release 1.5's netlists and layouts, the sign-off of the tile and then the top with the release bars, and the clock agreement on the top's sign-off parasitics; fails at the end if any of them failed |
+| `make release-digest-check`, `make release-digest-faults` | Compares the 1,066 MHz levels' synthesis netlists, final DEF and GDS (GDS without dates) with release 1.5's digest in `flow/release-1.5.sha256`, and shows the comparison failing on altered copies |
+| `make GRADE=1200 TARGET` | Any target above for the 1,200 MHz grade's levels, in `build/sca_tile_1200` and `build/sca_top_1200`, with the settings of `flow/grade_1200.mk` |
+| `make build-1200`, `make signoff-1200` | The 1,200 MHz grade: both levels to GDS and views; then its own checks, `signoff run` of `sca_tile_1200` and `sca_top_1200` and the clock agreement, failing at the end if any failed |
 | `signoff run signoff/sca_tile.toml` | The tile's sign-off (likewise `sca_top`, which needs `make release-1.1-floorplan` for its frozen check; `-D top_build=DIR` names another build of the top) |
 
 `build/` holds every result and is never committed. Every stage is redone
@@ -460,7 +463,7 @@ project's sign-off and is needed for `make ci`.
 
 | Folder | Content |
 |---|---|
-| `designs/` | The tile's design description for sign-off (the top's is `design.json`) |
+| `designs/` | The design descriptions for sign-off of the tile and of the 1,200 MHz grade's levels (the top's is `design.json`) |
 | `rtl/` | SystemVerilog: `common/` (package, SRAM, clock gate and synchronizer wrappers), `tile/`, `top/` |
 | `tb/` | The self-checking testbenches of both levels and simulation models |
 | `model/` | The bit-exact reference model, its self-check and the vector generators |
