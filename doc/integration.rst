@@ -703,3 +703,54 @@ mode times. The flops have synchronous resets or none, so the reset pins
 do not disturb a shift. The SRAMs are not on the chains, and their
 enables follow the shifted values, so their contents are lost in a scan
 test. Load the buffers again afterwards.
+
+The 1,200 MHz grade
+-------------------
+
+The 1,200 MHz grade is a second hard block with the same function, for
+an engine that runs ``core_clk`` at 0.8333 ns. Its module is still
+``sca_top``, and ``make GRADE=1200 handoff`` gathers its views in
+``build/handoff_1200/`` under the same file names. You place one grade
+or the other, never both under one name. The grade is a first pass (run
+063) and is not signed off: use its views for planning, and release 1.5
+for anything that must be signed off.
+
+.. list-table:: The grade against release 1.5
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.5
+     - 1,200 MHz grade (run 063)
+   * - ``core_clk`` in ``func``
+     - 0.9375 ns
+     - 0.8333 ns
+   * - Outline (LEF ``SIZE``)
+     - 190.728 x 557.820 um
+     - 189.648 x 553.500 um
+   * - Ports and pin order
+     - on the south edge
+     - the same ports in the same order, each pin 0 to 1.34 um further
+       west
+   * - Port budgets
+     - 420 and 380 ps on the streams, 1,250 ps on AHB-Lite and ``irq``
+     - the same, in picoseconds
+   * - ``core_clk`` at the port registers, SS and FF
+     - 572.0 and 364.0 ps
+     - 553.0 and 359.3 ps
+   * - ``fab_clk`` at the port registers, SS and FF
+     - 202.5 and 128.8 ps
+     - 195.8 and 122.6 ps
+   * - Power at the workload, static drop
+     - 187.5 mW, 0.94%
+     - 207.9 mW, 0.93%
+   * - Bumps
+     - ``signoff/sca_top.sources.toml``
+     - ``signoff/sca_top_1200.sources.toml``, the same pitch and offset
+       on the new outline
+
+The port arcs of the grade's views count from its own clock arrival,
+which lies 15.7 ps earlier at SS than the reference that its derivation
+kept, so the grade's arcs differ from release 1.5's by that much and by
+the new paths behind each port. Take the grade's own Liberty views for
+the engine's timing, never release 1.5's scaled to the new period.

@@ -787,7 +787,8 @@ The flow's settings are in ``flow/tile.mk`` and ``flow/top.mk``.
    * - Slack target of placement
      - -47 ps
      - -47 ps
-     - 5% of the period, judged with ideal clocks before the clock tree.
+     - 5% of the period, judged with ideal clocks before the clock tree
+       (-42 ps for the 1,200 MHz grade).
    * - Slew and skew aims of the clock tree
      - 70 ps, 25 ps
      - 70 ps, 25 ps
@@ -2046,6 +2047,27 @@ SLVT cells add leakage, which is 1.2 mW of the top's power at the
 sign-off corner. The drops grow with the current, from 0.38% to about
 0.43% in the tile (limit 1.0%) and from 0.94% to about 1.06% in the top
 (limit 1.5%).
+
+What the first pass showed (run 063). The figures above were committed
+before the grade's first floorplan. The first layouts then showed:
+
+* The tile's die came out at 64.80 x 129.60 um, as derived. It placed at
+  +20.0 ps before any timing repair and signed off at +36.2 ps of setup
+  and +10.3 ps of hold, with 5.3% SLVT, so the synthesis at the new
+  period did what the SLVT swap of run 062 did, with fewer SLVT cells.
+* The tree builder gave ``fab_clk``'s free registers four buffer levels
+  on the grade's netlist, the count that the references assume, so the
+  grade builds no delay stage (``TOP_FAB_STAGE`` = 0). ``fab_clk`` came
+  within the band at both corners.
+* ``core_clk`` reached the top's port registers at 553.0 ps on average at
+  SS, 15.7 ps before the reference that this section kept, and 359.3 ps
+  at FF (within the band). Sign-off's own mean, 523.4 ps, meets its goal.
+  The reference at SS must be derived again from the grade's trees, or
+  the leaf trees near the ports aimed at it.
+* The top signed off at +80.6 ps of setup with 16.4% SLVT and 442 hold
+  cells, and flat timing at +30.8 ps. One net failed the slew limit: an
+  ``INVx4`` of setup repair drives 201 um of wire to a tile's
+  ``scan_in``, and the hold repair after routing does not repair slews.
 
 1,200 MHz grade targets
 ^^^^^^^^^^^^^^^^^^^^^^^

@@ -118,21 +118,27 @@ The routed figures are sign-off's.
 Flat timing (``make flat-timing``, on the flow's SPEF of both levels) gave
 +30.8 ps of setup at SS, all inside the tiles, +157.2 ps into the tiles and
 +102.0 ps out of them, and hold of +11.6 ps at SS and +5.3 ps at FF. Shift
-mode gave the same worst slacks. Release 1.5 at 0.8333 ns had read
--76.3 ps flat (run 062).
+mode gave the same worst slacks. On sign-off's SPEF flat setup is
++36.2 ps, the crossings keep +161.9 ps into the tiles and +106.1 ps out
+(register to register), and hold +63.2 and +39.1 ps at FF. Release 1.5 at
+0.8333 ns had read -76.3 ps flat (run 062).
 
 Classes
 -------
 
 ``make -f flow/study/grade_pass/study.mk THREADS=4`` times the grade's
-layouts by the classes of run 062. At placement the tile's classes all
+layouts by the classes of run 062, on sign-off's SPEF after routing (27
+minutes of sessions; ``GRADE_WIRES=flow`` takes the flow's SPEF instead).
+Its tile, top and flat slacks equal sign-off's within 0.2 ps. At placement the tile's classes all
 meet: the drain's FP32 scale multiply binds at +20.0 ps (24 cells), then
 the PE product and accumulator (+34.8 ps), the drain's stage 4 (+35.2 ps)
-and the compare-and-advance loop (+81.1 ps). After routing, on the flow's
-SPEF, the order is the same and the margins closer: the scale multiply
-+30.8 ps, product and accumulator +31.5 ps, compare-and-advance +32.3 ps,
-drain stage 4 +32.6 ps, with no failing end in any class. The tile's
-ports keep at least +86.8 ps (inputs) and +103.0 ps (outputs).
+and the compare-and-advance loop (+81.1 ps). After routing, on sign-off's
+SPEF, the same four classes lead with no failing end: drain stage 4
++36.2 ps (22 cells), product and accumulator +36.4 ps, the scale multiply
++38.9 ps and compare-and-advance +39.6 ps, then drain stage 1 (+62.7 ps).
+The router's own SPEF reads them 5 to 8 ps worse (+30.8 ps at the scale
+multiply). The tile's ports keep at least +85.0 ps (inputs) and
++109.9 ps (outputs).
 
 The top at placement fails before its timing repair: the feeders
 (1,084 ends, -175.7 ps, ``credit_count`` to ``out_valid``, 12 cells and
@@ -240,5 +246,11 @@ Open after this run
   3.6 ps earlier than release 1.5's at SS (225.4 against 229.0 ps), and
   the leaf trees of the new netlist are shallower near the ports. The
   reference or the trees must be derived again.
-* The record rows of both levels are written by the runs that follow
-  with ``--record``.
+* Sign-off's ``clocks`` passed, but the top's scan port registers reach
+  595.9 ps late at SS, 42.9 ps past the mean of all port registers on
+  the late arrival (sign-off's middle arrival gives a port skew of
+  30.5 ps against 41.7 ps). The scan ports' leaf trees hold the band's
+  headroom.
+* Sign-off's equivalence check rests 60 of the tile's 18,920 compare
+  points (the drain's ``s3_high``) on random cycles, as on release 1.5's
+  tile. The project's own check proves both netlists.

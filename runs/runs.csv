@@ -56,3 +56,7 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 060-tile-extraction,2026-12-26,sca_tile,signoff,0.0227,0.0,0.0096,-,-,-,-,the tile extracted by OpenROAD against the router: 8.8% less capacitance and 2% more resistance; view arcs within 1 ps on average and 14.3 ps at most; tile slack positive both ways
 061-release-1.5,2026-12-26,sca_tile,signoff,0.0279,0.0,0.0096,0,0,5204.9,34762,release 1.5: make signoff on a clean clone of ae43625 with the release bars; the tile of release 1.3 byte for byte; SIGNOFF PASS
 061-release-1.5,2026-12-26,sca_top,signoff,0.1064,0.0,0.0056,0,0,7919.6,46542,release 1.5: hold repaired on the routed top's extraction (635 cells); fab_clk stage after the tree (202.5 ps at SS against 203.2); trunk spacing clean; SIGNOFF PASS 31 checks with frozen and goals; clock agreement 55 of 55; no item open; 88 minutes; CI 13 of 13 in 1224 s
+062-grade-1200-study,2026-12-26,sca_tile,study,-0.0763,-7.4132,0.0096,-,-,-,-,release 1.5's tile at 0.8333 ns on sign-off's wires: 223 ends fail in the drain and the PEs; SLVT on the failing cones recovers 70 of 76 ps at 10.5%
+062-grade-1200-study,2026-12-26,sca_top,study,0.0022,0.0,0.0056,-,-,-,-,release 1.5's top at 0.8333 ns keeps +2.2 ps; flat -76.3 ps with 1784 ends all inside the tiles; crossings +110.9 ps in and +70.4 ps out
+063-grade-1200-first-pass,2026-12-26,sca_tile_1200,signoff,0.0362,0.0,0.0103,0,0,5167.0,33461,first pass at 0.8333 ns: synthesis at high effort; placed +20.0 ps; die 64.80 x 129.60 um; 17.09 mW; all checks pass but the record row; one fanout item of the target check
+063-grade-1200-first-pass,2026-12-26,sca_top_1200,signoff,0.0806,0.0,0.0053,0,0,8019.1,46469,first pass: flat +30.8 ps; 207.93 mW; 442 hold cells; fails on one slew pin (331 against 320 ps) and its levels and record items; core_clk port mean 15.7 ps early at SS; no RTL change needed

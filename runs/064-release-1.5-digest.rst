@@ -1,0 +1,46 @@
+064 Release 1.5 with the grade's flow: make signoff and CI on clean clones
+==========================================================================
+
+The 1,200 MHz grade shares the flow with release 1.5, and the grade's
+settings made the fabric clock's delay stage a setting of the clock tree
+stage (``TOP_FAB_STAGE``). This run shows that release 1.5's levels came
+out of that flow unchanged, and times CI with the grade's checks in it.
+
+make signoff
+------------
+
+``make signoff THREADS=8`` on a clean clone of commit 972eb2a, with
+``build/`` inside the clone and empty, ended with exit 0 after 93 minutes
+57 seconds:
+
+.. code-block:: text
+
+   release_digest: 6 files equal release 1.5's
+   digest_faults: 4 cases as expected
+   SIGNOFF PASS sca_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sca_top: 31 passed; not applicable: antenna, rebuilt, faults
+   clock agreement: 55 passed, 0 failed
+   signoff: every own check passed and both runs ended
+
+The digest check read the synthesis netlists, final DEF and GDS of both
+levels (the GDS record by record, without dates) and found each equal to
+``flow/release-1.5.sha256``, which ``make release-digest`` wrote from run
+061's build. The faults check altered copies: a changed DEF, netlist and
+GDS each failed the comparison, and a GDS whose date alone changed passed
+it. The own checks gave run 061's results item for item (tile target
+check 11, top target check 162 with 635 hold cells, spares 15, trunk
+spacing 12 nets and 355 shapes, flat timing +7.3 and +5.6 ps, 16 and 154
+chains, 5 and 7 trace faults, both equivalence checks, both settings-watch
+runs). Sign-off's ``record`` held the top's figures within 2% of
+``runs/signoff.csv`` (19 of 19) and the tile's (15 of 15), and the goals
+passed (9 of 9).
+
+Commits after 972eb2a leave every input of the 1,066 MHz stages as it
+was: they move the synthesis effort into ``tools/tools.mk`` with the same
+value for these levels and add files of the grade, documents and runs.
+
+CI
+--
+
+A CI dry run (``HOME=$(mktemp -d) CI_JOBS=4 bash .ci/run`` on a clean
+clone of commit b6c2e78) ran beside the grade's sign-off runs.

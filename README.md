@@ -15,29 +15,68 @@ times in the top (`sca_top`).
 The picture is the routed top of release 1.5 (runs 059 and 061), drawn
 with its cells, the tiles and SRAMs outlined, and the clock trunk's wires
 alone: the thin line up the spine's centre (`make pictures`).
-`doc/images/sca_tile.png` shows the routed tile of run 039, and
-`doc/images/sca_top_eco.png` release 1.3's change around its spare gate.
+`doc/images/sca_tile.png` shows the routed tile of run 039,
+`doc/images/sca_top_eco.png` release 1.3's change around its spare gate,
+and `doc/images/sca_tile_1200.png` and `doc/images/sca_top_1200.png` the
+1,200 MHz grade's first pass (run 063, `make GRADE=1200 pictures`).
 
 ## Status
 
-**Release 1.5.** The top is laid out anew inside release 1.1's abstract
-with the same RTL, synthesis, tile, clock trunk and reference arrivals as
-release 1.4. Its hold is repaired once, on sign-off's extraction of the
-routed top, which cut the hold cells from 3,679 to 635, and a delay stage
-after the fabric clock's tree brings `fab_clk` onto its reference
-arrival. `make signoff` on a clean clone of commit ae43625 built both
-levels and ran the project's checks, then `signoff run
-signoff/sca_tile.toml --release`, `signoff run signoff/sca_top.toml
---release` and the clock agreement on the top's sign-off parasitics (run
-061, `runs/061-release-1.5.rst`). Both runs gave SIGNOFF PASS (28 and
-31 checks, the top's with `frozen`, the goals and `record`), the
-agreement passed 55 of 55 items, and the run ended with exit 0 in 88
-minutes. A CI dry run of the same commit passed 13 of 13 steps in
-1,224 s.
+**Release 1.5** is the signed-off release. The top is laid out anew
+inside release 1.1's abstract with the same RTL, synthesis, tile, clock
+trunk and reference arrivals as release 1.4. Its hold is repaired once,
+on sign-off's extraction of the routed top, which cut the hold cells from
+3,679 to 635, and a delay stage after the fabric clock's tree brings
+`fab_clk` onto its reference arrival. `make signoff` on a clean clone of
+commit ae43625 gave SIGNOFF PASS at both levels (28 and 31 checks, the
+top's with `frozen`, the goals and `record`), the clock agreement passed
+55 of 55 items, and the run ended with exit 0 in 88 minutes (run 061).
 No item of the project's target check stands open, and `signoff/pending`
-is empty. The figures come from commit ae43625 and the runs named with
-them (`runs/`, `runs/signoff-*.txt`, `runs/gatesim-*.txt`). Later commits
-change only `runs/`, the documents and this file.
+is empty.
+
+The flow now also builds the 1,200 MHz grade, so `make signoff` compares
+release 1.5's synthesis netlists, final DEF and GDS with the digest in
+`flow/release-1.5.sha256`. On a clean clone of commit 972eb2a it gave the
+same verdicts with the digest equal, file by file, in 94 minutes (run
+064). The release figures below come from commit ae43625 (run 061) and
+are confirmed by run 064.
+
+**The 1,200 MHz grade, first pass (open work).** The same RTL and
+testbench hardened with `core_clk` at 0.8333 ns as `sca_tile_1200` and
+`sca_top_1200` (specification, The 1,200 MHz grade). Release 1.5's tile
+missed by 76.3 ps at the new period, and swapping its failing cones to
+SLVT recovered 70 of those 76 ps at 10.5% SLVT (run 062). With synthesis
+aimed at the new period the grade's tile placed at +20.0 ps before any
+timing repair and signed off at +36.2 ps, and the top at +80.6 ps, with
+flat timing at +30.8 ps, so no RTL change is needed (run 063, commit
+972eb2a; the layouts rebuild unchanged at later commits).
+
+| Grade, run 063 | Tile `sca_tile_1200` | Top `sca_top_1200` |
+|---|---|---|
+| Verdict | SIGNOFF PASS, 27 checks (with `--record`) | SIGNOFF FAIL: `electrical` (one slew pin); see below |
+| Setup at SS, hold at FF | +36.2 ps, +10.3 ps | +80.6 ps, +5.3 ps (flat +30.8 ps, +5.3 ps) |
+| Die | 64.80 x 129.60 um (8,398 um2, limit 9,400) | 189.65 x 553.50 um (104,970 um2, limit 115,000) |
+| Cells, synthesized and placed | 29,019 and 33,461 | 35,932 and 46,469 (442 hold cells) |
+| Cell area, SLVT | 5,167.0 um2, 5.3% | 8,019.1 um2, 16.4% |
+| Power, static drop | 17.09 mW, 0.43% | 207.93 mW, 0.93% |
+
+Open in the grade:
+
+- `sca_top_1200` fails sign-off's `electrical` on one pin: an `INVx4` of
+  setup repair drives 201 um of wire to `rebuffer93465/A` (331.1 ps
+  against 320 ps at SS), which feeds a tile's `scan_in`. The hold repair
+  after routing repairs no slews.
+- `make top-final-check` on the grade: `core_clk` reaches the port
+  registers at 553.0 ps at SS, 15.7 ps before the kept reference of
+  568.7 ps.
+- `make tile-final-check` on the grade: two product registers drive 20
+  and 18 sinks, over the 16 of the cloning rule.
+- Sign-off's equivalence check proves all but 60 of the tile's compare
+  points (the drain's `s3_high`) and rests those on random cycles, as on
+  release 1.5's tile; the project's own equivalence check proves both
+  grade netlists.
+- The grade is not released: it needs the fixes above and a run with
+  `--release` at both levels.
 
 ### Releases
 
@@ -54,7 +93,8 @@ here; its record is the run named.
 | 1.2 | c19d119 | The top laid out anew for power and area, with spares; 1.1's function | run 051 | `git worktree add ../iguana-1.2 c19d119 && cd ../iguana-1.2 && make handoff` |
 | 1.3 | 5360ab9 | 1.2 with `irq` also on WRITE_IGNORED, on one spare gate in metal alone | run 054 | `git worktree add ../iguana-1.3 5360ab9 && cd ../iguana-1.3 && make handoff` |
 | 1.4 | 5386369 | The top laid out anew with a rebuilt clock trunk and its SPEF extracted as sign-off extracts; 1.3's function | run 057 | `git worktree add ../iguana-1.4 5386369 && cd ../iguana-1.4 && make handoff` |
-| 1.5 | ae43625 | The top laid out anew with hold repaired on the routed top's extraction and a delay stage on `fab_clk`; 1.3's function | run 061 | `make handoff` (and `make signoff`) |
+| 1.5 | ae43625 | The top laid out anew with hold repaired on the routed top's extraction and a delay stage on `fab_clk`; 1.3's function | runs 061, 064 | `make handoff` (and `make signoff`) |
+| 1,200 MHz grade (first pass, not released) | 972eb2a | The same RTL at 0.8333 ns as `sca_tile_1200` and `sca_top_1200` | run 063 | `make GRADE=1200 handoff` (and `make signoff-1200`) |
 
 ### Release notes, 1.5
 
@@ -469,7 +509,7 @@ project's sign-off and is needed for `make ci`.
 | `model/` | The bit-exact reference model, its self-check and the vector generators |
 | `tests/` | Vectors written by the generators (each file names its generator), the four-state, scan shift and settings-watch benches |
 | `constraints/` | SDC of each level, by mode |
-| `flow/` | The implementation scripts, one per stage, the target checks, the clock agreement check, the ECO stages (`flow/eco/`), the clock arrival study of run 052, the trunk derivation of run 055, the hold derivation of run 058 and the tile's extraction study of run 060 (`flow/study/`) |
+| `flow/` | The implementation scripts, one per stage, the target checks, the clock agreement check, the ECO stages (`flow/eco/`), the clock arrival study of run 052, the trunk derivation of run 055, the hold derivation of run 058, the tile's extraction study of run 060 and the 1,200 MHz grade's studies of runs 062 and 063 (`flow/study/`); the grade's settings in `flow/grade_1200.mk` |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
 | `signoff/` | Sign-off configurations and the locked limits |
 | `doc/` | Specification, interface, integration notes, design review |
