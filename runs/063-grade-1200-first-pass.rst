@@ -196,6 +196,18 @@ Verdicts
        registers alone average 546.8 ps at SS. Sign-off's own mean is
        523.4 ps against the goal of at most 546.0 ps.
 
+Both levels were then run once more with ``--record``, which wrote their
+rows into ``runs/signoff.csv`` (excerpts in
+``runs/signoff-sca_tile_1200.txt`` and ``runs/signoff-sca_top_1200.txt``):
+
+.. code-block:: text
+
+   SIGNOFF PASS sca_tile_1200: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL sca_top_1200 (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's ``levels`` check then found the tile's run passing, and its one
+failing item is the slew pin above.
+
 Every goal passed: at the tile ``power_mw`` 17.09 (at most 17.5),
 ``cell_area_um2`` 5,167.0 (5,260), ``placed_cells`` 33,461 (35,100) and
 ``synth_cells`` 29,019 (29,300); at the top ``power_mw`` 207.93 (213.0),
@@ -239,7 +251,8 @@ Open after this run
 -------------------
 
 * The top's one slew pin needs an ECO on the routed top or a repair of
-  slews after the hold repair.
+  slews after the hold repair. It is the only item that keeps
+  ``sca_top_1200`` from SIGNOFF PASS.
 * Two product registers drive more than 16 sinks in the tile.
 * ``core_clk``'s mean at the top's port registers is 15.7 ps early at SS
   against the reference that the derivation kept. The tiles' clock is

@@ -43,4 +43,33 @@ CI
 --
 
 A CI dry run (``HOME=$(mktemp -d) CI_JOBS=4 bash .ci/run`` on a clean
-clone of commit b6c2e78) ran beside the grade's sign-off runs.
+clone of commit b6c2e78) ran beside the grade's sign-off runs and passed
+15 of 15 steps in 22 minutes 11 seconds (1,331 s), within the 30 minutes
+that CI allows. The two steps of the grade judge ``lock``, ``design`` and
+``bench`` of its configurations, so the locked testbenches run at
+0.8333 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - ``model``
+     - 3 s
+   * - ``tile-function`` (lock, design, bench, coverage, mutants)
+     - 85 s
+   * - ``top-function`` (the same)
+     - 793 s
+   * - ``tile-1200-function`` (lock, design, bench)
+     - 17 s
+   * - ``top-1200-function`` (lock, design, bench)
+     - 88 s
+   * - ``xcheck``, ``tile-place``, ``tile-eqcheck``, ``tile-check``
+     - 23 s
+   * - ``top-place``, ``top-check``, ``scan-shift``, ``tile-views``
+     - 76 s
+   * - ``tile-early``, ``top-early``
+     - 245 s
+
+The grade adds 105 s to run 061's 1,224 s. The machine was also running
+the grade top's sign-off, so the times are an upper bound.

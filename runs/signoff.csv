@@ -12,6 +12,19 @@ sca_tile,setup_slack_ns,0.027927
 sca_tile,synth_cells,30357
 sca_tile,timed_endpoints,25244
 sca_tile,wire_length_um,207580
+sca_tile_1200,bench_cycles,1235
+sca_tile_1200,cell_area_um2,5167.04
+sca_tile_1200,core_area_um2,8189.29
+sca_tile_1200,die_area_um2,8398.08
+sca_tile_1200,excepted_endpoints,0
+sca_tile_1200,exceptions,2
+sca_tile_1200,hold_slack_ns,0.010347
+sca_tile_1200,period_ns,0.8333
+sca_tile_1200,power_mw,17.0914
+sca_tile_1200,setup_slack_ns,0.036192
+sca_tile_1200,synth_cells,29019
+sca_tile_1200,timed_endpoints,25300
+sca_tile_1200,wire_length_um,204648
 sca_top,bench_cycles,1398
 sca_top,bench_pe_count,48
 sca_top,bench_peak_macs_per_cycle,48
@@ -29,6 +42,23 @@ sca_top,setup_slack_ns,0.106429
 sca_top,synth_cells,35892
 sca_top,timed_endpoints,61814
 sca_top,wire_length_um,1.01426e+06
+sca_top_1200,bench_cycles,1398
+sca_top_1200,bench_pe_count,48
+sca_top_1200,bench_peak_macs_per_cycle,48
+sca_top_1200,cell_area_um2,8019.09
+sca_top_1200,core_area_um2,104970
+sca_top_1200,die_area_um2,104970
+sca_top_1200,excepted_endpoints,1820
+sca_top_1200,exceptions,8
+sca_top_1200,hold_slack_ns,0.005335
+sca_top_1200,max_delays_ns,13.3333
+sca_top_1200,peak_macs_per_pe,1
+sca_top_1200,period_ns,0.8333
+sca_top_1200,power_mw,207.93
+sca_top_1200,setup_slack_ns,0.080578
+sca_top_1200,synth_cells,35932
+sca_top_1200,timed_endpoints,61814
+sca_top_1200,wire_length_um,1.0095e+06
 sca_top_eco,bench_cycles,1398
 sca_top_eco,bench_pe_count,48
 sca_top_eco,bench_peak_macs_per_cycle,48

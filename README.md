@@ -53,7 +53,7 @@ flat timing at +30.8 ps, so no RTL change is needed (run 063, commit
 
 | Grade, run 063 | Tile `sca_tile_1200` | Top `sca_top_1200` |
 |---|---|---|
-| Verdict | SIGNOFF PASS, 27 checks (with `--record`) | SIGNOFF FAIL: `electrical` (one slew pin); see below |
+| Verdict (`--record` runs) | SIGNOFF PASS, 27 checks | SIGNOFF FAIL, 28 checks passed, `electrical` failed (one slew pin) |
 | Setup at SS, hold at FF | +36.2 ps, +10.3 ps | +80.6 ps, +5.3 ps (flat +30.8 ps, +5.3 ps) |
 | Die | 64.80 x 129.60 um (8,398 um2, limit 9,400) | 189.65 x 553.50 um (104,970 um2, limit 115,000) |
 | Cells, synthesized and placed | 29,019 and 33,461 | 35,932 and 46,469 (442 hold cells) |
