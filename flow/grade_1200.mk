@@ -38,3 +38,7 @@ export TOP_FAB_STAGE = 0
 
 # Pictures
 PICTURE_SUFFIX = _1200
+
+# Slews on the routed top
+# Slews and loads are repaired again on the extracted wires in the hold stage.
+export TOP_HOLD_SLEW_REPAIR = 1

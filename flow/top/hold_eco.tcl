@@ -43,6 +43,16 @@ foreach inst [$block getInsts] {
 eval $::env(TOP_PNR_REPAIR_SETTINGS)
 eval $::env(TOP_PNR_PORT_SETTINGS)
 global_route -start_incremental
+
+# Repair slews and loads on the extracted wires
+# The repair on the global routes works from their estimate, which left a net
+# of the 1,200 MHz grade 11 ps over the slew limit on its routed wire. With
+# TOP_HOLD_SLEW_REPAIR at 1 the repair runs again here, ahead of the hold
+# repair, and its cells are legalized and routed with the hold cells.
+if {$::env(TOP_HOLD_SLEW_REPAIR)} {
+    repair_design -slew_margin $::env(TOP_SLEW_MARGIN) {*}$::env(TOP_PNR_REPAIR_DESIGN_ARGS)
+    flow_note "slews and loads repaired on the extracted wires"
+}
 unset_dont_use [get_lib_cells $::env(TOP_HOLD_CELLS)]
 repair_hold_both_modes 5_3_hold $::env(TOP_HOLD_MARGIN) $::env(TOP_SHIFT_HOLD_MARGIN) $::env(TOP_SETUP_MARGIN)
 set_dont_use $::env(TOP_DONT_USE)
