@@ -2067,7 +2067,10 @@ before the grade's first floorplan. The first layouts then showed:
 * The top signed off at +80.6 ps of setup with 16.4% SLVT and 442 hold
   cells, and flat timing at +30.8 ps. One net failed the slew limit: an
   ``INVx4`` of setup repair drives 201 um of wire to a tile's
-  ``scan_in``, and the hold repair after routing does not repair slews.
+  ``scan_in``, and the hold repair after routing did not repair slews.
+  The grade's hold stage now repairs slews and loads on the extracted
+  wires first (``TOP_HOLD_SLEW_REPAIR``), which put one buffer on that
+  net, and the top passes sign-off (run 065).
 
 1,200 MHz grade targets
 ^^^^^^^^^^^^^^^^^^^^^^^

@@ -252,7 +252,8 @@ Open after this run
 
 * The top's one slew pin needs an ECO on the routed top or a repair of
   slews after the hold repair. It is the only item that keeps
-  ``sca_top_1200`` from SIGNOFF PASS.
+  ``sca_top_1200`` from SIGNOFF PASS. Run 065 repairs slews in the hold
+  stage, and the top then passes.
 * Two product registers drive more than 16 sinks in the tile.
 * ``core_clk``'s mean at the top's port registers is 15.7 ps early at SS
   against the reference that the derivation kept. The tiles' clock is

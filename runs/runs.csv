@@ -61,3 +61,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 063-grade-1200-first-pass,2026-12-26,sca_tile_1200,signoff,0.0362,0.0,0.0103,0,0,5167.0,33461,first pass at 0.8333 ns: synthesis at high effort; placed +20.0 ps; die 64.80 x 129.60 um; 17.09 mW; all checks pass but the record row; one fanout item of the target check
 063-grade-1200-first-pass,2026-12-26,sca_top_1200,signoff,0.0806,0.0,0.0053,0,0,8019.1,46469,first pass: flat +30.8 ps; 207.93 mW; 442 hold cells; fails on one slew pin (331 against 320 ps) and its levels and record items; core_clk port mean 15.7 ps early at SS; no RTL change needed
 064-release-1.5-digest,2026-12-26,sca_top,signoff,0.1064,0.0,0.0056,0,0,7919.6,46542,make signoff on a clean clone of 972eb2a: release 1.5's netlists and layouts equal their digest; SIGNOFF PASS at both levels; every own check; 94 minutes; CI 15 of 15 in 1331 s with the grade's lock design and bench
+065-grade-1200-slew,2026-12-26,sca_top_1200,signoff,0.0806,0.0,0.0053,0,0,8019.1,46470,slews repaired on the extracted wires in the hold stage: one buffer on the 201 um net; SIGNOFF PASS 30 checks; clock agreement 55 of 55; release 1.5's digest equal at the same commit

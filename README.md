@@ -49,23 +49,22 @@ SLVT recovered 70 of those 76 ps at 10.5% SLVT (run 062). With synthesis
 aimed at the new period the grade's tile placed at +20.0 ps before any
 timing repair and signed off at +36.2 ps, and the top at +80.6 ps, with
 flat timing at +30.8 ps, so no RTL change is needed (run 063, commit
-972eb2a; the layouts rebuild unchanged at later commits).
+972eb2a). One slew pin failed the top. Slews are now repaired again on
+the routed wires in the hold stage, and the top passed sign-off (run 065,
+commit 04dd0cd). The grade's figures come from those two commits, and
+its layouts rebuild unchanged at later ones.
 
-| Grade, run 063 | Tile `sca_tile_1200` | Top `sca_top_1200` |
+| Grade, runs 063 and 065 | Tile `sca_tile_1200` | Top `sca_top_1200` |
 |---|---|---|
-| Verdict (`--record` runs) | SIGNOFF PASS, 27 checks | SIGNOFF FAIL, 28 checks passed, `electrical` failed (one slew pin) |
+| Verdict, without `--release` | SIGNOFF PASS, 27 checks (run 063) | SIGNOFF PASS, 30 checks (run 065; run 063 failed one slew pin) |
 | Setup at SS, hold at FF | +36.2 ps, +10.3 ps | +80.6 ps, +5.3 ps (flat +30.8 ps, +5.3 ps) |
 | Die | 64.80 x 129.60 um (8,398 um2, limit 9,400) | 189.65 x 553.50 um (104,970 um2, limit 115,000) |
-| Cells, synthesized and placed | 29,019 and 33,461 | 35,932 and 46,469 (442 hold cells) |
+| Cells, synthesized and placed | 29,019 and 33,461 | 35,932 and 46,470 (442 hold cells) |
 | Cell area, SLVT | 5,167.0 um2, 5.3% | 8,019.1 um2, 16.4% |
 | Power, static drop | 17.09 mW, 0.43% | 207.93 mW, 0.93% |
 
 Open in the grade:
 
-- `sca_top_1200` fails sign-off's `electrical` on one pin: an `INVx4` of
-  setup repair drives 201 um of wire to `rebuffer93465/A` (331.1 ps
-  against 320 ps at SS), which feeds a tile's `scan_in`. The hold repair
-  after routing repairs no slews.
 - `make top-final-check` on the grade: `core_clk` reaches the port
   registers at 553.0 ps at SS, 15.7 ps before the kept reference of
   568.7 ps.
@@ -76,7 +75,8 @@ Open in the grade:
   release 1.5's tile; the project's own equivalence check proves both
   grade netlists.
 - The grade is not released: it needs the fixes above and a run with
-  `--release` at both levels.
+  `--release` at both levels. The goals that its configurations hold come
+  from the derivation and all pass.
 
 ### Releases
 
@@ -94,7 +94,7 @@ here; its record is the run named.
 | 1.3 | 5360ab9 | 1.2 with `irq` also on WRITE_IGNORED, on one spare gate in metal alone | run 054 | `git worktree add ../iguana-1.3 5360ab9 && cd ../iguana-1.3 && make handoff` |
 | 1.4 | 5386369 | The top laid out anew with a rebuilt clock trunk and its SPEF extracted as sign-off extracts; 1.3's function | run 057 | `git worktree add ../iguana-1.4 5386369 && cd ../iguana-1.4 && make handoff` |
 | 1.5 | ae43625 | The top laid out anew with hold repaired on the routed top's extraction and a delay stage on `fab_clk`; 1.3's function | runs 061, 064 | `make handoff` (and `make signoff`) |
-| 1,200 MHz grade (first pass, not released) | 972eb2a | The same RTL at 0.8333 ns as `sca_tile_1200` and `sca_top_1200` | run 063 | `make GRADE=1200 handoff` (and `make signoff-1200`) |
+| 1,200 MHz grade (first pass, not released) | 04dd0cd | The same RTL at 0.8333 ns as `sca_tile_1200` and `sca_top_1200` | runs 063, 065 | `make GRADE=1200 handoff` (and `make signoff-1200`) |
 
 ### Release notes, 1.5
 
