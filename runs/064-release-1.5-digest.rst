@@ -35,9 +35,14 @@ runs). Sign-off's ``record`` held the top's figures within 2% of
 ``runs/signoff.csv`` (19 of 19) and the tile's (15 of 15), and the goals
 passed (9 of 9).
 
-Commits after 972eb2a leave every input of the 1,066 MHz stages as it
-was: they move the synthesis effort into ``tools/tools.mk`` with the same
-value for these levels and add files of the grade, documents and runs.
+Two later commits touch the 1,066 MHz levels' flow. One moves the
+synthesis effort into ``tools/tools.mk`` with the same value for them.
+The other (04dd0cd, run 065) adds a slew repair to the hold stage that
+these levels leave off, which changes the stage's script and so its
+signature. At 04dd0cd the working tree rebuilt release 1.5's top from its
+clock tree stage, and ``make release-digest-check`` found all six files
+equal to the digest. The whole ``make signoff`` was not run again on that
+commit.
 
 CI
 --
