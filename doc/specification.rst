@@ -1854,9 +1854,10 @@ followed by the usual target, or with ``make build-1200`` and
 ``make signoff-1200``. ``flow/grade_1200.mk`` gives the grade its build
 folders (``build/sca_tile_1200``, ``build/sca_top_1200``), its constraints
 (``constraints/sca_tile_1200.sdc``, ``constraints/sca_top_1200.sdc``), its
-sources file for sign-off and its settings by stage. No input of a 1,066
-MHz stage changes, and ``make signoff`` compares release 1.5's synthesis
-netlists, final DEF and GDS with the digest in ``flow/release-1.5.sha256``.
+sources file for sign-off and its settings by stage. The stages that the
+grade needed to change take a setting that the 1,066 MHz levels leave
+off, and ``make signoff`` compares release 1.5's synthesis netlists,
+final DEF and GDS with the digest in ``flow/release-1.5.sha256``.
 
 Release 1.5 at the new period. Run 062 timed release 1.5's routed
 netlists at 0.8333 ns on sign-off's extraction
