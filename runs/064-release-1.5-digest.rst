@@ -41,8 +41,11 @@ The other (04dd0cd, run 065) adds a slew repair to the hold stage that
 these levels leave off, which changes the stage's script and so its
 signature. At 04dd0cd the working tree rebuilt release 1.5's top from its
 clock tree stage, and ``make release-digest-check`` found all six files
-equal to the digest. The whole ``make signoff`` was not run again on that
-commit.
+equal to the digest. ``make signoff THREADS=8`` on a clean clone of
+commit bfc68c2, which holds both changes, then gave the same verdicts
+again in 95 minutes 19 seconds: the digest equal, every own check passed,
+SIGNOFF PASS at ``sca_tile`` (28) and ``sca_top`` (31), and the clock
+agreement 55 of 55.
 
 CI
 --

@@ -40,8 +40,9 @@ release 1.5's synthesis netlists, final DEF and GDS with the digest in
 same verdicts with the digest equal, file by file, in 94 minutes (run
 064), and at commit 04dd0cd, after the hold stage gained a slew repair
 that these levels leave off, the rebuilt top still matched the digest
-(run 065). The release figures below come from commit ae43625 (run 061)
-and are confirmed by run 064.
+(run 065). A clean clone of commit bfc68c2 gave the same verdicts in 95
+minutes (run 064). The release figures below come from commit ae43625
+(run 061) and are confirmed by run 064.
 
 **The 1,200 MHz grade, first pass (open work).** The same RTL and
 testbench hardened with `core_clk` at 0.8333 ns as `sca_tile_1200` and
