@@ -42,3 +42,10 @@ PICTURE_SUFFIX = _1200
 # Slews on the routed top
 # Slews and loads are repaired again on the extracted wires in the hold stage.
 export TOP_HOLD_SLEW_REPAIR = 1
+
+# Register sinks past the clone stage
+# Setup repair in the tile's clock tree stage rebuilt cones of logic on the
+# grade's netlist and put 20 and 18 sinks on two PE product registers. With
+# TILE_CLONE_FANOUT_KEPT at 1 setup repair rebuilds no cones and copies no
+# gates, and may still buffer the registers' nets.
+export TILE_CLONE_FANOUT_KEPT = 1

@@ -13,18 +13,18 @@ sca_tile,synth_cells,30357
 sca_tile,timed_endpoints,25244
 sca_tile,wire_length_um,207580
 sca_tile_1200,bench_cycles,1235
-sca_tile_1200,cell_area_um2,5167.04
+sca_tile_1200,cell_area_um2,5165.18
 sca_tile_1200,core_area_um2,8189.29
 sca_tile_1200,die_area_um2,8398.08
 sca_tile_1200,excepted_endpoints,0
 sca_tile_1200,exceptions,2
-sca_tile_1200,hold_slack_ns,0.010347
+sca_tile_1200,hold_slack_ns,0.009983
 sca_tile_1200,period_ns,0.8333
-sca_tile_1200,power_mw,17.0914
-sca_tile_1200,setup_slack_ns,0.036192
+sca_tile_1200,power_mw,17.1134
+sca_tile_1200,setup_slack_ns,0.021357
 sca_tile_1200,synth_cells,29019
 sca_tile_1200,timed_endpoints,25300
-sca_tile_1200,wire_length_um,204648
+sca_tile_1200,wire_length_um,202232
 sca_top,bench_cycles,1398
 sca_top,bench_pe_count,48
 sca_top,bench_peak_macs_per_cycle,48

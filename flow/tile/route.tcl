@@ -30,7 +30,10 @@ flow_note "global route done without overflow"
 # Repair timing on the global routes
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# With TILE_CLONE_FANOUT_KEPT at 1 setup repair rebuilds no cones and copies no
+# gates, the two moves that add sinks to a cloned register's net.
+set clone_moves [expr {$::env(TILE_CLONE_FANOUT_KEPT) ? {-skip_remap -skip_gate_cloning} : {}}]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$clone_moves
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # Legalize the repairs and update their routes
