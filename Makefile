@@ -88,6 +88,7 @@ handoff: tile-route tile-views tile-sdc top-gds top-views $(TILE_BUILD)/scan_cha
 	cp $(TOP_VIEWS_DIR)/*.lef $(TOP_VIEWS_DIR)/*.lib $(TOP_VIEWS_DIR)/*.sdc $(HANDOFF)/sca_top/
 	! grep -H -E '^[[:space:]]*(source|read_[a-z]+|include)[[:space:]]' $(HANDOFF)/*/*.sdc
 	ls -l $(HANDOFF)/sca_tile $(HANDOFF)/sca_top
+	$(if $(GRADE),,$(MAKE) --no-print-directory GRADE=1200 handoff)
 
 .PHONY: handoff
 
@@ -110,42 +111,49 @@ release-digest-faults: tile-route top-gds
 
 .PHONY: release-digest release-digest-check release-digest-faults
 
-# Whole sign-off, from the RTL to GDS
-# Every own check of the tile and of the top is made, and both sign-off runs,
-# and the target fails at the end if any of them failed. The tile is judged
-# first, because the top's run takes the tile's verdict. The clock agreement
-# check reads the parasitics that the top's run extracted, so it comes last.
-# The runs hold the release bars, so that nothing may stand open.
+# Whole sign-off of release 1.6, from the RTL to GDS
+# Release 1.5's levels and the 1,200 MHz grade's are built and judged in one
+# command. Every own check of each grade is made, and the four sign-off runs,
+# and the target fails at the end if any of them failed. Each tile is judged
+# before its top, because the top's run takes the tile's verdict. The clock
+# agreement check reads the parasitics that the top's run extracted, so it
+# comes after it. The runs hold the release bars, so that nothing may stand
+# open. The RTL-only checks (xcheck, settings-watch), release 1.1's floorplan
+# and the digest concern the 1,066 MHz levels and are not repeated for the
+# grade.
 OWN_CHECKS = tile-final-check tile-release-check top-final-check top-spare-check top-trunk-spacing xcheck flat-timing \
 	"scan-shift SCAN_STAGE=6_final" scan-trace-faults top-eqcheck settings-watch release-digest-check release-digest-faults
+GRADE_1200 = $(MAKE) --no-print-directory GRADE=1200
+OWN_CHECKS_1200 = tile-eqcheck tile-final-check top-eqcheck top-final-check top-spare-check top-trunk-spacing flat-timing \
+	"scan-shift SCAN_STAGE=6_final" scan-trace-faults
 SIGNOFF_FLAGS = --release
+
+# The grade's own checks, sign-off runs and clock agreement, as one recipe
+# that adds each failure to the shell variable failed
+signoff_1200 = for check in $(OWN_CHECKS_1200); do $(GRADE_1200) $$check || failed="$$failed $$check-1200"; done; \
+	signoff run signoff/sca_tile_1200.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sca_tile_1200"; \
+	signoff run signoff/sca_top_1200.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sca_top_1200"; \
+	$(GRADE_1200) clock-agreement || failed="$$failed clock-agreement-1200"
+
 signoff: handoff release-1.1-floorplan
 	@failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	signoff run signoff/sca_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sca_tile"; \
 	signoff run signoff/sca_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sca_top"; \
 	$(MAKE) --no-print-directory clock-agreement || failed="$$failed clock-agreement"; \
+	$(signoff_1200); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every own check passed and both runs ended"
+	echo "signoff: every own check passed and all four runs ended"
 
 .PHONY: signoff
 
-# The 1,200 MHz grade
-# Both levels are built and judged as far as they go, and the target fails at
-# the end if any step failed. The RTL-only checks (xcheck, settings-watch) and
-# release 1.1's floorplan concern the 1,066 MHz levels and are not repeated.
-GRADE_1200 = $(MAKE) --no-print-directory GRADE=1200
-OWN_CHECKS_1200 = tile-eqcheck tile-final-check top-eqcheck top-final-check top-spare-check top-trunk-spacing flat-timing \
-	"scan-shift SCAN_STAGE=6_final" scan-trace-faults
+# The 1,200 MHz grade alone
 build-1200:
 	$(GRADE_1200) tile-route tile-views tile-sdc top-gds top-views
 
 signoff-1200: build-1200
 	@failed=""; \
-	for check in $(OWN_CHECKS_1200); do $(GRADE_1200) $$check || failed="$$failed $$check"; done; \
-	signoff run signoff/sca_tile_1200.toml -j $(THREADS) || failed="$$failed sca_tile_1200"; \
-	signoff run signoff/sca_top_1200.toml -j $(THREADS) || failed="$$failed sca_top_1200"; \
-	$(GRADE_1200) clock-agreement || failed="$$failed clock-agreement"; \
+	$(signoff_1200); \
 	if [ -n "$$failed" ]; then echo "signoff-1200: failed:$$failed"; exit 1; fi; \
 	echo "signoff-1200: every own check passed and both runs ended"
 

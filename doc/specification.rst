@@ -1139,7 +1139,10 @@ commit, as the README gives.
    * - 1.6 (1,200 MHz grade)
      - New levels ``sca_tile_1200`` and ``sca_top_1200`` beside 1.5's
      - The same RTL hardened at 0.8333 ns, with a new outline (The
-       1,200 MHz grade). Release 1.5's levels stay as they are.
+       1,200 MHz grade). The grade's tile keeps the cloning rule through
+       repair, and its top delays the interface port registers' clock to
+       release 1.5's reference arrivals (Release 1.6: the grade closed).
+       Release 1.5's levels stay byte for byte as they are.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -1996,10 +1999,15 @@ SLVT goes on the cones that still fail (about 2,500 tile cells by run
 picoseconds of zero at SS for the tile, against a gate of 5% of the
 period (-42 ps).
 
-Top margin. The top keeps setup slack for a fix on the spare cells. A
-fix's delay is the spare's own (about 90 ps for an x1 gate at the
-50 um reach, Spare cells above), which does not shrink with the period,
-so the margin stays at release 1.5's 65 ps and the repair aims at 70 ps
+Top margin. The top keeps setup slack for a fix on the spare cells of
+a ``core_clk`` path. Such a fix takes an x2 gate (NAND2x2, NOR2x2,
+AND2x2, OR2x2, OA21x2) at the 50 um reach, whose stage costs about 65 ps
+at SS with its wire (Spare cells above), and that is the 65 ps that the
+top keeps. The x1 gates of a group (AO21x1, AO22x1) cost about 90 ps for
+their own stage and 120 to 150 ps on the paths that they join, so they
+serve ``fab_clk`` paths alone, which keep hundreds of picoseconds. A
+spare's delay does not shrink with the period, so the margin stays at
+release 1.5's 65 ps and the repair aims at 70 ps
 (``TOP_SETUP_MARGIN``). The top reaches it by synthesis at the new
 period (the feeders' credit counters and the clock gates' enables), by
 repair to 70 ps with SLVT and sizing on the feeders, the slices and the
@@ -2148,6 +2156,161 @@ change for the grade. Such a change keeps the ports and the cycle
 behaviour, goes into the one RTL that both grades share with the lock
 moved to it, and lays out the 1,066 MHz grade again as a release of its
 own inside release 1.5's abstract.
+
+Release 1.6: the grade closed
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first pass needed no RTL change, so the RTL and both locks stay, and
+release 1.6 closes the two own checks that failed on the grade at their
+cause. Each change is a setting of the grade (``flow/grade_1200.mk``)
+that release 1.5's levels leave off, so their netlists, DEF and GDS keep
+the digest. The tile was closed first, because the top's clock follows
+the tile's views.
+
+Register fanout. Setup repair in the tile's clock tree stage rebuilt 472
+cones of logic after the clone stage, and the new cells read two
+product registers in more places: 20 and 18 sinks against 16 (run 066).
+With ``TILE_CLONE_FANOUT_KEPT`` at 1 setup repair in that stage and on
+the global routes rebuilds no cones and copies no gates, the two moves
+that add sinks to a net that they read. It still sizes, swaps pins and
+buffers, and buffers leave the count through them as it is. The clone
+stage stays where it was, so the clones are repaired, stitched and
+hold-repaired as before, and no net is held dont_touch. On run 063's
+placed tile the stage then ended at +14.3 ps instead of +14.9 ps, and
+the routed tile signed off at +21.4 ps with every arithmetic pipeline
+register at 16 sinks or fewer (run 066).
+
+Clock plan of the top. ``make top-final-check`` holds the clock report's
+late mean at the port registers and at the top's registers within
+10 ps of the references (``flow/top/targets_1200.toml``), at SS and FF,
+for both clocks. Run 067 measured the trees of the first pass and of a
+top laid out on the final tile's views with the flow unchanged (study
+A), pin by pin on each port register's clock path
+(``flow/study/clock_1200``), against release 1.5's top:
+
+.. list-table:: ``core_clk`` at the 231 interface port registers, late mean, ps (run 067)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Top
+     - Port to tap, SS / FF
+     - Tap to register, SS / FF
+     - Register, SS / FF
+     - Buffers below the tap
+   * - Release 1.5
+     - 265.7 / 188.4
+     - 311.2 / 176.1
+     - 576.9 / 364.5
+     - 7: x16f, x12 0.9, x8 2.6, x4 2.5
+   * - Grade, first pass
+     - 266.5 / 189.0
+     - 280.3 / 167.6
+     - 546.8 / 356.5
+     - 7: x16f, x12 3.2, x8 1.8, x4 1.0
+   * - Grade, study A
+     - 264.4 / 187.1
+     - 261.0 / 155.6
+     - 525.3 / 342.7
+     - 6: x16f, x12 2.5, x8 2.5
+
+The trunk gives the same arrival at the taps within 2 ps, and every cell
+below the taps on these paths is LVT in all three tops, so neither the trunk, its
+wires nor the Vt moved the clock. The tiles' registers arrive within
+3.5 ps of release 1.5's (561.1 against 564.6 ps at SS in study A). What
+moved is the leaf trees below the taps: on the grade's netlist the tree
+builder sized them with more ``BUFx12`` and fewer ``BUFx4`` and, in
+study A, one level less. A stronger buffer removes delay that comes
+from slow edges, which is about three times larger at SS than at FF, so
+the port registers came 30 to 52 ps early at SS and 8 to 22 ps at FF.
+The same holds over the top's registers (a sample of 558): the tap to
+register part fell by 13.2 ps at SS and 4.0 ps at FF, and the top's
+registers came 12.4 ps before their reference at SS. The tree builder balances the port
+registers with the rest of their tap's tree, so where they land follows
+its choice of cells for one netlist.
+
+Two ways to remove the cause were laid out on the final tile's views. A
+tree of ``BUFx8`` and ``BUFx4`` alone (study C1, with two ``BUFx4``
+ahead of the port registers as in study B1) put the port registers at
+648 ps at SS and the top's registers 20 ps late, and a tree built
+without timing (study C2) gave ``fab_clk`` three levels and stopped at
+the level check. Neither tree can be aimed finely, so the plan aims the
+port registers themselves and keeps the trees:
+
+* ``TOP_PORT_CLOCK_DELAY`` puts a chain of ``BUFx2`` and ``BUFx4`` (LVT,
+  the trees' own flavour) ahead of each leaf buffer that drives
+  ``core_clk``'s interface port registers. A leaf that also drives other
+  registers hands the port registers to a copy of itself behind the
+  chain, so only they move, and their clock keeps the leaf's slew. The
+  chain's cells are held dont_touch, as the trunk's are.
+* Delay added in buffers grows at FF by about 0.6 of its SS value
+  (0.56 to 0.60 for LVT buffers in the libraries, 0.59 measured on the
+  routed chain), and the port registers' mean must move by about 29 ps
+  at SS and 11 ps at FF, so no chain centres both corners; two stages
+  of ``BUFx4`` put the mean 2.4 ps late at SS and 7.5 ps late at FF
+  (study B4), and ``BUFx2`` and ``BUFx4`` 0.3 ps early and 5.4 ps late
+  (study B5), which leaves the most room at the corner with the least.
+* The references stay release 1.5's for both clocks, both corners and
+  both rows, so the integrator keeps one clock plan for both grades.
+  Meeting them costs nothing that the derivation names: the chains move
+  231 registers of 11,413, the top's setup at the flow's estimate stays
+  +82.3 ps against the 65 ps margin, and hold is repaired after routing
+  as before. The top's registers keep the least room: 7.9 ps early at SS
+  in study B5, because the grade's trees are faster at SS everywhere.
+* ``fab_clk`` needs no chain: on the final tile's views its port
+  registers and registers lie within 2 ps of the references at SS and
+  FF (studies A and B5), with the tree builder's four levels. The level
+  check stops the flow at any other depth, as study C2 showed, and
+  ``TOP_PORT_CLOCK_DELAY`` takes a ``fab_clk`` entry if a new netlist
+  moves it.
+* The clock nets into the tiles route without the tree's non-default
+  rule (``TOP_CTS_NDR`` = half, so that only the upper half of the
+  tree's levels take it). In three of six trial layouts global routing
+  overflowed by one track in the gcell of tile 3's ``core_clk`` pin, on
+  that rule's wider spacing, and with the rule off the net into each
+  tile routes at the default width.
+
+.. list-table:: Expected late means of the grade's top, ps (study B5, the plan's own settings on the final tile's views)
+   :header-rows: 1
+   :widths: 30 17 17 17 19
+
+   * - Clock, row
+     - SS
+     - Reference SS
+     - FF
+     - Reference FF
+   * - ``core_clk``, port registers
+     - 568.4
+     - 568.7
+     - 367.4
+     - 362.0
+   * - ``core_clk``, top's registers
+     - 561.3
+     - 569.2
+     - 364.1
+     - 361.5
+   * - ``fab_clk``, port registers
+     - 203.1
+     - 203.2
+     - 125.9
+     - 126.7
+   * - ``fab_clk``, top's registers
+     - 203.6
+     - 204.5
+     - 127.2
+     - 128.2
+
+This plan was committed before the top that release 1.6 signs was laid
+out. The flow is deterministic for a given netlist and settings, so the
+released top is expected to give these figures.
+
+Top margin and spares. The 65 ps that the top keeps is an x2 spare gate
+at the reach (Top margin above); the x1 gates serve ``fab_clk`` paths.
+
+Release order. ``record`` holds a run's main figures within 2% of
+``runs/signoff.csv`` (a slack within 2% of the period), so the final
+layouts are signed off with ``--record`` and their rows committed, and
+``make signoff`` on a clean clone of that commit then signs off release
+1.5's levels and the grade's, all four with ``--release``.
 
 A later change
 ~~~~~~~~~~~~~~

@@ -49,3 +49,12 @@ export TOP_HOLD_SLEW_REPAIR = 1
 # TILE_CLONE_FANOUT_KEPT at 1 setup repair rebuilds no cones and copies no
 # gates, and may still buffer the registers' nets.
 export TILE_CLONE_FANOUT_KEPT = 1
+
+# Clock trees of the top
+# Delay chains put the interface port registers of core_clk where the
+# references have them at SS and FF; the specification derives the chain on
+# the final tile's views. The clock nets into the tiles route without the
+# tree's non-default rule, which took one track too many at a tile's clock
+# pin in three of six trial layouts.
+export TOP_PORT_CLOCK_DELAY = core_clk {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+export TOP_CTS_NDR = half

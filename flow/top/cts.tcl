@@ -490,6 +490,104 @@ foreach {inst clock} $srams {
         [$best getName] [expr {$best_distance / $unit}]]
     incr index
 }
+
+# Delay the clock of the interface port registers
+# The port budgets and the views count from the mean arrival at the port
+# registers, which the references in the target check fix. The leaf trees
+# balance these registers with the rest of their tap's tree, and on the
+# 1,200 MHz grade they came early at SS. TOP_PORT_CLOCK_DELAY gives, for
+# each clock, the cells of a delay chain that the specification derives.
+# Every leaf net that drives interface port registers among others hands them
+# to a copy of its leaf buffer, which shares the leaf buffer's input behind the
+# chain; a leaf that drives port registers alone takes the chain ahead of it.
+# The chain thus delays the port registers alone, and their clock keeps the
+# leaf's slew. The chains are held as they are, as the trunk is.
+proc port_registers {} {
+    set registers [dict create]
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+        set name [get_name $port]
+        if {$name in {scan_en core_rst_n fab_rst_n} || [string match scan_* $name]} {
+            continue
+        }
+        if {[get_property $port direction] eq "input"} {
+            set pins [get_fanout -from $port -endpoints_only -flat]
+        } else {
+            set pins [get_fanin -to $port -startpoints_only -flat]
+        }
+        foreach pin $pins {
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst ne "NULL" && [string match SDF* [[$inst getMaster] getName]]} {
+                dict set registers [$inst getName] $inst
+            }
+        }
+    }
+    return [dict values $registers]
+}
+set delays [expr {[info exists ::env(TOP_PORT_CLOCK_DELAY)] ? $::env(TOP_PORT_CLOCK_DELAY) : ""}]
+set delayed 0
+set leaf_ports [dict create]
+if {[llength $delays]} {
+    foreach inst [port_registers] {
+        set clock [scan_clock_root $inst]
+        if {[dict exists $delays $clock] && [llength [dict get $delays $clock]]} {
+            dict lappend leaf_ports [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+    }
+}
+set index 0
+dict for {leaf registers} $leaf_ports {
+    set net [$block findNet $leaf]
+    set driver ""
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+        error "cts: leaf net $leaf of the port registers has no buffer driving it"
+    }
+    set clock [scan_clock_root [lindex $registers 0]]
+    lassign [$driver getLocation] x y
+    set chain_net [[$driver findITerm A] getNet]
+    set cells {}
+    foreach master [dict get $delays $clock] {
+        set chain_net [clock_buffer port_delay_${index}_[llength $cells] [[ord::get_db] findMaster $master] \
+            [expr {$x / $unit}] [expr {$y / $unit}] $chain_net]
+        lappend cells port_delay_${index}_[llength $cells]
+    }
+    if {[llength $registers] == [llength [$net getITerms]] - 1} {
+        # The leaf drives port registers alone, so the chain goes ahead of it
+        set term [$driver findITerm A]
+        $term disconnect
+        $term connect $chain_net
+        set_dont_touch [get_cells [$driver getName]]
+        flow_note "[$driver getName] drives port registers alone"
+    } else {
+        set copy [odb::dbInst_create $block [$driver getMaster] port_leaf_$index]
+        set copy_net [odb::dbNet_create $block port_leaf_${index}_net]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $chain_net
+        [$copy findITerm Y] connect $copy_net
+        place_on_site $copy $x $y
+        lappend cells port_leaf_$index
+        foreach inst $registers {
+            set term [$inst findITerm CLK]
+            $term disconnect
+            $term connect $copy_net
+        }
+    }
+    foreach name $cells {
+        set_dont_touch [get_cells $name]
+    }
+    flow_note [format "%d %s port registers of %s behind %d delay cells" \
+        [llength $registers] $clock $leaf [llength [dict get $delays $clock]]]
+    incr delayed [llength $registers]
+    incr index
+}
+flow_note "$delayed interface port registers behind delay chains"
 detailed_placement
 global_connect
 
