@@ -14,8 +14,9 @@ requirements and the plan (the specification's "Engineering changes").
 E1 to E6 come from a review of the plan of release 1.3, by one reviewer
 with no part in it, before it was handed on, F1 to F7 from a review
 of the plan of release 1.4 in the same way, G1 to G5 from a review of
-the plan of release 1.5, and H1 to H7 from a review of the plan of the
-1,200 MHz grade.
+the plan of release 1.5, H1 to H7 from a review of the plan of the
+1,200 MHz grade, and I1 to I5 from a review of the plan of release 1.6,
+the grade's closure and release.
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +362,31 @@ the plan of release 1.5, and H1 to H7 from a review of the plan of the
      - minor
      - CI adds ``lock``, ``design`` and ``bench`` for the grade's two configurations, and its time is measured on a clean clone.
      - The CI dry run in run 064.
+   * - I1
+     - The tile's clone and repair stages are shared with release 1.5, so a change of their order rebuilds release 1.5's tile and fails its digest. Moving the clones after repair leaves them unrepaired or off the scan chains after hold repair, and a blanket dont_touch on cloned nets blocks hold buffers on their scan hops.
+     - serious
+     - The clone stage stays. ``TILE_CLONE_FANOUT_KEPT``, which the grade sets and release 1.5 leaves off, has setup repair after the clone stage rebuild no cones and copy no gates, the two moves that added sinks; it may still buffer and size. No net is held dont_touch.
+     - ``make tile-final-check`` on the grade's routed tile (1,534 registers at 16 sinks or fewer); ``make release-digest-check`` after the change; the tile's setup by class and hold at FF (run 066).
+   * - I2
+     - Delay added to the leaf trees to move ``core_clk`` from 553.0 to 568.7 ps at SS grows by about two thirds of that at FF, taking FF near the band's edge, and costs setup on the paths that the port registers launch.
+     - serious
+     - The SS-only cause was measured: the leaf trees below the taps took stronger buffers on the grade's netlist, and the trunk, the Vt and the tiles' latency did not move the clock. Trees of other cells could not be aimed finely, so chains of ``BUFx2`` and ``BUFx4`` delay the interface port registers alone, chosen from trial layouts for the most room at FF (studies B4 and B5), with release 1.5's references kept.
+     - ``make top-final-check`` at SS and FF on the released top, and its setup by class against the 65 ps margin (runs 067 and 068).
+   * - I3
+     - The clock item would be settled on the first pass's top, while the tile fix re-lays out the tile and the top's arrivals follow the tile.
+     - serious
+     - The tile was fixed and signed off first (run 066). The plan for both clocks at SS and FF was derived on that tile's views and committed (c5161cc) before the top that release 1.6 signs was laid out, once.
+     - ``make top-final-check`` for both clocks; the plan's commit before the top's layout (run 068).
+   * - I4
+     - The grade's derivation said a spare fix costs about 90 ps and kept a 65 ps margin, which read as a margin smaller than a fix.
+     - minor
+     - The derivation says that the 65 ps is an x2 spare gate at the 50 um reach on a ``core_clk`` path, and that the x1 gates serve ``fab_clk`` paths alone.
+     - The top's setup goal (at least 0.065 ns) on the release run (run 069).
+   * - I5
+     - ``record`` holds figures within 2% of ``runs/signoff.csv``, whose grade rows were the first pass's, so a clean-clone ``--release`` run of new layouts would fail ``record`` at both grade levels, and the time of a whole sign-off came partly from stages already built.
+     - serious
+     - The final layouts were signed off with ``--record`` and their rows committed; ``make signoff`` on a clean clone of that commit then signs off all four levels, timed with every build.
+     - The release run's record with its time (run 069).
 
 Every bench run named above passes in the sign-off's bench check at
 both levels, on the RTL and on the netlists (run 044).

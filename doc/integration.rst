@@ -708,20 +708,20 @@ The 1,200 MHz grade
 -------------------
 
 The 1,200 MHz grade is a second hard block with the same function, for
-an engine that runs ``core_clk`` at 0.8333 ns. Its module is still
-``sca_top``, and ``make GRADE=1200 handoff`` gathers its views in
-``build/handoff_1200/`` under the same file names. You place one grade
-or the other, never both under one name. The grade is a first pass (run
-063) and is not signed off: use its views for planning, and release 1.5
-for anything that must be signed off.
+an engine that runs ``core_clk`` at 0.8333 ns. It is released as release
+1.6, beside release 1.5, which stays as it is. Its module is still
+``sca_top``, and ``make handoff`` gathers its views in
+``build/handoff_1200/`` under the same file names as release 1.5's in
+``build/handoff/`` (``make GRADE=1200 handoff`` gathers the grade's
+alone). You place one grade or the other, never both under one name.
 
-.. list-table:: The grade against release 1.5
+.. list-table:: The grade against release 1.5 (release 1.6's layouts, runs 066 to 068)
    :header-rows: 1
    :widths: 34 33 33
 
    * - Item
      - Release 1.5
-     - 1,200 MHz grade (run 063)
+     - 1,200 MHz grade
    * - ``core_clk`` in ``func``
      - 0.9375 ns
      - 0.8333 ns
@@ -732,25 +732,88 @@ for anything that must be signed off.
      - on the south edge
      - the same ports in the same order, each pin 0 to 1.34 um further
        west
+   * - Scan chains
+     - ``sca_top_chains.txt``, ``sca_tile_chains.txt``
+     - the same scan ports; the chains are traced from the grade's own
+       netlists and hold its own clones (``sca_tile_clones.txt``)
    * - Port budgets
      - 420 and 380 ps on the streams, 1,250 ps on AHB-Lite and ``irq``
      - the same, in picoseconds
+   * - Reference arrivals (late mean at the port registers, SS and FF)
+     - ``core_clk`` 568.7 and 362.0 ps, ``fab_clk`` 203.2 and 126.7 ps
+     - the same references
    * - ``core_clk`` at the port registers, SS and FF
      - 572.0 and 364.0 ps
-     - 553.0 and 359.3 ps
+     - 568.4 and 367.4 ps
    * - ``fab_clk`` at the port registers, SS and FF
      - 202.5 and 128.8 ps
-     - 195.8 and 122.6 ps
+     - 203.1 and 125.9 ps
    * - Power at the workload, static drop
      - 187.5 mW, 0.94%
-     - 207.9 mW, 0.93%
+     - POWER_1200
    * - Bumps
      - ``signoff/sca_top.sources.toml``
      - ``signoff/sca_top_1200.sources.toml``, the same pitch and offset
        on the new outline
 
-The port arcs of the grade's views count from its own clock arrival,
-which lies 15.7 ps earlier at SS than the reference that its derivation
-kept, so the grade's arcs differ from release 1.5's by that much and by
-the new paths behind each port. Take the grade's own Liberty views for
-the engine's timing, never release 1.5's scaled to the new period.
+Both grades keep one clock plan: the grade's top delays its interface
+port registers' clock with short buffer chains so that their mean
+arrival meets release 1.5's references at SS and FF (specification,
+Release 1.6: the grade closed). Its port arcs therefore differ from
+release 1.5's by the paths behind each port, which repair built for the
+shorter period, and not by a moved clock. Mean moves of the Liberty
+arcs, grade less release 1.5, over each table's entries
+(``flow/study/arrival/view_arcs.py`` on the two ``make handoff`` views):
+
+.. list-table:: Port arcs, grade against release 1.5, mean of the rise tables, ps
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Port, arc
+     - SS
+     - FF
+     - Ports
+   * - ``s_axis_tdata`` setup / hold
+     - +8.7 / -6.4
+     - -1.6 / +3.6
+     - 128
+   * - ``s_axis_tvalid`` setup / hold
+     - -42.3 / +13.8
+     - -13.7 / +5.5
+     - 1
+   * - ``s_axis_tready`` clock to output
+     - -169.9
+     - -68.8
+     - 1
+   * - ``m_axis_tdata`` clock to output
+     - -110.9
+     - -37.3
+     - 64
+   * - ``m_axis_tvalid`` clock to output
+     - -79.4
+     - -33.8
+     - 1
+   * - ``m_axis_tready`` setup / hold
+     - -48.1 / +2.7
+     - -31.3 / +8.2
+     - 1
+   * - ``ahb_haddr`` setup / hold
+     - +38.1 / +1.1
+     - +10.8 / -1.4
+     - 10
+   * - ``ahb_hwdata`` setup / hold
+     - -45.5 / +1.9
+     - -20.6 / -1.0
+     - 32
+   * - ``ahb_hrdata`` clock to output
+     - +21.2
+     - +5.4
+     - 32
+   * - ``irq`` clock to output
+     - -113.7
+     - -60.4
+     - 1
+
+A negative move is an earlier output or a smaller setup need. Take the
+grade's own Liberty views for the engine's timing, never release 1.5's
+scaled to the new period.

@@ -63,7 +63,8 @@ export CLONE_INVERTER = INVx2_ASAP7_75t_R
 # Setup repair after the clone stage may buffer a cloned register's net, but
 # two of its moves put new sinks on the nets that they read: rebuilding cones of
 # logic and copying gates. With TILE_CLONE_FANOUT_KEPT at 1 setup repair makes
-# neither, so no register of either pipeline gains sinks past the clone stage.
+# neither (PNR_CLONE_KEEP_ARGS in the tool layer), so no register of either
+# pipeline gains sinks past the clone stage.
 export TILE_CLONE_FANOUT_KEPT ?= 0
 
 # Clock tree
@@ -120,9 +121,9 @@ $(eval $(call signature,equiv,$(EQUIV_SCRIPT),$(TOOL_VERSIONS)))
 LAYOUT_SCRIPTS = $(TILE_SDC) flow/common/read_design.tcl flow/common/corners.tcl
 CTS_SETTINGS_TEXT = $(TOOL_VERSIONS) $(PNR_CTS_ARGS) $(SCAN_GATE_CELL) $(CLOCK_WIRE_LAYER) $(MIN_CLOCK_LAYER) \
 	$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CLONE_PATTERNS) $(CLONE_FANOUT) $(CLONE_INVERTER) \
-	$(TILE_CLONE_FANOUT_KEPT)
+	$(TILE_CLONE_FANOUT_KEPT) $(PNR_CLONE_KEEP_ARGS)
 ROUTE_SETTINGS_TEXT = $(TOOL_VERSIONS) $(CLOCK_WIRE_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(SETUP_MARGIN) $(HOLD_MARGIN) \
-	$(TILE_CLONE_FANOUT_KEPT)
+	$(TILE_CLONE_FANOUT_KEPT) $(PNR_CLONE_KEEP_ARGS)
 $(eval $(call signature,cts,$(LAYOUT_SCRIPTS) flow/tile/cts.tcl flow/common/scan_gate.tcl flow/common/clone_registers.tcl,$(CTS_SETTINGS_TEXT)))
 $(eval $(call signature,route,$(LAYOUT_SCRIPTS) flow/tile/route.tcl,$(ROUTE_SETTINGS_TEXT)))
 $(eval $(call signature,finish,$(LAYOUT_SCRIPTS) flow/tile/finish.tcl,$(TOOL_VERSIONS) $(FILL_CELLS) $(RCX_RULES)))

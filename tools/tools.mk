@@ -38,6 +38,11 @@ run_sim = $(SIM_TOOL) sim -f $(1) --top $(2) --threads $(THREADS) --build-thread
 # The cell models from Liberty carry no time unit, so one is set for them.
 SCAN_SIM = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS)
 
+# Setup repair's moves that add sinks to the nets that they read, left out
+# after the tile's clone stage where TILE_CLONE_FANOUT_KEPT is 1: laypnr's
+# rebuilding of cones and its copies of gates
+export PNR_CLONE_KEEP_ARGS = -skip_remap -skip_gate_cloning
+
 # Slew aim and skew bound of the top's clock trees, as laypnr's own options,
 # and the tree levels that get a non-default rule where TOP_CTS_NDR names them
 export TOP_PNR_CTS_ARGS = -max_slew $(TOP_CTS_MAX_SLEW) -max_skew $(TOP_CTS_MAX_SKEW)$(if $(TOP_CTS_NDR), -apply_ndr $(TOP_CTS_NDR))

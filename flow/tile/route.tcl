@@ -30,9 +30,9 @@ flow_note "global route done without overflow"
 # Repair timing on the global routes
 estimate_parasitics -global_routing
 repair_design
-# With TILE_CLONE_FANOUT_KEPT at 1 setup repair rebuilds no cones and copies no
-# gates, the two moves that add sinks to a cloned register's net.
-set clone_moves [expr {$::env(TILE_CLONE_FANOUT_KEPT) ? {-skip_remap -skip_gate_cloning} : {}}]
+# With TILE_CLONE_FANOUT_KEPT at 1 setup repair leaves out the moves that add
+# sinks to a cloned register's net, which the tool layer names.
+set clone_moves [expr {$::env(TILE_CLONE_FANOUT_KEPT) ? $::env(PNR_CLONE_KEEP_ARGS) : {}}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$clone_moves
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
