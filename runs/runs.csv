@@ -62,3 +62,6 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 063-grade-1200-first-pass,2026-12-26,sca_top_1200,signoff,0.0806,0.0,0.0053,0,0,8019.1,46469,first pass: flat +30.8 ps; 207.93 mW; 442 hold cells; fails on one slew pin (331 against 320 ps) and its levels and record items; core_clk port mean 15.7 ps early at SS; no RTL change needed
 064-release-1.5-digest,2026-12-26,sca_top,signoff,0.1064,0.0,0.0056,0,0,7919.6,46542,make signoff on a clean clone of 972eb2a: release 1.5's netlists and layouts equal their digest; SIGNOFF PASS at both levels; every own check; 94 minutes; CI 15 of 15 in 1331 s with the grade's lock design and bench
 065-grade-1200-slew,2026-12-26,sca_top_1200,signoff,0.0806,0.0,0.0053,0,0,8019.1,46470,slews repaired on the extracted wires in the hold stage: one buffer on the 201 um net; SIGNOFF PASS 30 checks; clock agreement 55 of 55; release 1.5's digest equal at the same commit
+066-grade-1200-fanout,2026-12-27,sca_tile_1200,signoff,0.0214,0.0,0.0100,0,0,5165.2,33521,setup repair after the clone stage rebuilds no cones and copies no gates: every arithmetic pipeline register at 16 sinks or fewer; SIGNOFF PASS with --record; product to accumulator +21.4 ps
+067-grade-1200-clock-plan,2026-12-27,sca_top_1200,study,0.0823,0.0,-,-,-,7974.8,46547,leaf trees with stronger buffers took the port registers' clock 30 to 52 ps early at SS; BUFx2 and BUFx4 chains ahead of the interface port registers and NDR half; references kept; study B5 equals the released top
+068-grade-1200-release-layouts,2026-12-27,sca_top_1200,signoff,0.0822,0.0,0.0052,0,0,7974.8,46547,SIGNOFF PASS at both grade levels with --record; top-final-check 162 of 162; 208.48 mW; 735 hold cells; flat +15.8 ps; sign-off port skew 40.2 of 41.7 ps

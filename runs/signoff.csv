@@ -45,20 +45,20 @@ sca_top,wire_length_um,1.01426e+06
 sca_top_1200,bench_cycles,1398
 sca_top_1200,bench_pe_count,48
 sca_top_1200,bench_peak_macs_per_cycle,48
-sca_top_1200,cell_area_um2,8019.09
+sca_top_1200,cell_area_um2,7974.76
 sca_top_1200,core_area_um2,104970
 sca_top_1200,die_area_um2,104970
 sca_top_1200,excepted_endpoints,1820
 sca_top_1200,exceptions,8
-sca_top_1200,hold_slack_ns,0.005335
+sca_top_1200,hold_slack_ns,0.005163
 sca_top_1200,max_delays_ns,13.3333
 sca_top_1200,peak_macs_per_pe,1
 sca_top_1200,period_ns,0.8333
-sca_top_1200,power_mw,207.93
-sca_top_1200,setup_slack_ns,0.080578
-sca_top_1200,synth_cells,35932
+sca_top_1200,power_mw,208.483
+sca_top_1200,setup_slack_ns,0.082176
+sca_top_1200,synth_cells,35880
 sca_top_1200,timed_endpoints,61814
-sca_top_1200,wire_length_um,1.0095e+06
+sca_top_1200,wire_length_um,1.00574e+06
 sca_top_eco,bench_cycles,1398
 sca_top_eco,bench_pe_count,48
 sca_top_eco,bench_peak_macs_per_cycle,48

@@ -1,8 +1,9 @@
 # Iguana-SCA
 
 Iguana-SCA is a sparse convolution array for FP8 (E4M3) data on ASAP7 at
-1,066.67 MHz. Eight tiles of six processing elements each compute one
-output position for six output channels, output-stationary, by merging
+1,066.67 MHz, and at 1,200 MHz as a second grade. Eight tiles of six
+processing elements each compute one output position for six output
+channels, output-stationary, by merging
 sorted fibers of nonzero weights and activations and adding the matched
 products exactly into 50-bit accumulators. The top holds the eight fiber
 SRAMs (256 x 128), their feeders and the register spine between two rows
@@ -17,69 +18,89 @@ with its cells, the tiles and SRAMs outlined, and the clock trunk's wires
 alone: the thin line up the spine's centre (`make pictures`).
 `doc/images/sca_tile.png` shows the routed tile of run 039,
 `doc/images/sca_top_eco.png` release 1.3's change around its spare gate,
-and `doc/images/sca_tile_1200.png` and `doc/images/sca_top_1200.png` the
-1,200 MHz grade's first pass (run 063, `make GRADE=1200 pictures`).
+and `doc/images/sca_tile_1200.png` and `doc/images/sca_top_1200.png` release
+1.6's 1,200 MHz grade (run 068, `make GRADE=1200 pictures`).
 
 ## Status
 
-**Release 1.5** is the signed-off release. The top is laid out anew
-inside release 1.1's abstract with the same RTL, synthesis, tile, clock
-trunk and reference arrivals as release 1.4. Its hold is repaired once,
-on sign-off's extraction of the routed top, which cut the hold cells from
-3,679 to 635, and a delay stage after the fabric clock's tree brings
-`fab_clk` onto its reference arrival. `make signoff` on a clean clone of
-commit ae43625 gave SIGNOFF PASS at both levels (28 and 31 checks, the
-top's with `frozen`, the goals and `record`), the clock agreement passed
-55 of 55 items, and the run ended with exit 0 in 88 minutes (run 061).
-No item of the project's target check stands open, and `signoff/pending`
-is empty.
+**Release 1.6** adds the 1,200 MHz grade, `sca_tile_1200` and
+`sca_top_1200`: the same RTL and testbench hardened with `core_clk` at
+0.8333 ns (1,200.05 MHz), beside **release 1.5**, whose levels `sca_tile`
+and `sca_top` stay byte for byte as they were (specification, The
+1,200 MHz grade). `make signoff` signs off all four levels in one
+command, each with `--release`, with every own check of both grades and
+the digest of release 1.5's netlists and layouts. RELEASE_RUN_LINE
 
-The flow now also builds the 1,200 MHz grade, so `make signoff` compares
-release 1.5's synthesis netlists, final DEF and GDS with the digest in
-`flow/release-1.5.sha256`. On a clean clone of commit 972eb2a it gave the
-same verdicts with the digest equal, file by file, in 94 minutes (run
-064), and at commit 04dd0cd, after the hold stage gained a slew repair
-that these levels leave off, the rebuilt top still matched the digest
-(run 065). A clean clone of commit bfc68c2 gave the same verdicts in 95
-minutes (run 064). The release figures below come from commit ae43625
-(run 061) and are confirmed by run 064.
+Release 1.6's grade, from the first pass (runs 062 to 065) to closure:
 
-**The 1,200 MHz grade, first pass (open work).** The same RTL and
-testbench hardened with `core_clk` at 0.8333 ns as `sca_tile_1200` and
-`sca_top_1200` (specification, The 1,200 MHz grade). Release 1.5's tile
-missed by 76.3 ps at the new period, and swapping its failing cones to
-SLVT recovered 70 of those 76 ps at 10.5% SLVT (run 062). With synthesis
-aimed at the new period the grade's tile placed at +20.0 ps before any
-timing repair and signed off at +36.2 ps, and the top at +80.6 ps, with
-flat timing at +30.8 ps, so no RTL change is needed (run 063, commit
-972eb2a). One slew pin failed the top. Slews are now repaired again on
-the routed wires in the hold stage, and the top passed sign-off (run 065,
-commit 04dd0cd). The grade's figures come from those two commits, and
-its layouts rebuild unchanged at later ones.
+- The first pass needed no RTL change: with synthesis aimed at the new
+  period the tile placed at +20.0 ps before timing repair (run 063).
+- The tile's fanout rule (run 066). Setup repair after the clone stage
+  rebuilt cones of logic whose cells read two product registers in more
+  places (20 and 18 sinks against 16). The grade's setup repair after
+  that stage now rebuilds no cones and copies no gates
+  (`TILE_CLONE_FANOUT_KEPT`); every arithmetic pipeline register drives
+  16 sinks or fewer on the routed tile.
+- The top's clock plan (run 067). The grade's leaf clock trees came out
+  of the tree builder with stronger buffers, which took 30 to 52 ps off
+  the port registers' clock at SS and 8 to 22 ps at FF, while the trunk
+  and the Vt were unchanged. Short chains of `BUFx2` and `BUFx4` ahead of
+  `core_clk`'s interface port registers now put their mean on release
+  1.5's references at both corners, so both grades share one clock plan.
+  The clock nets into the tiles route at the default rule, because the
+  tree's non-default rule overflowed a tile's clock pin by one track in
+  three of six trial layouts. The plan was committed (c5161cc) before
+  the released top was laid out, and that top's DEF is the plan's trial
+  layout, byte for byte.
+- The top keeps 65 ps of setup for a spare fix, which is an x2 spare gate
+  at the 50 um reach on a `core_clk` path; x1 spares serve `fab_clk`
+  paths.
 
-| Grade, runs 063 and 065 | Tile `sca_tile_1200` | Top `sca_top_1200` |
-|---|---|---|
-| Verdict, without `--release` | SIGNOFF PASS, 27 checks (run 063) | SIGNOFF PASS, 30 checks (run 065; run 063 failed one slew pin) |
-| Setup at SS, hold at FF | +36.2 ps, +10.3 ps | +80.6 ps, +5.3 ps (flat +30.8 ps, +5.3 ps) |
-| Die | 64.80 x 129.60 um (8,398 um2, limit 9,400) | 189.65 x 553.50 um (104,970 um2, limit 115,000) |
-| Cells, synthesized and placed | 29,019 and 33,461 | 35,932 and 46,470 (442 hold cells) |
-| Cell area, SLVT | 5,167.0 um2, 5.3% | 8,019.1 um2, 16.4% |
-| Power, static drop | 17.09 mW, 0.43% | 207.93 mW, 0.93% |
+| Target | Specification | Release 1.5 (`sca_tile`, `sca_top`; run 061, commit ae43625) | Release 1.6 grade (`sca_tile_1200`, `sca_top_1200`; run 068) |
+|---|---|---|---|
+| Core clock | 0.9375 ns (release 1.5), 0.8333 ns (grade); 5% OCV, 28 ps uncertainty | 1,066.67 MHz | 1,200.05 MHz |
+| Setup at SS | top at least 65 ps (goal) | tile +27.9 ps; top +106.4 ps; flat +23.1 ps | tile +21.4 ps; top +82.2 ps; flat +15.8 ps (flow's wires) |
+| Hold at FF | 8 ps uncertainty | tile +9.6 ps; top +5.6 ps; flat +5.6 ps | tile +10.0 ps; top +5.2 ps; flat +5.2 ps (flow's wires) |
+| Hold cells in the top | at most 900 (target check) | 635 | 735 |
+| Clock arrival at the port registers (late mean) | within 10 ps of the references at SS and FF | `core_clk` 572.0 / 364.0 ps, `fab_clk` 202.5 / 128.8 ps | `core_clk` 568.4 / 367.4 ps, `fab_clk` 203.1 / 125.9 ps |
+| Clock arrival at the top's registers (late mean) | within 10 ps of the references at SS and FF | `core_clk` 574.9 / 368.8 ps | `core_clk` 561.3 / 364.1 ps (reference 569.2 / 361.5) |
+| Register fanout in the tile's pipelines | at most 16 sinks | met | met (1,534 registers) |
+| Power at the workload | grade: tile at most 17.5 mW, top at most 213.0 mW (goals) | tile 15.22 mW; top 187.53 mW | tile 17.11 mW; top 208.48 mW |
+| Static IR drop | 1.0% tile, 1.5% top | tile 0.38%, top 0.94% | tile 0.36% VDD, 0.43% VSS; top 0.91% VDD, 0.81% VSS |
+| Die | tile at most 8,700 / 9,400 um2, top at most 108,000 / 115,000 um2 | tile 65.34 x 130.68 um, top 190.73 x 557.82 um | tile 64.80 x 129.60 um, top 189.65 x 553.50 um |
+| Cells (placed), cell area | grade goals: tile 35,100 and 5,260 um2; top 47,600 and 8,110 um2 | tile 34,762 and 5,204.9 um2; top 46,542 and 7,919.6 um2 | tile 33,521 and 5,165.2 um2; top 46,547 and 7,974.8 um2 |
+| SLVT share | at most 28% | tile 3.4%, top 9.1% | tile 6.1%, top 13.0% |
+| Peak throughput | one MAC per PE per cycle | 48 MACs a cycle, 51.2 GMAC/s | 48 MACs a cycle, 57.6 GMAC/s |
 
-Open in the grade:
+The powers and drops count the SRAM at the 3 mW that the specification
+gives, and paths through the SRAM rest on its typical-only timing view
+with a 10% derate, so those figures are estimates.
 
-- `make top-final-check` on the grade: `core_clk` reaches the port
-  registers at 553.0 ps at SS, 15.7 ps before the kept reference of
-  568.7 ps.
-- `make tile-final-check` on the grade: two product registers drive 20
-  and 18 sinks, over the 16 of the cloning rule.
-- Sign-off's equivalence check proves all but 60 of the tile's compare
-  points (the drain's `s3_high`) and rests those on random cycles, as on
-  release 1.5's tile; the project's own equivalence check proves both
-  grade netlists.
-- The grade is not released: it needs the fixes above and a run with
-  `--release` at both levels. The goals that its configurations hold come
-  from the derivation and all pass.
+What stays open in release 1.6:
+
+- The top's registers reach `core_clk` 7.9 ps before their reference at
+  SS, inside the 10 ps band with 2.1 ps to spare: the grade's trees are
+  faster at SS everywhere, and only the port registers are aimed.
+- The `core_clk` port registers sit 5.4 ps late at FF against 0.3 ps
+  early at SS: added buffer delay grows at FF by about 0.6 of its SS
+  value, so no chain centres both corners.
+- Sign-off's port skew of `core_clk` at SS is 40.2 ps against 41.7 ps
+  (5% of the period): a register of level 2's weight feeder arrives
+  40.2 ps after the mean of the 253 port registers. The top's scan port
+  registers are the widest in the flow's own report (late arrivals from
+  about 532 to 603 ps at SS).
+- `fab_clk` needs no delay stage on the grade only because the tree
+  builder gives its registers four levels; the clock tree stage stops at
+  any other depth.
+- Sign-off's equivalence check rests 60 of the grade tile's compare
+  points (the drain's `s3_high`) on random cycles, as on release 1.5's
+  tile; the project's own equivalence check proves both grade netlists.
+- Carried over from release 1.5 (below): the top's hold margin at FF of
+  a few picoseconds, the hold cells that setup repair puts in before
+  routing, the trunk rule held by routing again, the two extractions,
+  the bench items of release 1.3, the spare search by simulation, the x1
+  spare fix cost, the mutant survivors 14, 91 and 95, and release 1.0's
+  weaknesses.
 
 ### Releases
 
@@ -96,8 +117,8 @@ here; its record is the run named.
 | 1.2 | c19d119 | The top laid out anew for power and area, with spares; 1.1's function | run 051 | `git worktree add ../iguana-1.2 c19d119 && cd ../iguana-1.2 && make handoff` |
 | 1.3 | 5360ab9 | 1.2 with `irq` also on WRITE_IGNORED, on one spare gate in metal alone | run 054 | `git worktree add ../iguana-1.3 5360ab9 && cd ../iguana-1.3 && make handoff` |
 | 1.4 | 5386369 | The top laid out anew with a rebuilt clock trunk and its SPEF extracted as sign-off extracts; 1.3's function | run 057 | `git worktree add ../iguana-1.4 5386369 && cd ../iguana-1.4 && make handoff` |
-| 1.5 | ae43625 | The top laid out anew with hold repaired on the routed top's extraction and a delay stage on `fab_clk`; 1.3's function | runs 061, 064 | `make handoff` (and `make signoff`) |
-| 1,200 MHz grade (first pass, not released) | 04dd0cd | The same RTL at 0.8333 ns as `sca_tile_1200` and `sca_top_1200` | runs 063, 065 | `make GRADE=1200 handoff` (and `make signoff-1200`) |
+| 1.5 | ae43625 | The top laid out anew with hold repaired on the routed top's extraction and a delay stage on `fab_clk`; 1.3's function | runs 061, 064 | `make handoff` at ae43625, or at release 1.6's commit, which builds the same files (digest) |
+| 1.6 | RELEASE_COMMIT | Release 1.5's levels unchanged, with the 1,200 MHz grade `sca_tile_1200` and `sca_top_1200` (the same RTL at 0.8333 ns) | runs 068, 069 | `make handoff` (both grades; and `make signoff`) |
 
 ### Release notes, 1.5
 
@@ -489,12 +510,12 @@ The ASAP7 platform is read where it is installed (`$FLOW_HOME`).
 | `make eco-run-check` | A change's new bench runs (`ECO_RUNS`) on this release's RTL (must fail) and on the patched RTL (must pass) |
 | `make eco-checks` | The changed top's own checks: target check, spare check against the ECO's record, equivalence with the patched RTL, flat timing, scan shift, four-state check and the new runs |
 | `make eco-picture` | The picture of the change around the used spare |
-| `make handoff` | Gathers release 1.5's GDS, LEF, Liberty, netlist, SPEF, SDC, scan chain lists and the record of clones in `build/handoff/` |
+| `make handoff` | Gathers release 1.5's GDS, LEF, Liberty, netlist, SPEF, SDC, scan chain lists and the record of clones in `build/handoff/`, and the 1,200 MHz grade's in `build/handoff_1200/` |
 | `make pictures` | The layout pictures in `doc/images` |
-| `make signoff` | Both levels from the RTL to GDS with the hand-off views, every own check, the digest check of release 1.5's netlists and layouts, the sign-off of the tile and then the top with the release bars, and the clock agreement on the top's sign-off parasitics; fails at the end if any of them failed |
+| `make signoff` | Release 1.6: release 1.5's levels and the 1,200 MHz grade's, from the RTL to GDS with the hand-off views, every own check of both grades, the digest check of release 1.5's netlists and layouts, the sign-off of each tile and then its top with the release bars, and the clock agreement on each top's sign-off parasitics; fails at the end if any of them failed |
 | `make release-digest-check`, `make release-digest-faults` | Compares the 1,066 MHz levels' synthesis netlists, final DEF and GDS (GDS without dates) with release 1.5's digest in `flow/release-1.5.sha256`, and shows the comparison failing on altered copies |
 | `make GRADE=1200 TARGET` | Any target above for the 1,200 MHz grade's levels, in `build/sca_tile_1200` and `build/sca_top_1200`, with the settings of `flow/grade_1200.mk` |
-| `make build-1200`, `make signoff-1200` | The 1,200 MHz grade: both levels to GDS and views; then its own checks, `signoff run` of `sca_tile_1200` and `sca_top_1200` and the clock agreement, failing at the end if any failed |
+| `make build-1200`, `make signoff-1200` | The 1,200 MHz grade alone: both levels to GDS and views; then its own checks, `signoff run` of `sca_tile_1200` and `sca_top_1200` with the release bars and the clock agreement, failing at the end if any failed |
 | `signoff run signoff/sca_tile.toml` | The tile's sign-off (likewise `sca_top`, which needs `make release-1.1-floorplan` for its frozen check; `-D top_build=DIR` names another build of the top) |
 
 `build/` holds every result and is never committed. Every stage is redone
@@ -512,7 +533,7 @@ project's sign-off and is needed for `make ci`.
 | `model/` | The bit-exact reference model, its self-check and the vector generators |
 | `tests/` | Vectors written by the generators (each file names its generator), the four-state, scan shift and settings-watch benches |
 | `constraints/` | SDC of each level, by mode |
-| `flow/` | The implementation scripts, one per stage, the target checks, the clock agreement check, the ECO stages (`flow/eco/`), the clock arrival study of run 052, the trunk derivation of run 055, the hold derivation of run 058, the tile's extraction study of run 060 and the 1,200 MHz grade's studies of runs 062 and 063 (`flow/study/`); the grade's settings in `flow/grade_1200.mk` |
+| `flow/` | The implementation scripts, one per stage, the target checks, the clock agreement check, the ECO stages (`flow/eco/`), the clock arrival study of run 052, the trunk derivation of run 055, the hold derivation of run 058, the tile's extraction study of run 060 and the 1,200 MHz grade's studies of runs 062, 063 and 067 (`flow/study/`); the grade's settings in `flow/grade_1200.mk` |
 | `tools/` | Everything that names the synthesis, place-and-route, simulation and equivalence tools |
 | `signoff/` | Sign-off configurations and the locked limits |
 | `doc/` | Specification, interface, integration notes, design review |
