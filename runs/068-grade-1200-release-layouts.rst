@@ -121,12 +121,82 @@ flat-timing`` on the flow's wires read, in ps:
      - +411.4 / +435.5
      - +5.2
      - +9.9
+   * - shift SS
+     - +3,615.5
+     - +4,319.2 / +3,615.5
+     - +14.3
+     - +26.8
 
-The worst flat setup path lies inside a tile (+15.8 ps on the flow's
-SPEF of the tile, +21.4 ps at the tile's sign-off). Shift mode, the trunk
-spacing check, the scan shift simulation, the trace faults and the
-clock agreement run again in the release run (run 069), which gives
-their results.
+Shift mode at FF keeps +5.2 ps of hold. The worst flat setup path lies
+inside a tile (+15.8 ps on the flow's SPEF of the tile, +21.4 ps at the
+tile's sign-off). ``top-trunk-spacing`` found no violation on 12 nets
+and 304 trunk shapes, the scan shift simulation passed 16 tile chains
+and 154 top chains, and the trace faults were all caught (7 of 7). The
+clock agreement runs in the release run (run 069).
+
+Top by class, and flat timing on sign-off's wires
+--------------------------------------------------
+
+``make -f flow/study/grade_pass/study.mk THREADS=4
+GRADE_BUILD=build/study_grade_r16`` timed the released layouts on
+sign-off's extraction of each level. Its summary stops at the placement
+section, whose worst tile path now launches from a tile pin rather than
+capturing at one (``summary: no capture clock offset``), so the tables
+below were printed from its routed sessions with ``classes.py``.
+
+.. list-table:: ``sca_top_1200`` alone, func SS, worst setup by class, ps
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - Class
+     - Worst
+     - Worst path
+   * - Ports, AXI stream
+     - +84.5
+     - ``s_axis_tdata[51]`` into ``u_loader.write_data[51]``
+   * - Feeder
+     - +124.6
+     - ``u_weight.hand_index[2]`` to ``u_weight.out_elem[1][25]`` (level 2)
+   * - Control
+     - +133.6
+     - ``u_ctrl.layer_cycles[0]`` to ``layer_cycles[31]``
+   * - Clock gate enables
+     - +134.1
+     - ``u_activation.word_position[2]`` to ``clockgate$_629/ENA``
+   * - Out of the tile pins
+     - +136.9
+     - ``g_tile[3]`` ``r_step[4]`` to ``step_total[1]``
+   * - Level settings
+     - +137.7
+     - ``level_write_data[2][21]`` to ``[3][21]``
+   * - SRAM inputs
+     - +142.1
+     - ``level_write_valid[1]`` to the activation SRAM's ``addr_in[3]``
+   * - Ports, scan
+     - +146.6
+     - ``scan_in[90]`` to tile 5's ``scan_in[10]``
+   * - Into the tile pins
+     - +161.5
+     - ``level_scale[1][69]`` to tile 2's ``cfg_scale[69]``
+   * - Spine slices
+     - +198.8
+     - ``g_weight[1]`` slice payload, level 1 to level 2
+
+The top alone holds hold at +5.16 ps at FF (2,002 ends listed within
+20 ps). Flat, with each tile's own netlist and sign-off's SPEF:
+
+.. code-block:: text
+
+   flat_func_SS: setup: worst 21.4 ps (inside the tiles), hold: worst 14.3 ps
+   flat_func_SS: setup into_tiles: worst 138.7 ps, register to register 161.7 ps
+   flat_func_SS: setup out_of_tiles: worst 142.8 ps, register to register 142.8 ps
+   flat_func_FF: setup worst 198.1 ps, hold worst 5.2 ps
+   flat_func_FF: hold into the tiles 58.6 ps, out of the tiles 45.5 ps
+
+The worst flat paths are the tile's own product to accumulator class
+(+21.4 ps), then the drain's stages 4 and 3 (+23.2 and +24.6 ps), as at
+the tile's sign-off. Shift mode was timed flat on the flow's wires only
+(above).
 
 Open after this run
 -------------------
