@@ -65,3 +65,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area 
 066-grade-1200-fanout,2026-12-27,sca_tile_1200,signoff,0.0214,0.0,0.0100,0,0,5165.2,33521,setup repair after the clone stage rebuilds no cones and copies no gates: every arithmetic pipeline register at 16 sinks or fewer; SIGNOFF PASS with --record; product to accumulator +21.4 ps
 067-grade-1200-clock-plan,2026-12-27,sca_top_1200,study,0.0823,0.0,-,-,-,7974.8,46547,leaf trees with stronger buffers took the port registers' clock 30 to 52 ps early at SS; BUFx2 and BUFx4 chains ahead of the interface port registers and NDR half; references kept; study B5 equals the released top
 068-grade-1200-release-layouts,2026-12-27,sca_top_1200,signoff,0.0822,0.0,0.0052,0,0,7974.8,46547,SIGNOFF PASS at both grade levels with --record; top-final-check 162 of 162; 208.48 mW; 735 hold cells; flat +15.8 ps; sign-off port skew 40.2 of 41.7 ps
+069-release-1.6,2026-12-27,sca_top_1200,signoff,0.0822,0.0,0.0052,0,0,7974.8,46547,make signoff on a clean clone of b87d25a: SIGNOFF PASS --release at sca_tile sca_top sca_tile_1200 sca_top_1200; every own check of both grades; digest equal; agreement 55 of 55 twice; exit 0 in 13146 s; CI 15 of 15 in 1089 s

@@ -29,7 +29,14 @@ and `doc/images/sca_tile_1200.png` and `doc/images/sca_top_1200.png` release
 and `sca_top` stay byte for byte as they were (specification, The
 1,200 MHz grade). `make signoff` signs off all four levels in one
 command, each with `--release`, with every own check of both grades and
-the digest of release 1.5's netlists and layouts. RELEASE_RUN_LINE
+the digest of release 1.5's netlists and layouts. `make THREADS=8 signoff` on a clean clone of commit b87d25a gave
+SIGNOFF PASS with `--release` at `sca_tile`, `sca_top`, `sca_tile_1200`
+and `sca_top_1200` (28, 31, 28 and 30 checks, `record` included), every
+own check of both grades, release 1.5's digest equal and both clock
+agreements 55 of 55, and ended with exit 0 in 3 h 39 min (run 069). The
+figures below come from that commit (runs 061 and 068 for the layouts,
+which the release run rebuilt byte for byte). `signoff/pending` is
+empty.
 
 Release 1.6's grade, from the first pass (runs 062 to 065) to closure:
 
@@ -118,7 +125,7 @@ here; its record is the run named.
 | 1.3 | 5360ab9 | 1.2 with `irq` also on WRITE_IGNORED, on one spare gate in metal alone | run 054 | `git worktree add ../iguana-1.3 5360ab9 && cd ../iguana-1.3 && make handoff` |
 | 1.4 | 5386369 | The top laid out anew with a rebuilt clock trunk and its SPEF extracted as sign-off extracts; 1.3's function | run 057 | `git worktree add ../iguana-1.4 5386369 && cd ../iguana-1.4 && make handoff` |
 | 1.5 | ae43625 | The top laid out anew with hold repaired on the routed top's extraction and a delay stage on `fab_clk`; 1.3's function | runs 061, 064 | `make handoff` at ae43625, or at release 1.6's commit, which builds the same files (digest) |
-| 1.6 | RELEASE_COMMIT | Release 1.5's levels unchanged, with the 1,200 MHz grade `sca_tile_1200` and `sca_top_1200` (the same RTL at 0.8333 ns) | runs 068, 069 | `make handoff` (both grades; and `make signoff`) |
+| 1.6 | b87d25a | Release 1.5's levels unchanged, with the 1,200 MHz grade `sca_tile_1200` and `sca_top_1200` (the same RTL at 0.8333 ns) | runs 068, 069 | `make handoff` (both grades; and `make signoff`), here or in `git worktree add ../iguana-1.6 b87d25a` |
 
 ### Release notes, 1.5
 
