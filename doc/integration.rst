@@ -750,7 +750,7 @@ alone). You place one grade or the other, never both under one name.
      - 203.1 and 125.9 ps
    * - Power at the workload, static drop
      - 187.5 mW, 0.94%
-     - POWER_1200
+     - 208.5 mW, 0.91%
    * - Bumps
      - ``signoff/sca_top.sources.toml``
      - ``signoff/sca_top_1200.sources.toml``, the same pitch and offset

@@ -141,11 +141,13 @@ packet are accepted and dropped, and set LOAD_ERROR.
 ``s_axis_tready`` does not depend on ``s_axis_tvalid``. It is high while
 the core side runs no layer, and low in these cases:
 
-- from the cycle after the core side takes a start until the cycle after
-  it sees the layer end, which is before DONE reaches STATUS,
+- from the cycle after the core side takes a start through the cycle in
+  which it sees the layer end, which is before DONE reaches STATUS,
 - while the core side is in reset, which it enters within four
   ``core_clk`` cycles after ``core_rst_n`` falls and leaves two cycles
-  after it rises,
+  after it rises, and for one cycle after it leaves, so that a beat in the
+  first three ``core_clk`` cycles after ``core_rst_n`` rises is not taken
+  and masters must wait those cycles,
 - during the clear of the datapath that follows a fabric reset.
 
 Result stream
@@ -294,7 +296,8 @@ the next element is already in the PE's buffer when the PE needs it.
        ``a_credit`` after edge s+1.
    * - Matching step at edge s
      - The product is in the accumulator after edge s+4 (4 cycles).
-   * - Last accumulator update at edge L, all PEs finished by L
+   * - Last accumulator update at edge L, or the edge at which the last
+       PE finds both heads to be end elements if that is later
      - ``r_done`` high after edge L+1
    * - ``r_done`` rises after edge D, layer without the accumulate bit
      - ``r_valid`` high after edge D+P+4 for one cycle. With P = 6 the beat
@@ -323,7 +326,7 @@ Tile behaviour
   range.
 - After reset the sums are zero, no flag is set, ``r_done`` is low and no
   beat is pending. Elements may arrive only after a ``cfg_start``.
-- ``core_rst_n`` low for two cycles or more resets the whole tile, sums
+- ``core_rst_n`` low for three cycles or more resets the whole tile, sums
   included, and cuts a layer or a drain short, so that no ``r_valid``
   follows for it.
 - The tile takes ``cfg_start`` from the first cycle in which
@@ -468,7 +471,9 @@ aborted layer leaves them unchanged.
        since the last start that the core side took or the last core
        reset. It is cleared
        by those two alone, and crosses through a synchronizer, so it shows
-       a few ``fab_clk`` cycles after the beat and after the clear.
+       a few ``fab_clk`` cycles after the beat and after the clear. A beat
+       dropped in the cycle in which the core side takes a start counts
+       before that start.
    * - 7
      - WRITE_IGNORED
      - W1C
@@ -537,8 +542,8 @@ and IRQ_EN, then starts a layer with them:
 - If CORE_RESET is 1 in the write's address phase, the write takes one
   wait state. If CORE_RESET is still 1 in its data phase and START is
   set, the write then gets an ERROR response and nothing changes.
-  Otherwise it is carried out after the wait state with an OKAY
-  response.
+  Otherwise it is carried out at the edge that ends the wait state, and
+  the OKAY response follows.
 - Otherwise, if TAPS is 0, SETTINGS_ERROR is set and no layer starts.
 - Otherwise BUSY is set, and DONE, ABORTED, FORMAT_ERROR and OVERFLOW are
   cleared.

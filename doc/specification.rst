@@ -63,7 +63,7 @@ from each entry, with the entry's fiber number as the tap:
 
 - An entry whose value is zero (0x00 or 0x80) makes no element. If its
   last bit is set, it still ends its fiber, so an empty fiber is one zero
-  entry with the last bit set.
+  entry with the last bit set. A zero entry is not checked for order.
 - An entry whose index is not greater than the previous element's index
   in the same fiber makes no element, and sets FORMAT_ERROR. Its last
   bit still ends the fiber.
@@ -71,6 +71,7 @@ from each entry, with the entry's fiber number as the tap:
   the entry that ends the fiber makes no element, the feeder sets
   ``last`` on the fiber's previous element, if there is one.
 - A word with a reserved bit set sets FORMAT_ERROR and ends the stream.
+  A word read after the T-th fiber has ended is not checked.
 - After the T-th fiber ends, the feeder sends the end element and
   stops. If the stream reaches the end of word 255 before that, or meets
   a reserved bit, the feeder sets FORMAT_ERROR and sends the end element
@@ -300,19 +301,21 @@ is seen until this clear is over. The loader keeps its place in a
 packet. So after a fabric reset both sides are idle, and the next layer
 starts from zero sums, even after an accumulate pass.
 
-Minimum lengths. ``core_rst_n`` must stay low for at least 30 ns
-(32 ``core_clk`` cycles, 12 ``fab_clk`` cycles), and ``fab_rst_n`` for
-at least 10 ns (4 ``fab_clk`` cycles, 10 ``core_clk`` cycles). This
+Minimum lengths. ``core_rst_n`` must stay low for at least 32
+``core_clk`` cycles and 12 ``fab_clk`` cycles, and ``fab_rst_n`` for at
+least 10 ``core_clk`` cycles and 4 ``fab_clk`` cycles, the longer of
+each pair counting (30 ns and 10 ns at the nominal clocks). This
 covers the synchronizers of both domains and the longest reset pipeline
 (the core reset reaches the far tiles through four slice registers and
 the tile's pin register).
 
 After release. Each side leaves reset two cycles of its own clock after
-its pin rises. An AHB transfer in those two ``fab_clk`` cycles, or an
-``s_axis`` beat in the two ``core_clk`` cycles, is not taken. The AHB
+its pin rises, and ``s_axis_tready`` rises one cycle after the core side
+leaves reset. An AHB transfer in those two ``fab_clk`` cycles, or an ``s_axis``
+beat in the first three ``core_clk`` cycles, is not taken. The AHB
 response is then OKAY and no register changes, and ``s_axis_tready``
 stays low.
-Bus masters on these resets must wait those two cycles, as their own
+Bus masters on these resets must wait those cycles, as their own
 synchronizers do.
 
 Clock trunk
